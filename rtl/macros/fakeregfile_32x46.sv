@@ -1,0 +1,33 @@
+// Behavioural model of the kit's two-port register file, with the LEF's pin names.
+module fakeregfile_32x46 (
+  output logic [45:0] rdata_out,
+  input  logic [4:0] raddr_in,
+  input  logic          ren_in,
+  input  logic [45:0] wdata_in,
+  input  logic [4:0] waddr_in,
+  input  logic          wen_in,
+  input  logic [45:0] wmask_in,
+  input  logic          rclk,
+  input  logic          wclk
+);
+
+  logic [45:0] mem [32];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+  // The array gives no defined data for a read and a write of one word in one cycle.
+  always_ff @(posedge rclk) begin
+    assert (!(ren_in && wen_in && raddr_in == waddr_in));
+  end
+
+endmodule

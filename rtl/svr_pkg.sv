@@ -1,0 +1,61 @@
+// Shared sizes, number formats and schedule constants of the slice.
+package svr_pkg;
+
+  // SIZING
+  localparam int M = 3;                          // complex multipliers per engine (2 or 3)
+  localparam int FRAME_CYCLES = 192 / M;         // 64 at M = 3, 96 at M = 2
+  localparam int SLOT_CYCLES = 6 / M;            // cycles per bin slot
+  localparam int BINS = 32;
+  localparam int ENGINES = 4;
+  localparam int INPUTS = 3;
+
+  // WORD LENGTHS
+  localparam int SAMPLE_W = 8;
+  localparam int SPEC_W = 10;                    // spectrum, real and imaginary
+  localparam int SPEC_BUS_W = 6 * SPEC_W;        // one bin of S1, S2, S3
+  localparam int WEIGHT_W = 22;                  // weight accumulator
+  localparam int WMUL_W = 12;                    // weight bits into the multiplier
+  localparam int ESPEC_W = 12;                   // error spectrum
+  localparam int FFT_W = 16;                     // transform datapath
+  localparam int TWIDDLE_W = 12;                 // twiddles in Q1.10
+  localparam int ERR_W = 10;                     // slicer error
+  localparam int LEVEL_W = 7;                    // slicer level A
+  localparam int MU_W = 4;
+
+  // SCALING
+  // Stage masks and shifts come from the word-length study of the model.
+  localparam logic [4:0] FWD_SCALE = 5'b00000;   // forward input transforms
+  localparam int SPEC_SHIFT = 4;                 // split output to SPEC_W
+  localparam int Y_SHIFT = 10;                   // apply sum to FFT_W
+  localparam logic [4:0] INV_SCALE = 5'b00000;   // inverse transform
+  localparam int IPRE_SHIFT = 1;                 // inverse pre-processing
+  localparam int OUT_SHIFT = 0;                  // inverse output to SAMPLE_W
+  localparam logic [4:0] ERR_SCALE = 5'b00000;   // error transform
+  localparam int ESPEC_SHIFT = 1;                // error split output to ESPEC_W
+
+  // SCHEDULE
+  // Engine-local frame cycles at the engine's spec_data port.
+  localparam int SPEC_DEL_CYCLE = 1;             // delayed spectrum of slot s at SLOT_CYCLES*s + 1
+  localparam int SPEC_CUR_CYCLE = 8;             // current spectrum of slot s at SLOT_CYCLES*s + 8
+  localparam int SPEC_TOP_STAGES = 3;            // top registers from transform to engine ports
+
+  // Slice-pin latencies, used by the model and the testbench.
+  localparam int RESET_TO_FRAME = 4;             // first clk edge with rst_n high to frame 0, cycle 0
+  localparam int BLOCK_READY_CYCLE = 56;         // last sample at the pins by this frame cycle: F0 next frame
+  localparam int OUT_LATENCY = 16;               // start of F4 to out_start, frame cycles at the pins
+
+  // SLOT ORDER
+  // Bins are processed in pair order 0, 16, 1, 31, 2, 30, ... 15, 17.
+  function automatic logic [4:0] slot_bin(input logic [4:0] slot);
+    logic [4:0] half;
+    half = slot >> 1;
+    if (slot == 5'd1) begin
+      return 5'd16;
+    end
+    if (slot[0]) begin
+      return 5'd0 - half;
+    end
+    return half;
+  endfunction
+
+endpackage
