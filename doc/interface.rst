@@ -102,6 +102,13 @@ An access completes with ``pslverr`` and has no effect when:
 - it reaches a weight while ``STATUS.STOPPED`` is 0;
 - the ``clk`` domain is in reset, or enters reset while the access waits.
 
+Registers are reset by ``rst_n``, so a register write cut by a ``clk`` reset
+leaves the reset value. Weights are not reset: a weight write whose request
+reached the ``clk`` domain before ``rst_n`` fell can already be in the array
+when the access ends with ``pslverr``. The weight then holds either its old
+or its new value, and software must write it again. An access that starts
+while the ``clk`` domain is in reset never has an effect.
+
 Run and stop
 ------------
 

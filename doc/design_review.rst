@@ -1,0 +1,150 @@
+Design review record
+====================
+
+The plan was reviewed against the requirements before any design work. Each
+finding below comes with a case that fails on the unrevised plan. The plan
+was changed for every finding, and no requirement was eased. A second
+reading of the revised plan added S1 and S2.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back blocks at M = 3: the last S3 point enters a transform
+       pipeline near cycle 65 of its frame, but bin 0 and every pair
+       (k, 32 - k) depend on it, and the broadcast must read bin 0 about
+       60 cycles into the frame. One frame cannot hold the transform.
+     - high
+     - The forward transforms take two frames (F0, F1) and the broadcast
+       moves to F2. Spectrum arrays keep a block for eight frames. Output
+       latency grows by one frame; the weight loop does not change.
+     - Run ``workload``, bit-exact against the model; the transform's unit
+       bench checks every broadcast word.
+   * - R2
+     - Five blocks back to back, then a block with a missing sample, so one
+       frame is idle. A model that counts blocks applies updates one block
+       early from then on, and outputs and weights differ.
+     - medium
+     - The update rule is stated in frames: the update of the block whose
+       F2 is in frame f is used from frame f + 5. The model tracks each
+       block's frame. Full-rate traffic still gives the fifth block.
+     - Run ``gaps`` (gaps inside blocks and idle frames), bit-exact; model
+       test of the rule with an idle frame.
+   * - R3
+     - The update of bin 31 reads at edge 61 and cannot write before edge 64,
+       one cycle past the frame, so the weight loop grows to 320 cycles or
+       more.
+     - medium
+     - The update reads three cycles before the apply read of the same bin
+       and writes one cycle after it, so the loop is 319 cycles and the
+       apply still sees the old weight.
+     - Assertions in the engine on the read and write cycles of every
+       weight array; run ``workload``.
+   * - R4
+     - A ``clk`` reset during a pending APB access either hangs the bus for
+       the whole reset, lets the access land after it, or returns zero read
+       data without an error.
+     - high
+     - ``rst_n`` lasts at least three ``pclk`` periods plus the
+       synchronizers. The ``pclk`` side ends a waiting access with
+       ``pslverr`` when its synchronized reset flag rises. After reset the
+       ``clk`` side acts only on a request that it has first seen low.
+       Holding registers have no reset.
+     - Run ``reset_in_transfer`` (``rst_n`` asserted in each cycle of an
+       APB transfer, at its minimum length, with an access in the first
+       cycle after it ends).
+   * - R5
+     - Software stops the slice and loads a weight while F6 writes are still
+       pending, and a late update writes the old value back. Blocks that
+       arrive while stopped fill the buffer and the backlog never drains.
+     - high
+     - Run and stop act at frame starts, blocks are dropped at ``in_start``
+       while stopped, ``STOPPED`` rises after the last F6 write and gates
+       weight access, and a restart empties the block buffer.
+     - Run ``stop_restart`` (stop, load, read back and restart in
+       mid-traffic); run ``weight_access``.
+   * - R6
+     - At M = 2 a bin's three cycles carry delayed, current and delayed
+       spectra, so the apply multiplies by the wrong spectrum. The sizing
+       rule could also pick M = 4, which the RTL does not support.
+     - medium
+     - Each bin has a slot of 6/M cycles with the current spectrum and the
+       delayed one at fixed offsets in it. M is chosen between 2 and 3.
+     - The sizing record in the run records; the testbench run at the M
+       not chosen, recorded there.
+   * - R7
+     - A monitor that is switched off has its clock gate closed during
+       ``rst_n``, so its flops miss the synchronous reset. Four-state
+       simulation hides it, because an unknown enable gives an unknown edge.
+     - medium
+     - The clock-gate wrapper ORs the local reset into the enable.
+     - Run ``monitor`` (reset with the gate closed); resets from arbitrary
+       states in the reset runs; gate-level simulation from random starts.
+   * - R8
+     - Every sink is balanced to about 550 ps of insertion, so an output
+       register's data leaves at about 664 ps against a required 538 ps if
+       the output delay counts from the ideal edge.
+     - high
+     - Slice port budgets count from the mean clock arrival at the
+       registers, because the distributor, the merge and the neighbouring
+       slices are balanced to the same insertion.
+     - Sign-off timing of the top in both modes; the flat timing run.
+   * - R9
+     - A transform output register at its pin is clocked at about 336 ps,
+       so an ideal-edge partition budget fails every registered output by
+       about 136 ps.
+     - medium
+     - Partition budgets also count from the partition's own mean register
+       arrival, and the top's timing views include the internal latency
+       that the top tree balances.
+     - Each partition's sign-off timing; the flat timing run.
+   * - R10
+     - Two registers that share 80 ps of clock path pick up 47 ps of derate
+       on the other 940 ps, so the skew read from the derated timer
+       exceeds 100 ps.
+     - medium
+     - Skew is the spread of propagated arrivals at one corner and mode
+       without the derate, which acts in the slack checks. The top tree
+       keeps a common trunk and branches late.
+     - The project's insertion and skew script at every corner and mode.
+   * - R11
+     - The transform's 716 driven array inputs need about five hold buffers
+       each, 9.4% of its cell area, and chains that end in a delay cell
+       fail the 90 ps transition of stepping B, so the ECO would use up its
+       cell allowance.
+     - medium
+     - Write masks are tied high where words are written whole. Hold chains
+       on array inputs end in an ordinary buffer. Hold-buffer area is
+       counted from the base revision.
+     - The project's hold-buffer area script at each level; the ECO cell
+       count per partition.
+   * - S1
+     - The base trees are built to the 120 ps transition limit. A clock net
+       at 112 ps in the base passes, but stepping B needs 90 ps and may
+       only resize clock buffers, which does not cure a slew set by the
+       wire or the sink load.
+     - high
+     - Every base clock tree is built to at most 80 ps at the slow corner,
+       and every clock-tree pin is checked against it before the base
+       database is frozen.
+     - Not built yet: the clock-tree slew script at every corner and mode,
+       run on the routed base databases.
+   * - S2
+     - A weight write reaches the array, then ``rst_n`` falls before the
+       acknowledge crosses to ``pclk``. The access ends with ``pslverr``,
+       but the array, which is not reset, keeps the new weight.
+     - medium
+     - The interface specification states that such a weight holds its old
+       or its new value and must be written again. An access that starts
+       during reset still has no effect.
+     - Run ``reset_in_transfer``: weight writes cut by ``rst_n`` in each
+       cycle, read back as either value.
