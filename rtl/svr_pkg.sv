@@ -40,7 +40,7 @@ package svr_pkg;
   localparam int SPEC_TOP_STAGES = 3;            // top registers from transform to engine ports
 
   // Slice-pin latencies, used by the model and the testbench.
-  localparam int RESET_TO_FRAME = 4;             // first clk edge with rst_n high to frame 0, cycle 0
+  localparam int RESET_TO_FRAME = 10;            // first clk edge with rst_n high to frame 0, cycle 0
   localparam int BLOCK_READY_CYCLE = 56;         // last sample at the pins by this frame cycle: F0 next frame
   localparam int OUT_LATENCY = 16;               // start of F4 to out_start, frame cycles at the pins
 
