@@ -41,9 +41,10 @@ module svr_top_seq
   // have left their own reset well before the first frame_start reaches them.
   localparam logic [COUNT_W-1:0] COUNT_RESET = COUNT_W'(FRAME_CYCLES - 8);
 
-  // Sample 0 of a block's errors reaches the monitors SOFT_CYCLE + 2 cycles after
-  // the start of its F4, and the tick register is loaded one cycle before that.
-  localparam int MON_DELAY = SOFT_CYCLE + 1;
+  // The error taps leave the merge one stage before the out pins, so sample 0 of
+  // a block's errors is at the monitors OUT_LATENCY - 1 cycles after the start of
+  // its F4. The tick register is loaded one cycle before that.
+  localparam int MON_DELAY = OUT_LATENCY - 2;
   localparam logic [COUNT_W-1:0] MON_DECIDE = COUNT_W'(MON_DELAY % FRAME_CYCLES);
   localparam bit MON_LATE = MON_DELAY >= FRAME_CYCLES;
 
