@@ -29,9 +29,9 @@ package svr_pkg;
   localparam int Y_SHIFT = 10;                   // apply sum to FFT_W
   localparam logic [4:0] INV_SCALE = 5'b00000;   // inverse transform
   localparam int IPRE_SHIFT = 1;                 // inverse pre-processing
-  localparam int OUT_SHIFT = 0;                  // inverse output to SAMPLE_W
+  localparam int OUT_SHIFT = 1;                  // inverse output to SAMPLE_W
   localparam logic [4:0] ERR_SCALE = 5'b00000;   // error transform
-  localparam int ESPEC_SHIFT = 1;                // error split output to ESPEC_W
+  localparam int ESPEC_SHIFT = 2;                // error split output to ESPEC_W
 
   // SCHEDULE
   // Engine-local frame cycles at the engine's spec_data port.
