@@ -35,7 +35,9 @@ package svr_pkg;
 
   // SCHEDULE
   // Engine-local frame cycles at the engine's spec_data port.
-  localparam int SPEC_DEL_CYCLE = 1;             // delayed spectrum of slot s at SLOT_CYCLES*s + 1
+  // At M = 2 the delayed spectrum comes two cycles later, so that it is still held when the
+  // update products of its slot (second and third cycle of the slot) load their operands.
+  localparam int SPEC_DEL_CYCLE = (M == 3) ? 1 : 3;  // delayed spectrum of slot s at SLOT_CYCLES*s + this
   localparam int SPEC_CUR_CYCLE = 8;             // current spectrum of slot s at SLOT_CYCLES*s + 8
   localparam int SPEC_TOP_STAGES = 3;            // top registers from transform to engine ports
 
@@ -43,6 +45,11 @@ package svr_pkg;
   localparam int RESET_TO_FRAME = 10;            // first clk edge with rst_n high to frame 0, cycle 0
   localparam int BLOCK_READY_CYCLE = 56;         // last sample at the pins by this frame cycle: F0 next frame
   localparam int OUT_LATENCY = 16;               // start of F4 to out_start, frame cycles at the pins
+
+  // ENGINE
+  localparam int SOFT_CYCLE = 20;                // first soft sample, engine-local cycle of the F4 frame
+  localparam int JOB_STAGES = 6;                 // engine jobs tracked, F2 to one frame past F6
+  localparam int WACC_LATENCY = 5;               // wacc_req to wacc_ack, cycles
 
   // SLOT ORDER
   // Bins are processed in pair order 0, 16, 1, 31, 2, 30, ... 15, 17.
