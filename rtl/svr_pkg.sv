@@ -51,6 +51,10 @@ package svr_pkg;
   localparam int JOB_STAGES = 6;                 // engine jobs tracked, F2 to one frame past F6
   localparam int WACC_LATENCY = 5;               // wacc_req to wacc_ack, cycles
 
+  // TRANSFORM
+  // A block whose last sample is at the transform ports by this local cycle enters F0 in the next frame.
+  localparam int XFORM_READY_CYCLE = FRAME_CYCLES - 3;
+
   // SLOT ORDER
   // Bins are processed in pair order 0, 16, 1, 31, 2, 30, ... 15, 17.
   function automatic logic [4:0] slot_bin(input logic [4:0] slot);
