@@ -7,12 +7,92 @@ PKG_PATH = Path(__file__).resolve().parent.parent / "rtl" / "svr_pkg.sv"
 
 # PACKAGE CONSTANTS
 
-def _sv_literal(text):
-    match = re.fullmatch(r"(\d+)?'([bdhBDH])([0-9a-fA-F_]+)", text)
-    if match is None:
-        return None
-    base = {"b": 2, "d": 10, "h": 16}[match.group(2).lower()]
-    return str(int(match.group(3).replace("_", ""), base))
+_TOKEN = re.compile(r"\s*(\d*'[bdhBDH][0-9a-fA-F_]+|\d+|\w+|==|!=|<=|>=|&&|\|\||<<|>>|[-+*/%()?:<>!~&|^])")
+_BINARY = [("||",), ("&&",), ("|",), ("^",), ("&",), ("==", "!="), ("<", "<=", ">", ">="),
+           ("<<", ">>"), ("+", "-"), ("*", "/", "%")]
+
+
+def _sv_value(token):
+    match = re.fullmatch(r"(\d+)?'([bdhBDH])([0-9a-fA-F_]+)", token)
+    if match:
+        base = {"b": 2, "d": 10, "h": 16}[match.group(2).lower()]
+        return int(match.group(3).replace("_", ""), base)
+    return int(token)
+
+
+def _eval_sv(expr, names):
+    """Integer value of a constant SystemVerilog expression."""
+    tokens = []
+    position = 0
+    while position < len(expr.rstrip()):
+        match = _TOKEN.match(expr, position)
+        if match is None:
+            raise ValueError(f"svr_pkg: cannot parse {expr!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+    tokens.append(None)
+    index = 0
+
+    def peek():
+        return tokens[index]
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def primary():
+        token = take()
+        if token == "(":
+            value = ternary()
+            if take() != ")":
+                raise ValueError(f"svr_pkg: unbalanced {expr!r}")
+            return value
+        if token in ("-", "+", "!", "~"):
+            value = primary()
+            return {"-": -value, "+": value, "!": int(not value), "~": ~value}[token]
+        if token is not None and re.fullmatch(r"[A-Za-z_]\w*", token):
+            if token not in names:
+                raise ValueError(f"svr_pkg: unknown name {token} in {expr!r}")
+            return names[token]
+        if token is None:
+            raise ValueError(f"svr_pkg: truncated {expr!r}")
+        return _sv_value(token)
+
+    def binary(level):
+        if level == len(_BINARY):
+            return primary()
+        value = binary(level + 1)
+        while peek() in _BINARY[level]:
+            operator = take()
+            right = binary(level + 1)
+            value = {
+                "||": lambda a, b: int(bool(a) or bool(b)), "&&": lambda a, b: int(bool(a) and bool(b)),
+                "|": lambda a, b: a | b, "^": lambda a, b: a ^ b, "&": lambda a, b: a & b,
+                "==": lambda a, b: int(a == b), "!=": lambda a, b: int(a != b),
+                "<": lambda a, b: int(a < b), "<=": lambda a, b: int(a <= b),
+                ">": lambda a, b: int(a > b), ">=": lambda a, b: int(a >= b),
+                "<<": lambda a, b: a << b, ">>": lambda a, b: a >> b,
+                "+": lambda a, b: a + b, "-": lambda a, b: a - b, "*": lambda a, b: a * b,
+                "/": lambda a, b: int(a / b), "%": lambda a, b: a - b * int(a / b),
+            }[operator](value, right)
+        return value
+
+    def ternary():
+        condition = binary(0)
+        if peek() != "?":
+            return condition
+        take()
+        if_true = ternary()
+        if take() != ":":
+            raise ValueError(f"svr_pkg: bad conditional in {expr!r}")
+        if_false = ternary()
+        return if_true if condition else if_false
+
+    value = ternary()
+    if peek() is not None:
+        raise ValueError(f"svr_pkg: trailing text in {expr!r}")
+    return value
 
 
 def parse_pkg(path=PKG_PATH):
@@ -20,11 +100,7 @@ def parse_pkg(path=PKG_PATH):
     constants = {}
     pattern = re.compile(r"^\s*localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*([^;]+);", re.M)
     for name, expr in pattern.findall(Path(path).read_text()):
-        expr = re.sub(r"\d*'[bdhBDH][0-9a-fA-F_]+", lambda m: _sv_literal(m.group(0)), expr)
-        expr = expr.replace("/", "//")
-        if not re.fullmatch(r"[\w\s+\-*/()]+", expr):
-            raise ValueError(f"svr_pkg: cannot evaluate {name} = {expr}")
-        constants[name] = int(eval(expr, {"__builtins__": {}}, dict(constants)))
+        constants[name] = _eval_sv(expr, constants)
     for name in ("FFT_W", "SPEC_W", "ESPEC_W", "WEIGHT_W", "WMUL_W", "SAMPLE_W", "FWD_SCALE",
                  "INV_SCALE", "ERR_SCALE", "SPEC_SHIFT", "ESPEC_SHIFT", "Y_SHIFT", "IPRE_SHIFT",
                  "OUT_SHIFT", "TWIDDLE_W", "ERR_W"):
