@@ -1,0 +1,97 @@
+include = "signoff/svr_slice.limits.toml"
+design = "designs/svr_slice.json"
+patience = 3
+
+[vars]
+results = "build/svr_slice/results/asap7/svr_slice/base"
+engine_views = "build/svr_bin_engine/views"
+transform_views = "build/svr_transform/views"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# ARRAYS
+# The kit's models of these register files lack the LEF's pins, so the project's own stand in.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# PARTITIONS
+# Each timing view is written in a session with one corner, from an SDC without a driving cell.
+[[macro]]
+name = "svr_bin_engine"
+lef = "$engine_views/svr_bin_engine.lef"
+gds = "build/svr_bin_engine/results/asap7/svr_bin_engine/base/6_final.gds"
+lib = { slow = "$engine_views/svr_bin_engine_slow.lib", typical = "$engine_views/svr_bin_engine_typical.lib", fast = "$engine_views/svr_bin_engine_fast.lib" }
+report = "build/signoff/svr_bin_engine/report.json"
+
+[[macro]]
+name = "svr_transform"
+lef = "$transform_views/svr_transform.lef"
+gds = "build/svr_transform/results/asap7/svr_transform/base/6_final.gds"
+lib = { slow = "$transform_views/svr_transform_slow.lib", typical = "$transform_views/svr_transform_typical.lib", fast = "$transform_views/svr_transform_fast.lib" }
+report = "build/signoff/svr_transform/report.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/svr_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svr_slice.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the top's two chains are added by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each released through its own svr_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode hands both reset pins straight to the logic, and the tester holds them high while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req"]
+reason = "APB request, a level that stays high until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "APB acknowledge, a level that stays high until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_sync.stages"]
+reason = "clk reset flag for the pclk side, so that a waiting access ends with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write", "u_apb.hold_strb"]
+reason = "held before the request rises and read by the clk side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_rdata", "u_regs.hold_error"]
+reason = "held before the acknowledge rises and read by the pclk side only after the synchronized acknowledge"
