@@ -50,6 +50,19 @@ package svr_pkg;
   localparam int SOFT_CYCLE = 20;                // first soft sample, engine-local cycle of the F4 frame
   localparam int JOB_STAGES = 6;                 // engine jobs tracked, F2 to one frame past F6
   localparam int WACC_LATENCY = 5;               // wacc_req to wacc_ack, cycles
+  localparam int APPLY_CYCLE = SPEC_CUR_CYCLE + 2;   // slot 0 apply operands enter the multipliers
+  localparam int UPDATE_LEAD = (M == 3) ? 4 : 2;     // slots by which the update runs ahead of the apply
+
+  // Product q (apply of input q for q < 3, update of input q - 3 otherwise) uses multiplier
+  // q mod M in this cycle of its slot.
+  function automatic int product_phase(input int q);
+    return q / M;
+  endfunction
+
+  // At M = 2 the update of input 1 waits one cycle, so that its array read misses the apply read.
+  function automatic int update_skew(input int i);
+    return (M == 2 && i == 1) ? 1 : 0;
+  endfunction
 
   // TRANSFORM
   // A block whose last sample is at the transform ports by this local cycle enters F0 in the next frame.

@@ -1,0 +1,195 @@
+// Apply and update products of the engine on its shared complex multipliers.
+module svr_engine_mac
+  import svr_pkg::*;
+#(
+  parameter int MU_BASE = 0,                     // cycle before the first update rounding of a block
+  parameter int GRAD_W = 24
+) (
+  input  logic                     clk,
+  input  logic [6:0]               cycle,
+  input  logic [4:0]               slot,          // apply slot of the multiplier grid
+  input  logic [1:0]               phase,         // cycle within the slot
+  input  logic [SPEC_BUS_W-1:0]    spec_q,
+  input  logic [45:0]              weight [INPUTS],
+  input  logic signed [ESPEC_W-1:0] espec_re,
+  input  logic signed [ESPEC_W-1:0] espec_im,
+  input  logic [MU_W-1:0]          mu,
+  output logic signed [FFT_W-1:0]  y_re,
+  output logic signed [FFT_W-1:0]  y_im,
+  output logic signed [GRAD_W-1:0] grad_re [INPUTS],
+  output logic signed [GRAD_W-1:0] grad_im [INPUTS]
+);
+
+  localparam int T = SLOT_CYCLES;
+  localparam int A_W = (WMUL_W > ESPEC_W) ? WMUL_W : ESPEC_W;
+  localparam int P_W = 24;
+  localparam int SUM_W = P_W + 2;
+  localparam int HOLD_PHASE = (product_phase(3) - 1 + T) % T;
+  localparam int Y_PHASE = (product_phase(2) + 3) % T;
+
+  // OPERAND HOLD
+  logic [SPEC_BUS_W-1:0]     current;
+  logic [SPEC_BUS_W-1:0]     delayed;
+  logic signed [ESPEC_W-1:0] error_re;
+  logic signed [ESPEC_W-1:0] error_im;
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'(T - 1)) begin
+      current <= spec_q;
+    end
+    if (phase == 2'(HOLD_PHASE)) begin
+      delayed <= spec_q;
+      error_re <= espec_re;
+      error_im <= espec_im;
+    end
+  end
+
+  // MULTIPLIERS
+  logic signed [A_W-1:0]    a_re [M];
+  logic signed [A_W-1:0]    a_im [M];
+  logic signed [SPEC_W-1:0] b_re [M];
+  logic signed [SPEC_W-1:0] b_im [M];
+  logic                     conjugate [M];
+  logic                     real_pair [M];
+  logic signed [P_W-1:0]    product_re [M];
+  logic signed [P_W-1:0]    product_im [M];
+  logic signed [P_W-1:0]    held_re [M];
+  logic signed [P_W-1:0]    held_im [M];
+  logic [4:0]               update_slot;
+
+  assign update_slot = slot + 5'(UPDATE_LEAD);
+
+  for (genvar m = 0; m < M; m++) begin : g_mul
+    always_comb begin
+      a_re[m] = '0;
+      a_im[m] = '0;
+      b_re[m] = '0;
+      b_im[m] = '0;
+      conjugate[m] = 1'b0;
+      real_pair[m] = 1'b0;
+      for (int q = m; q < 2 * INPUTS; q += M) begin
+        if (int'(phase) == product_phase(q)) begin
+          if (q < INPUTS) begin
+            a_re[m] = A_W'($signed(weight[q][WEIGHT_W-1 -: WMUL_W]));
+            a_im[m] = A_W'($signed(weight[q][2*WEIGHT_W-1 -: WMUL_W]));
+            b_re[m] = current[2*SPEC_W*q +: SPEC_W];
+            b_im[m] = current[2*SPEC_W*q+SPEC_W +: SPEC_W];
+            real_pair[m] = slot == 5'd0;
+          end else begin
+            a_re[m] = A_W'(error_re);
+            a_im[m] = A_W'(error_im);
+            b_re[m] = delayed[2*SPEC_W*(q-INPUTS) +: SPEC_W];
+            b_im[m] = delayed[2*SPEC_W*(q-INPUTS)+SPEC_W +: SPEC_W];
+            conjugate[m] = 1'b1;
+            real_pair[m] = update_slot == 5'd0;
+          end
+        end
+      end
+    end
+
+    svr_engine_cmul #(
+      .A_W(A_W),
+      .B_W(SPEC_W),
+      .P_W(P_W)
+    ) u_cmul (
+      .clk(clk),
+      .a_re(a_re[m]),
+      .a_im(a_im[m]),
+      .b_re(b_re[m]),
+      .b_im(b_im[m]),
+      .conjugate(conjugate[m]),
+      .real_pair(real_pair[m]),
+      .p_re(product_re[m]),
+      .p_im(product_im[m])
+    );
+
+    always_ff @(posedge clk) begin
+      held_re[m] <= product_re[m];
+      held_im[m] <= product_im[m];
+    end
+  end
+
+  // APPLY SUM
+  function automatic logic signed [FFT_W-1:0] round_sat(input logic signed [SUM_W-1:0] value);
+    logic signed [SUM_W-1:0] rounded;
+    rounded = (value + SUM_W'(1 << (Y_SHIFT - 1))) >>> Y_SHIFT;
+    if (rounded > SUM_W'((1 << (FFT_W - 1)) - 1)) begin
+      return {1'b0, {(FFT_W-1){1'b1}}};
+    end
+    if (rounded < -SUM_W'(1 << (FFT_W - 1))) begin
+      return {1'b1, {(FFT_W-1){1'b0}}};
+    end
+    return rounded[FFT_W-1:0];
+  endfunction
+
+  logic signed [SUM_W-1:0] sum_re;
+  logic signed [SUM_W-1:0] sum_im;
+
+  always_comb begin
+    sum_re = '0;
+    sum_im = '0;
+    for (int i = 0; i < INPUTS; i++) begin
+      if (product_phase(i) == product_phase(2)) begin
+        sum_re = sum_re + SUM_W'(product_re[i % M]);
+        sum_im = sum_im + SUM_W'(product_im[i % M]);
+      end else begin
+        sum_re = sum_re + SUM_W'(held_re[i % M]);
+        sum_im = sum_im + SUM_W'(held_im[i % M]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'(Y_PHASE)) begin
+      y_re <= round_sat(sum_re);
+      y_im <= round_sat(sum_im);
+    end
+  end
+
+  // UPDATE STEP
+  // Each block keeps the step of its F6 frame through the slots that run into the next frame.
+  logic [MU_W-1:0] step;
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'(MU_BASE % FRAME_CYCLES)) begin
+      step <= mu;
+    end
+  end
+
+  function automatic logic signed [GRAD_W-1:0] round_step(input logic signed [P_W-1:0] value,
+                                                          input logic [MU_W-1:0] shift);
+    logic signed [P_W:0] biased;
+    biased = (P_W + 1)'(value);
+    if (shift != '0) begin
+      biased = biased + ((P_W+1)'(1) <<< (shift - 1'b1));
+    end
+    biased = biased >>> shift;
+    return GRAD_W'(biased);
+  endfunction
+
+  for (genvar i = 0; i < INPUTS; i++) begin : g_grad
+    localparam int MUL = (INPUTS + i) % M;
+    localparam int GRAD_PHASE = (product_phase(INPUTS + i) + 3) % T;
+
+    logic signed [GRAD_W-1:0] rounded_re;
+    logic signed [GRAD_W-1:0] rounded_im;
+
+    always_ff @(posedge clk) begin
+      if (phase == 2'(GRAD_PHASE)) begin
+        rounded_re <= round_step(product_re[MUL], step);
+        rounded_im <= round_step(product_im[MUL], step);
+      end
+    end
+
+    if (update_skew(i) > 0) begin : g_skew
+      always_ff @(posedge clk) begin
+        grad_re[i] <= rounded_re;
+        grad_im[i] <= rounded_im;
+      end
+    end else begin : g_direct
+      assign grad_re[i] = rounded_re;
+      assign grad_im[i] = rounded_im;
+    end
+  end
+
+endmodule

@@ -1,0 +1,646 @@
+// Inverse and error transforms of the engine with their transform buffer, slicer and outputs.
+module svr_engine_xform
+  import svr_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [6:0]                cycle,
+  input  logic [JOB_STAGES-1:0]     job_valid,
+  input  logic                      frame_par,
+  input  logic [LEVEL_W-1:0]        level,
+  input  logic signed [FFT_W-1:0]   y_re,
+  input  logic signed [FFT_W-1:0]   y_im,
+  output logic signed [ESPEC_W-1:0] espec_re,
+  output logic signed [ESPEC_W-1:0] espec_im,
+  output logic                      soft_valid,
+  output logic                      soft_start,
+  output logic [SAMPLE_W-1:0]       soft_data,
+  output logic                      err_valid,
+  output logic [ERR_W-1:0]          err_data
+);
+
+  localparam int F = FRAME_CYCLES;
+  localparam int T = SLOT_CYCLES;
+  localparam int READ_LATENCY = 3;
+
+  // Latencies of svr_fft32, svr_ifft_pre and svr_fft_split, from in_valid to out_valid.
+  // The checks below compare them with the modules on every transform.
+  localparam int FFT_LATENCY = 43;
+  localparam int PRE_LATENCY = 5;
+  localparam int SPLIT_LATENCY = 5;
+
+  // SCHEDULE
+  // Every figure is a cycle counted from the start of the frame in which the block is in F2.
+  function automatic int bitrev4(input int value);
+    return ((value & 1) << 3) | ((value & 2) << 1) | ((value & 4) >> 1) | ((value & 8) >> 3);
+  endfunction
+
+  function automatic int max2(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  localparam int Y_BASE = APPLY_CYCLE + product_phase(2) + 4;
+  localparam int CALL_BASE = Y_BASE + T;
+
+  // The inverse transform starts once the last Z of each word pair is written, allowing one
+  // cycle for a write put off by an error spectrum write and one for an early read.
+  function automatic int inverse_start();
+    int start;
+    int last;
+    start = 0;
+    for (int word = 0; word < 16; word++) begin
+      last = 0;
+      for (int slot = 0; slot < BINS; slot++) begin
+        if ((int'(slot_bin(5'(slot))) >> 1) == word) begin
+          last = max2(last, CALL_BASE + T * slot + PRE_LATENCY);
+        end
+      end
+      start = max2(start, last + 6 - 2 * word);
+    end
+    return start;
+  endfunction
+
+  localparam int INV_START = inverse_start();
+  localparam int INV_OUT = INV_START + FFT_LATENCY;
+
+  // The error transform takes the other half of the transform's input cycles, and starts after
+  // the F4 frame has sampled the slicer level.
+  function automatic int error_lag();
+    int lag;
+    lag = max2(FFT_LATENCY + 7, 2 * F + 1 - 15 - INV_START);
+    while ((lag % F) < 32 || (lag % F) > F - 32) begin
+      lag++;
+    end
+    return lag;
+  endfunction
+
+  localparam int ERR_LAG = error_lag();
+  localparam int ERR_START = INV_START + ERR_LAG;
+  localparam int ERR_OUT = ERR_START + FFT_LATENCY;
+
+  // Soft pairs wait this long before the store, so that the next block's inverse output does not
+  // overwrite a pair before the error transform has read it.
+  localparam int STORE_DELAY = max2(1, ERR_LAG - FFT_LATENCY - F + 22);
+  localparam int SOFT_START = 2 * F + SOFT_CYCLE;
+
+  localparam int UPDATE_START = 4 * F + APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS);
+  localparam int ECALL_BASE = UPDATE_START - 1 - SPLIT_LATENCY;
+  localparam int EREAD_BASE = ECALL_BASE - READ_LATENCY - T;
+
+  function automatic int error_word(input int slot);
+    if (slot % 2 == 0) begin
+      return slot / 2;
+    end
+    return (16 - (slot - 1) / 2) % 16;
+  endfunction
+
+  function automatic logic schedule_ok();
+    logic ok;
+    int   last_read;
+    ok = 1'b1;
+    ok &= ERR_LAG >= FFT_LATENCY + STORE_DELAY + 6;
+    ok &= ERR_START + 15 >= 2 * F + 1 && ERR_START + 15 < 3 * F;
+    ok &= SOFT_START >= INV_OUT + STORE_DELAY + 20;
+    ok &= SOFT_START <= INV_OUT + F + STORE_DELAY - 18;
+    ok &= SOFT_CYCLE >= 2 && SOFT_CYCLE + 32 <= F;
+    ok &= CALL_BASE + 2 * F + PRE_LATENCY > INV_START + 30;
+    for (int word = 0; word < 16; word++) begin
+      last_read = 0;
+      for (int slot = 0; slot < BINS; slot++) begin
+        if (error_word(slot) == word) begin
+          ok &= EREAD_BASE + T * slot >= ERR_OUT + 2 * bitrev4(word) + 2;
+          last_read = max2(last_read, EREAD_BASE + T * slot);
+        end
+      end
+      ok &= ERR_OUT + 2 * F + 2 * bitrev4(word) + 1 > last_read;
+    end
+    ok &= (UPDATE_START - 2 + T * BINS) / F < JOB_STAGES;
+    return ok;
+  endfunction
+
+  localparam logic SCHEDULE_OK = schedule_ok();
+
+  // EVENTS
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       call_fire, call_valid, call_parity;
+  logic [4:0] call_slot;
+  logic       zread_fire, zread_valid, zread_parity;
+  logic [4:0] zread_word;
+  logic       zearly_fire, zearly_valid, zearly_parity;
+  logic [4:0] zearly_word;
+  logic       eread_fire, eread_valid, eread_parity;
+  logic [4:0] eread_slot;
+  logic       eearly_fire, eearly_valid, eearly_parity;
+  logic [4:0] eearly_slot;
+  logic       inv_fire, inv_valid, inv_parity;
+  logic [4:0] inv_point;
+  logic       err_fire, err_valid_job, err_parity;
+  logic [4:0] err_point;
+  logic       invout_fire, invout_valid, invout_parity;
+  logic [4:0] invout_point;
+  logic       errout_fire, errout_valid, errout_parity;
+  logic [4:0] errout_point;
+  logic       soft_fire, soft_job, soft_parity;
+  logic [4:0] soft_sample;
+  logic       ecall_fire, ecall_valid, ecall_parity;
+  logic [4:0] ecall_slot;
+  logic       eout_fire, eout_valid, eout_parity;
+  logic [4:0] eout_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  svr_engine_event #(.BASE(CALL_BASE), .STEP(T), .COUNT(BINS)) u_call (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(call_fire), .index(call_slot), .valid(call_valid), .parity(call_parity)
+  );
+
+  svr_engine_event #(.BASE(INV_START - READ_LATENCY), .STEP(2), .COUNT(16)) u_zread (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(zread_fire), .index(zread_word), .valid(zread_valid), .parity(zread_parity)
+  );
+
+  svr_engine_event #(.BASE(INV_START - READ_LATENCY - 1), .STEP(2), .COUNT(16)) u_zearly (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(zearly_fire), .index(zearly_word), .valid(zearly_valid), .parity(zearly_parity)
+  );
+
+  svr_engine_event #(.BASE(EREAD_BASE), .STEP(T), .COUNT(BINS)) u_eread (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(eread_fire), .index(eread_slot), .valid(eread_valid), .parity(eread_parity)
+  );
+
+  svr_engine_event #(.BASE(EREAD_BASE - 1), .STEP(T), .COUNT(BINS)) u_eearly (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(eearly_fire), .index(eearly_slot), .valid(eearly_valid), .parity(eearly_parity)
+  );
+
+  svr_engine_event #(.BASE(INV_START), .STEP(1), .COUNT(32)) u_inv (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(inv_fire), .index(inv_point), .valid(inv_valid), .parity(inv_parity)
+  );
+
+  svr_engine_event #(.BASE(ERR_START), .STEP(1), .COUNT(32)) u_err (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(err_fire), .index(err_point), .valid(err_valid_job), .parity(err_parity)
+  );
+
+  svr_engine_event #(.BASE(INV_OUT), .STEP(1), .COUNT(32)) u_invout (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(invout_fire), .index(invout_point), .valid(invout_valid), .parity(invout_parity)
+  );
+
+  svr_engine_event #(.BASE(ERR_OUT), .STEP(1), .COUNT(32)) u_errout (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(errout_fire), .index(errout_point), .valid(errout_valid), .parity(errout_parity)
+  );
+
+  svr_engine_event #(.BASE(SOFT_START - 1), .STEP(1), .COUNT(32)) u_soft (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(soft_fire), .index(soft_sample), .valid(soft_job), .parity(soft_parity)
+  );
+
+  svr_engine_event #(.BASE(ECALL_BASE), .STEP(T), .COUNT(BINS)) u_ecall (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(ecall_fire), .index(ecall_slot), .valid(ecall_valid), .parity(ecall_parity)
+  );
+
+  svr_engine_event #(.BASE(ECALL_BASE + SPLIT_LATENCY), .STEP(T), .COUNT(BINS)) u_eout (
+    .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
+    .fire(eout_fire), .index(eout_slot), .valid(eout_valid), .parity(eout_parity)
+  );
+
+  // Y PAIRS
+  // The call for an even slot runs when the Y of its partner arrives, and the call for the odd
+  // slot one slot later, so each pair is held in two registers.
+  logic signed [FFT_W-1:0] even_re, even_im;
+  logic signed [FFT_W-1:0] odd_re, odd_im;
+  logic signed [FFT_W-1:0] yk_re, yk_im;
+  logic signed [FFT_W-1:0] ym_re, ym_im;
+  logic                    pre_valid;
+  logic signed [FFT_W-1:0] z_re, z_im;
+
+  always_ff @(posedge clk) begin
+    if (call_fire) begin
+      if (call_slot[0]) begin
+        even_re <= y_re;
+        even_im <= y_im;
+      end else begin
+        odd_re <= y_re;
+        odd_im <= y_im;
+      end
+    end
+  end
+
+  always_comb begin
+    if (call_slot[0]) begin
+      yk_re = odd_re;
+      yk_im = odd_im;
+      ym_re = (call_slot == 5'd1) ? odd_re : even_re;
+      ym_im = (call_slot == 5'd1) ? odd_im : even_im;
+    end else begin
+      yk_re = even_re;
+      yk_im = even_im;
+      ym_re = y_re;
+      ym_im = y_im;
+    end
+  end
+
+  svr_ifft_pre u_pre (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(call_fire),
+    .k(slot_bin(call_slot)),
+    .yk_re(yk_re),
+    .yk_im(yk_im),
+    .ym_re(ym_re),
+    .ym_im(ym_im),
+    .out_valid(pre_valid),
+    .z_re(z_re),
+    .z_im(z_im)
+  );
+
+  logic [4:0] pre_bin [PRE_LATENCY];
+  logic       pre_parity [PRE_LATENCY];
+  logic       pre_expected [PRE_LATENCY];
+
+  always_ff @(posedge clk) begin
+    pre_bin[0] <= slot_bin(call_slot);
+    pre_parity[0] <= call_parity;
+    pre_expected[0] <= call_fire;
+    for (int stage = 1; stage < PRE_LATENCY; stage++) begin
+      pre_bin[stage] <= pre_bin[stage-1];
+      pre_parity[stage] <= pre_parity[stage-1];
+      pre_expected[stage] <= pre_expected[stage-1];
+    end
+  end
+
+  // TRANSFORM
+  logic                    fft_valid;
+  logic                    fft_first;
+  logic                    fft_inverse;
+  logic [4:0]              fft_scale;
+  logic signed [FFT_W-1:0] fft_re, fft_im;
+  logic                    out_valid;
+  logic                    out_first;
+  logic signed [FFT_W-1:0] out_re, out_im;
+
+  svr_fft32 u_fft (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(fft_valid),
+    .in_first(fft_first),
+    .in_re(fft_re),
+    .in_im(fft_im),
+    .inverse(fft_inverse),
+    .scale(fft_scale),
+    .out_valid(out_valid),
+    .out_first(out_first),
+    .out_re(out_re),
+    .out_im(out_im)
+  );
+
+  // BUFFER
+  // Words 0 to 31 hold Z in natural pairs, two regions by block parity. Words 32 to 63 hold the
+  // error spectrum, word k with Ze[k] low and Ze[k + 16] high, also in two regions.
+  logic        rd_en;
+  logic [5:0]  rd_addr;
+  logic [63:0] rd_data;
+  logic        wr_en;
+  logic [5:0]  wr_addr;
+  logic [1:0]  wr_half;
+  logic [63:0] wr_data;
+
+  svr_rf_64x64 u_buffer (
+    .clk(clk),
+    .rd_en(rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(rd_data),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_half(wr_half),
+    .wr_data(wr_data)
+  );
+
+  // BUFFER WRITES
+  // An error spectrum write has the port, and a Z write that meets one waits a cycle.
+  logic                    ze_write;
+  logic [5:0]              ze_addr;
+  logic signed [FFT_W-1:0] ze_even_re, ze_even_im;
+  logic [5:0]              z_addr;
+  logic [1:0]              z_half;
+  logic                    held_valid;
+  logic [5:0]              held_addr;
+  logic [1:0]              held_half;
+  logic [31:0]             held_data;
+
+  assign ze_write = errout_fire && errout_point[0];
+  assign ze_addr = {1'b1, errout_parity, 4'(bitrev4(int'(errout_point[4:1])))};
+  assign z_addr = {1'b0, pre_parity[PRE_LATENCY-1], pre_bin[PRE_LATENCY-1][4:1]};
+  assign z_half = pre_bin[PRE_LATENCY-1][0] ? 2'b10 : 2'b01;
+
+  always_ff @(posedge clk) begin
+    if (errout_fire && !errout_point[0]) begin
+      ze_even_re <= out_re;
+      ze_even_im <= out_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= ze_write && pre_valid;
+    end
+    held_addr <= z_addr;
+    held_half <= z_half;
+    held_data <= {z_im, z_re};
+  end
+
+  always_comb begin
+    wr_en = 1'b0;
+    wr_addr = z_addr;
+    wr_half = z_half;
+    wr_data = {z_im, z_re, z_im, z_re};
+    if (ze_write) begin
+      wr_en = 1'b1;
+      wr_addr = ze_addr;
+      wr_half = 2'b11;
+      wr_data = {out_im, out_re, ze_even_im, ze_even_re};
+    end else if (held_valid) begin
+      wr_en = 1'b1;
+      wr_addr = held_addr;
+      wr_half = held_half;
+      wr_data = {held_data, held_data};
+    end else if (pre_valid) begin
+      wr_en = 1'b1;
+    end
+  end
+
+  // BUFFER READS
+  // The error spectrum read keeps its cycle, and a Z read that meets it goes one cycle early.
+  logic       z_read;
+  logic       z_early;
+  logic [3:0] z_word;
+  logic       z_parity;
+  logic [3:0] e_word;
+  logic [READ_LATENCY-1:0] tag_z;
+  logic [READ_LATENCY-1:0] tag_e;
+  logic [READ_LATENCY-1:0] tag_odd;
+  logic [63:0] z_current;
+  logic signed [FFT_W-1:0] e_low_re, e_low_im;
+  logic signed [FFT_W-1:0] e_high_re, e_high_im;
+
+  assign z_early = zearly_fire && eearly_fire;
+  assign z_read = (zread_fire && !eread_fire) || z_early;
+  assign z_word = z_early ? zearly_word[3:0] : zread_word[3:0];
+  assign z_parity = z_early ? zearly_parity : zread_parity;
+  assign e_word = 4'(error_word(int'(eread_slot)));
+
+  always_comb begin
+    rd_en = eread_fire || z_read;
+    if (eread_fire) begin
+      rd_addr = {1'b1, eread_parity, e_word};
+    end else begin
+      rd_addr = {1'b0, z_parity, z_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_z <= '0;
+      tag_e <= '0;
+    end else begin
+      tag_z <= {tag_z[READ_LATENCY-2:0], z_read && !eread_fire};
+      tag_e <= {tag_e[READ_LATENCY-2:0], eread_fire};
+    end
+    tag_odd <= {tag_odd[READ_LATENCY-2:0], eread_slot[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_z[READ_LATENCY-1]) begin
+      z_current <= rd_data;
+    end
+    if (tag_e[READ_LATENCY-1] && !tag_odd[READ_LATENCY-1]) begin
+      e_low_re <= rd_data[FFT_W-1:0];
+      e_low_im <= rd_data[2*FFT_W-1:FFT_W];
+    end
+    if (tag_e[READ_LATENCY-1] && tag_odd[READ_LATENCY-1]) begin
+      e_high_re <= rd_data[32+FFT_W-1:32];
+      e_high_im <= rd_data[32+2*FFT_W-1:32+FFT_W];
+    end
+  end
+
+  // SOFT STORE
+  // Entry j holds output samples 2j and 2j + 1, from inverse output z[16 + j].
+  function automatic logic [SAMPLE_W-1:0] soft_sample_of(input logic signed [FFT_W-1:0] value);
+    logic signed [FFT_W:0] rounded;
+    rounded = ((FFT_W + 1)'(value) + (FFT_W + 1)'((1 << OUT_SHIFT) >> 1)) >>> OUT_SHIFT;
+    if (rounded > (FFT_W + 1)'((1 << (SAMPLE_W - 1)) - 1)) begin
+      return {1'b0, {(SAMPLE_W-1){1'b1}}};
+    end
+    if (rounded < -(FFT_W + 1)'(1 << (SAMPLE_W - 1))) begin
+      return {1'b1, {(SAMPLE_W-1){1'b0}}};
+    end
+    return rounded[SAMPLE_W-1:0];
+  endfunction
+
+  logic [2*SAMPLE_W-1:0] store [16];
+  logic                  pair_valid [STORE_DELAY];
+  logic [3:0]            pair_entry [STORE_DELAY];
+  logic [2*SAMPLE_W-1:0] pair_data [STORE_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < STORE_DELAY; stage++) begin
+        pair_valid[stage] <= 1'b0;
+      end
+    end else begin
+      pair_valid[0] <= invout_fire && invout_point[0];
+      for (int stage = 1; stage < STORE_DELAY; stage++) begin
+        pair_valid[stage] <= pair_valid[stage-1];
+      end
+    end
+    pair_entry[0] <= 4'(bitrev4(int'(invout_point[4:1])));
+    pair_data[0] <= {soft_sample_of(out_im), soft_sample_of(out_re)};
+    for (int stage = 1; stage < STORE_DELAY; stage++) begin
+      pair_entry[stage] <= pair_entry[stage-1];
+      pair_data[stage] <= pair_data[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid[STORE_DELAY-1]) begin
+      store[pair_entry[STORE_DELAY-1]] <= pair_data[STORE_DELAY-1];
+    end
+  end
+
+  // SLICER LEVELS
+  // Both levels are the one sampled at the start of the block's F4 frame.
+  logic [LEVEL_W-1:0] soft_level;
+  logic [LEVEL_W-1:0] error_level;
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'((SOFT_START - 2) % F)) begin
+      soft_level <= level;
+    end
+    if (cycle == 7'((ERR_START + 15) % F)) begin
+      error_level <= level;
+    end
+  end
+
+  // TRANSFORM INPUT
+  logic [2*SAMPLE_W-1:0]   error_pair;
+  logic signed [ERR_W-1:0] error_re;
+  logic signed [ERR_W-1:0] error_im;
+
+  assign error_pair = store[err_point[3:0]];
+
+  svr_engine_slicer u_error_re (
+    .sample(error_pair[SAMPLE_W-1:0]),
+    .level(error_level),
+    .error(error_re)
+  );
+
+  svr_engine_slicer u_error_im (
+    .sample(error_pair[2*SAMPLE_W-1:SAMPLE_W]),
+    .level(error_level),
+    .error(error_im)
+  );
+
+  always_comb begin
+    fft_valid = inv_fire || err_fire;
+    fft_first = 1'b0;
+    fft_inverse = inv_fire;
+    fft_scale = inv_fire ? INV_SCALE : ERR_SCALE;
+    fft_re = '0;
+    fft_im = '0;
+    if (inv_fire) begin
+      fft_first = inv_point == 5'd0;
+      if (inv_point[0]) begin
+        fft_re = z_current[32+FFT_W-1:32];
+        fft_im = z_current[32+2*FFT_W-1:32+FFT_W];
+      end else if (tag_z[READ_LATENCY-1]) begin
+        fft_re = rd_data[FFT_W-1:0];
+        fft_im = rd_data[2*FFT_W-1:FFT_W];
+      end else begin
+        fft_re = z_current[FFT_W-1:0];
+        fft_im = z_current[2*FFT_W-1:FFT_W];
+      end
+    end else if (err_fire) begin
+      fft_first = err_point == 5'd0;
+      if (err_point[4]) begin
+        fft_re = FFT_W'(error_re);
+        fft_im = FFT_W'(error_im);
+      end
+    end
+  end
+
+  // SOFT OUTPUT
+  logic [SAMPLE_W-1:0]     out_sample;
+  logic signed [ERR_W-1:0] out_error;
+
+  assign out_sample = soft_sample[0] ? store[soft_sample[4:1]][2*SAMPLE_W-1:SAMPLE_W]
+                                     : store[soft_sample[4:1]][SAMPLE_W-1:0];
+
+  svr_engine_slicer u_out_error (
+    .sample(out_sample),
+    .level(soft_level),
+    .error(out_error)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      soft_valid <= 1'b0;
+      soft_start <= 1'b0;
+      err_valid <= 1'b0;
+    end else begin
+      soft_valid <= soft_fire && soft_job;
+      soft_start <= soft_fire && soft_job && soft_sample == 5'd0;
+      err_valid <= soft_fire && soft_job;
+    end
+    if (soft_fire) begin
+      soft_data <= out_sample;
+      err_data <= out_error;
+    end
+  end
+
+  // ERROR SPLIT
+  // Slot 0 also needs X[32], from a call one cycle before its own, kept in split_nyquist.
+  logic                      split_in;
+  logic [5:0]                split_k;
+  logic signed [FFT_W-1:0]   zk_re, zk_im;
+  logic signed [FFT_W-1:0]   zm_re, zm_im;
+  logic                      split_valid;
+  logic signed [ESPEC_W-1:0] split_re, split_im;
+  logic signed [ESPEC_W-1:0] split_nyquist;
+  logic                      nyquist_call;
+
+  assign nyquist_call = cycle == 7'((ECALL_BASE - 1 + F) % F);
+
+  always_comb begin
+    split_in = ecall_fire || nyquist_call;
+    split_k = {1'b0, slot_bin(ecall_slot)};
+    zk_re = e_low_re;
+    zk_im = e_low_im;
+    zm_re = e_low_re;
+    zm_im = e_low_im;
+    if (ecall_fire) begin
+      if (ecall_slot[0]) begin
+        zk_re = e_high_re;
+        zk_im = e_high_im;
+        if (ecall_slot == 5'd1) begin
+          zm_re = e_high_re;
+          zm_im = e_high_im;
+        end
+      end else if (ecall_slot != 5'd0) begin
+        zm_re = rd_data[32+FFT_W-1:32];
+        zm_im = rd_data[32+2*FFT_W-1:32+FFT_W];
+      end
+    end else begin
+      split_k = 6'd32;
+    end
+  end
+
+  svr_fft_split #(
+    .OUT_W(ESPEC_W),
+    .SHIFT(ESPEC_SHIFT)
+  ) u_split (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(split_in),
+    .k(split_k),
+    .zk_re(zk_re),
+    .zk_im(zk_im),
+    .zm_re(zm_re),
+    .zm_im(zm_im),
+    .out_valid(split_valid),
+    .x_re(split_re),
+    .x_im(split_im)
+  );
+
+  always_ff @(posedge clk) begin
+    if (cycle == 7'((ECALL_BASE - 1 + SPLIT_LATENCY) % F)) begin
+      split_nyquist <= split_re;
+    end
+  end
+
+  assign espec_re = split_re;
+  assign espec_im = (eout_fire && eout_slot == 5'd0) ? split_nyquist : split_im;
+
+  // SCHEDULE CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (SCHEDULE_OK);
+      assert (!(out_valid && !(invout_fire || errout_fire)));
+      assert (!(out_first && !(invout_fire && invout_point == 5'd0)
+                          && !(errout_fire && errout_point == 5'd0)));
+      assert (pre_valid == pre_expected[PRE_LATENCY-1]);
+      assert (!(held_valid && pre_valid));
+      assert (!(split_valid && !eout_fire && cycle != 7'((ECALL_BASE - 1 + SPLIT_LATENCY) % F)));
+      assert (!(inv_fire && err_fire));
+      if (ecall_fire && !ecall_slot[0] && ecall_slot != 5'd0) begin
+        assert (tag_e[READ_LATENCY-1] && tag_odd[READ_LATENCY-1]);
+      end
+    end
+  end
+
+endmodule
