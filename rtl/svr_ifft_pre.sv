@@ -1,0 +1,141 @@
+// Inverse pre-processing: transform input Z[k] of the packed 64-point real output from Y[k] and Y[32-k].
+module svr_ifft_pre #(
+  parameter int SHIFT = svr_pkg::IPRE_SHIFT
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             in_valid,
+  input  logic [4:0]                       k,
+  input  logic signed [svr_pkg::FFT_W-1:0] yk_re,
+  input  logic signed [svr_pkg::FFT_W-1:0] yk_im,
+  input  logic signed [svr_pkg::FFT_W-1:0] ym_re,  // Y[32-k], ignored for k = 0
+  input  logic signed [svr_pkg::FFT_W-1:0] ym_im,
+  output logic                             out_valid,
+  output logic signed [svr_pkg::FFT_W-1:0] z_re,
+  output logic signed [svr_pkg::FFT_W-1:0] z_im
+);
+
+  // input register, operands, two multiplier stages, output
+  localparam int LATENCY = 5;
+
+  localparam int W = svr_pkg::FFT_W;
+  localparam int PAIR_W = W + 1;
+  localparam int ROTATE_IN_W = PAIR_W + 1;
+  localparam int ROTATE_W = ROTATE_IN_W + 3;             // full rounded product width, never saturated
+  localparam int TOTAL_W = ROTATE_W + 1;
+  localparam int ROUND_W = TOTAL_W - SHIFT;
+  localparam logic signed [TOTAL_W-1:0] HALF = (SHIFT == 0) ? '0 : TOTAL_W'(1) <<< (SHIFT - 1);
+  localparam logic signed [ROUND_W-1:0] MAX = ROUND_W'((1 << (W - 1)) - 1);
+  localparam logic signed [ROUND_W-1:0] MIN = -MAX - 1;
+
+  // VALID PIPELINE
+  logic [LATENCY-1:0] valid_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[LATENCY-2:0], in_valid};
+    end
+  end
+
+  assign out_valid = valid_delay[LATENCY-1];
+
+  // INPUT REGISTER
+  // Bin 0 packs DC and Nyquist, so it is unpacked to Y[0] = (DC, 0) and Y[32] = (Nyquist, 0).
+  logic [4:0]          k_in;
+  logic signed [W-1:0] yk_re_in;
+  logic signed [W-1:0] yk_im_in;
+  logic signed [W-1:0] ym_re_in;
+  logic signed [W-1:0] ym_im_in;
+
+  always_ff @(posedge clk) begin
+    k_in <= k;
+    yk_re_in <= yk_re;
+    yk_im_in <= (k == 5'd0) ? '0 : yk_im;
+    ym_re_in <= (k == 5'd0) ? yk_im : ym_re;
+    ym_im_in <= (k == 5'd0) ? '0 : ym_im;
+  end
+
+  // SUM AND ROTATION OPERAND
+  // The multiplier takes j B = (-B.im, B.re) with B = Y[k] - conj(Y[32-k]) and a negated sine.
+  logic signed [PAIR_W-1:0]             a_re;
+  logic signed [PAIR_W-1:0]             a_im;
+  logic signed [ROTATE_IN_W-1:0]        p_re;
+  logic signed [ROTATE_IN_W-1:0]        p_im;
+  logic signed [svr_pkg::TWIDDLE_W-1:0] rom_cos;
+  logic signed [svr_pkg::TWIDDLE_W-1:0] rom_sin;
+  logic signed [svr_pkg::TWIDDLE_W-1:0] twiddle_cos;
+  logic signed [svr_pkg::TWIDDLE_W-1:0] twiddle_sin;
+
+  svr_twiddle_rom u_rom (
+    .index    ({1'b0, k_in}),
+    .cos_value(rom_cos),
+    .sin_value(rom_sin)
+  );
+
+  always_ff @(posedge clk) begin
+    a_re <= PAIR_W'(yk_re_in) + PAIR_W'(ym_re_in);
+    a_im <= PAIR_W'(yk_im_in) - PAIR_W'(ym_im_in);
+    p_re <= -ROTATE_IN_W'(yk_im_in) - ROTATE_IN_W'(ym_im_in);
+    p_im <= ROTATE_IN_W'(yk_re_in) - ROTATE_IN_W'(ym_re_in);
+    twiddle_cos <= rom_cos;
+    twiddle_sin <= -rom_sin;
+  end
+
+  // ROTATION
+  logic signed [ROTATE_W-1:0] t_re;
+  logic signed [ROTATE_W-1:0] t_im;
+  logic signed [PAIR_W-1:0]   a_re_delay [2];
+  logic signed [PAIR_W-1:0]   a_im_delay [2];
+
+  svr_twiddle_mult #(
+    .IN_W (ROTATE_IN_W),
+    .OUT_W(ROTATE_W)
+  ) u_mult (
+    .clk      (clk),
+    .p_re     (p_re),
+    .p_im     (p_im),
+    .cos_value(twiddle_cos),
+    .sin_value(twiddle_sin),
+    .out_re   (t_re),
+    .out_im   (t_im)
+  );
+
+  always_ff @(posedge clk) begin
+    a_re_delay[0] <= a_re;
+    a_im_delay[0] <= a_im;
+    a_re_delay[1] <= a_re_delay[0];
+    a_im_delay[1] <= a_im_delay[0];
+  end
+
+  // ROUND AND SATURATE
+  logic signed [TOTAL_W-1:0] total_re;
+  logic signed [TOTAL_W-1:0] total_im;
+  logic signed [ROUND_W-1:0] round_re;
+  logic signed [ROUND_W-1:0] round_im;
+
+  assign total_re = TOTAL_W'(a_re_delay[1]) + TOTAL_W'(t_re) + HALF;
+  assign total_im = TOTAL_W'(a_im_delay[1]) + TOTAL_W'(t_im) + HALF;
+  assign round_re = ROUND_W'(total_re >>> SHIFT);
+  assign round_im = ROUND_W'(total_im >>> SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (round_re > MAX) begin
+      z_re <= W'(MAX);
+    end else if (round_re < MIN) begin
+      z_re <= W'(MIN);
+    end else begin
+      z_re <= W'(round_re);
+    end
+
+    if (round_im > MAX) begin
+      z_im <= W'(MAX);
+    end else if (round_im < MIN) begin
+      z_im <= W'(MIN);
+    end else begin
+      z_im <= W'(round_im);
+    end
+  end
+
+endmodule
