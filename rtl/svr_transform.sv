@@ -1,0 +1,389 @@
+// Transform partition: block framing, packed forward transforms and the spectrum broadcast.
+module svr_transform
+  import svr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  scan_en,         // the flow stitches the chains
+  input  logic [3:0]            scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]            scan_out,
+  input  logic                  in_valid,
+  input  logic                  in_start,
+  input  logic [3*SAMPLE_W-1:0] in_data,
+  input  logic                  frame_start,
+  input  logic                  frame_run,
+  output logic                  frame_block,
+  output logic [SPEC_BUS_W-1:0] spec_data,
+  output logic                  stat_drop_early,
+  output logic                  stat_drop_full,
+  output logic                  stat_drop_stopped
+);
+
+  // SCHEDULE
+  // Times are cycles from local cycle 0 of the block's F0 frame. The two latencies must match
+  // svr_fft32 and svr_fft_split; the store and split sequencers assert it on every block.
+  localparam int FFT_LATENCY = 43;
+  localparam int SPLIT_LATENCY = 5;
+  localparam int FEED_TIME = 1;                                  // first block buffer read
+  localparam int FFT_IN_TIME = FEED_TIME + 4;                    // array read and feed register
+  localparam int STORE_A_TIME = FFT_IN_TIME + FFT_LATENCY;       // S1 and S2 results
+  localparam int STORE_B_TIME = STORE_A_TIME + 32;               // S3 results
+  localparam int SPLIT_TIME = STORE_B_TIME + 1 + split_wait();   // first working store read
+  localparam int SPEC_WRITE_TIME = SPLIT_TIME + 4 + SPLIT_LATENCY;
+  localparam int CUR_READ_TIME = 2 * FRAME_CYCLES + SPEC_CUR_CYCLE - SPEC_TOP_STAGES - 4;
+  localparam int DEL_READ_TIME = 6 * FRAME_CYCLES + SPEC_DEL_CYCLE - SPEC_TOP_STAGES - 4;
+
+  // The split reads bins in slot order, but the S3 results leave the pipeline bit-reversed, so the
+  // reads wait until the slot that lags most behind its write has been written.
+  function automatic int split_wait();
+    int wait_cycles;
+    int bin;
+    int reversed;
+    wait_cycles = 0;
+    for (int slot = 0; slot < BINS; slot++) begin
+      bin = int'(slot_bin(5'(slot)));
+      reversed = 0;
+      for (int b = 0; b < 5; b++) begin
+        reversed = reversed | (((bin >> b) & 1) << (4 - b));
+      end
+      if (reversed - slot > wait_cycles) begin
+        wait_cycles = reversed - slot;
+      end
+    end
+    return wait_cycles;
+  endfunction
+
+  // Every bin is written at least one cycle before its current broadcast read (R1), the two
+  // broadcast streams never share a cycle, and a block leaves the working stores before the next
+  // block of the same parity arrives.
+  if (SPEC_WRITE_TIME >= CUR_READ_TIME) begin : g_late_spectrum
+    $error("svr_transform: spectrum written after its first broadcast read");
+  end
+  if ((SPEC_CUR_CYCLE - SPEC_DEL_CYCLE) % SLOT_CYCLES == 0) begin : g_read_clash
+    $error("svr_transform: current and delayed reads fall in one cycle");
+  end
+  if (SPLIT_TIME + BINS > 2 * FRAME_CYCLES + STORE_A_TIME) begin : g_store_overrun
+    $error("svr_transform: working store reused before the split has read it");
+  end
+  if (SPEC_WRITE_TIME + BINS - SPLIT_TIME > FRAME_CYCLES) begin : g_split_overlap
+    $error("svr_transform: split sequence longer than a frame");
+  end
+  if (4 * FFT_W > 64) begin : g_store_width
+    $error("svr_transform: two points of FFT_W bits do not fit a working store word");
+  end
+
+  localparam int CYCLE_W = $clog2(FRAME_CYCLES);
+
+  // PORT REGISTERS
+  logic                  rst_q;
+  logic                  sample_valid;
+  logic                  sample_start;
+  logic [3*SAMPLE_W-1:0] sample_data;
+  logic                  frame_start_q;
+  logic                  run_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+    sample_data <= in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      sample_valid <= 1'b0;
+      sample_start <= 1'b0;
+      frame_start_q <= 1'b0;
+      run_q <= 1'b0;
+    end else begin
+      sample_valid <= in_valid;
+      sample_start <= in_start;
+      frame_start_q <= frame_start;
+      run_q <= frame_run;
+    end
+  end
+
+  assign scan_out = 4'b0000;
+
+  // LOCAL TIME BASE
+  // frame_start_q is high in local cycle 1. f0_valid[d] tells whether F0 of frame (frame - d)
+  // carried a block; it shifts at the end of local cycle 1, when frame_block is known.
+  logic [CYCLE_W-1:0] cycle;
+  logic [2:0]         frame;
+  logic [6:0]         f0_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      cycle <= '0;
+      frame <= '0;
+      f0_valid <= '0;
+    end else begin
+      if (frame_start_q) begin
+        cycle <= CYCLE_W'(2);
+      end else if (cycle == CYCLE_W'(FRAME_CYCLES - 1)) begin
+        cycle <= '0;
+      end else begin
+        cycle <= cycle + 1'b1;
+      end
+      if (cycle == CYCLE_W'(FRAME_CYCLES - 1)) begin
+        frame <= frame + 1'b1;
+      end
+      if (cycle == CYCLE_W'(1)) begin
+        f0_valid <= {f0_valid[5:0], frame_block};
+      end
+    end
+  end
+
+  // Start pulse and block of a sequencer that begins at a fixed time after F0.
+  function automatic logic time_hit(input logic [CYCLE_W-1:0] now, input int start_time);
+    return now == CYCLE_W'(start_time % FRAME_CYCLES);
+  endfunction
+
+  function automatic logic [2:0] time_block(input logic [2:0] now_frame, input int start_time);
+    return now_frame - 3'(start_time / FRAME_CYCLES);
+  endfunction
+
+  function automatic logic time_valid(input logic [6:0] history, input int start_time);
+    int age;
+    age = start_time / FRAME_CYCLES;
+    if (start_time % FRAME_CYCLES >= 2) begin
+      return history[age];
+    end
+    return history[age - 1];
+  endfunction
+
+  logic       store_a_start;
+  logic       store_a_parity;
+  logic       store_a_valid;
+  logic       store_b_start;
+  logic       store_b_parity;
+  logic       store_b_valid;
+  logic       split_start;
+  logic [2:0] split_block;
+  logic       split_valid;
+  logic       cur_start;
+  logic [2:0] cur_block;
+  logic       del_start;
+  logic [2:0] del_block;
+
+  assign store_a_start = time_hit(cycle, STORE_A_TIME);
+  assign store_a_parity = frame[0] ^ 1'(STORE_A_TIME / FRAME_CYCLES);
+  assign store_a_valid = time_valid(f0_valid, STORE_A_TIME);
+  assign store_b_start = time_hit(cycle, STORE_B_TIME);
+  assign store_b_parity = frame[0] ^ 1'(STORE_B_TIME / FRAME_CYCLES);
+  assign store_b_valid = time_valid(f0_valid, STORE_B_TIME);
+  assign split_start = time_hit(cycle, SPLIT_TIME);
+  assign split_block = time_block(frame, SPLIT_TIME);
+  assign split_valid = time_valid(f0_valid, SPLIT_TIME);
+  assign cur_start = time_hit(cycle, CUR_READ_TIME);
+  assign cur_block = time_block(frame, CUR_READ_TIME);
+  assign del_start = time_hit(cycle, DEL_READ_TIME);
+  assign del_block = time_block(frame, DEL_READ_TIME);
+
+  // FRAMING AND BLOCK BUFFER
+  logic        buffer_wr_en;
+  logic [6:0]  buffer_wr_addr;
+  logic [63:0] buffer_wr_data;
+  logic        buffer_rd_en;
+  logic [6:0]  buffer_rd_addr;
+  logic [63:0] buffer_rd_data;
+  logic [1:0]  read_slot;
+
+  svr_xform_frame u_frame (
+    .clk(clk),
+    .rst_n(rst_q),
+    .sample_valid(sample_valid),
+    .sample_start(sample_start),
+    .sample_data(sample_data),
+    .run(run_q),
+    .frame_run(frame_run),
+    .first_cycle(cycle == '0),
+    .last_cycle(cycle == CYCLE_W'(FRAME_CYCLES - 1)),
+    .buffer_wr_en(buffer_wr_en),
+    .buffer_wr_addr(buffer_wr_addr),
+    .buffer_wr_data(buffer_wr_data),
+    .frame_block(frame_block),
+    .read_slot(read_slot),
+    .drop_early(stat_drop_early),
+    .drop_full(stat_drop_full),
+    .drop_stopped(stat_drop_stopped)
+  );
+
+  svr_rf_128x64 u_block_buffer (
+    .clk(clk),
+    .rd_en(buffer_rd_en),
+    .rd_addr(buffer_rd_addr),
+    .rd_data(buffer_rd_data),
+    .wr_en(buffer_wr_en),
+    .wr_addr(buffer_wr_addr),
+    .wr_half(2'b11),
+    .wr_data(buffer_wr_data)
+  );
+
+  // PIPELINE FEED
+  logic             fft_a_in_valid;
+  logic             fft_a_in_first;
+  logic [FFT_W-1:0] fft_a_in_re;
+  logic [FFT_W-1:0] fft_a_in_im;
+  logic             fft_b_in_valid;
+  logic             fft_b_in_first;
+  logic [FFT_W-1:0] fft_b_in_re;
+  logic [FFT_W-1:0] fft_b_in_im;
+
+  svr_xform_feed u_feed (
+    .clk(clk),
+    .rst_n(rst_q),
+    .start(frame_block),
+    .read_slot(read_slot),
+    .buffer_rd_en(buffer_rd_en),
+    .buffer_rd_addr(buffer_rd_addr),
+    .buffer_rd_data(buffer_rd_data),
+    .fft_a_valid(fft_a_in_valid),
+    .fft_a_first(fft_a_in_first),
+    .fft_a_re(fft_a_in_re),
+    .fft_a_im(fft_a_in_im),
+    .fft_b_valid(fft_b_in_valid),
+    .fft_b_first(fft_b_in_first),
+    .fft_b_re(fft_b_in_re),
+    .fft_b_im(fft_b_in_im)
+  );
+
+  // TRANSFORM PIPELINES
+  logic             fft_a_out_valid;
+  logic             fft_a_out_first;
+  logic [FFT_W-1:0] fft_a_out_re;
+  logic [FFT_W-1:0] fft_a_out_im;
+  logic             fft_b_out_valid;
+  logic             fft_b_out_first;
+  logic [FFT_W-1:0] fft_b_out_re;
+  logic [FFT_W-1:0] fft_b_out_im;
+
+  svr_fft32 u_fft_a (
+    .clk(clk),
+    .rst_n(rst_q),
+    .in_valid(fft_a_in_valid),
+    .in_first(fft_a_in_first),
+    .in_re(fft_a_in_re),
+    .in_im(fft_a_in_im),
+    .inverse(1'b0),
+    .scale(FWD_SCALE),
+    .out_valid(fft_a_out_valid),
+    .out_first(fft_a_out_first),
+    .out_re(fft_a_out_re),
+    .out_im(fft_a_out_im)
+  );
+
+  svr_fft32 u_fft_b (
+    .clk(clk),
+    .rst_n(rst_q),
+    .in_valid(fft_b_in_valid),
+    .in_first(fft_b_in_first),
+    .in_re(fft_b_in_re),
+    .in_im(fft_b_in_im),
+    .inverse(1'b0),
+    .scale(FWD_SCALE),
+    .out_valid(fft_b_out_valid),
+    .out_first(fft_b_out_first),
+    .out_re(fft_b_out_re),
+    .out_im(fft_b_out_im)
+  );
+
+  // WORKING STORES
+  logic        store_a_wr_en;
+  logic [5:0]  store_a_wr_addr;
+  logic [63:0] store_a_wr_data;
+  logic        store_b_wr_en;
+  logic [5:0]  store_b_wr_addr;
+  logic [63:0] store_b_wr_data;
+  logic        store_rd_en;
+  logic [5:0]  store_rd_addr;
+  logic [63:0] store_a_rd_data;
+  logic [63:0] store_b_rd_data;
+
+  svr_xform_store u_store (
+    .clk(clk),
+    .rst_n(rst_q),
+    .a_start(store_a_start),
+    .a_parity(store_a_parity),
+    .a_valid(store_a_valid),
+    .b_start(store_b_start),
+    .b_parity(store_b_parity),
+    .b_valid(store_b_valid),
+    .fft_a_valid(fft_a_out_valid),
+    .fft_a_first(fft_a_out_first),
+    .fft_a_re(fft_a_out_re),
+    .fft_a_im(fft_a_out_im),
+    .fft_b_valid(fft_b_out_valid),
+    .fft_b_first(fft_b_out_first),
+    .fft_b_re(fft_b_out_re),
+    .fft_b_im(fft_b_out_im),
+    .store_a_wr_en(store_a_wr_en),
+    .store_a_wr_addr(store_a_wr_addr),
+    .store_a_wr_data(store_a_wr_data),
+    .store_b_wr_en(store_b_wr_en),
+    .store_b_wr_addr(store_b_wr_addr),
+    .store_b_wr_data(store_b_wr_data)
+  );
+
+  svr_rf_64x64 u_store_a (
+    .clk(clk),
+    .rd_en(store_rd_en),
+    .rd_addr(store_rd_addr),
+    .rd_data(store_a_rd_data),
+    .wr_en(store_a_wr_en),
+    .wr_addr(store_a_wr_addr),
+    .wr_half(2'b11),
+    .wr_data(store_a_wr_data)
+  );
+
+  svr_rf_64x64 u_store_b (
+    .clk(clk),
+    .rd_en(store_rd_en),
+    .rd_addr(store_rd_addr),
+    .rd_data(store_b_rd_data),
+    .wr_en(store_b_wr_en),
+    .wr_addr(store_b_wr_addr),
+    .wr_half(2'b11),
+    .wr_data(store_b_wr_data)
+  );
+
+  // SPLIT
+  logic                  spec_wr_en;
+  logic                  spec_wr_array;
+  logic [6:0]            spec_wr_addr;
+  logic [SPEC_BUS_W-1:0] spec_wr_data;
+
+  svr_xform_split #(
+    .SPLIT_LATENCY(SPLIT_LATENCY)
+  ) u_split (
+    .clk(clk),
+    .rst_n(rst_q),
+    .start(split_start),
+    .block(split_block),
+    .valid(split_valid),
+    .store_rd_en(store_rd_en),
+    .store_rd_addr(store_rd_addr),
+    .store_a_rd_data(store_a_rd_data),
+    .store_b_rd_data(store_b_rd_data),
+    .spec_wr_en(spec_wr_en),
+    .spec_wr_array(spec_wr_array),
+    .spec_wr_addr(spec_wr_addr),
+    .spec_wr_data(spec_wr_data)
+  );
+
+  // SPECTRUM STORE AND BROADCAST
+  svr_xform_bcast u_bcast (
+    .clk(clk),
+    .rst_n(rst_q),
+    .spec_wr_en(spec_wr_en),
+    .spec_wr_array(spec_wr_array),
+    .spec_wr_addr(spec_wr_addr),
+    .spec_wr_data(spec_wr_data),
+    .cur_start(cur_start),
+    .cur_block(cur_block),
+    .del_start(del_start),
+    .del_block(del_block),
+    .spec_data(spec_data)
+  );
+
+endmodule

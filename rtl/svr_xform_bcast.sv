@@ -1,0 +1,153 @@
+// Spectrum arrays and the broadcast of current and delayed spectra in slot order.
+module svr_xform_bcast
+  import svr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  spec_wr_en,
+  input  logic                  spec_wr_array,
+  input  logic [6:0]            spec_wr_addr,
+  input  logic [SPEC_BUS_W-1:0] spec_wr_data,
+  input  logic                  cur_start,     // slot 0 read of the block in F2
+  input  logic [2:0]            cur_block,
+  input  logic                  del_start,     // slot 0 read of the block in F6
+  input  logic [2:0]            del_block,
+  output logic [SPEC_BUS_W-1:0] spec_data
+);
+
+  localparam int PHASE_W = $clog2(SLOT_CYCLES);
+
+  // READ STREAMS
+  // Each stream reads one bin per slot. Block b lives in array b[0], words {b[2:1], bin}.
+  logic               cur_active;
+  logic [PHASE_W-1:0] cur_phase;
+  logic [4:0]         cur_slot;
+  logic [2:0]         cur_block_q;
+  logic               cur_read;
+  logic               cur_array;
+  logic [6:0]         cur_addr;
+  logic               del_active;
+  logic [PHASE_W-1:0] del_phase;
+  logic [4:0]         del_slot;
+  logic [2:0]         del_block_q;
+  logic               del_read;
+  logic               del_array;
+  logic [6:0]         del_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_active <= 1'b0;
+      cur_phase <= '0;
+      cur_slot <= '0;
+      cur_block_q <= '0;
+      del_active <= 1'b0;
+      del_phase <= '0;
+      del_slot <= '0;
+      del_block_q <= '0;
+    end else begin
+      if (cur_start) begin
+        cur_active <= 1'b1;
+        cur_phase <= PHASE_W'(1);
+        cur_slot <= '0;
+        cur_block_q <= cur_block;
+      end else if (cur_active) begin
+        if (cur_phase == PHASE_W'(SLOT_CYCLES - 1)) begin
+          cur_phase <= '0;
+          cur_slot <= cur_slot + 1'b1;
+          if (cur_slot == 5'd31) begin
+            cur_active <= 1'b0;
+          end
+        end else begin
+          cur_phase <= cur_phase + 1'b1;
+        end
+      end
+      if (del_start) begin
+        del_active <= 1'b1;
+        del_phase <= PHASE_W'(1);
+        del_slot <= '0;
+        del_block_q <= del_block;
+      end else if (del_active) begin
+        if (del_phase == PHASE_W'(SLOT_CYCLES - 1)) begin
+          del_phase <= '0;
+          del_slot <= del_slot + 1'b1;
+          if (del_slot == 5'd31) begin
+            del_active <= 1'b0;
+          end
+        end else begin
+          del_phase <= del_phase + 1'b1;
+        end
+      end
+    end
+  end
+
+  assign cur_read = cur_start | (cur_active & (cur_phase == '0));
+  assign cur_array = cur_start ? cur_block[0] : cur_block_q[0];
+  assign cur_addr = cur_start ? {cur_block[2:1], 5'd0} : {cur_block_q[2:1], slot_bin(cur_slot)};
+  assign del_read = del_start | (del_active & (del_phase == '0));
+  assign del_array = del_start ? del_block[0] : del_block_q[0];
+  assign del_addr = del_start ? {del_block[2:1], 5'd0} : {del_block_q[2:1], slot_bin(del_slot)};
+
+  // SPECTRUM ARRAYS
+  logic [63:0] rd_data [2];
+
+  for (genvar a = 0; a < 2; a++) begin : g_array
+    logic       rd_cur;
+    logic       rd_del;
+
+    assign rd_cur = cur_read & (cur_array == 1'(a));
+    assign rd_del = del_read & (del_array == 1'(a));
+
+    svr_rf_128x64 u_spectrum (
+      .clk(clk),
+      .rd_en(rd_cur | rd_del),
+      .rd_addr(rd_cur ? cur_addr : del_addr),
+      .rd_data(rd_data[a]),
+      .wr_en(spec_wr_en & (spec_wr_array == 1'(a))),
+      .wr_addr(spec_wr_addr),
+      .wr_half(2'b11),
+      .wr_data(64'(spec_wr_data))
+    );
+  end
+
+  // OUTPUT
+  // Cycles that carry no spectrum drive zero.
+  logic [2:0] cur_pending;
+  logic [2:0] cur_from;
+  logic [2:0] del_pending;
+  logic [2:0] del_from;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_pending <= '0;
+      del_pending <= '0;
+      cur_from <= '0;
+      del_from <= '0;
+      spec_data <= '0;
+    end else begin
+      cur_pending <= {cur_pending[1:0], cur_read};
+      cur_from <= {cur_from[1:0], cur_array};
+      del_pending <= {del_pending[1:0], del_read};
+      del_from <= {del_from[1:0], del_array};
+      if (cur_pending[2]) begin
+        spec_data <= rd_data[cur_from[2]][SPEC_BUS_W-1:0];
+      end else if (del_pending[2]) begin
+        spec_data <= rd_data[del_from[2]][SPEC_BUS_W-1:0];
+      end else begin
+        spec_data <= '0;
+      end
+    end
+  end
+
+  // The streams are offset by a cycle count that is not a multiple of the slot, so they never
+  // read in one cycle and the output never has to drop one of them.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cur_read && del_read));
+    end
+  end
+
+  logic [63:SPEC_BUS_W] unused_high [2];
+  assign unused_high[0] = rd_data[0][63:SPEC_BUS_W];
+  assign unused_high[1] = rd_data[1][63:SPEC_BUS_W];
+
+endmodule

@@ -1,0 +1,146 @@
+// Input block framing, block buffer writes and the choice of the block that enters F0.
+module svr_xform_frame
+  import svr_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  sample_valid,
+  input  logic                  sample_start,
+  input  logic [3*SAMPLE_W-1:0] sample_data,
+  input  logic                  run,             // frame_run one cycle late
+  input  logic                  frame_run,       // port, read in local cycle 0
+  input  logic                  first_cycle,
+  input  logic                  last_cycle,
+  output logic                  buffer_wr_en,
+  output logic [6:0]            buffer_wr_addr,
+  output logic [63:0]           buffer_wr_data,
+  output logic                  frame_block,
+  output logic [1:0]            read_slot,
+  output logic                  drop_early,
+  output logic                  drop_full,
+  output logic                  drop_stopped
+);
+
+  // SLOT STATE
+  // Blocks take the four slots in ring order. The filling block always uses fill_slot. A complete
+  // block is ready until it enters F0 and busy until the end of its F0 frame, and oldest_slot is
+  // the oldest block that has not entered F0.
+  logic                  run_last;
+  logic                  restart;
+  logic                  filling;
+  logic [5:0]            sample_index;
+  logic [3*SAMPLE_W-1:0] even_sample;
+  logic [1:0]            fill_slot;
+  logic [1:0]            oldest_slot;
+  logic [3:0]            busy;
+  logic [3:0]            ready;
+  logic                  candidate_valid;
+  logic [1:0]            candidate_slot;
+  logic                  reading;
+  logic                  enter;
+  logic                  new_block;
+  logic                  new_sample;
+
+  assign restart = run & ~run_last;
+  assign new_block = sample_valid & sample_start;
+  assign new_sample = sample_valid & ~sample_start & filling & ~restart;
+
+  // frame_run goes straight into this decision, because frame_block must be out in local cycle 1.
+  // The block entering in the first running frame after a stop would be flushed, so run (the
+  // previous frame's value in cycle 0) must be high too.
+  assign enter = first_cycle & frame_run & run & candidate_valid;
+
+  // BUFFER WRITE
+  // A word holds samples 2n and 2n+1, so it is written with the odd sample.
+  assign buffer_wr_en = new_sample & sample_index[0];
+  assign buffer_wr_addr = {fill_slot, sample_index[5:1]};
+  assign buffer_wr_data = {16'h0000, sample_data, even_sample};
+
+  always_ff @(posedge clk) begin
+    if (sample_valid && (sample_start || !sample_index[0])) begin
+      even_sample <= sample_data;
+    end
+  end
+
+  // FRAMING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_last <= 1'b0;
+      filling <= 1'b0;
+      sample_index <= '0;
+      fill_slot <= '0;
+      oldest_slot <= '0;
+      busy <= '0;
+      ready <= '0;
+      candidate_valid <= 1'b0;
+      candidate_slot <= '0;
+      reading <= 1'b0;
+      read_slot <= '0;
+      frame_block <= 1'b0;
+      drop_early <= 1'b0;
+      drop_full <= 1'b0;
+      drop_stopped <= 1'b0;
+    end else begin
+      run_last <= run;
+      frame_block <= enter;
+      drop_early <= 1'b0;
+      drop_full <= 1'b0;
+      drop_stopped <= 1'b0;
+
+      // entry at the frame boundary
+      if (last_cycle) begin
+        candidate_valid <= ready[oldest_slot];
+        candidate_slot <= oldest_slot;
+      end
+      if (first_cycle) begin
+        if (reading) begin
+          busy[read_slot] <= 1'b0;
+        end
+        reading <= enter;
+        if (enter) begin
+          read_slot <= candidate_slot;
+          ready[candidate_slot] <= 1'b0;
+          oldest_slot <= candidate_slot + 1'b1;
+        end
+      end
+
+      // restart flush
+      if (restart) begin
+        filling <= 1'b0;
+        fill_slot <= '0;
+        oldest_slot <= '0;
+        busy <= '0;
+        ready <= '0;
+      end
+
+      // block start
+      if (new_block) begin
+        if (filling && !restart) begin
+          drop_early <= 1'b1;
+        end
+        if (!run) begin
+          drop_stopped <= 1'b1;
+          filling <= 1'b0;
+        end else if (busy[fill_slot] && !restart) begin
+          drop_full <= 1'b1;
+          filling <= 1'b0;
+        end else begin
+          filling <= 1'b1;
+          sample_index <= 6'd1;
+        end
+      end
+
+      // samples of the filling block
+      if (new_sample) begin
+        sample_index <= sample_index + 1'b1;
+        if (sample_index == 6'd63) begin
+          filling <= 1'b0;
+          busy[fill_slot] <= 1'b1;
+          ready[fill_slot] <= 1'b1;
+          fill_slot <= fill_slot + 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
