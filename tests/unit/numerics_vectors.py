@@ -125,7 +125,7 @@ def pair_inputs(rng, count, k_max):
     pairs = []
     for k in range(k_max + 1):
         for value in extreme_points(rng, 4, width):
-            pairs.append((k, value, (value[0], -value[1])))
+            pairs.append((k, value, (value[0], sn.sat(-value[1], width))))
             pairs.append((k, value, value))
     while len(pairs) < count:
         kind = rng.randrange(3)

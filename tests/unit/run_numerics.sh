@@ -1,0 +1,48 @@
+#!/bin/bash
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${NUMERICS_BUILD:-$root/build/numerics}
+cd "$root"
+mkdir -p "$build"
+
+# RTL LINT
+common="rtl/svr_pkg.sv rtl/svr_twiddle_rom.sv rtl/svr_twiddle_mult.sv"
+verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_fft_stage.sv rtl/svr_fft32.sv
+verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_fft_split.sv
+verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_ifft_pre.sv
+
+# VECTORS
+# The folder is rebuilt on every run, so that a stale set never hides a change of the model.
+if [ "${NUMERICS_KEEP_VECTORS:-0}" != 1 ]; then
+  rm -rf "$build/vectors"
+  python3 tests/unit/numerics_vectors.py "$build/vectors" --seed "${NUMERICS_SEED:-1}"
+fi
+
+# BUILD
+verilator --binary --top-module tb_svr_fft32 -Mdir "$build/fft32" \
+  $common rtl/svr_fft_stage.sv rtl/svr_fft32.sv tests/unit/tb_svr_fft32.sv > "$build/fft32.build.log"
+verilator --binary --top-module tb_svr_fft_split -Mdir "$build/split_spec" -GERROR=0 \
+  $common rtl/svr_fft_split.sv tests/unit/tb_svr_fft_split.sv > "$build/split_spec.build.log"
+verilator --binary --top-module tb_svr_fft_split -Mdir "$build/split_espec" -GERROR=1 \
+  $common rtl/svr_fft_split.sv tests/unit/tb_svr_fft_split.sv > "$build/split_espec.build.log"
+verilator --binary --top-module tb_svr_ifft_pre -Mdir "$build/ifft_pre" \
+  $common rtl/svr_ifft_pre.sv tests/unit/tb_svr_ifft_pre.sv > "$build/ifft_pre.build.log"
+
+# RUN
+failed=0
+run() {
+  local name=$1
+  shift
+  if "$@" > "$build/$name.log" 2>&1 && grep -q "^PASS" "$build/$name.log"; then
+    grep "^PASS" "$build/$name.log"
+  else
+    grep -E "MISMATCH|FAIL|Error" "$build/$name.log" || echo "FAIL: $name gave no verdict"
+    failed=1
+  fi
+}
+run fft32 "$build/fft32/Vtb_svr_fft32" +vectors="$build/vectors"
+run split_spec "$build/split_spec/Vtb_svr_fft_split" +vectors="$build/vectors/split_spec"
+run split_espec "$build/split_espec/Vtb_svr_fft_split" +vectors="$build/vectors/split_espec"
+run ifft_pre "$build/ifft_pre/Vtb_svr_ifft_pre" +vectors="$build/vectors/ifft_pre"
+exit $failed
