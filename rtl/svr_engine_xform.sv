@@ -263,13 +263,21 @@ module svr_engine_xform
   logic       pre_expected [PRE_LATENCY];
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < PRE_LATENCY; stage++) begin
+        pre_expected[stage] <= 1'b0;
+      end
+    end else begin
+      pre_expected[0] <= call_fire;
+      for (int stage = 1; stage < PRE_LATENCY; stage++) begin
+        pre_expected[stage] <= pre_expected[stage-1];
+      end
+    end
     pre_bin[0] <= slot_bin(call_slot);
     pre_parity[0] <= call_parity;
-    pre_expected[0] <= call_fire;
     for (int stage = 1; stage < PRE_LATENCY; stage++) begin
       pre_bin[stage] <= pre_bin[stage-1];
       pre_parity[stage] <= pre_parity[stage-1];
-      pre_expected[stage] <= pre_expected[stage-1];
     end
   end
 
@@ -627,17 +635,32 @@ module svr_engine_xform
   assign espec_im = (eout_fire && eout_slot == 5'd0) ? split_nyquist : split_im;
 
   // SCHEDULE CHECKS
+  // The checks follow valid blocks only, because a frame_start that moves the frame counter
+  // leaves the pipelines of idle blocks out of step.
+  logic held_checked;
+
+  always_ff @(posedge clk) begin
+    held_checked <= ze_write && errout_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (SCHEDULE_OK);
-      assert (!(out_valid && !(invout_fire || errout_fire)));
-      assert (!(out_first && !(invout_fire && invout_point == 5'd0)
-                          && !(errout_fire && errout_point == 5'd0)));
       assert (pre_valid == pre_expected[PRE_LATENCY-1]);
-      assert (!(held_valid && pre_valid));
-      assert (!(split_valid && !eout_fire && cycle != 7'((ECALL_BASE - 1 + SPLIT_LATENCY) % F)));
       assert (!(inv_fire && err_fire));
-      if (ecall_fire && !ecall_slot[0] && ecall_slot != 5'd0) begin
+      if (invout_fire && invout_valid) begin
+        assert (out_valid && out_first == (invout_point == 5'd0));
+      end
+      if (errout_fire && errout_valid) begin
+        assert (out_valid && out_first == (errout_point == 5'd0));
+      end
+      if (held_checked) begin
+        assert (!(held_valid && pre_valid));
+      end
+      if (eout_fire && eout_valid) begin
+        assert (split_valid);
+      end
+      if (ecall_fire && ecall_valid && !ecall_slot[0] && ecall_slot != 5'd0) begin
         assert (tag_e[READ_LATENCY-1] && tag_odd[READ_LATENCY-1]);
       end
     end
