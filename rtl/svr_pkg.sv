@@ -41,11 +41,6 @@ package svr_pkg;
   localparam int SPEC_CUR_CYCLE = 8;             // current spectrum of slot s at SLOT_CYCLES*s + 8
   localparam int SPEC_TOP_STAGES = 3;            // top registers from transform to engine ports
 
-  // Slice-pin latencies, used by the model and the testbench.
-  localparam int RESET_TO_FRAME = 10;            // first clk edge with rst_n high to frame 0, cycle 0
-  localparam int BLOCK_READY_CYCLE = 56;         // last sample at the pins by this frame cycle: F0 next frame
-  localparam int OUT_LATENCY = 16;               // start of F4 to out_start, frame cycles at the pins
-
   // ENGINE
   localparam int SOFT_CYCLE = 20;                // first soft sample, engine-local cycle of the F4 frame
   localparam int JOB_STAGES = 6;                 // engine jobs tracked, F2 to one frame past F6
@@ -67,6 +62,13 @@ package svr_pkg;
   // TRANSFORM
   // A block whose last sample is at the transform ports by this local cycle enters F0 in the next frame.
   localparam int XFORM_READY_CYCLE = FRAME_CYCLES - 3;
+
+  // SLICE PINS
+  // Latencies at the slice pins, used by the model and the testbench. The top adds two
+  // input stages before the transform and three stages from the engines to out_*.
+  localparam int RESET_TO_FRAME = 10;            // first clk edge with rst_n high to frame 0, cycle 0
+  localparam int BLOCK_READY_CYCLE = XFORM_READY_CYCLE - 2;  // last sample by this frame cycle: F0 next frame
+  localparam int OUT_LATENCY = SOFT_CYCLE + 3;   // start of F4 to out_start, frame cycles at the pins
 
   // SLOT ORDER
   // Bins are processed in pair order 0, 16, 1, 31, 2, 30, ... 15, 17.
