@@ -14,8 +14,8 @@ CASES = ROOT / 'tests' / 'cases'
 
 CLK_NS = 0.941
 PCLK_NS = 10.0
-RST_CLK_CYCLES = 64
-RST_APB_CYCLES = 4
+RST_CLK_CYCLES = 48
+RST_APB_CYCLES = 2
 REG_WINDOW = 16
 LEVEL = 20
 MU = 1
@@ -100,7 +100,7 @@ class Case:
         return op
 
     def apb_reset_cycles(self, length):
-        return math.ceil((length + 1) * PCLK_NS / CLK_NS)
+        return sm.apb_reset_cycles(length)
 
     def write(self, addr, data, cycle=None, strb=0xF):
         return self.add(Op(self.cursor if cycle is None else cycle, sm.WRITE, addr, data, strb))
@@ -204,7 +204,7 @@ class Case:
         for op in self.ops:
             word = (op.cycle << 96) | (op.kind << 92) | ((op.addr & 0xFFF) << 80) | ((op.strb & 0xF) << 76)
             if op.kind in (sm.WRITE, sm.READ):
-                word |= op.pslverr << 72
+                word |= (op.free << 73) | (op.pslverr << 72)
             if op.kind == sm.WRITE:
                 word |= (op.data & 0xFFFFFFFF) << 32
             elif op.kind in (sm.READ, sm.POLL):

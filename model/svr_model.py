@@ -25,6 +25,7 @@ APB_MIN = 21                # setup, access and at least one wait state
 APB_LAND = 4
 APB_REACH = 32
 APB_OP = 112                # about ten pclk periods, weight accesses included
+CUT_END = 58                # a transfer cut by rst_n has ended this long after the fall
 FLAG_SET = 10               # an access started this soon after a reset ends surely gets pslverr
 FLAG_CLEAR = 48             # and one started later than this is surely served
 REG_MARGIN = 2
@@ -46,6 +47,11 @@ FRAME_SAMPLED = {CTRL, SLICER, STEP, MON_CTRL}
 
 # OPERATION KINDS
 END, WRITE, READ, POLL, RESET_CLK, RESET_APB, READ_EITHER = range(7)
+
+
+def apb_reset_cycles(length):
+    """Case cycles from a presetn pulse's start cycle to the cycle in which it has surely ended."""
+    return -(-(length + 1) * 10000 // 941)
 
 
 class Ambiguous(Exception):
@@ -73,7 +79,8 @@ class Op:
     rdata: int = 0
     mask: int = 0
     other: int = 0
-    note: str = ''
+    free: int = 0
+    cuts: bool = False
 
 
 @dataclass
@@ -194,8 +201,8 @@ class SliceModel:
         self.op_end_late = 0
         self.apb_blocked_until = -(1 << 40)
 
-        for op in ops:
-            self.do_op(op)
+        for index, op in enumerate(ops):
+            self.do_op(op, ops[index + 1:])
 
         last = max([s.cycle for s in self.samples] + [self.op_end_late, 0])
         if end_cycle is None:
@@ -308,6 +315,8 @@ class SliceModel:
         # F2 apply
         block = self.blocks.get(f - 2)
         if block is not None:
+            if self.weight_either:
+                raise Ambiguous(f'frame {f} applies a weight left old-or-new by a cut write')
             for t in range(4):
                 block.y[t] = self.inverse(self.apply(t, block.spectra))
 
@@ -398,18 +407,17 @@ class SliceModel:
 
     # APB AND RESETS
 
-    def do_op(self, op):
+    def do_op(self, op, later=()):
         if op.kind in (RESET_CLK, RESET_APB):
-            if op.cycle < self.op_end_late:
-                raise Ambiguous(f'reset at {op.cycle} may wait for an APB operation ending by {self.op_end_late}')
+            if op.cycle < self.op_end_late and not (op.kind == RESET_CLK and op.cuts):
+                raise Ambiguous(f'reset at {op.cycle} meets an APB operation ending by {self.op_end_late}')
             self.advance(op.cycle - 1)
             if op.kind == RESET_CLK:
                 self.reset_clk(op.cycle, op.length)
                 end = op.cycle + op.length
             else:
-                end = op.cycle + (op.length * 10000 + 940) // 941 + 12
+                end = op.cycle + apb_reset_cycles(op.length)
             self.apb_blocked_until = max(self.apb_blocked_until, end)
-            self.op_end_early = self.op_end_late = end
             return
         if op.kind == END:
             return
@@ -417,6 +425,19 @@ class SliceModel:
         start_early = max(op.cycle, self.op_end_early)
         start_late = max(op.cycle, self.op_end_late)
         land_early, land_late = start_early + APB_LAND, start_late + APB_REACH
+
+        # a transfer cut by rst_n
+        cut = None
+        for other in later:
+            if other.kind == RESET_CLK and other.cycle < start_late + APB_OP:
+                cut = other
+                break
+            if other.kind not in (RESET_APB,):
+                break
+        if cut is not None:
+            self.cut_transfer(op, cut, start_early, start_late, land_early)
+            return
+
         self.advance(land_late)
 
         if start_early <= self.apb_blocked_until + FLAG_CLEAR:
@@ -457,6 +478,25 @@ class SliceModel:
             return
         self.op_end_early = start_early + APB_MIN
         self.op_end_late = start_late + APB_OP
+
+    def cut_transfer(self, op, reset, start_early, start_late, land_early):
+        fall = reset.cycle
+        reset.cuts = True
+        if self.blocks or self.buffer or self.receiving:
+            raise Ambiguous(f'transfer at {op.cycle} is cut by rst_n while blocks are in flight')
+        self.advance(min(land_early, fall - 1))
+        op.pslverr = 1
+        op.mask = 0
+        self.op_end_early = min(start_early + APB_MIN, fall)
+        self.op_end_late = fall + CUT_END
+        if fall <= land_early or start_early <= self.apb_blocked_until + FLAG_CLEAR:
+            return
+        op.free = 1
+        if op.kind == WRITE and self.is_weight(op.addr) and op.strb == 0xF and self.stopped_over(land_early, fall):
+            index = (op.addr - WEIGHT_BASE) // 4
+            self.weight_either[index] = signed(op.data, self.p['WEIGHT_W'])
+        elif op.kind == POLL:
+            raise Ambiguous(f'poll at {op.cycle} cut by rst_n')
 
     def history_for(self, addr):
         if addr in self.history:
