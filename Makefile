@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+
+include flow/partitions.mk
+
+LEVELS := svr_bin_engine svr_transform svr_slice
+PYTHON ?= python3
+
+# TOP FLOW
+# The top places the partitions from their abstracts, so its floorplan waits for their views.
+TOP_BUILD ?= $(PARTITION_BUILD)
+TOP_CORES ?= 3
+top_work := $(abspath $(TOP_BUILD)/svr_slice)
+top_results := $(top_work)/results/asap7/svr_slice/base
+top_orfs = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/svr_slice/config.mk) \
+  WORK_HOME=$(top_work) \
+  PARTITION_VIEWS=$(abspath $(PARTITION_BUILD)) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+  NUM_CORES=$(TOP_CORES)
+
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/svr_slice/, floorplan.tcl pdn.tcl) constraints/svr_slice.sdc
+PARTITION_VIEW_FILES := $(foreach level,svr_bin_engine svr_transform,\
+  $(PARTITION_BUILD)/$(level)/views/$(level).lef \
+  $(foreach corner,slow typical fast,$(PARTITION_BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+.PHONY: svr_slice-synth svr_slice-views-ready svr_slice-floorplan svr_slice-place svr_slice-cts \
+  svr_slice-route svr_slice-final svr_slice-clean
+
+svr_slice-synth:
+	$(top_orfs) $(top_results)/1_2_yosys.v
+
+svr_slice-views-ready:
+	@missing=0; for view in $(PARTITION_VIEW_FILES); do \
+	  if [ ! -s $$view ]; then echo "svr_slice: partition view $$view is missing (make <partition>-views)"; missing=1; fi; \
+	done; exit $$missing
+
+svr_slice-floorplan: svr_slice-views-ready
+	$(call drop_if_stale,$(top_results)/2_1_floorplan.odb,flow/svr_slice/config.mk $(TOP_FLOORPLAN_HOOKS) $(PARTITION_VIEW_FILES))
+	$(top_orfs) floorplan
+
+svr_slice-place: svr_slice-floorplan
+	$(top_orfs) place
+
+svr_slice-cts: svr_slice-place
+	$(top_orfs) cts
+
+svr_slice-route: svr_slice-cts
+	$(top_orfs) route
+
+svr_slice-final: svr_slice-route
+	$(top_orfs) finish
+
+svr_slice-clean:
+	rm -rf $(top_work)
+
+# HAND-OFF VIEWS
+# Each view is written from the level's final database. A level without one stops here.
+VIEW_DIR ?= build/views
+
+.PHONY: views $(addsuffix -handoff,$(LEVELS))
+
+views: $(addsuffix -handoff,$(LEVELS))
+
+$(addsuffix -handoff,$(LEVELS)): %-handoff:
+	@results=$(PARTITION_BUILD)/$*/results/asap7/$*/base; \
+	for file in 6_final.odb 6_final.gds 6_final.v 6_final.sdc 6_final.spef; do \
+	  if [ ! -s $$results/$$file ]; then echo "$*: no routed database yet ($$results/$$file is missing)"; exit 1; fi; \
+	done; \
+	mkdir -p $(VIEW_DIR)/$*; \
+	cp $$results/6_final.gds $(VIEW_DIR)/$*/$*.gds; \
+	cp $$results/6_final.v $(VIEW_DIR)/$*/$*.v; \
+	cp $$results/6_final.sdc $(VIEW_DIR)/$*/$*.sdc; \
+	cp $$results/6_final.spef $(VIEW_DIR)/$*/$*.spef; \
+	if [ $* != svr_slice ]; then cp $(PARTITION_BUILD)/$*/views/$*.lef $(PARTITION_BUILD)/$*/views/$*_*.lib $(VIEW_DIR)/$*/; fi
+
+# SIGN-OFF
+# Every level is built to GDS, partitions first, then judged whole.
+.PHONY: signoff signoff-partitions signoff-top
+
+signoff: signoff-partitions signoff-top
+
+signoff-partitions: svr_bin_engine-final svr_transform-final svr_bin_engine-views svr_transform-views
+	signoff run signoff/svr_bin_engine.toml
+	signoff run signoff/svr_transform.toml
+
+signoff-top: signoff-partitions svr_slice-final
+	signoff run signoff/svr_slice.toml
+
+# CI
+# Each step runs even when an earlier one fails, and the summary lists every failed step.
+CI_STEPS := ci-bench ci-unit ci-model ci-flow ci-synth ci-early ci-floorplan
+CI_OUT := build/signoff-ci
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-bench:
+	signoff run signoff/svr_slice.toml --only lock,design,bench --out $(CI_OUT)/bench
+
+ci-unit:
+	@scripts=(tests/unit/run_*.sh); \
+	if [ ! -e "$${scripts[0]}" ]; then echo "ci-unit: no unit bench script under tests/unit"; exit 1; fi; \
+	status=0; \
+	for script in "$${scripts[@]}"; do \
+	  echo "--- $$script"; \
+	  if bash $$script; then echo "--- $$script passed"; else echo "--- $$script FAILED"; status=1; fi; \
+	done; \
+	exit $$status
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+
+ci-flow: svr_bin_engine-gplace
+	GATE_ODB=3_3_place_gp.odb $(call partition_orfs,svr_bin_engine) run \
+	  RUN_SCRIPT=$(abspath scripts/flow_gate.tcl) RUN_LOG_NAME_STEM=flow_gate
+
+ci-synth: svr_transform-synth svr_slice-synth
+
+ci-early:
+	@status=0; \
+	signoff run signoff/svr_bin_engine.toml --early $(call partition_results,svr_bin_engine)/3_3_place_gp.odb --out $(CI_OUT)/early_svr_bin_engine || status=1; \
+	signoff run signoff/svr_transform.toml --early $(call partition_results,svr_transform)/1_2_yosys.v --out $(CI_OUT)/early_svr_transform || status=1; \
+	signoff run signoff/svr_slice.toml --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/early_svr_slice || status=1; \
+	exit $$status
+
+ci-floorplan:
+	@checker=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	if [ -z "$$checker" ]; then echo "ci-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
+	case $$checker in \
+	  *.tcl) openroad -no_init -exit $$checker $(call partition_results,svr_bin_engine)/3_3_place_gp.odb ;; \
+	  *.py) $(PYTHON) $$checker $(call partition_results,svr_bin_engine)/3_3_place_gp.odb ;; \
+	esac

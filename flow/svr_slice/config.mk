@@ -1,0 +1,44 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/svr_slice
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build
+
+export PLATFORM = asap7
+export DESIGN_NAME = svr_slice
+export DESIGN_NICKNAME = svr_slice
+
+# SOURCES
+# The partitions are read for their ports only and placed from their abstracts. The
+# array models stand in the list only so that the partitions' RTL elaborates.
+TOP_RTL = $(PROJECT_ROOT)/rtl/svr_pkg.sv \
+  $(filter-out $(PROJECT_ROOT)/rtl/svr_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/svr_*.sv)) \
+  $(wildcard $(PROJECT_ROOT)/rtl/macros/fakeregfile_*.sv)
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = svr_bin_engine svr_transform
+export SDC_FILE = $(PROJECT_ROOT)/constraints/svr_slice.sdc
+# ORFS unsets SDC_FILE after synthesis, and the tree hook sources the file again
+export TOP_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+ENGINE_VIEWS = $(PARTITION_VIEWS)/svr_bin_engine/views/svr_bin_engine
+TRANSFORM_VIEWS = $(PARTITION_VIEWS)/svr_transform/views/svr_transform
+# Synthesis needs no views, so they join only once the partitions have written them.
+ifneq ($(wildcard $(ENGINE_VIEWS).lef),)
+export ADDITIONAL_LEFS = $(ENGINE_VIEWS).lef $(TRANSFORM_VIEWS).lef
+export ADDITIONAL_LIBS = $(ENGINE_VIEWS)_slow.lib $(TRANSFORM_VIEWS)_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)_slow.lib $(TRANSFORM_VIEWS)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)_fast.lib $(TRANSFORM_VIEWS)_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/svr_bin_engine/results/asap7/svr_bin_engine/base/6_final.gds \
+  $(PARTITION_VIEWS)/svr_transform/results/asap7/svr_transform/base/6_final.gds
+endif
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The monitors' squares and sums want the same mapping as the partitions' multipliers.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
