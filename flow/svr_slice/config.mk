@@ -42,3 +42,4 @@ export GDS_ALLOW_EMPTY = fake.*
 # The monitors' squares and sums want the same mapping as the partitions' multipliers.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
