@@ -1,5 +1,4 @@
 #!/bin/bash
-# Lints the transform partition, then runs its unit bench at M = 3 and M = 2 against the model.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -27,7 +26,7 @@ for m in 3 2; do
   grep -q "localparam int M = $m;" "$work/svr_pkg.sv"
   verilator --binary --assert -Wno-fatal --top-module tb_svr_transform -Mdir "$work/obj" \
     "$work/svr_pkg.sv" $sources tests/unit/transform/tb_svr_transform.sv > "$work/build.log" 2>&1
-  for profile in random full_rate; do
+  for profile in random full_rate reset; do
     case="$work/$profile"
     rm -rf "$case"
     python3 tests/unit/transform/transform_vectors.py gen "$case" --pkg "$work/svr_pkg.sv" \

@@ -1,8 +1,3 @@
-"""Stimulus and port-level expectations for the transform partition's unit bench.
-
-gen:   write stim.hex (one word per cycle) and expect.json for a random run.
-check: compare the bench's dump against expect.json, exit 1 on any difference.
-"""
 import argparse
 import json
 import random
@@ -15,6 +10,8 @@ import svr_numerics as sn  # noqa: E402
 
 START_CYCLE = 24          # first frame_start after the initial reset
 RESET_CYCLES = 6
+RESET_TO_FRAME = 10       # rst_n high to the next frame_start after a later reset
+RESET_LENGTH = 48
 
 
 def slot_bin(slot):
@@ -30,29 +27,14 @@ def signed8(value):
 
 
 # STIMULUS
+# A run is one or two segments. Each has its own frame_start phase and frame_run list; a second
+# segment follows a reset of RESET_LENGTH cycles in the middle of a frame.
 
-def make_stimulus(rng, frames, frame_cycles, profile):
-    """Per-cycle input stream and the frame_run value of every frame."""
-    cycles = START_CYCLE + frames * frame_cycles
-    stream = [(0, 0, 0)] * cycles
-    run = []
-    for frame in range(frames):
-        if frame < 2:
-            run.append(0)
-        elif profile["stop"][0] <= frame < profile["stop"][1]:
-            run.append(0)
-        else:
-            run.append(1)
-
-    t = RESET_CYCLES + 2
-    end = cycles - 8 * frame_cycles
+def make_traffic(rng, stream, begin, end, frame_cycles, profile):
+    t = begin
     while t < end:
-        kind = rng.random()
         gap = rng.choice(profile["gaps"])
-        if kind < profile["early"]:
-            length = rng.randint(1, 63)
-        else:
-            length = 64
+        length = rng.randint(1, 63) if rng.random() < profile["early"] else 64
         for index in range(length):
             while rng.random() < gap:
                 t += 1
@@ -73,32 +55,70 @@ def make_stimulus(rng, frames, frame_cycles, profile):
                 elif rng.random() < 0.02:
                     stream[t] = (0, 1, rng.getrandbits(24))    # start without valid
                 t += 1
-    return stream, run
+
+
+def make_run(frames, stop):
+    return [0 if frame < 2 or stop[0] <= frame < stop[1] else 1 for frame in range(frames)]
+
+
+def make_stimulus(rng, frames, frame_cycles, profile):
+    cycles = START_CYCLE + frames * frame_cycles
+    stream = [(0, 0, 0)] * cycles
+    reset_frame = profile.get("reset_frame")
+    if reset_frame is None:
+        segments = [{"begin": 0, "start": START_CYCLE, "end": cycles,
+                     "run": make_run(frames, profile["stop"])}]
+        make_traffic(rng, stream, RESET_CYCLES + 2, cycles - 8 * frame_cycles, frame_cycles, profile)
+        return stream, segments
+
+    # The second segment starts with samples in the first cycles after the reset: the first is
+    # lost to the partition's own reset register, the second is dropped as stopped.
+    reset_at = START_CYCLE + reset_frame * frame_cycles + frame_cycles // 2
+    release = reset_at + RESET_LENGTH
+    restart = release + RESET_TO_FRAME
+    segments = [
+        {"begin": 0, "start": START_CYCLE, "end": reset_at,
+         "run": make_run(reset_frame + 1, profile["stop"])},
+        {"begin": release + 1, "start": restart, "end": cycles,
+         "run": make_run((cycles - restart) // frame_cycles + 1, (0, 0))},
+    ]
+    make_traffic(rng, stream, RESET_CYCLES + 2, reset_at - 4, frame_cycles, profile)
+    stream[release] = (1, 1, 0x010203)
+    stream[release + 1] = (1, 1, 0x040506)
+    make_traffic(rng, stream, restart + 2 * frame_cycles, cycles - 8 * frame_cycles, frame_cycles,
+                 profile)
+    return stream, segments
+
+
+def reset_low(t, segments):
+    if t < RESET_CYCLES:
+        return True
+    return any(seg["begin"] - 1 - RESET_LENGTH <= t < seg["begin"] - 1 for seg in segments[1:])
 
 
 # PORT-LEVEL MODEL
 
-def expected_ports(stream, run, frame_cycles, pkg):
-    """Frame entries, drop pulses and broadcast words at the transform ports."""
+def expected_segment(stream, segment, frame_cycles, pkg):
+    """Frame entries, drop pulses and broadcast words of one segment."""
     slot_cycles = pkg["SLOT_CYCLES"]
     ready_cycle = pkg["XFORM_READY_CYCLE"]
-    cycles = len(stream)
+    begin, base, end, run = segment["begin"], segment["start"], segment["end"], segment["run"]
 
     def frame_of(t):
-        if t < START_CYCLE:
+        if t < base:
             return -1, 0
-        return (t - START_CYCLE) // frame_cycles, (t - START_CYCLE) % frame_cycles
+        return (t - base) // frame_cycles, (t - base) % frame_cycles
 
     def run_of(frame):
         return run[frame] if 0 <= frame < len(run) else 0
 
-    blocks = []            # complete blocks: samples, eligible frame, entry frame
+    blocks = []            # complete blocks: samples, last cycle, eligible frame, F0 frame
     filling = None
     drops = {}
     entries = {}
-    waiting = []           # indices of complete blocks not yet in F0
+    waiting = []           # complete blocks not yet in F0, oldest first
 
-    for t in range(cycles):
+    for t in range(begin, end):
         frame, cycle = frame_of(t)
 
         # frame boundary: entry, then the restart flush
@@ -112,7 +132,7 @@ def expected_ports(stream, run, frame_cycles, pkg):
                 waiting = []
                 filling = None
                 for block in blocks:
-                    if block.get("f0") is None:
+                    if block["f0"] is None:
                         block["flushed"] = True
 
         valid, start, data = stream[t]
@@ -125,9 +145,9 @@ def expected_ports(stream, run, frame_cycles, pkg):
             filling = None
             busy = 0
             for block in blocks:
-                if block.get("flushed") or block["last"] >= t:
+                if block.get("flushed"):
                     continue
-                if block.get("f0") is None or t <= START_CYCLE + (block["f0"] + 1) * frame_cycles - 1:
+                if block["f0"] is None or t <= base + (block["f0"] + 1) * frame_cycles - 1:
                     busy += 1
             if not run_of(frame):
                 pulses.add("stopped")
@@ -145,9 +165,9 @@ def expected_ports(stream, run, frame_cycles, pkg):
             waiting.append(len(blocks) - 1)
             filling = None
 
-    frame_block = sorted(START_CYCLE + f * frame_cycles + 1 for f in entries)
+    frame_block = [base + f * frame_cycles + 1 for f in entries]
 
-    # broadcast words of every block that entered F0
+    # broadcast words of every block that entered F0, as far as the segment lasts
     spec = {}
     cur_offset = pkg["SPEC_CUR_CYCLE"] - pkg["SPEC_TOP_STAGES"]
     del_offset = pkg["SPEC_DEL_CYCLE"] - pkg["SPEC_TOP_STAGES"]
@@ -163,40 +183,46 @@ def expected_ports(stream, run, frame_cycles, pkg):
             for comp in range(3):
                 re, im = spectra[comp][k]
                 word |= ((re & 0x3FF) | ((im & 0x3FF) << 10)) << (20 * comp)
-            cur = START_CYCLE + (f0 + 2) * frame_cycles + slot_cycles * slot + cur_offset
-            dly = START_CYCLE + (f0 + 6) * frame_cycles + slot_cycles * slot + del_offset
-            spec[cur] = word
-            spec[dly] = word
+            for delay, offset in ((2, cur_offset), (6, del_offset)):
+                cycle = base + (f0 + delay) * frame_cycles + slot_cycles * slot + offset
+                if cycle < end:
+                    spec[cycle] = word
 
     # cycles that carry no read at all must be zero
-    busy_cycles = set()
+    read_cycles = set()
     for frame in range(-1, len(run) + 2):
         for slot in range(32):
-            busy_cycles.add(START_CYCLE + frame * frame_cycles + slot_cycles * slot + cur_offset)
-            busy_cycles.add(START_CYCLE + frame * frame_cycles + slot_cycles * slot + del_offset)
-    quiet = [t for t in range(START_CYCLE + 8 * frame_cycles, cycles) if t not in busy_cycles]
-
-    pulses = {str(t): sorted(kinds) for t, kinds in drops.items() if kinds}
-    return {
-        "frame_block": frame_block,
-        "drops": pulses,
-        "spec": {str(t): word for t, word in spec.items() if t < cycles},
-        "quiet": quiet,
-        "entries": len(entries),
-        "blocks": len(blocks),
-    }
+            read_cycles.add(base + frame * frame_cycles + slot_cycles * slot + cur_offset)
+            read_cycles.add(base + frame * frame_cycles + slot_cycles * slot + del_offset)
+    quiet = [t for t in range(base + 8 * frame_cycles, end) if t not in read_cycles]
+    return frame_block, drops, spec, quiet, len(blocks), len(entries)
 
 
-def write_stimulus(path, stream, run, frame_cycles):
+def expected_ports(stream, segments, frame_cycles, pkg):
+    result = {"frame_block": [], "drops": {}, "spec": {}, "quiet": [], "entries": 0, "blocks": 0}
+    for segment in segments:
+        frame_block, drops, spec, quiet, blocks, entries = expected_segment(
+            stream, segment, frame_cycles, pkg)
+        result["frame_block"] += frame_block
+        result["drops"].update({str(t): sorted(kinds) for t, kinds in drops.items() if kinds})
+        result["spec"].update({str(t): word for t, word in spec.items()})
+        result["quiet"] += quiet
+        result["blocks"] += blocks
+        result["entries"] += entries
+    return result
+
+
+def write_stimulus(path, stream, segments, frame_cycles):
     with open(path, "w") as handle:
         for t, (valid, start, data) in enumerate(stream):
-            reset_n = 0 if t < RESET_CYCLES else 1
+            reset_n = 0 if reset_low(t, segments) else 1
             frame_start = 0
             frame_run = 0
-            if t >= START_CYCLE:
-                frame = (t - START_CYCLE) // frame_cycles
-                frame_start = 1 if (t - START_CYCLE) % frame_cycles == 0 else 0
-                frame_run = run[frame] if frame < len(run) else 0
+            for segment in segments:
+                if segment["start"] <= t < segment["end"]:
+                    frame = (t - segment["start"]) // frame_cycles
+                    frame_start = 1 if (t - segment["start"]) % frame_cycles == 0 else 0
+                    frame_run = segment["run"][frame] if frame < len(segment["run"]) else 0
             word = (reset_n << 28) | (frame_start << 27) | (frame_run << 26) | (valid << 25) \
                 | (start << 24) | data
             handle.write(f"{word:08x}\n")
@@ -251,6 +277,8 @@ PROFILES = {
                "stop": (40, 44)},
     "full_rate": {"gaps": [0.0], "early": 0.0, "idle": 0.0, "full_scale": 0.05,
                   "stop": (30, 33)},
+    "reset": {"gaps": [0.0, 0.0, 0.05], "early": 0.05, "idle": 0.2, "full_scale": 0.02,
+              "stop": (0, 0), "reset_frame": 40},
 }
 
 
@@ -274,11 +302,11 @@ def main():
     pkg = sn.parse_pkg(args.pkg)
     frame_cycles = pkg["FRAME_CYCLES"]
     rng = random.Random(args.seed)
-    stream, run = make_stimulus(rng, args.frames, frame_cycles, PROFILES[args.profile])
+    stream, segments = make_stimulus(rng, args.frames, frame_cycles, PROFILES[args.profile])
     folder = Path(args.folder)
     folder.mkdir(parents=True, exist_ok=True)
-    write_stimulus(folder / "stim.hex", stream, run, frame_cycles)
-    expect = expected_ports(stream, run, frame_cycles, pkg)
+    write_stimulus(folder / "stim.hex", stream, segments, frame_cycles)
+    expect = expected_ports(stream, segments, frame_cycles, pkg)
     (folder / "expect.json").write_text(json.dumps(expect))
     print(f"{args.profile}: {len(stream)} cycles, {expect['blocks']} blocks, "
           f"{expect['entries']} enter F0")
