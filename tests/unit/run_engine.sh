@@ -1,6 +1,5 @@
 #!/bin/sh
-# Builds and runs the bin engine unit bench against the Python model. Set SVR_PKG to a copy of
-# svr_pkg.sv (for example one with M = 2) to run the same bench at another size.
+# SVR_PKG may name a copy of svr_pkg.sv with another M.
 set -e
 cd "$(dirname "$0")/../.."
 out=build/engine/unit

@@ -1,4 +1,3 @@
-"""Writes the engine unit bench's stimulus and expected outputs, one line per clock cycle."""
 import argparse
 import random
 import sys
@@ -58,8 +57,12 @@ def main():
         expect.append({"soft": None, "ack": None})
 
     # WEIGHT LOAD
-    weights = [[(rng.randint(-(1 << 20), (1 << 20) - 1), rng.randint(-(1 << 20), (1 << 20) - 1))
-                for _ in range(32)] for _ in range(3)]
+    # Input 0 is near identity and input 1 a small cross term, input 2 large enough to saturate.
+    spread = [1 << 16, 1 << 17, 1 << 20]
+    weights = [[(rng.randint(-spread[i], spread[i] - 1), rng.randint(-spread[i], spread[i] - 1))
+                for _ in range(32)] for i in range(3)]
+    for k in range(32):
+        weights[0][k] = (weights[0][k][0] + (1 << 20), weights[0][k][1])
     for i in range(3):
         weights[i][0] = (rng.choice([1 << 20, (1 << 21) - 1, -(1 << 21)]), 1 << 19)
     acks = {}
@@ -84,10 +87,14 @@ def main():
     level = [40 if g < 7 else 25 for g in range(frames + 8)]
     mu = [9 if g < 9 else 11 for g in range(frames + 8)]
     spectra = {}
+    # Spectra of random PAM-4 sample blocks, and one block of full-scale random bins.
     for g in range(-4, frames + 1):
-        amplitude = rng.choice([60, 200, 511])
-        spectra[g] = [[(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
-                       for _ in range(32)] for _ in range(3)]
+        if g == 3:
+            spectra[g] = [[(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(32)]
+                          for _ in range(3)]
+        else:
+            spectra[g] = [sn.forward_spectrum([rng.choice([-90, -30, 30, 90]) + rng.randint(-8, 8)
+                                               for _ in range(64)]) for _ in range(3)]
 
     first = len(stim) + 3
     while len(stim) < first + frames * frame + frame:
