@@ -34,21 +34,15 @@ module svr_xform_frame
   logic [1:0]            oldest_slot;
   logic [3:0]            busy;
   logic [3:0]            ready;
-  logic                  candidate_valid;
+  logic                  armed;
   logic [1:0]            candidate_slot;
   logic                  reading;
-  logic                  enter;
   logic                  new_block;
   logic                  new_sample;
 
   assign restart = run & ~run_last;
   assign new_block = sample_valid & sample_start;
   assign new_sample = sample_valid & ~sample_start & filling & ~restart;
-
-  // frame_run goes straight into this decision, because frame_block must be out in local cycle 1.
-  // The block entering in the first running frame after a stop would be flushed, so run (the
-  // previous frame's value in cycle 0) must be high too.
-  assign enter = first_cycle & frame_run & run & candidate_valid;
 
   // BUFFER WRITE
   // A word holds samples 2n and 2n+1, so it is written with the odd sample.
@@ -72,7 +66,7 @@ module svr_xform_frame
       oldest_slot <= '0;
       busy <= '0;
       ready <= '0;
-      candidate_valid <= 1'b0;
+      armed <= 1'b0;
       candidate_slot <= '0;
       reading <= 1'b0;
       read_slot <= '0;
@@ -82,26 +76,31 @@ module svr_xform_frame
       drop_stopped <= 1'b0;
     end else begin
       run_last <= run;
-      frame_block <= enter;
       drop_early <= 1'b0;
       drop_full <= 1'b0;
       drop_stopped <= 1'b0;
 
       // entry at the frame boundary
+      // frame_run of the new frame is known only in local cycle 0, and frame_block must be out in
+      // cycle 1, so the port meets a single AND in front of the flop. The oldest block is armed
+      // in the last cycle only if the ending frame ran too, because a block waiting through a stop
+      // is flushed at the restart.
+      armed <= last_cycle & run & ready[oldest_slot];
       if (last_cycle) begin
-        candidate_valid <= ready[oldest_slot];
         candidate_slot <= oldest_slot;
       end
+      frame_block <= armed & frame_run;
       if (first_cycle) begin
         if (reading) begin
           busy[read_slot] <= 1'b0;
         end
-        reading <= enter;
-        if (enter) begin
-          read_slot <= candidate_slot;
-          ready[candidate_slot] <= 1'b0;
-          oldest_slot <= candidate_slot + 1'b1;
-        end
+        reading <= 1'b0;
+        read_slot <= candidate_slot;
+      end
+      if (frame_block) begin
+        reading <= 1'b1;
+        ready[read_slot] <= 1'b0;
+        oldest_slot <= read_slot + 1'b1;
       end
 
       // restart flush
