@@ -73,6 +73,7 @@ class Case:
         self.samples = []
         self.ops = []
         self.cursor = 0
+        self.apb_end = 0
         self.base = 0
         self.weights = None
         self.stream_position = 0
@@ -85,18 +86,17 @@ class Case:
         return (cycle - self.base) // self.fc
 
     def add(self, op):
-        if op.kind in (sm.RESET_CLK, sm.RESET_APB):
-            assert op.cycle >= self.cursor, f'{self.name}: reset at {op.cycle} before {self.cursor}'
         self.ops.append(op)
-        start = max(op.cycle, self.cursor)
-        if op.kind == sm.POLL:
-            self.cursor = start + 2 * sm.APB_OP
-        elif op.kind == sm.RESET_CLK:
-            self.cursor = op.cycle + op.length
-        elif op.kind == sm.RESET_APB:
-            self.cursor = op.cycle + self.apb_reset_cycles(op.length)
-        else:
-            self.cursor = start + sm.APB_OP
+        if op.kind == sm.RESET_APB:
+            assert op.cycle >= self.apb_end, f'{self.name}: presetn at {op.cycle} meets an access'
+            self.cursor = max(self.cursor, op.cycle + self.apb_reset_cycles(op.length))
+            return op
+        if op.kind == sm.RESET_CLK:
+            self.cursor = max(self.cursor, op.cycle + op.length)
+            return op
+        start = max(op.cycle, self.apb_end)
+        self.apb_end = start + (2 * sm.APB_OP if op.kind == sm.POLL else sm.APB_OP)
+        self.cursor = max(self.cursor, self.apb_end)
         return op
 
     def apb_reset_cycles(self, length):
@@ -157,6 +157,16 @@ class Case:
             self.read(reg)
         self.read(sm.MON_COUNT)
 
+    def stop(self):
+        op = self.write_framed(sm.CTRL, 0)
+        stop_frame = self.frame_at(op.cycle) + 1
+        self.poll(sm.STATUS, 1, 1, self.frame_start(stop_frame + 9))
+        return stop_frame
+
+    def read_weights(self, words):
+        for t, i, k, part in words:
+            self.read(sm.weight_address(t, i, k, part))
+
     # traffic
 
     def more_stream(self, count, **channel):
@@ -175,12 +185,17 @@ class Case:
             self.samples.append(Sample(cycle, 1 if n == 0 and start else 0, *[v & 0xFF for v in triple]))
         return cycles[-1]
 
-    def full_rate(self, first_cycle, count, **channel):
+    def full_rate(self, first_cycle, count, quiet=(), **channel):
+        """Back-to-back blocks; a block whose in_start falls in a quiet span is sent without it."""
         cycle = first_cycle
         for _ in range(count):
-            self.send(list(range(cycle, cycle + 64)), self.next_block(**channel))
+            start = not any(first <= cycle <= last for first, last in quiet)
+            self.send(list(range(cycle, cycle + 64)), self.next_block(**channel), start)
             cycle += 64
         return cycle
+
+    def quiet_span(self, fall, length):
+        return (fall, fall + length + 1 + self.package['RESET_TO_FRAME'] + 16)
 
     # output
 
@@ -281,9 +296,317 @@ def case_gaps():
     return case
 
 
+def case_framing():
+    case = Case('framing', seed=13)
+    case.load_weights(identity_weights(case.rng))
+    case.setup()
+
+    # blocks while stopped
+    frame = case.frame_at(case.cursor) + 2
+    cycle = case.full_rate(case.frame_start(frame) + 30, 2)
+    case.cursor = max(case.cursor, cycle + case.fc)
+    run_frame = case.start_run()
+    cycle = max(cycle, case.frame_start(run_frame + 1) + 30)
+
+    # stray samples, then a full block
+    block = case.next_block()
+    case.send(list(range(cycle, cycle + 20)), block[:20], start=False)
+    cycle = case.full_rate(cycle + 40, 1)
+
+    # early in_start after 30 samples, then after 63
+    for kept in (30, 63):
+        case.send(list(range(cycle, cycle + kept)), case.next_block()[:kept])
+        cycle = case.full_rate(cycle + kept, 1)
+        stray = case.next_block()[:5]
+        case.send(list(range(cycle + 3, cycle + 8)), stray, start=False)
+        cycle += 20
+
+    # two early starts in a row, the second block complete
+    case.send([cycle], case.next_block()[:1])
+    case.send([cycle + 1, cycle + 2], case.next_block()[:2])
+    cycle = case.full_rate(cycle + 3, 2)
+
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    for reg in (sm.DROP_EARLY, sm.DROP_FULL, sm.DROP_STOPPED):
+        case.read(reg)
+    case.write(sm.DROP_EARLY, 0x1234, strb=0x3)
+    case.read(sm.DROP_EARLY)
+    case.write(sm.DROP_EARLY, 0xFFFF)
+    case.write(sm.DROP_STOPPED, 0)
+    for reg in (sm.DROP_EARLY, sm.DROP_STOPPED):
+        case.read(reg)
+    return case
+
+
+def case_saturation():
+    case = Case('saturation', seed=14)
+    weights = identity_weights(case.rng)
+    top = (1 << 21) - 1
+    for t in range(4):
+        for i in range(3):
+            for k in range(0, 32, 3):
+                weights[t][i][k] = [top if (k + i) % 2 else -top - 1, top if k % 4 else -top - 1]
+            weights[t][i][1] = [top - 300, -top + 300]
+    case.load_weights(weights)
+    case.setup(level=127, mu=0)
+    run_frame = case.start_run()
+    cycle = case.frame_start(run_frame + 1) + 30
+    cycle = case.full_rate(cycle, 8, level=60, noise=20, full_scale=True)
+    case.cursor = max(case.cursor, cycle + 2 * case.fc)
+    case.stop()
+    case.read_weights([(t, i, k, part) for t in range(4) for i in range(3) for k in (0, 1, 3, 17) for part in (0, 1)])
+    return case
+
+
+def case_stop_restart():
+    case = Case('stop_restart', seed=15)
+    case.load_weights(identity_weights(case.rng))
+    case.setup()
+    run_frame = case.start_run()
+    cycle = case.frame_start(run_frame + 1) + 30
+    traffic_start = cycle
+
+    # stop after ten blocks while the input keeps coming
+    case.cursor = max(case.cursor, cycle + 10 * case.fc)
+    stop_frame = case.stop()
+
+    # new weights for one bin of every engine and input, read back
+    words = [(t, i, 5 + t, part) for t in range(4) for i in range(3) for part in (0, 1)]
+    for t, i, k, part in words:
+        value = (1 << 20) + 4096 * (t + 1) if part == 0 else -4096 * (i + 1)
+        case.write(sm.weight_address(t, i, k, part), value & 0xFFFFFFFF)
+    case.read_weights(words)
+    run_frame = case.start_run()
+
+    # input runs through the stop and the restart
+    count = (case.frame_start(run_frame + 10) - traffic_start) // 64
+    cycle = case.full_rate(traffic_start, count)
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    case.read(sm.DROP_STOPPED)
+    case.read(sm.STATUS)
+    return case
+
+
+def case_weight_access():
+    case = Case('weight_access', seed=16)
+
+    # reset values
+    for reg in (sm.ID, sm.CTRL, sm.STATUS, sm.SLICER, sm.STEP, sm.MON_CTRL, sm.DROP_EARLY, sm.DROP_FULL,
+                sm.DROP_STOPPED, *sm.MON_RESULT, sm.MON_COUNT):
+        case.read(reg)
+
+    case.load_weights(identity_weights(case.rng))
+    words = [(0, 0, 0, 0), (1, 2, 31, 1), (3, 1, 16, 0), (2, 0, 7, 1)]
+    for n, (t, i, k, part) in enumerate(words):
+        case.write(sm.weight_address(t, i, k, part), ((-1) ** n * (1 << 20) + 77 * n) & 0xFFFFFFFF)
+    case.read_weights(words)
+    case.write(sm.weight_address(0, 1, 2, 0), 0x3FFFFF)
+    case.read(sm.weight_address(0, 1, 2, 0))
+    case.write(sm.weight_address(0, 1, 2, 0), 0x12345678)
+    case.read(sm.weight_address(0, 1, 2, 0))
+    case.write(sm.weight_address(0, 1, 2, 0), 1 << 20)
+
+    # other errors while stopped
+    case.write(sm.weight_address(1, 1, 1, 1), 0, strb=0x7)
+    case.read(sm.weight_address(1, 1, 1, 1))
+    for addr in (sm.ID, sm.STATUS, sm.MON_RESULT[2], sm.MON_COUNT):
+        case.write(addr, 0xFFFFFFFF)
+    for addr in (0x024, 0x028, 0x02C, 0x044, 0x100, 0x3FC):
+        case.read(addr)
+        case.write(addr, 0x5A5A5A5A)
+    case.write_framed(sm.SLICER, 0x55)
+    case.write(sm.SLICER, 0x7F, strb=0xE)
+    case.read(sm.SLICER)
+    case.write_framed(sm.STEP, 0xFFFFFFF1)
+    case.read(sm.STEP)
+    case.write_framed(sm.MON_CTRL, 0xFFFFFFFE)
+    case.read(sm.MON_CTRL)
+    case.write_framed(sm.SLICER, LEVEL)
+    case.write_framed(sm.STEP, MU)
+    case.write_framed(sm.MON_CTRL, 0)
+
+    # weight access while running is refused
+    run_frame = case.start_run()
+    cycle = case.frame_start(run_frame + 1) + 30
+    case.cursor = max(case.cursor, case.frame_start(run_frame + 2))
+    case.read(sm.STATUS)
+    case.write(sm.weight_address(0, 0, 0, 0), 0x155555)
+    case.write(sm.weight_address(3, 2, 31, 1), 0x0AAAAA)
+    case.read(sm.weight_address(0, 0, 0, 0))
+    case.read(sm.CTRL)
+    cycle = case.full_rate(cycle, 8)
+    case.cursor = max(case.cursor, cycle)
+    case.stop()
+    case.read_weights([(0, 0, 0, 0), (3, 2, 31, 1)])
+    return case
+
+
+def traffic_around_reset(case, fall_frame, length, after=6):
+    """Blocks that leave no F6 write near the fall, then blocks through it and after the restart."""
+    cycle = case.frame_start(fall_frame - 16) + 30
+    case.full_rate(cycle, 6)
+    fall = case.frame_start(fall_frame) + 24
+    quiet = [case.quiet_span(fall, length)]
+    cycle = case.full_rate(case.frame_start(fall_frame - 6) + 30, 7, quiet)
+    return fall, quiet
+
+
+def case_reset_clk():
+    case = Case('reset_clk', seed=17)
+    case.load_weights(identity_weights(case.rng))
+    case.setup(monitor=0x201)
+    run_frame = case.start_run()
+    fall_frame = run_frame + 18
+    fall, quiet = traffic_around_reset(case, fall_frame, RST_CLK_CYCLES)
+    case.cursor = max(case.cursor, case.frame_start(fall_frame - 3))
+    case.read(sm.SLICER)
+    case.reset_clk(fall)
+    case.read(sm.STATUS, fall + RST_CLK_CYCLES)
+    case.cursor += 2 * case.fc
+    for reg in (sm.CTRL, sm.STATUS, sm.SLICER, sm.STEP, sm.MON_CTRL, sm.DROP_EARLY, sm.MON_RESULT[0], sm.MON_COUNT):
+        case.read(reg)
+
+    # weights survive the reset
+    case.setup()
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 6)
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    case.read(sm.DROP_EARLY)
+    return case
+
+
+def case_reset_apb():
+    case = Case('reset_apb', seed=18)
+    case.load_weights(identity_weights(case.rng))
+    case.setup(monitor=0x201)
+    run_frame = case.start_run()
+    cycle = case.frame_start(run_frame + 1) + 30
+    case.cursor = max(case.cursor, cycle + 6 * case.fc)
+    pulse = case.reset_apb(case.cursor)
+    case.read(sm.CTRL, pulse.cycle + case.apb_reset_cycles(RST_APB_CYCLES))
+    case.cursor += case.fc
+    for reg in (sm.ID, sm.CTRL, sm.STATUS, sm.SLICER, sm.STEP, sm.MON_CTRL):
+        case.read(reg)
+    case.write_framed(sm.STEP, MU + 1)
+    case.read(sm.STEP)
+    end = case.full_rate(cycle, (case.cursor + 6 * case.fc - cycle) // 64)
+    case.cursor = max(case.cursor, end + 5 * case.fc)
+    case.read_monitors()
+    return case
+
+
+def case_reset_both():
+    case = Case('reset_both', seed=19)
+    case.load_weights(identity_weights(case.rng))
+    case.setup(monitor=0x201)
+    run_frame = case.start_run()
+    fall_frame = run_frame + 18
+    fall, quiet = traffic_around_reset(case, fall_frame, RST_CLK_CYCLES)
+    case.cursor = max(case.cursor, case.frame_start(fall_frame - 3))
+    case.read(sm.MON_CTRL)
+    case.add(Op(fall, sm.RESET_APB, length=RST_APB_CYCLES))
+    case.reset_clk(fall)
+    first_after = fall + max(RST_CLK_CYCLES, case.apb_reset_cycles(RST_APB_CYCLES))
+    case.cursor = first_after
+    case.write(sm.SLICER, 0x33, first_after)
+    case.cursor += case.fc
+    for reg in (sm.CTRL, sm.STATUS, sm.SLICER, sm.MON_CTRL, sm.DROP_EARLY, sm.MON_COUNT):
+        case.read(reg)
+    case.setup()
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 5)
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    case.read(sm.STATUS)
+    return case
+
+
+def case_reset_in_transfer():
+    case = Case('reset_in_transfer', seed=20)
+    case.load_weights(identity_weights(case.rng))
+    pclk = sm.apb_reset_cycles(0)
+    cut_words = []
+    for step in range(-1, 10):
+        start = case.cursor + 8
+        word = (step % 4, step % 3, (7 * step) % 32, step % 2)
+        if step % 3 == 2:
+            case.write(sm.SLICER, 0x40 + step, start)
+        else:
+            case.write(sm.weight_address(*word), (0x2AAAA + 1000 * step) & 0xFFFFFFFF, start)
+            cut_words.append(word)
+        fall = start + step * pclk + 3
+        case.reset_clk(fall)
+        case.cursor = max(case.cursor, fall + sm.CUT_END)
+        case.read(sm.STATUS, fall + RST_CLK_CYCLES)
+        case.cursor += sm.FLAG_CLEAR
+        case.read(sm.SLICER)
+        if cut_words[-1:] == [word]:
+            case.read(sm.weight_address(*word))
+
+    # rewrite the cut weights, then run a few blocks
+    for word in cut_words:
+        t, i, k, part = word
+        case.write(sm.weight_address(*word), case.weights[t][i][k][part] & 0xFFFFFFFF)
+    case.setup()
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 3)
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    return case
+
+
+def case_monitor():
+    case = Case('monitor', seed=21)
+    case.load_weights(identity_weights(case.rng))
+    case.setup()
+    run_frame = case.start_run()
+    traffic = case.frame_start(run_frame + 1) + 30
+    log2 = 4
+    op = case.write_framed(sm.MON_CTRL, (log2 << 8) | 1, case.frame_start(run_frame + 2))
+    first = case.frame_at(op.cycle) + 1
+    length = 1 << log2
+
+    # two windows read while running
+    for window in (2, 3):
+        case.cursor = max(case.cursor, case.frame_start(first + window * length) + 2 * case.fc + 40)
+        for reg in (*sm.MON_RESULT, sm.MON_COUNT):
+            case.read(reg)
+
+    # gate closed: results hold while traffic goes on
+    op = case.write_framed(sm.MON_CTRL, (log2 << 8), case.frame_start(first + 4 * length + 1))
+    case.cursor = max(case.cursor, case.frame_start(case.frame_at(op.cycle) + 8))
+    for reg in (*sm.MON_RESULT, sm.MON_COUNT):
+        case.read(reg)
+    case.cursor = max(case.cursor, case.frame_start(case.frame_at(case.cursor) + 6))
+    case.read(sm.MON_RESULT[3])
+    stop_at = case.cursor
+
+    # reset with the gate closed, then traffic again with the monitors on
+    fall_frame = case.frame_at(stop_at) + 12
+    case.full_rate(traffic, (case.frame_start(fall_frame - 10) - traffic) // 64)
+    fall = case.frame_start(fall_frame) + 24
+    case.reset_clk(fall)
+    case.cursor = fall + RST_CLK_CYCLES + 2 * case.fc
+    for reg in (*sm.MON_RESULT, sm.MON_COUNT):
+        case.read(reg)
+    case.setup(monitor=0x101)
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 6)
+    case.cursor = max(case.cursor, cycle + 5 * case.fc)
+    case.read_monitors()
+    return case
+
+
 BUILDERS = {
     'workload': case_workload,
     'gaps': case_gaps,
+    'framing': case_framing,
+    'saturation': case_saturation,
+    'stop_restart': case_stop_restart,
+    'weight_access': case_weight_access,
+    'reset_clk': case_reset_clk,
+    'reset_apb': case_reset_apb,
+    'reset_both': case_reset_both,
+    'reset_in_transfer': case_reset_in_transfer,
+    'monitor': case_monitor,
 }
 
 

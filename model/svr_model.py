@@ -492,6 +492,7 @@ class SliceModel:
         if fall <= land_early or start_early <= self.apb_blocked_until + FLAG_CLEAR:
             return
         op.free = 1
+        op.pslverr = 1 if fall < start_early + APB_OP // 2 else 0
         if op.kind == WRITE and self.is_weight(op.addr) and op.strb == 0xF and self.stopped_over(land_early, fall):
             index = (op.addr - WEIGHT_BASE) // 4
             self.weight_either[index] = signed(op.data, self.p['WEIGHT_W'])
