@@ -41,10 +41,14 @@ module svr_top_apb (
   end
 
   // SYNCHRONIZERS
-  // The reset flag starts at "in reset" under prst_n and follows the clk domain after that.
-  logic ack_sync;
-  logic ready_sync;
-  logic clk_up;
+  // The reset flag starts at "in reset" under prst_n. It falls one cycle after the
+  // synchronized clk reset state does, but rises only after three samples out of
+  // reset. The two extra cycles make an access in the first cycles after either
+  // reset end with pslverr for certain, instead of racing the flag.
+  logic       ack_sync;
+  logic       ready_sync;
+  logic [1:0] ready_seen;
+  logic       clk_up;
 
   svr_sync u_ack_sync (
     .clk(pclk),
@@ -60,9 +64,11 @@ module svr_top_apb (
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
+      ready_seen <= '0;
       clk_up <= 1'b0;
     end else begin
-      clk_up <= ready_sync;
+      ready_seen <= {ready_seen[0], ready_sync};
+      clk_up <= ready_sync & (&ready_seen);
     end
   end
 

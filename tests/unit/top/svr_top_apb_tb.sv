@@ -137,6 +137,12 @@ module svr_top_apb_tb;
 
   int failures = 0;
   int checks = 0;
+  int clk_cycles = 0;
+  int rise_cycle = 0;
+
+  always @(posedge clk) begin
+    clk_cycles <= clk_cycles + 1;
+  end
   logic req_seen = 1'b0;                         // request reached the clk side
 
   always @(posedge clk) begin
@@ -377,8 +383,8 @@ module svr_top_apb_tb;
   // had not reached the clk side when rst_n fell, the write must end with
   // pslverr and leave the weight alone. Otherwise pslverr may leave the old or
   // the new value, and an answer without pslverr must have written it. A write
-  // to SLICER follows in the first pclk cycle after rst_n rises, and its answer
-  // must agree with what SLICER holds.
+  // to SLICER follows at once. Its answer must follow the windows after rst_n
+  // rises (pslverr up to 13 clk cycles, served from 48) and agree with SLICER.
   task automatic rst_during_write(input int offset, input int length, input int word);
     logic [31:0] rdata;
     logic err;
@@ -386,6 +392,7 @@ module svr_top_apb_tb;
     logic [21:0] value;
     logic [21:0] old_value;
     logic reached;
+    int since_rise;
     int e;
     int i;
     int b;
@@ -414,6 +421,7 @@ module svr_top_apb_tb;
         repeat (length) @(posedge clk);
         #20;
         rst_n = 1'b1;
+        rise_cycle = clk_cycles;
       end
     join
     checks++;
@@ -426,12 +434,37 @@ module svr_top_apb_tb;
                offset, length, err, weight[e][i][b][0]);
       failures++;
     end
-    wait (rst_n);
-    @(posedge pclk);
+    since_rise = clk_cycles - rise_cycle;
     apb(12'h00C, 1'b1, 32'h2A, 4'hF, rdata, err, aborted);
-    repeat (12) @(posedge pclk);
+    checks++;
+    if ((since_rise <= 13 && !err) || (since_rise >= 48 && err)) begin
+      $display("BENCH FAIL: offset %0d: write %0d clk cycles after rst_n rose answered err %0b", offset, since_rise, err);
+      failures++;
+    end
     expect_read(12'h00C, err ? 32'h0 : 32'h2A, 1'b0);
     expect_write(12'h00C, 32'h0, 4'hF, 1'b0);
+  endtask
+
+  // An access that begins up to 13 clk cycles after rst_n rises ends with
+  // pslverr, and one that begins 48 or more cycles after it is served.
+  task automatic access_after_rst(input int delay);
+    logic [31:0] rdata;
+    logic err;
+    logic aborted;
+    pulse_rst(RST_CYCLES);
+    repeat (delay) @(posedge clk);
+    #1;
+    apb(12'h000, 1'b0, 32'd0, 4'h0, rdata, err, aborted);
+    checks++;
+    if (delay <= 13 && (!err || rdata !== 32'd0)) begin
+      $display("BENCH FAIL: access %0d clk cycles after rst_n rose gave %08h err %0b, expected pslverr", delay, rdata, err);
+      failures++;
+    end
+    if (delay >= 48 && (err || rdata !== ID_VALUE)) begin
+      $display("BENCH FAIL: access %0d clk cycles after rst_n rose gave %08h err %0b", delay, rdata, err);
+      failures++;
+    end
+    repeat (8) @(posedge pclk);
   endtask
 
   // A read of ID meets rst_n, then a read right after rst_n rises. A read
@@ -463,9 +496,11 @@ module svr_top_apb_tb;
     repeat (6) @(posedge pclk);
   endtask
 
-  // A weight read meets a minimum-length presetn pulse; the next read, in the
-  // first pclk cycle after presetn rises, must return its own word.
-  task automatic prst_during_read(input int offset);
+  // A weight read meets a minimum-length presetn pulse. An access whose setup
+  // phase begins at one of the first three pclk edges after presetn rises must
+  // end with pslverr, and one that begins at the fourth must be served and
+  // return its own word, not the cut read's.
+  task automatic prst_during_read(input int offset, input int start_edge);
     logic [31:0] rdata;
     logic err;
     logic aborted;
@@ -479,10 +514,17 @@ module svr_top_apb_tb;
     #1;
     psel = 1'b0;
     wait (presetn);
+    repeat (start_edge - 1) @(posedge pclk);
     apb(weight_addr(3, 0, 4, 1), 1'b0, 32'd0, 4'h0, rdata, err, aborted);
     checks++;
-    if (err || rdata !== {{10{weight[3][0][4][1][21]}}, weight[3][0][4][1]}) begin
-      $display("BENCH FAIL: offset %0d: read after presetn gave %08h err %0b", offset, rdata, err);
+    if (start_edge <= 3 && (!err || rdata !== 32'd0)) begin
+      $display("BENCH FAIL: offset %0d: access at pclk edge %0d after presetn gave %08h err %0b, expected pslverr",
+               offset, start_edge, rdata, err);
+      failures++;
+    end
+    if (start_edge > 3 && (err || rdata !== {{10{weight[3][0][4][1][21]}}, weight[3][0][4][1]})) begin
+      $display("BENCH FAIL: offset %0d: access at pclk edge %0d after presetn gave %08h err %0b",
+               offset, start_edge, rdata, err);
       failures++;
     end
   endtask
@@ -548,11 +590,14 @@ module svr_top_apb_tb;
     for (int offset = 0; offset < 40; offset++) begin
       rst_during_write(offset, 25, offset);
     end
+    for (int delay = 0; delay < 70; delay++) begin
+      access_after_rst(delay);
+    end
     for (int offset = 0; offset < 110; offset += 3) begin
       rst_during_read(offset);
     end
     for (int offset = 0; offset < 110; offset++) begin
-      prst_during_read(offset);
+      prst_during_read(offset, 1 + offset % 6);
     end
     for (int offset = 0; offset < 110; offset += 5) begin
       both_resets(offset);
