@@ -157,6 +157,7 @@ class SliceModel:
         self.weight_either = {}
         self.outputs = {}
         self.trace = []
+        self.updated = []
 
     # ARITHMETIC
 
@@ -317,6 +318,7 @@ class SliceModel:
         if block is not None:
             if self.weight_either:
                 raise Ambiguous(f'frame {f} applies a weight left old-or-new by a cut write')
+            self.trace.append(('F2', f, block.start_cycle, tuple(self.updated)))
             for t in range(4):
                 block.y[t] = self.inverse(self.apply(t, block.spectra))
 
@@ -340,6 +342,7 @@ class SliceModel:
         if block is not None:
             for t in range(4):
                 self.update(t, block.espec[t], block.spectra, mu)
+            self.updated.append(block.start_cycle)
             del self.blocks[f - 6]
 
         self.monitor_frame(f, fs, mon_enable, mon_log2)
