@@ -198,6 +198,7 @@ module svr_transform
     .run(run_q),
     .frame_run(frame_run),
     .first_cycle(cycle == '0),
+    .release_cycle(cycle == CYCLE_W'(2)),
     .last_cycle(cycle == CYCLE_W'(FRAME_CYCLES - 1)),
     .buffer_wr_en(buffer_wr_en),
     .buffer_wr_addr(buffer_wr_addr),

@@ -10,6 +10,7 @@ module svr_xform_frame
   input  logic                  run,             // frame_run one cycle late
   input  logic                  frame_run,       // port, read in local cycle 0
   input  logic                  first_cycle,
+  input  logic                  release_cycle,   // local cycle 2
   input  logic                  last_cycle,
   output logic                  buffer_wr_en,
   output logic [6:0]            buffer_wr_addr,
@@ -23,8 +24,9 @@ module svr_xform_frame
 
   // SLOT STATE
   // Blocks take the four slots in ring order. The filling block always uses fill_slot. A complete
-  // block is ready until it enters F0 and busy until the end of its F0 frame, and oldest_slot is
-  // the oldest block that has not entered F0.
+  // block is ready until it enters F0, and oldest_slot is the oldest block that has not. A block
+  // stays busy for every in_start that reaches the ports up to local cycle 1 after its F0 frame,
+  // which is the end of that frame at the slice pins, two stages earlier.
   logic                  run_last;
   logic                  restart;
   logic                  filling;
@@ -37,6 +39,8 @@ module svr_xform_frame
   logic                  armed;
   logic [1:0]            candidate_slot;
   logic                  reading;
+  logic                  releasing;
+  logic [1:0]            release_slot;
   logic                  new_block;
   logic                  new_sample;
 
@@ -70,6 +74,8 @@ module svr_xform_frame
       candidate_slot <= '0;
       reading <= 1'b0;
       read_slot <= '0;
+      releasing <= 1'b0;
+      release_slot <= '0;
       frame_block <= 1'b0;
       drop_early <= 1'b0;
       drop_full <= 1'b0;
@@ -91,11 +97,13 @@ module svr_xform_frame
       end
       frame_block <= armed & frame_run;
       if (first_cycle) begin
-        if (reading) begin
-          busy[read_slot] <= 1'b0;
-        end
+        releasing <= reading;
+        release_slot <= read_slot;
         reading <= 1'b0;
         read_slot <= candidate_slot;
+      end
+      if (release_cycle && releasing) begin
+        busy[release_slot] <= 1'b0;
       end
       if (frame_block) begin
         reading <= 1'b1;

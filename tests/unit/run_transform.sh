@@ -3,14 +3,14 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TRANSFORM_BUILD:-$root/build/transform}
-seed=${TRANSFORM_SEED:-1}
+seeds=${TRANSFORM_SEEDS:-1 2 3}
 cd "$root"
 mkdir -p "$build"
 
-sources="rtl/svr_twiddle_rom.sv rtl/svr_twiddle_mult.sv rtl/svr_fft_stage.sv rtl/svr_fft32.sv
-  rtl/svr_fft_split.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
-  rtl/svr_rf_128x64.sv rtl/svr_rf_64x64.sv rtl/svr_xform_frame.sv rtl/svr_xform_feed.sv
-  rtl/svr_xform_store.sv rtl/svr_xform_split.sv rtl/svr_xform_bcast.sv rtl/svr_transform.sv"
+# The arithmetic modules are taken by pattern, as the partition's synthesis takes them.
+sources="$(ls rtl/svr_twiddle_*.sv rtl/svr_fft*.sv) rtl/macros/fakeregfile_128x64.sv
+  rtl/macros/fakeregfile_64x64.sv rtl/svr_rf_128x64.sv rtl/svr_rf_64x64.sv $(ls rtl/svr_xform_*.sv)
+  rtl/svr_transform.sv"
 
 # LINT
 verilator --lint-only -Wall tests/unit/transform/lint.vlt rtl/svr_pkg.sv $sources \
@@ -26,13 +26,14 @@ for m in 3 2; do
   grep -q "localparam int M = $m;" "$work/svr_pkg.sv"
   verilator --binary --assert -Wno-fatal --top-module tb_svr_transform -Mdir "$work/obj" \
     "$work/svr_pkg.sv" $sources tests/unit/transform/tb_svr_transform.sv > "$work/build.log" 2>&1
-  for profile in random full_rate reset; do
-    case="$work/$profile"
+  for run in $(for seed in $seeds; do echo random.$seed full_rate.$seed reset.$seed; done); do
+    profile=${run%.*}
+    case="$work/$run"
     rm -rf "$case"
     python3 tests/unit/transform/transform_vectors.py gen "$case" --pkg "$work/svr_pkg.sv" \
-      --seed "$seed" --profile "$profile"
+      --seed "${run#*.}" --profile "$profile"
     if ! "$work/obj/Vtb_svr_transform" +folder="$case" > "$case/sim.log" 2>&1; then
-      echo "FAIL: M = $m $profile: simulation stopped"
+      echo "FAIL: M = $m $run: simulation stopped"
       tail -5 "$case/sim.log"
       failed=1
       continue
@@ -40,7 +41,7 @@ for m in 3 2; do
     if ! python3 tests/unit/transform/transform_vectors.py check "$case" > "$case/check.log"; then
       failed=1
     fi
-    sed "s/^/M = $m $profile: /" "$case/check.log"
+    sed "s/^/M = $m $run: /" "$case/check.log"
   done
 done
 exit $failed

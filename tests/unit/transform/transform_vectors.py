@@ -147,7 +147,7 @@ def expected_segment(stream, segment, frame_cycles, pkg):
             for block in blocks:
                 if block.get("flushed"):
                     continue
-                if block["f0"] is None or t <= base + (block["f0"] + 1) * frame_cycles - 1:
+                if block["f0"] is None or t <= base + (block["f0"] + 1) * frame_cycles + 1:
                     busy += 1
             if not run_of(frame):
                 pulses.add("stopped")
