@@ -204,15 +204,28 @@ module svr_fft_stage #(
         twiddle_sin <= (flush_inverse && !butterfly) ? -rom_sin : rom_sin;
       end
 
-      svr_twiddle_mult u_mult (
-        .clk      (clk),
-        .p_re     (stage_re),
-        .p_im     (stage_im),
-        .cos_value(twiddle_cos),
-        .sin_value(twiddle_sin),
-        .out_re   (out_re),
-        .out_im   (out_im)
-      );
+      // Stage 2 twiddles are multiples of 45 degrees, which take constant multipliers.
+      if (STAGE == 2) begin : g_eighth
+        svr_twiddle_eighth u_mult (
+          .clk      (clk),
+          .p_re     (stage_re),
+          .p_im     (stage_im),
+          .cos_value(twiddle_cos),
+          .sin_value(twiddle_sin),
+          .out_re   (out_re),
+          .out_im   (out_im)
+        );
+      end else begin : g_general
+        svr_twiddle_mult u_mult (
+          .clk      (clk),
+          .p_re     (stage_re),
+          .p_im     (stage_im),
+          .cos_value(twiddle_cos),
+          .sin_value(twiddle_sin),
+          .out_re   (out_re),
+          .out_im   (out_im)
+        );
+      end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -8,7 +8,7 @@ mkdir -p "$build"
 
 # RTL LINT
 common="rtl/svr_pkg.sv rtl/svr_twiddle_rom.sv rtl/svr_twiddle_mult.sv"
-verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_fft_stage.sv rtl/svr_fft32.sv
+verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_twiddle_eighth.sv rtl/svr_fft_stage.sv rtl/svr_fft32.sv
 verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_fft_split.sv
 verilator --lint-only --quiet -Wall -Wno-UNUSEDPARAM $common rtl/svr_ifft_pre.sv
 
@@ -21,7 +21,7 @@ fi
 
 # BUILD
 verilator --binary --top-module tb_svr_fft32 -Mdir "$build/fft32" \
-  $common rtl/svr_fft_stage.sv rtl/svr_fft32.sv tests/unit/tb_svr_fft32.sv > "$build/fft32.build.log"
+  $common rtl/svr_twiddle_eighth.sv rtl/svr_fft_stage.sv rtl/svr_fft32.sv tests/unit/tb_svr_fft32.sv > "$build/fft32.build.log"
 verilator --binary --top-module tb_svr_fft_split -Mdir "$build/split_spec" -GERROR=0 \
   $common rtl/svr_fft_split.sv tests/unit/tb_svr_fft_split.sv > "$build/split_spec.build.log"
 verilator --binary --top-module tb_svr_fft_split -Mdir "$build/split_espec" -GERROR=1 \
