@@ -1,0 +1,70 @@
+# Times in ps, loads in fF. SIGNOFF_MODE is func or shift at sign-off and unset in the flow.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCK
+set clk_period 941
+if {$mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 6 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The arrays have a typical view only, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# DESIGN RULES
+set_max_transition 120 [current_design]
+
+# TEST CONTROL
+# Functional sign-off holds the scan enable low, because in that mode the top ties it off.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# BOUNDARY
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from this partition's own mean register arrival. Every port is
+# registered at its pin, so an input keeps 150 ps for the wire, the input buffer
+# and setup, and an output keeps 170 ps for clock to output and the wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_inside 150
+set output_inside 170
+set input_max [expr {$clk_period - $input_inside}]
+set output_max [expr {$clk_period - $output_inside}]
+
+# Block input from the top's input stages
+set_input_delay {*}$outside -max $input_max [get_ports {in_valid in_start in_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_start in_data*}]
+
+# Frame control and reset from the sequencer
+set control_inputs [get_ports {rst_n frame_start frame_run}]
+set_input_delay {*}$outside -max $input_max $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $output_max [get_ports {frame_block stat_drop_*}]
+set_output_delay {*}$outside -min 0 [get_ports {frame_block stat_drop_*}]
+
+# Spectrum broadcast to the spine
+set_output_delay {*}$outside -max $output_max [get_ports spec_data*]
+set_output_delay {*}$outside -min 0 [get_ports spec_data*]
+
+# Scan
+set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,65 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = svr_transform
+export DESIGN_NICKNAME = svr_transform
+
+# SOURCES
+PARTITION_RTL ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
+  svr_pkg.sv svr_rf_64x64.sv svr_rf_128x64.sv svr_icg.sv) \
+  $(wildcard $(PROJECT_ROOT)/rtl/svr_fft*.sv $(PROJECT_ROOT)/rtl/svr_twiddle_*.sv) \
+  $(wildcard $(PROJECT_ROOT)/rtl/svr_xform_*.sv) \
+  $(PROJECT_ROOT)/rtl/svr_transform.sv
+export VERILOG_FILES = $(PARTITION_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/svr_transform.sdc
+# ORFS unsets SDC_FILE after synthesis, and the tree hook sources the file again
+export PARTITION_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The first Vt named gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+ARRAY_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(ARRAY_VIEWS)
+export CORNER = WC
+# The arrays have a typical view only, so it stands in at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The stock adder map and ABC's area script leave the multipliers far short of 941 ps.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# 54.0 x 141.75 um die with a one-row margin, derived in the plan (Floorplan)
+export DIE_AREA ?= 0 0 54.0 141.75
+export CORE_AREA ?= 1.08 1.08 52.92 140.67
+export MACRO_PLACEMENT_TCL = $(COMMON_FLOW)/macro_place.tcl
+export IO_CONSTRAINTS = $(COMMON_FLOW)/pin_place.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
+export PDN_TCL = $(COMMON_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_place_post.tcl
+export SCAN_STITCH_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export MAX_ROUTING_LAYER = M6
