@@ -45,4 +45,17 @@ run fft32 "$build/fft32/Vtb_svr_fft32" +vectors="$build/vectors"
 run split_spec "$build/split_spec/Vtb_svr_fft_split" +vectors="$build/vectors/split_spec"
 run split_espec "$build/split_espec/Vtb_svr_fft_split" +vectors="$build/vectors/split_espec"
 run ifft_pre "$build/ifft_pre/Vtb_svr_ifft_pre" +vectors="$build/vectors/ifft_pre"
+
+# FOUR-STATE RUNS
+# Icarus keeps X, so an output that is unknown after reset or while valid fails here too.
+iverilog -g2012 -o "$build/fft32.vvp" $common rtl/svr_twiddle_eighth.sv rtl/svr_fft_stage.sv rtl/svr_fft32.sv \
+  tests/unit/tb_svr_fft32.sv 2> "$build/fft32.iverilog.log"
+iverilog -g2012 -o "$build/split_spec.vvp" $common rtl/svr_fft_split.sv tests/unit/tb_svr_fft_split.sv
+iverilog -g2012 -Ptb_svr_fft_split.ERROR=1 -o "$build/split_espec.vvp" $common rtl/svr_fft_split.sv \
+  tests/unit/tb_svr_fft_split.sv
+iverilog -g2012 -o "$build/ifft_pre.vvp" $common rtl/svr_ifft_pre.sv tests/unit/tb_svr_ifft_pre.sv
+run fft32_icarus vvp -n "$build/fft32.vvp" +vectors="$build/vectors"
+run split_spec_icarus vvp -n "$build/split_spec.vvp" +vectors="$build/vectors/split_spec"
+run split_espec_icarus vvp -n "$build/split_espec.vvp" +vectors="$build/vectors/split_espec"
+run ifft_pre_icarus vvp -n "$build/ifft_pre.vvp" +vectors="$build/vectors/ifft_pre"
 exit $failed
