@@ -66,14 +66,14 @@ module svr_xform_split
   // For slots 2j and 2j+1 the reads bring Z[j] then Z[32-j]. X[j] is formed when Z[32-j] arrives
   // and X[32-j] one cycle later, so each split gets one operation a cycle. Bin 0 takes two
   // operations (k = 0 and k = 32) and bin 16 one, which is why op o serves slot o - 1.
-  logic [POINT_W-1:0] z0 [3];
-  logic [POINT_W-1:0] z1 [3];
-  logic [POINT_W-1:0] z2 [3];
-  logic [POINT_W-1:0] zk [3];
-  logic [POINT_W-1:0] zm [3];
-  logic               op_valid;
-  logic [5:0]         op;
-  logic [5:0]         op_k;
+  logic [2:0][POINT_W-1:0] z0;
+  logic [2:0][POINT_W-1:0] z1;
+  logic [2:0][POINT_W-1:0] z2;
+  logic [2:0][POINT_W-1:0] zk;
+  logic [2:0][POINT_W-1:0] zm;
+  logic                    op_valid;
+  logic [5:0]              op;
+  logic [5:0]              op_k;
 
   assign z0[0] = store_a_rd_data[POINT_W-1:0];
   assign z0[1] = store_a_rd_data[32+POINT_W-1:32];
@@ -119,10 +119,10 @@ module svr_xform_split
   end
 
   // SPLITS
-  logic              split_valid [3];
-  logic [SPEC_W-1:0] x_re [3];
-  logic [SPEC_W-1:0] x_im [3];
-  logic [SPEC_W-1:0] dc_re [3];
+  logic [2:0]             split_valid;
+  logic [2:0][SPEC_W-1:0] x_re;
+  logic [2:0][SPEC_W-1:0] x_im;
+  logic [2:0][SPEC_W-1:0] dc_re;
 
   for (genvar i = 0; i < 3; i++) begin : g_split
     svr_fft_split #(
@@ -171,7 +171,7 @@ module svr_xform_split
   // SCHEDULE CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && block_valid && (dc_step || write_step)) begin
-      assert (split_valid[0] && split_valid[1] && split_valid[2]);
+      assert (&split_valid);
     end
   end
 

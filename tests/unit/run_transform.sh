@@ -44,4 +44,18 @@ for m in 3 2; do
     sed "s/^/M = $m $run: /" "$case/check.log"
   done
 done
+# FOUR-STATE RUN
+# Icarus starts every flop and array word at x, so a control output that a reset misses shows up.
+work="$build/m3"
+iverilog -g2012 -o "$work/icarus.vvp" -s tb_svr_transform "$work/svr_pkg.sv" $sources \
+  tests/unit/transform/tb_svr_transform.sv > "$work/icarus.build.log" 2>&1
+for run in random.1 reset.1; do
+  case="$work/$run"
+  vvp -n "$work/icarus.vvp" +folder="$case" > "$case/icarus.log" 2>&1
+  if ! python3 tests/unit/transform/transform_vectors.py check "$case" > "$case/icarus.check.log"; then
+    failed=1
+  fi
+  sed "s/^/M = 3 $run four-state: /" "$case/icarus.check.log"
+done
+
 exit $failed

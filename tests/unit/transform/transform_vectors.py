@@ -234,10 +234,19 @@ def check(expect_path, dump_path):
     expect = json.loads(Path(expect_path).read_text())
     lines = Path(dump_path).read_text().split()
     dump = {}
+    errors = []
     for line in lines:
         cycle, flags, word = line.split(",")
-        dump[int(cycle)] = (int(flags, 16), int(word, 16))
-    errors = []
+        # A four-state run shows unread array words as x, which only matters where it is compared.
+        try:
+            value = int(word, 16)
+        except ValueError:
+            value = None
+        try:
+            dump[int(cycle)] = (int(flags, 16), value)
+        except ValueError:
+            errors.append(f"cycle {cycle}: control outputs {flags}")
+            dump[int(cycle)] = (0, value)
 
     block_cycles = set(expect["frame_block"])
     pulse_cycles = {int(t): set(kinds) for t, kinds in expect["drops"].items()}
@@ -257,10 +266,10 @@ def check(expect_path, dump_path):
             continue
         compared += 1
         if dump[cycle][1] != word:
-            errors.append(f"cycle {cycle}: spec_data {dump[cycle][1]:015x} expected {word:015x}")
+            errors.append(f"cycle {cycle}: spec_data {dump[cycle][1]} expected {word:015x}")
     for cycle in expect["quiet"]:
         if cycle in dump and dump[cycle][1] != 0:
-            errors.append(f"cycle {cycle}: spec_data {dump[cycle][1]:015x} on a quiet cycle")
+            errors.append(f"cycle {cycle}: spec_data {dump[cycle][1]} on a quiet cycle")
 
     for line in errors[:20]:
         print("MISMATCH", line)
