@@ -1,4 +1,5 @@
 import argparse
+import math
 import random
 import re
 import sys
@@ -51,7 +52,6 @@ def constant_points(value, count):
 
 
 def sign_matched_samples(k, component, sign):
-    import math
     samples = []
     for n in range(64):
         angle = 2 * math.pi * k * n / 64
