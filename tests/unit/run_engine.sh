@@ -8,7 +8,7 @@ mkdir -p "$out"
 python3 tests/unit/engine/make_vectors.py --pkg "$pkg" --out "$out" "$@"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
   --top-module svr_bin_engine_tb -Mdir "$out/obj" -o engine_tb \
-  "$pkg" rtl/svr_fft_stage.sv rtl/svr_twiddle_rom.sv rtl/svr_twiddle_mult.sv rtl/svr_fft32.sv \
+  "$pkg" rtl/svr_fft_stage.sv rtl/svr_twiddle_*.sv rtl/svr_fft32.sv \
   rtl/svr_fft_split.sv rtl/svr_ifft_pre.sv rtl/macros/fakeregfile_32x46.sv \
   rtl/macros/fakeregfile_64x64.sv rtl/svr_rf_32x46.sv rtl/svr_rf_64x64.sv \
   rtl/svr_engine_event.sv rtl/svr_engine_cmul.sv rtl/svr_engine_slicer.sv rtl/svr_engine_mac.sv \
