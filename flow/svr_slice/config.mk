@@ -30,7 +30,8 @@ TRANSFORM_VIEWS = $(PARTITION_VIEWS)/svr_transform/views/svr_transform
 # Synthesis needs no views, so they join only once the partitions have written them.
 ifneq ($(wildcard $(ENGINE_VIEWS).lef),)
 export ADDITIONAL_LEFS = $(ENGINE_VIEWS).lef $(TRANSFORM_VIEWS).lef
-export ADDITIONAL_LIBS = $(ENGINE_VIEWS)_slow.lib $(TRANSFORM_VIEWS)_slow.lib
+# The views stay out of ADDITIONAL_LIBS, because synthesis would then meet them
+# before the black boxes lose their parameters.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_VIEWS)_slow.lib $(TRANSFORM_VIEWS)_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_VIEWS)_fast.lib $(TRANSFORM_VIEWS)_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_VIEWS)/svr_bin_engine/results/asap7/svr_bin_engine/base/6_final.gds \
@@ -43,3 +44,26 @@ export GDS_ALLOW_EMPTY = fake.*
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+
+# FLOORPLAN
+# 304.02 x 152.01 um, twice as wide as tall, from the partitions' measured sizes
+# with 5 um strips on the west and east edges and 12 um channels.
+export DIE_AREA ?= 0 0 304.02 152.01
+export CORE_AREA ?= 1.08 1.08 302.94 150.93
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+# The macro placer still runs after the script and would refuse the tall
+# transform with the platform's 10 um halo. It keeps the partitions where they are.
+export MACRO_PLACE_HALO = 1.08 0.54
+
+# PLACEMENT
+# The top's cells fill a tenth of the channels and strips. A low target keeps
+# them spread along the spine rather than packed at the port registers.
+export PLACE_DENSITY = 0.35
+
+# ROUTING
+export MAX_ROUTING_LAYER = M7

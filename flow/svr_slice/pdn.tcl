@@ -1,0 +1,32 @@
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails with M5 and M6 straps serve the top's cells in the channels
+# and strips. The partitions own M1 to M6, so these straps stop at their edges.
+# M7 crosses everything and collects the partitions' M6 straps. M8 and M9 carry
+# the bump currents, with one M9 strap of each rail every 50 um under the bumps.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen spaces V6 cuts 34 nm apart where the deck wants 45, and crowds V8 at the
+# M8 and M9 crossings, so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION GRID
+# Each partition's supply pins are its M6 straps, joined from the M7 straps above.
+define_pdn_grid -name partitions -macro -cells {svr_bin_engine svr_transform} -orient {R0 MX}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -1,0 +1,104 @@
+global placed_pins die_ux die_uy
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_ux [ord::dbu_to_microns [$die xMax]]
+set die_uy [ord::dbu_to_microns [$die yMax]]
+set placed_pins {}
+
+# Ports in the order of the patterns, bus bits in ascending order.
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    lappend names [$bterm getName]
+  }
+  set ordered {}
+  foreach pattern $patterns {
+    foreach name [lsort -dictionary $names] {
+      if {[string match $pattern $name] && $name ni $ordered} {
+        lappend ordered $name
+      }
+    }
+  }
+  return $ordered
+}
+
+# Spread pins evenly along an edge, on the M5 tracks (south) or the M4 tracks (west, east).
+proc place_edge_pins {names edge from to} {
+  global placed_pins die_ux die_uy
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set position $from
+  foreach name $names {
+    set track [expr {0.012 + round(($position - 0.012) / 0.048) * 0.048}]
+    switch $edge {
+      south { place_pin -pin_name $name -layer M5 -location [list $track 0] -pin_size {0.024 0.192} -force_to_die_boundary }
+      west { place_pin -pin_name $name -layer M4 -location [list 0 $track] -pin_size {0.192 0.024} -force_to_die_boundary }
+      east { place_pin -pin_name $name -layer M4 -location [list $die_ux $track] -pin_size {0.192 0.024} -force_to_die_boundary }
+    }
+    lappend placed_pins $name
+    set position [expr {$position + $step}]
+  }
+}
+
+proc partition_box {master_name index} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set box [[lindex [lsort -dictionary -index 0 $found] $index 1] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
+# Partition positions from the floorplan, which runs before this script in the flow.
+lassign [partition_box svr_transform 0] transform_lx - transform_ux -
+lassign [partition_box svr_bin_engine 0] west_lx - west_ux -
+lassign [partition_box svr_bin_engine 1] east_lx - east_ux -
+set middle [expr {$die_uy / 2}]
+set clock_x [expr {($west_ux + $east_lx) / 2}]
+
+# BLOCK INPUT AND SOFT OUTPUT
+# Both sit at spine height, where the transform's input pins and the merge are.
+place_edge_pins [ports_matching {in_valid in_start in_data*}] west [expr {$middle - 6.0}] [expr {$middle + 6.0}]
+place_edge_pins [ports_matching {out_valid out_start out_data*}] east [expr {$middle - 8.0}] [expr {$middle + 8.0}]
+
+# CLOCK AND APB
+# clk enters under the middle channel, which its trunk climbs to the spine.
+# The APB port, pclk and the resets sit on either side of it.
+place_edge_pins clk south $clock_x $clock_x
+place_edge_pins [ports_matching {paddr* psel penable pwrite pwdata* pstrb* pprot* presetn pclk}] south \
+  [expr {$clock_x - 40.0}] [expr {$clock_x - 2.0}]
+place_edge_pins [ports_matching {rst_n prdata* pready pslverr}] south \
+  [expr {$clock_x + 2.0}] [expr {$clock_x + 30.0}]
+
+# SCAN
+# Each chain's pins sit under its partition's column, the top's own chains and
+# the test controls east of the APB port.
+set transform_chains {}
+set west_chains {}
+set east_chains {}
+foreach chain {0 1 2 3} {
+  lappend transform_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+}
+foreach engine {0 2 1 3} {
+  for {set chain [expr {4 * $engine + 4}]} {$chain < 4 * $engine + 8} {incr chain} {
+    if {$engine % 2 == 0} {
+      lappend west_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+    } else {
+      lappend east_chains "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"
+    }
+  }
+}
+place_edge_pins [ports_matching $transform_chains] south [expr {$transform_lx + 6.0}] [expr {$transform_ux - 6.0}]
+place_edge_pins [ports_matching $west_chains] south [expr {$west_lx + 6.0}] [expr {$clock_x - 46.0}]
+place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]} {scan_in\[21\]} {scan_out\[21\]} scan_en test_mode]] \
+  south [expr {$clock_x + 36.0}] [expr {$east_ux - 6.0}]
+
+# Every port must have a place in the lists above.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed_pins && [$bterm getSigType] ni {POWER GROUND}} {
+    error "pins: port [$bterm getName] has no place"
+  }
+}
