@@ -141,14 +141,12 @@ module svr_slice
 
   // SEQUENCER
   logic               frame_block;
-  logic               transform_rst_n;
-  logic               transform_frame_start;
-  logic               transform_frame_run;
-  logic [3:0]         engine_rst_n;
-  logic [3:0]         engine_frame_start;
-  logic [3:0]         engine_frame_valid;
-  logic [LEVEL_W-1:0] engine_cfg_level [4];
-  logic [MU_W-1:0]    engine_cfg_mu [4];
+  logic               part_rst_n;
+  logic               part_frame_start;
+  logic               part_frame_run;
+  logic               part_frame_valid;
+  logic [LEVEL_W-1:0] part_cfg_level;
+  logic [MU_W-1:0]    part_cfg_mu;
   logic               mon_tick;
   logic               mon_tick_enable;
   logic [3:0]         mon_tick_log2;
@@ -164,14 +162,12 @@ module svr_slice
     .stopped(stopped),
     .running(running),
     .frame_block(frame_block),
-    .transform_rst_n(transform_rst_n),
-    .transform_frame_start(transform_frame_start),
-    .transform_frame_run(transform_frame_run),
-    .engine_rst_n(engine_rst_n),
-    .engine_frame_start(engine_frame_start),
-    .engine_frame_valid(engine_frame_valid),
-    .engine_cfg_level(engine_cfg_level),
-    .engine_cfg_mu(engine_cfg_mu),
+    .part_rst_n(part_rst_n),
+    .part_frame_start(part_frame_start),
+    .part_frame_run(part_frame_run),
+    .part_frame_valid(part_frame_valid),
+    .part_cfg_level(part_cfg_level),
+    .part_cfg_mu(part_cfg_mu),
     .mon_tick(mon_tick),
     .mon_tick_enable(mon_tick_enable),
     .mon_tick_log2(mon_tick_log2)
@@ -199,15 +195,15 @@ module svr_slice
 
   svr_transform u_transform (
     .clk(clk),
-    .rst_n(transform_rst_n),
+    .rst_n(part_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
     .in_valid(feed_valid),
     .in_start(feed_start),
     .in_data(feed_data),
-    .frame_start(transform_frame_start),
-    .frame_run(transform_frame_run),
+    .frame_start(part_frame_start),
+    .frame_run(part_frame_run),
     .frame_block(frame_block),
     .spec_data(spec_data),
     .stat_drop_early(stat_drop[0]),
@@ -224,18 +220,15 @@ module svr_slice
   );
 
   // BROADCAST
-  logic [SPEC_BUS_W-1:0] spec_west;
-  logic [SPEC_BUS_W-1:0] spec_east;
+  logic [SPEC_BUS_W-1:0] spec_engine;
 
   svr_top_bcast u_bcast (
     .clk(clk),
     .spec_in(spec_data),
-    .spec_west(spec_west),
-    .spec_east(spec_east)
+    .spec_out(spec_engine)
   );
 
   // ENGINES
-  // Engines 0 and 2 form the west column, 1 and 3 the east column.
   logic [3:0]          soft_valid;
   logic [3:0]          soft_start;
   logic [SAMPLE_W-1:0] soft_data [4];
@@ -244,15 +237,15 @@ module svr_slice
 
   svr_bin_engine u_engine_0 (
     .clk(clk),
-    .rst_n(engine_rst_n[0]),
+    .rst_n(part_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
-    .frame_start(engine_frame_start[0]),
-    .frame_valid(engine_frame_valid[0]),
-    .cfg_level(engine_cfg_level[0]),
-    .cfg_mu(engine_cfg_mu[0]),
-    .spec_data(spec_west),
+    .frame_start(part_frame_start),
+    .frame_valid(part_frame_valid),
+    .cfg_level(part_cfg_level),
+    .cfg_mu(part_cfg_mu),
+    .spec_data(spec_engine),
     .soft_valid(soft_valid[0]),
     .soft_start(soft_start[0]),
     .soft_data(soft_data[0]),
@@ -270,15 +263,15 @@ module svr_slice
 
   svr_bin_engine u_engine_1 (
     .clk(clk),
-    .rst_n(engine_rst_n[1]),
+    .rst_n(part_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
-    .frame_start(engine_frame_start[1]),
-    .frame_valid(engine_frame_valid[1]),
-    .cfg_level(engine_cfg_level[1]),
-    .cfg_mu(engine_cfg_mu[1]),
-    .spec_data(spec_east),
+    .frame_start(part_frame_start),
+    .frame_valid(part_frame_valid),
+    .cfg_level(part_cfg_level),
+    .cfg_mu(part_cfg_mu),
+    .spec_data(spec_engine),
     .soft_valid(soft_valid[1]),
     .soft_start(soft_start[1]),
     .soft_data(soft_data[1]),
@@ -296,15 +289,15 @@ module svr_slice
 
   svr_bin_engine u_engine_2 (
     .clk(clk),
-    .rst_n(engine_rst_n[2]),
+    .rst_n(part_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
-    .frame_start(engine_frame_start[2]),
-    .frame_valid(engine_frame_valid[2]),
-    .cfg_level(engine_cfg_level[2]),
-    .cfg_mu(engine_cfg_mu[2]),
-    .spec_data(spec_west),
+    .frame_start(part_frame_start),
+    .frame_valid(part_frame_valid),
+    .cfg_level(part_cfg_level),
+    .cfg_mu(part_cfg_mu),
+    .spec_data(spec_engine),
     .soft_valid(soft_valid[2]),
     .soft_start(soft_start[2]),
     .soft_data(soft_data[2]),
@@ -322,15 +315,15 @@ module svr_slice
 
   svr_bin_engine u_engine_3 (
     .clk(clk),
-    .rst_n(engine_rst_n[3]),
+    .rst_n(part_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
-    .frame_start(engine_frame_start[3]),
-    .frame_valid(engine_frame_valid[3]),
-    .cfg_level(engine_cfg_level[3]),
-    .cfg_mu(engine_cfg_mu[3]),
-    .spec_data(spec_east),
+    .frame_start(part_frame_start),
+    .frame_valid(part_frame_valid),
+    .cfg_level(part_cfg_level),
+    .cfg_mu(part_cfg_mu),
+    .spec_data(spec_engine),
     .soft_valid(soft_valid[3]),
     .soft_start(soft_start[3]),
     .soft_data(soft_data[3]),

@@ -14,18 +14,14 @@ module svr_top_seq
   output logic               stopped,
   output logic               running,
 
-  // transform
+  // partitions
   input  logic               frame_block,
-  output logic               transform_rst_n,
-  output logic               transform_frame_start,
-  output logic               transform_frame_run,
-
-  // engines
-  output logic [3:0]         engine_rst_n,
-  output logic [3:0]         engine_frame_start,
-  output logic [3:0]         engine_frame_valid,
-  output logic [LEVEL_W-1:0] engine_cfg_level [4],
-  output logic [MU_W-1:0]    engine_cfg_mu [4],
+  output logic               part_rst_n,
+  output logic               part_frame_start,
+  output logic               part_frame_run,
+  output logic               part_frame_valid,
+  output logic [LEVEL_W-1:0] part_cfg_level,
+  output logic [MU_W-1:0]    part_cfg_mu,
 
   // monitors
   output logic               mon_tick,
@@ -123,31 +119,25 @@ module svr_top_seq
   assign running = frame_run;
 
   // PARTITION CONTROL
-  // One register per partition beside its pins, with equal stages to all five.
+  // One more register stage, placed on the spine, drives all five partitions,
+  // so they see frame_start in the same cycle.
   always_ff @(posedge clk) begin
-    transform_rst_n <= rst_n;
-    engine_rst_n <= {4{rst_n}};
+    part_rst_n <= rst_n;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      transform_frame_start <= 1'b0;
-      transform_frame_run <= 1'b0;
-      engine_frame_start <= '0;
-      engine_frame_valid <= '0;
-      for (int e = 0; e < 4; e++) begin
-        engine_cfg_level[e] <= '0;
-        engine_cfg_mu[e] <= '0;
-      end
+      part_frame_start <= 1'b0;
+      part_frame_run <= 1'b0;
+      part_frame_valid <= 1'b0;
+      part_cfg_level <= '0;
+      part_cfg_mu <= '0;
     end else begin
-      transform_frame_start <= start_pulse;
-      transform_frame_run <= frame_run;
-      engine_frame_start <= {4{start_pulse}};
-      engine_frame_valid <= {4{frame_valid}};
-      for (int e = 0; e < 4; e++) begin
-        engine_cfg_level[e] <= frame_level;
-        engine_cfg_mu[e] <= frame_mu;
-      end
+      part_frame_start <= start_pulse;
+      part_frame_run <= frame_run;
+      part_frame_valid <= frame_valid;
+      part_cfg_level <= frame_level;
+      part_cfg_mu <= frame_mu;
     end
   end
 
