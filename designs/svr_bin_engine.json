@@ -6,8 +6,7 @@
     "rtl/svr_icg.sv",
     "rtl/svr_fft32.sv",
     "rtl/svr_fft_stage.sv",
-    "rtl/svr_twiddle_rom.sv",
-    "rtl/svr_twiddle_mult.sv",
+    "rtl/svr_twiddle_*.sv",
     "rtl/svr_fft_split.sv",
     "rtl/svr_rf_32x46.sv",
     "rtl/svr_ifft_pre.sv",
