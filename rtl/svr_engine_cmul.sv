@@ -70,25 +70,32 @@ module svr_engine_cmul
   end
 
   // COMBINE
-  logic signed [P_W-1:0] rr, ii, ri, ir;
-
-  always_comb begin
-    rr = (P_W'(rr_high) <<< LOW_W) + P_W'(rr_low);
-    ii = (P_W'(ii_high) <<< LOW_W) + P_W'(ii_low);
-    ri = (P_W'(ri_high) <<< LOW_W) + P_W'(ri_low);
-    ir = (P_W'(ir_high) <<< LOW_W) + P_W'(ir_low);
-  end
+  // The subtracted product enters inverted with its two carries, so that each output is one
+  // four-term sum.
+  function automatic logic signed [P_W-1:0] combine(input logic signed [HALF_W-1:0] plus_high,
+                                                   input logic signed [HALF_W-1:0] plus_low,
+                                                   input logic signed [HALF_W-1:0] other_high,
+                                                   input logic signed [HALF_W-1:0] other_low,
+                                                   input logic                     keep,
+                                                   input logic                     negate);
+    logic signed [P_W-1:0] high;
+    logic signed [P_W-1:0] low;
+    high = keep ? (P_W'(other_high) <<< LOW_W) : '0;
+    low = keep ? P_W'(other_low) : '0;
+    if (negate) begin
+      high = ~high;
+      low = ~low;
+    end
+    return (P_W'(plus_high) <<< LOW_W) + P_W'(plus_low) + high + low + P_W'({negate, 1'b0});
+  endfunction
 
   always_ff @(posedge clk) begin
     if (real_pair_p) begin
-      p_re <= rr;
-      p_im <= ii;
-    end else if (conjugate_p) begin
-      p_re <= rr + ii;
-      p_im <= ir - ri;
+      p_re <= combine(rr_high, rr_low, ii_high, ii_low, 1'b0, 1'b0);
+      p_im <= combine(ii_high, ii_low, rr_high, rr_low, 1'b0, 1'b0);
     end else begin
-      p_re <= rr - ii;
-      p_im <= ri + ir;
+      p_re <= combine(rr_high, rr_low, ii_high, ii_low, 1'b1, !conjugate_p);
+      p_im <= combine(ir_high, ir_low, ri_high, ri_low, 1'b1, conjugate_p);
     end
   end
 

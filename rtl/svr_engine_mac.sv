@@ -111,13 +111,12 @@ module svr_engine_mac
 
   // APPLY SUM
   function automatic logic signed [FFT_W-1:0] round_sat(input logic signed [SUM_W-1:0] value);
-    logic signed [SUM_W-1:0] rounded;
-    rounded = (value + SUM_W'(1 << (Y_SHIFT - 1))) >>> Y_SHIFT;
-    if (rounded > SUM_W'((1 << (FFT_W - 1)) - 1)) begin
-      return {1'b0, {(FFT_W-1){1'b1}}};
-    end
-    if (rounded < -SUM_W'(1 << (FFT_W - 1))) begin
-      return {1'b1, {(FFT_W-1){1'b0}}};
+    logic signed [SUM_W-1:0]       rounded;
+    logic [SUM_W-Y_SHIFT-FFT_W:0]  top;
+    rounded = value >>> Y_SHIFT;
+    top = rounded[SUM_W-Y_SHIFT-1:FFT_W-1];
+    if (!(&top) && (|top)) begin
+      return {rounded[SUM_W-1], {(FFT_W-1){~rounded[SUM_W-1]}}};
     end
     return rounded[FFT_W-1:0];
   endfunction
@@ -125,9 +124,10 @@ module svr_engine_mac
   logic signed [SUM_W-1:0] sum_re;
   logic signed [SUM_W-1:0] sum_im;
 
+  // The rounding half starts the sum, so that it shares the adder tree of the three products.
   always_comb begin
-    sum_re = '0;
-    sum_im = '0;
+    sum_re = SUM_W'(1 << (Y_SHIFT - 1));
+    sum_im = SUM_W'(1 << (Y_SHIFT - 1));
     for (int i = 0; i < INPUTS; i++) begin
       if (product_phase(i) == product_phase(2)) begin
         sum_re = sum_re + SUM_W'(product_re[i % M]);

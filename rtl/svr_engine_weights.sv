@@ -26,15 +26,15 @@ module svr_engine_weights
   localparam int T = SLOT_CYCLES;
   localparam int READ_LATENCY = 3;
 
+  // Overflow is read from the bits above the weight, which keeps the adder the only carry chain.
   function automatic logic [WEIGHT_W-1:0] add_sat(input logic [WEIGHT_W-1:0] weight_part,
                                                  input logic signed [GRAD_W-1:0] step);
-    logic signed [GRAD_W:0] sum;
+    logic signed [GRAD_W:0]     sum;
+    logic [GRAD_W-WEIGHT_W+1:0] top;
     sum = (GRAD_W + 1)'($signed(weight_part)) + (GRAD_W + 1)'(step);
-    if (sum > (GRAD_W + 1)'((1 << (WEIGHT_W - 1)) - 1)) begin
-      return {1'b0, {(WEIGHT_W-1){1'b1}}};
-    end
-    if (sum < -(GRAD_W + 1)'(1 << (WEIGHT_W - 1))) begin
-      return {1'b1, {(WEIGHT_W-1){1'b0}}};
+    top = sum[GRAD_W:WEIGHT_W-1];
+    if (!(&top) && (|top)) begin
+      return {sum[GRAD_W], {(WEIGHT_W-1){~sum[GRAD_W]}}};
     end
     return sum[WEIGHT_W-1:0];
   endfunction

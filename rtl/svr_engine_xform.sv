@@ -440,13 +440,12 @@ module svr_engine_xform
   // SOFT STORE
   // Entry j holds output samples 2j and 2j + 1, from inverse output z[16 + j].
   function automatic logic [SAMPLE_W-1:0] soft_sample_of(input logic signed [FFT_W-1:0] value);
-    logic signed [FFT_W:0] rounded;
+    logic signed [FFT_W:0]       rounded;
+    logic [FFT_W-SAMPLE_W+1:0]   top;
     rounded = ((FFT_W + 1)'(value) + (FFT_W + 1)'((1 << OUT_SHIFT) >> 1)) >>> OUT_SHIFT;
-    if (rounded > (FFT_W + 1)'((1 << (SAMPLE_W - 1)) - 1)) begin
-      return {1'b0, {(SAMPLE_W-1){1'b1}}};
-    end
-    if (rounded < -(FFT_W + 1)'(1 << (SAMPLE_W - 1))) begin
-      return {1'b1, {(SAMPLE_W-1){1'b0}}};
+    top = rounded[FFT_W:SAMPLE_W-1];
+    if (!(&top) && (|top)) begin
+      return {rounded[FFT_W], {(SAMPLE_W-1){~rounded[FFT_W]}}};
     end
     return rounded[SAMPLE_W-1:0];
   endfunction
