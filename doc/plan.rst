@@ -2,12 +2,19 @@ Chinquapin-SVR slice plan
 =========================
 
 The slice is one of 32 identical equalizer slices of a Stokes-vector
-direct-detection receiver. Every 64 cycles it takes an overlap-save block of
-64 samples of the three Stokes components (S1, S2, S3), transforms each to 32
-frequency bins, applies a three-input complex weight per bin for each of four
-real tributaries (XI, XQ, YI, YQ), returns 32 equalized samples of each
-tributary and adapts the weights by decision-directed block LMS. It is built
-in ASAP7 at 1.0625 GHz (941 ps).
+direct-detection receiver. The chip hands the slices overlap-save blocks in
+rotation, so each slice sees every 32nd block. For each block the slice
+transforms the three Stokes components (S1, S2, S3) to 32 frequency bins,
+applies a three-input complex weight per bin for each of four real tributaries
+(XI, XQ, YI, YQ), returns 32 equalized samples of each tributary and adapts
+the weights by decision-directed block LMS. It is built in ASAP7 with
+OpenROAD-flow-scripts at 1.0625 GHz (941 ps, the 17 GS/s sample rate divided
+by 16).
+
+The fixed-point sizing method and the LMS update follow the reference thesis,
+*Implantation en technologie ITGE (VLSI) d'un filtre adaptatif basé sur la
+logique floue pour l'égalisation de canaux non linéaires*, sections 4.2 and
+3.5.4. Its fuzzy filter is not used.
 
 Levels
 ------
@@ -20,65 +27,304 @@ Transform partition    ``svr_transform``    ``u_transform``                    2
 Bin engine partition   ``svr_bin_engine``   ``u_engine_0`` to ``u_engine_3``   23,000 cells
 =====================  ===================  =================================  =============
 
-Engine ``t`` serves tributary ``t``: 0 XI, 1 XQ, 2 YI, 3 YQ. The engine is
-hardened once and placed four times. Every partition port is registered
-inside the partition, on both sides.
+The engine is hardened once and placed four times, so 54,000 unique cells
+give about 123,000 placed cells. Engine ``t`` serves tributary ``t``: 0 XI,
+1 XQ, 2 YI, 3 YQ. Every partition port is registered inside the partition at
+its pin, on both sides.
+
+Data flow
+---------
+
+- The transform partition frames the input stream into blocks, keeps up to
+  four complete blocks in its block buffer, runs three packed real-input
+  64-point forward transforms per block and writes the spectra to its two
+  spectrum arrays, where they stay for eight frames.
+- The top broadcasts each block's spectra twice on one 60-bit bus, once for
+  the apply and once, four frames later, for the update.
+- Each engine multiplies the current spectra by its weights, runs the inverse
+  transform, keeps the last 32 samples, slices them to PAM-4, sends the soft
+  samples and errors to the top, transforms the error and updates its weights
+  from the error spectrum and the delayed input spectra.
+- The top merges the four soft outputs onto ``out_data``, sums the squared
+  errors in four monitors and holds the APB registers.
+
+The frame is ``FRAME_CYCLES = 192/M`` cycles, where ``M`` is the number of
+complex multipliers per engine (``svr_pkg::M``). An engine needs 96 products
+per block to apply its weights (32 bins by three inputs) and 96 more to update
+them, so ``M = 3`` gives a 64-cycle frame, which matches the input rate of one
+sample triple a cycle. The RTL supports ``M = 3`` and ``M = 2``. ``M = 4``
+would leave a quarter of the multipliers idle, because no frame can be shorter
+than the 64 cycles that a block takes to arrive. ``M`` is chosen after the
+first synthesis, between 2 and 3, to bring the cell count nearest the
+estimate. The package currently sets ``M = 3``.
 
 Clocks and resets
 -----------------
 
-- ``clk``: 941 ps, the only clock of the partitions.
-- ``pclk``: APB clock, 10 ns, asynchronous to ``clk``.
-- ``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized at
-  the top by ``svr_reset_sync`` (asserted at once, released on the third
-  edge). Partitions receive the synchronized ``rst_n`` and use it as a
-  synchronous reset. Only the reset synchronizers have asynchronous resets.
-- In test mode (``test_mode`` high) the synchronizers pass the pins through.
-- Clock gates are the ``svr_icg`` wrapper. Its enable is ORed with the local
-  reset, and its test enable is ``scan_en``.
+- ``clk`` (941 ps) is the only clock of the partitions.
+- ``pclk`` is the APB clock (10 ns), asynchronous to ``clk``. It clocks only
+  the APB side of the top.
+- ``rst_n`` and ``presetn`` are asynchronous and active low. Each is
+  synchronized at the top by ``svr_reset_sync``, which asserts at once and
+  releases on the third clock edge. Only these synchronizers have
+  asynchronous resets. All other flops have a synchronous reset or none.
+- In test mode (``test_mode`` high) the synchronizers pass the pins straight
+  through, so that the tester controls both resets.
+- Clock gates are the ``svr_icg`` wrapper around the kit's ICG cell. The
+  wrapper ORs the local reset into the enable, so a synchronous reset reaches
+  the flops behind a closed gate, and its test enable is ``scan_en``.
+
+Modes are ``func`` and ``shift`` (scan shift, every clock at 10 ns).
 
 Frame schedule
 --------------
 
-The frame is ``FRAME_CYCLES = 192/M`` cycles, where ``M`` is the number of
-complex multipliers in an engine (``svr_pkg::M``, 3 or 2). A bin slot is
-``SLOT_CYCLES = 6/M`` cycles. A free-running frame counter at the top starts
-every frame. A block goes through seven frames:
+A free-running frame counter at the top starts every frame. ``frame_start``
+reaches all five partitions in the same cycle, so one cycle count serves the
+whole slice: cycle ``c`` of a frame is the top's ``frame_cycle`` and also the
+local frame cycle at every partition port. ``Fn:c`` below is cycle ``c`` of
+the block's frame ``Fn``, and a cycle of ``FRAME_CYCLES`` or more falls in the
+following frame.
+
+A block moves through seven frames:
 
 =====  ===========  ===========================================================
 Frame  Where        Work
 =====  ===========  ===========================================================
-F0     transform    S1 and S2 points into the two transform pipelines, then S3
-F1     transform    last outputs, split into bins, spectra written by bin
+F0     transform    S1 and S2 into the two transform pipelines, then S3
+F1     transform    last transform outputs, split into bins, spectra written
 F2     engines      current spectra broadcast, ``Y[k] = sum_i W_i[k] X_i[k]``
 F3     engines      inverse transform of ``Y``
-F4     engines      overlap-save selection, slicer, soft outputs, error
-                    transform
+F4     engines      overlap-save selection, slicer, soft outputs and errors,
+                    error transform
 F5     engines      error spectrum ``E[k]``
 F6     engines      delayed spectra broadcast, weight update
 =====  ===========  ===========================================================
 
+The forward transforms take two frames because bin 0 and every bin pair
+(``k``, ``32 - k``) depend on the last input point, and a streaming pipeline
+cannot finish and reorder three transforms in the cycles left before the
+broadcast. Frames without a complete block are idle. They carry a cleared
+valid bit (``frame_valid``) down the same pipeline.
+
+Each bin has a slot of ``SLOT_CYCLES = 6/M`` cycles (2 at ``M = 3``, 3 at
+``M = 2``). Bins are processed in pair order, slot ``s`` holding bin
+``slot_bin(s)`` (0, 16, 1, 31, 2, 30, and so on to 15, 17), because the split
+after the forward transform and the pre-processing before the inverse
+transform both combine bins ``k`` and ``32 - k``.
+
+Blocks
+~~~~~~
+
+A block is 64 valid samples from the one that carries ``in_start``. Gaps are
+allowed. A block whose last sample is on the pins by top frame cycle
+``BLOCK_READY_CYCLE`` (``FRAME_CYCLES - 5``, so 59 at ``M = 3`` and 91 at
+``M = 2``) can enter F0 in the next frame. At most one block enters F0 in a
+frame, oldest first. The interface specification gives the rules for early
+starts, a full buffer and a stopped slice.
+
+The transform partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Times are cycles of the block's frames at the transform's ports. Array reads
+are presented in the cycle given and return three cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Step
+     - M = 3
+     - M = 2
+   * - ``frame_block`` out
+     - F0:1
+     - F0:1
+   * - block buffer reads, words 0 to 31 (S1, S2)
+     - F0:1 to F0:32
+     - F0:1 to F0:32
+   * - block buffer reads, words 0 to 31 (S3)
+     - F0:33 to F1:0
+     - F0:33 to F0:64
+   * - pipeline A input, S1 then S3
+     - F0:5 to F0:36, F0:37 to F1:4
+     - F0:5 to F0:36, F0:37 to F0:68
+   * - pipeline B input, S2
+     - F0:5 to F0:36
+     - F0:5 to F0:36
+   * - store A writes S1 and S2 results, bit-reversed
+     - F0:48 to F1:15
+     - F0:48 to F0:79
+   * - store B writes S3 results, bit-reversed
+     - F1:16 to F1:47
+     - F0:80 to F1:15
+   * - store reads in slot order (both stores)
+     - F1:45 to F2:12
+     - F1:13 to F1:44
+   * - split operations (33, bin 0 takes two)
+     - F1:48 to F2:16
+     - F1:16 to F1:48
+   * - spectrum write, slot ``s``
+     - F1:54+s
+     - F1:22+s
+   * - current read, slot ``s``
+     - F2:1+2s
+     - F2:1+3s
+   * - ``spec_data`` current, slot ``s``
+     - F2:5+2s
+     - F2:5+3s
+   * - delayed read, slot ``s``
+     - F5:58+2s
+     - F5:92+3s
+   * - ``spec_data`` delayed, slot ``s``
+     - F5:62+2s
+     - F6:0+3s
+
+The store reads wait 29 cycles after the first S3 result, because slot 3 needs
+``Z[31]``, the last result in bit-reversed order. At ``M = 3`` slot ``s`` is
+written in F1:54+s and first read in F2:1+2s, so slot 0 has 11 cycles of
+margin and later slots more. The schedule is checked at elaboration, and the
+pipeline latencies (43 cycles for ``svr_fft32``, 5 for ``svr_fft_split``) by
+assertions on every block.
+
+Broadcast timing
+~~~~~~~~~~~~~~~~
+
+The top has ``SPEC_TOP_STAGES = 3`` registers between the transform's
+``spec_data`` output and the ``spec_data`` input of every engine, on one chain
+placed along the spine. At an engine's port:
+
+- the current spectrum of slot ``s`` (block in F2) is in cycle
+  ``SLOT_CYCLES*s + SPEC_CUR_CYCLE``, with ``SPEC_CUR_CYCLE = 8``, so the last
+  slots fall in the first cycles of the next frame (slots 28 to 31 at ``M = 3``);
+- the delayed spectrum of slot ``s`` (block in F6) is in cycle
+  ``SLOT_CYCLES*s + SPEC_DEL_CYCLE``, with ``SPEC_DEL_CYCLE`` 1 at ``M = 3``
+  and 3 at ``M = 2``.
+
+At ``M = 3`` every cycle carries a word, current on even and delayed on odd
+cycles. At ``M = 2`` one cycle in three carries no read and the bus is zero
+then. Idle blocks are still read and broadcast, with stale array contents and
+``frame_valid`` low. At ``M = 2`` the delayed word comes two cycles later in
+its slot, so that it is still held when the second and third cycles of the
+slot load the update operands.
+
+The bin engine
+~~~~~~~~~~~~~~
+
+Times are cycles of the block's frames at the engine's ports, for slot ``s``
+(or word ``i``, point ``n``, output position ``p``, soft sample ``m``).
+
+.. list-table:: Engine schedule at M = 3
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle
+   * - current spectrum at ``spec_data``
+     - F2:8+2s
+   * - apply read, arrays 0 to 2
+     - F2:7+2s
+   * - apply operands into multipliers 0 to 2
+     - F2:10+2s (products in F2:13+2s)
+   * - ``Y`` registered
+     - F2:14+2s
+   * - inverse pre-processing call
+     - F2:16+2s
+   * - ``Z`` write (half word, buffer words 0 to 31)
+     - F2:21+2s, one cycle later if it meets an error spectrum write
+   * - ``Z`` read, word ``i`` (natural pairs)
+     - F3:6+2i, one cycle early if it meets an error spectrum read
+   * - inverse transform input, point ``n``
+     - F3:9+n
+   * - inverse output (bit-reversed), position ``p``
+     - F3:52+p
+   * - ``soft_data`` and ``err_data``, sample ``m``
+     - F4:20+m
+   * - error transform input, point ``n`` (zero for ``n < 16``)
+     - F4:41+n
+   * - error transform output, position ``p``
+     - F5:20+p, word pairs written on odd ``p``
+   * - error spectrum read
+     - F5:56+2s
+   * - error split call (``X[32]`` of bin 0 one cycle earlier)
+     - F5:61+2s
+   * - ``E`` into the multiplier hold register
+     - F6:2+2s
+   * - delayed spectrum at ``spec_data``
+     - F6:1+2s
+   * - update operands into multipliers 0 to 2
+     - F6:3+2s
+   * - update read, arrays 0 to 2
+     - F6:4+2s
+   * - update write, arrays 0 to 2
+     - F6:8+2s
+
+One transform pipeline per engine takes 64 input points a frame: the inverse
+transform in cycles 9 to 40 and the error transform in cycles 41 to 8 of the
+next frame.
+
+At ``M = 2`` the products are dealt to the two multipliers as (apply 0,
+apply 1), (apply 2, update 0), (update 1, update 2) in the three cycles of a
+slot, so the arrays differ in their cycles:
+
+.. list-table:: Weight array cycles at M = 2
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Step
+     - Array 0
+     - Array 1
+     - Array 2
+   * - apply read
+     - F2:7+3s
+     - F2:7+3s
+     - F2:8+3s
+   * - apply operands
+     - F2:10+3s
+     - F2:10+3s
+     - F2:11+3s
+   * - update operands
+     - F6:5+3s
+     - F6:6+3s
+     - F6:6+3s
+   * - update read
+     - F6:6+3s
+     - F6:8+3s
+     - F6:7+3s
+   * - update write
+     - F6:10+3s
+     - F6:12+3s
+     - F6:11+3s
+
+The rest of the engine at ``M = 2``: ``Y`` in F2:15+3s, pre-processing
+F2:18+3s, ``Z`` writes F2:23+3s, inverse input F3:10+n, inverse output
+F3:53+p, soft samples F4:20+m, error input F4:42+n, error output F4:85+p,
+error spectrum reads F5:89+3s, error split F5:95+3s and ``E`` in F6:4+3s.
+
+The update of array 1 reads one cycle later than the others at ``M = 2``,
+because otherwise its read would meet the apply read of the same array.
+
+Update rule and weight loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 F6 of a block is F2 of the block four frames later. In every slot the update
-write of a bin comes after the apply read of the same bin, so the update of
-the block whose F2 is in frame ``f`` is first used by the block whose F2 is
-in frame ``f + 5``. The frame counter runs through idle frames, so this rule
-is counted in frames, not blocks.
+writes a weight one cycle (``M = 3``) or three to five cycles (``M = 2``)
+after the apply read of the same bin, so the apply in F2 sees the weight
+before this frame's update. The last write of a frame is
+presented in cycle 6 (``M = 3``) or 9 (``M = 2``) of the next frame, before
+that frame's apply reaches the same bin. The rule is therefore counted in
+frames: the update of the block whose F2 is in frame ``f`` is first used by
+the block whose F2 is in frame ``f + 5`` or later. At full rate this is the
+fifth block after it, as in the reference model. The frame counter runs
+through idle frames, so the rule is never counted in blocks.
 
-Bins are processed in pair order (slot ``s`` holds bin ``slot_bin(s)``: 0, 16,
-1, 31, 2, 30, ... 15, 17), because the real-input split and the inverse
-pre-processing both combine bins ``k`` and ``32 - k``.
+The weight loop runs from the first apply read of a block to its last update
+write:
 
-Broadcast timing, in engine-local cycles at the engine's ``spec_data`` port
-(cycle 0 is the cycle in which ``frame_start`` is high at the engine):
-
-- delayed spectrum (block in F6) of slot ``s``: cycle ``SLOT_CYCLES*s + SPEC_DEL_CYCLE``
-- current spectrum (block in F2) of slot ``s``: cycle ``SLOT_CYCLES*s + SPEC_CUR_CYCLE``,
-  so the last current slots fall in the first cycles of the next frame.
-
-The top has ``SPEC_TOP_STAGES`` registers between the transform's
-``spec_data`` output and every engine's input, so the transform drives each
-word ``SPEC_TOP_STAGES`` cycles earlier. ``frame_start`` reaches all five
-partitions in the same cycle.
+- ``M = 3``: F2:7 to F6:70, 319 cycles against the bound of 320 (five 64-cycle
+  blocks). The engine asserts the bound at elaboration.
+- ``M = 2``: F2:7 to F6:105 (array 1), 482 cycles. The 320-cycle bound is
+  stated for 64-cycle blocks. At ``M = 2`` every bin's write still comes
+  before the apply read of that bin in frame ``f + 5`` (by 91 cycles).
 
 Number formats
 --------------
@@ -86,63 +332,578 @@ Number formats
 All values are two's complement integers. ``rnd(v, s)`` is
 ``(v + 2^(s-1)) >> s`` for ``s > 0`` (arithmetic shift, so halves round up)
 and ``v`` for ``s = 0``. ``sat(v, n)`` clamps to ``[-2^(n-1), 2^(n-1) - 1]``.
+Complex values are rounded and saturated in the real and imaginary parts
+separately. The constants are in the WORD LENGTHS and SCALING sections of
+``svr_pkg``.
 
-- Samples: 8 bits. Spectra: 10 bits real and imaginary. Weights: 22-bit
-  accumulators, of which the top ``WMUL_W`` bits enter the multipliers.
-  Error spectra: ``ESPEC_W`` bits. Transform datapath: ``FFT_W`` bits.
-- Bin 0 carries DC in its real part and Nyquist (bin 32) in its imaginary
-  part in spectra, weights, products and updates. Its product is two real
-  products.
-- Twiddles: ``c = floor(1024 cos(theta) + 0.5)``, ``s = floor(1024 sin(theta) + 0.5)``.
+=====================  ============  ==========================================
+Quantity               Bits          Notes
+=====================  ============  ==========================================
+sample ``x``           8             ``SAMPLE_W``
+transform datapath     16            ``FFT_W``, forward, inverse and error
+twiddle                12            ``TWIDDLE_W``, ``c = floor(1024 cos(theta) + 0.5)``
+spectrum ``X``         10            ``SPEC_W``, real and imaginary
+weight ``W``           22            ``WEIGHT_W``, a unit weight is 2^20
+multiplier weight      12            ``WMUL_W``, ``wq = W >>> 10`` (floor)
+apply output ``Y``     16            ``FFT_W``
+soft output            8             ``SAMPLE_W``
+slicer error ``e``     10            ``ERR_W``, never saturates
+error spectrum ``E``   12            ``ESPEC_W``
+monitor sum            32            saturating
+=====================  ============  ==========================================
 
-Forward transform of one component (``x[0..63]``, 8 bits):
+Bin 0 carries DC in its real part and Nyquist (bin 32) in its imaginary part,
+in spectra, weights, products and updates. Its product is two real products.
 
-1. ``z[n] = x[2n] + j x[2n+1]``, ``n = 0..31``.
-2. 32-point radix-2 decimation-in-frequency transform, stages 0 to 4. In
-   stage ``s`` with half size ``h = 16 >> s``, for each pair ``u = a[j]``,
-   ``v = a[j + h]`` of a group: ``a[j] = sat(rnd(u + v, d), FFT_W)`` and
+Rounding and saturation points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model gives the arithmetic bit for bit. These are the points at
+which it rounds or saturates, in data-flow order:
+
+1. Forward transform of one component: ``z[n] = x[2n] + j x[2n+1]``, then a
+   32-point radix-2 decimation-in-frequency transform. In stage ``s``
+   (half size ``h = 16 >> s``) each pair gives
+   ``a[j] = sat(rnd(u + v, d), FFT_W)`` and
    ``a[j + h] = twiddle(sat(rnd(u - v, d), FFT_W), (j mod h) << s)``, where
-   ``d`` is bit ``s`` of the stage scaling mask. ``twiddle(p, m)`` with
-   ``theta = 2 pi m / 32`` is ``sat(rnd(p.re c + p.im s, 10), FFT_W)`` and
-   ``sat(rnd(p.im c - p.re s, 10), FFT_W)`` (forward; the inverse uses
-   ``-theta``). Results leave in bit-reversed order.
-3. Split, for ``k = 0..32`` with ``Z[32] = Z[0]``: ``A = Z[k] + conj(Z[32-k])``,
-   ``B = Z[k] - conj(Z[32-k])``, ``T = W64^k (-j B)`` rounded as a twiddle
-   product (``theta = 2 pi k / 64``, kept at full width),
-   ``X[k] = sat(rnd(A + T, 1 + SPEC_SHIFT), SPEC_W)``. Bin 0 packs
-   ``X[0].re`` and ``X[32].re``.
+   ``d`` is bit ``s`` of the stage mask (``FWD_SCALE = 0``).
+   ``twiddle(p, m)`` multiplies by ``e^(-j 2 pi m / 32)`` (``+`` for the
+   inverse) and gives ``sat(rnd(., 10), FFT_W)``. Results leave in
+   bit-reversed order.
+2. Split, for ``k = 0 .. 32`` with ``Z[32] = Z[0]``:
+   ``A = Z[k] + conj(Z[32-k])``, ``B = Z[k] - conj(Z[32-k])``,
+   ``T = W64^k (-j B)`` rounded by ``rnd(., 10)`` and not saturated,
+   ``X[k] = sat(rnd(A + T, 1 + SPEC_SHIFT), SPEC_W)`` with ``SPEC_SHIFT = 4``.
+3. Multiplier weight: ``wq = W >>> (WEIGHT_W - WMUL_W)``, a floor with no
+   rounding.
+4. Apply: ``Y[k] = sat(rnd(sum_i wq_i X_i, Y_SHIFT), FFT_W)`` with
+   ``Y_SHIFT = 10``. The products and the sum are exact.
+5. Inverse pre-processing, for ``k = 0 .. 31`` after unpacking bin 0:
+   ``A = Y[k] + conj(Y[32-k])``, ``B = Y[k] - conj(Y[32-k])``,
+   ``T = e^(+j 2 pi k / 64) (j B)`` rounded by ``rnd(., 10)`` and not
+   saturated, ``Z[k] = sat(rnd(A + T, IPRE_SHIFT), FFT_W)`` with
+   ``IPRE_SHIFT = 1``.
+6. Inverse transform as in step 1, with inverse twiddles and ``INV_SCALE = 0``.
+   ``y[2n]`` and ``y[2n+1]`` are the real and imaginary parts of ``z[n]``.
+7. Soft output: ``soft[m] = sat(rnd(y[32+m], OUT_SHIFT), SAMPLE_W)`` with
+   ``OUT_SHIFT = 1``.
+8. Slicer, with the level ``A`` from ``SLICER.LEVEL``: the decision ``d`` is
+   3A for ``soft >= 2A``, A for ``0 <= soft < 2A``, -A for
+   ``-2A <= soft < 0`` and -3A for ``soft < -2A``. ``e = d - soft`` is exact.
+9. Error transform: ``ze[n]`` is zero for ``n < 16`` and
+   ``e[2n-32] + j e[2n-31]`` above, transformed as in step 1 with
+   ``ERR_SCALE = 0``, then split as in step 2 with ``ESPEC_SHIFT = 2`` and
+   saturated to ``ESPEC_W``.
+10. Update, with ``mu`` from ``STEP.MU`` and ``X`` the block's own delayed
+    spectrum: ``G = E conj(X)`` exact (bin 0 as two real products), then
+    ``W = sat(W + rnd(G, mu), WEIGHT_W)``.
+11. Monitor: each soft sample adds ``e^2`` to its tributary's sum, which
+    saturates at 2^32 - 1.
 
-The reference model gives the exact arithmetic of every step,
-including the apply sum, the inverse pre-processing and transform, the
-slicer and error transform and the update. Its word-length study sets the
-scaling constants in ``svr_pkg``.
+Scaling
+~~~~~~~
+
+- The forward transform never saturates. An 8-bit block gives at most
+  ``32 x 181`` per component at the transform output, well inside
+  ``FFT_W``, so no stage halves. After the split, ``X / 2^4`` fits 10 bits:
+  the worst sign-matched input reaches -512 only, at DC of an all -128 block.
+- ``SPEC_SHIFT``, ``IPRE_SHIFT`` and ``OUT_SHIFT`` (4, 1 and 1) are set so
+  that a unit weight (``W = 2^20``, ``wq = 1024``) returns the input scale at
+  the soft output. The inverse intermediates stay within about twice the
+  output magnitude, so ``INV_SCALE = 0`` is safe.
+  The 10-bit spectrum leaves up to about 8 LSB of error per soft sample.
+- The slicer error is at most 128 in magnitude for every level, so ``|E|`` is
+  at most 4096 before the split. ``ESPEC_SHIFT = 2`` keeps every error
+  spectrum inside ``ESPEC_W``. ``ESPEC_SHIFT = 1`` would saturate by 1 LSB,
+  only at ``A = 0`` with every error at 128.
+
+The word lengths follow the method of section 4.2 of the reference thesis,
+which sets each internal width by simulating the error rate against it.
 
 Memories
 --------
 
-=========  =====  ========================  =====================================
-Level      Count  Macro                     Use
-=========  =====  ========================  =====================================
-engine     3      ``fakeregfile_32x46``     weights of one input, one word a bin
-engine     1      ``fakeregfile_64x64``     transform buffer
-transform  1      ``fakeregfile_128x64``    block buffer, 4 blocks of 32 words
-transform  2      ``fakeregfile_64x64``     transform pipeline working stores
-transform  2      ``fakeregfile_128x64``    spectrum arrays, 8 blocks
-=========  =====  ========================  =====================================
+All 21 arrays are the kit's two-port register files (one read and one write
+port, ``rclk`` and ``wclk`` on ``clk``). Each sits behind ``svr_rf_32x46``,
+``svr_rf_64x64`` or ``svr_rf_128x64``, which register every input and the
+output beside the macro. A read presented in cycle ``t`` returns data in
+cycle ``t + 3``. A write presented in cycle ``t`` is seen by a read presented
+in cycle ``t + 1`` or later. A read and a write of one word are never
+presented in one cycle, and the array models assert it. The kit gives these
+arrays a typical Liberty view only, so timing derates them by 10% and every
+figure that rests on them is an estimate.
 
-Each array sits behind ``svr_rf_32x46``, ``svr_rf_64x64`` or
-``svr_rf_128x64``, which register every input and the output beside the
-macro. A read presented in cycle ``t`` returns data in cycle ``t + 3``. A
-write presented in cycle ``t`` is seen by a read presented in cycle ``t + 1``
-or later. A read and a write of one word presented in one cycle are never
-issued (the model asserts it). Write masks are tied high wherever words are
-written whole.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 22 58
 
-Weight word: bits 21:0 real, 43:22 imaginary, 45:44 written 0. Spectrum
-word: component ``i`` in bits ``20i+19:20i``, real part in the low 10 bits.
+   * - Level
+     - Count
+     - Macro
+     - Use and word
+   * - engine
+     - 3
+     - ``fakeregfile_32x46``
+     - weights of input ``i``, word ``k`` for bin ``k``: bits 21:0 real,
+       43:22 imaginary, 45:44 written 0
+   * - engine
+     - 1
+     - ``fakeregfile_64x64``
+     - transform buffer: words 0 to 31 hold ``Z`` (two regions by block
+       parity, word ``i`` holds ``Z[2i]`` low and ``Z[2i+1]`` high, 16-bit
+       real and imaginary), words 32 to 63 hold the error spectrum (two
+       regions, word ``k`` holds ``Ze[k]`` low and ``Ze[k+16]`` high)
+   * - transform
+     - 1
+     - ``fakeregfile_128x64``
+     - block buffer, four slots of 32 words: word ``j`` of a slot holds
+       samples ``2j`` (bits 23:0) and ``2j+1`` (bits 47:24) as
+       {S3, S2, S1}, bits 63:48 written 0
+   * - transform
+     - 2
+     - ``fakeregfile_64x64``
+     - working stores A and B, two regions by block parity, 32 words each
+       in bit-reversed order: store A holds ``Z`` of S1 (bits 31:0) and S2
+       (bits 63:32), store B ``Z`` of S3 (bits 31:0, upper half 0)
+   * - transform
+     - 2
+     - ``fakeregfile_128x64``
+     - spectrum arrays by block parity, four blocks of 32 bins each, eight
+       blocks in all: component ``i`` in bits ``20i+19:20i``, real part in
+       the low 10 bits, bits 63:60 written 0
 
-Partition interfaces
---------------------
+Write masks are tied high on every array but the engine's transform buffer,
+whose ``Z`` words are written a half at a time.
 
-The port tables are in the interface specification, section Partition
-ports.
+Accesses per frame
+~~~~~~~~~~~~~~~~~~
+
+Every array has one read and one write port. The tables count the accesses
+of one frame in steady state at ``M = 3`` (block ``g`` in F0 in frame ``g``
+at the transform, and one block in each of F2 to F6 at an engine).
+
+.. list-table:: Engine, M = 3
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Array
+     - Reads
+     - Writes
+   * - each weight array
+     - 64: apply of the block in F2 on odd cycles, update of the block in F6
+       on even cycles
+     - 32: update of the block in F6, even cycles
+   * - transform buffer
+     - 16 ``Z`` words (block in F3) and 32 error spectrum words (block in F5
+       and F6); an error spectrum read keeps its cycle and a ``Z`` read that
+       meets it goes one cycle early
+     - 32 ``Z`` half words (block in F2) and 16 error spectrum words (block in
+       F5); an error spectrum write keeps its cycle and a ``Z`` write that
+       meets it waits one cycle
+
+.. list-table:: Transform, M = 3, frame g
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Array
+     - Reads
+     - Writes
+   * - block buffer
+     - c1 to c63: block ``g``. c0: last S3 word of block ``g - 1``
+     - filling block, at most every other cycle
+   * - store A
+     - c45 to c63: block ``g - 1``. c0 to c12: block ``g - 2``
+     - c48 to c63: block ``g``. c0 to c15: block ``g - 1``
+   * - store B
+     - same cycles and words as store A
+     - c16 to c47: block ``g - 1``
+   * - spectrum array ``g mod 2``
+     - odd c1 to c63: current, block ``g - 2``. Even c0 to c56: delayed,
+       block ``g - 6``
+     - c0 to c21: block ``g - 2``, slots 10 to 31
+   * - spectrum array ``(g - 1) mod 2``
+     - c58, c60, c62: delayed slots 0 to 2, block ``g - 5``
+     - c54 to c63: block ``g - 1``, slots 0 to 9
+
+No array is read and written at one word in one cycle:
+
+- the block buffer reads only complete blocks and writes only the slot being
+  filled;
+- the stores are written in one region and read in the other;
+- a spectrum word is written once, 11 or more cycles before its first read,
+  and rewritten only eight frames after its F0, after its last delayed read
+  (F6:56);
+- a weight is written one cycle after its apply read and four cycles after
+  its update read, while the read port serves other bins;
+- an APB weight access reaches an array only while no block is in the engine.
+
+At ``M = 2`` the accesses are the same in kind, at the times of the schedule
+tables, with a third of the read cycles free.
+
+Resets
+------
+
+Each domain has its own reset, and either can be asserted alone. The arrays
+are never cleared, so the weights survive every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every ``clk`` register of the top returns to its reset value: the
+       registers of the APB map, the frame counter, the sequencer, the drop
+       counters and the monitors. ``STATUS`` reads stopped. The partitions
+       clear their framing, valid bits, sequencers and request pipelines,
+       and keep their arrays and data registers. Blocks in flight are lost
+       and none of their outputs appear after the reset. An F6 cut by the
+       reset leaves the bins already written updated and the rest unchanged.
+       The APB side stays in operation and answers every access with
+       ``pslverr`` until the ``clk`` domain is back.
+   * - ``presetn`` alone
+     - The APB side returns to idle with ``pready`` and ``pslverr`` low and
+       drops its request. An access already taken by the ``clk`` side is
+       completed there, so a write in progress takes effect or not. Traffic,
+       frames and updates go on.
+   * - both
+     - Both of the above. The resets may be released in either order.
+
+The frame counter leaves reset eight cycles before frame 0, so frame 0,
+cycle 0 begins ``RESET_TO_FRAME = 10`` clk edges after the first edge at
+which the synchronizer samples ``rst_n`` high. The partitions leave reset
+before their first ``frame_start``. ``CTRL.RUN`` is 0 after the reset, so no
+block enters F0 until software sets it.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+- ``rst_n``: 48 clk cycles (45.2 ns). The pipelines clear in one cycle, but
+  the APB crossing needs more. The ``pclk`` side keeps a flag of the ``clk``
+  reset, which falls at most four ``pclk`` edges (40 ns) after ``rst_n``
+  falls. A request raised at that edge reaches the ``clk`` side two cycles
+  later (1.9 ns), and the ``clk`` side leaves reset three edges after
+  ``rst_n`` rises (2.8 ns). The reset must outlast the request, so
+  ``rst_n >= 40 + 1.9 - 2.8 = 39.1 ns``, and 48 cycles leave 6 ns. The flag
+  also needs at least three ``pclk`` periods (30 ns) to be seen low twice
+  when the samples at both ends go metastable.
+- ``presetn``: 2 ``pclk`` periods (20 ns). The synchronizer then holds every
+  ``pclk`` flop in reset for at least two more edges. A new request cannot
+  rise before ``presetn`` length plus three ``pclk`` periods (50 ns), and the
+  ``clk`` side finishes and drops an old acknowledge within 10 ns plus
+  ``W + 6`` clk cycles, where ``W`` is 8 cycles for a weight access
+  (23 ns in all).
+
+Partition resets
+~~~~~~~~~~~~~~~~
+
+The top drives each partition's ``rst_n`` from the synchronized ``clk`` reset
+through one register on the spine, so the partitions enter and leave reset one
+cycle after the top. The transform registers ``rst_n`` once more at its port.
+The partitions use it as a synchronous reset.
+
+Floorplan
+---------
+
+The data enter on the west, spread to four engines and leave on the east. M7
+is vertical and the partitions own M1 to M6, so every east-west signal of the
+top runs in a horizontal channel. We therefore put the engines in two rows
+around a horizontal spine channel, with the transform in a column to their
+west.
+
+::
+
+   +----+---+------------------+---+------------------+----+
+   |    |   | engine 0  (R0)   |   | engine 1  (R0)   |    |
+   |    | t |  pins on south   |   |  pins on south   |    |
+   in ->| r |==================+===+==================|-> out
+   |    | a |  spine: broadcast, merge, monitors      |    |
+   |    | n |==================+===+==================|    |
+   |    | s | engine 2  (MX)   |   | engine 3  (MX)   |    |
+   |    |   |  pins on north   |clk|  pins on north   |    |
+   +----+---+------------------+---+------------------+----+
+                    clk, pclk, APB, scan on south
+
+- The transform's input pins are on its west edge and all its other pins on
+  its east edge, at mid-height where the spine meets it.
+- Engine pins are on the spine side. The south engines are the same block
+  mirrored about x, so all four share one pin order.
+- Top cells sit in the channels and in 5 um strips along the west and east
+  edges, which hold the port registers.
+- Arrays sit at a partition's edge in R0 or MY with their pin edge facing the
+  logic, never turned by 90 degrees. In front of each pin edge a 3 um strip is
+  held at 50% density for the hold buffers of the array inputs.
+- Pins, partitions, arrays, channels and blockages are placed by Tcl scripts
+  that find objects by name or master.
+
+Partition shapes
+~~~~~~~~~~~~~~~~
+
+Each partition has a one-row margin (1.08 um) between die and core.
+
+- Engine, 108.0 x 64.8 um (core 105.84 x 62.64 um, 6,630 um2). The three
+  weight arrays (6.08 x 16.8 um) are stacked on the west edge from the north
+  corner, pins east, and take 50.4 um of the core height. The transform
+  buffer (8.36 x 28.0 um) is on the east edge, pins west, centred on the
+  stack. The multipliers sit between them. All 160 pins are on the south
+  edge.
+- Transform, 54.0 x 141.75 um (core 51.84 x 139.59 um, 7,236 um2). The west
+  column holds store A in the north corner, the block buffer just above the
+  input pins and store B in the south corner, pins east. The east column holds
+  the two spectrum arrays (8.36 x 33.6 um) above and below the spectrum pins,
+  pins west. The transform is as tall as both engine rows and the spine, so
+  its spectrum pins meet the spine without a detour.
+
+At the utilization targets the arrays leave room for these cells:
+
+=========  ===========  ===========  ============  ================
+Partition  Core (um2)   Arrays       Target        Cell area (um2)
+=========  ===========  ===========  ============  ================
+engine     6,630        540 um2      50%           2,775
+transform  7,236        1,311 um2    52%           2,452
+=========  ===========  ===========  ============  ================
+
+That is the estimate of 23,000 and 21,000 cells at about 0.12 um2 a cell.
+Utilization counts cells, taps and arrays over the core. The first synthesis
+of the transform with the flow's settings gave 80,668 cells (11,219 um2),
+nearly all of it in the nine twiddle multipliers, which the core above cannot
+hold. The partition sizes are therefore not final.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as wide as tall. With strip width
+``s = 5 um``, channel width ``c``, engine ``w_E x h_E`` and transform
+``w_T x h_T``:
+
+- width ``W = 2s + w_T + 2c + 2w_E``;
+- height ``H = W / 2``, which must be at least ``2h_E + c`` and ``h_T``.
+
+The channels are whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um under
+the 12 um limit, because placing a partition can move it by up to one routing
+track. That gives 11.772 um (218 sites) between columns and 11.61 um (43 rows)
+for the spine. The floorplan script measures the channels after placement and
+stops if one is wider than 12 um.
+
+With the present partition sizes ``W = 10 + 54.0 + 23.54 + 216.0 = 303.54 um``,
+rounded up to 304.02 um (whole sites), and ``H = 152.01 um``, which leaves
+10.8 um over ``2h_E + c = 141.21 um`` and 10.3 um over the transform. The
+width binds. The outline is fixed at RTL freeze from the measured cell area
+of each partition at its utilization target, by the same sums.
+
+The top's 10,000 cells (about 1,200 um2) fill about a tenth of the channels,
+strips and margins around the engines.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered at its pin, and partition budgets count
+from the partition's own mean register arrival (``at_mean_arrival``). The
+top's timing views of a partition include its internal clock latency, which
+the top tree balances.
+
+============  ====================  ============================  ==========================
+Direction     Partition keeps       Partition SDC                 Top's share
+============  ====================  ============================  ==========================
+input         150 ps                ``set_input_delay`` 791 ps    763 ps
+output        170 ps                ``set_output_delay`` 771 ps   743 ps
+============  ====================  ============================  ==========================
+
+The partition keeps 150 ps for the wire from its pin, the input buffer and
+the setup of its port register, and 170 ps for the clock to output of its
+port register and the wire to its pin. The top's share is the period less
+the partition's part and the 28 ps setup uncertainty. Clock skew between the
+two registers comes out of the top's share. Long top paths (the broadcast to
+the east engines, the outputs of the west engines) get register stages in the
+spine, so every top path is one hop of at most one channel length.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice budgets are the specification's: 425 ps input delay and 375 ps
+output delay, on ``clk`` for the block input and soft output and on ``pclk``
+for the APB. They count from the mean clock arrival at the slice's registers,
+because the distributor, the merge and the neighbouring slices are balanced to
+the same insertion. That leaves ``941 - 425 - 28 = 488 ps`` from a west pin to
+its register in the west strip, and ``941 - 375 - 28 = 538 ps`` from an east
+strip register's clock to its pin. Counted from the ideal edge instead, an
+output register clocked at about 577 ps (derated) would miss by about 126 ps.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge, climbs the middle channel and
+branches along the spine to the five partition clock pins and the top's
+registers. The top tree delays each partition pin so that all sinks arrive
+together. Array clock pins are taken off the tree builder's macro tree and
+joined to the clock net of the register that drives the array's read address.
+
+==========================  =========  =====================================
+Budget                      Figure     Share
+==========================  =========  =====================================
+insertion, every corner     595 ps     partition tree 320 ps, top tree
+                                       230 ps, 45 ps kept
+skew                        100 ps     40 ps inside a partition, 40 ps
+                                       between partition pins, 20 ps kept
+clock-tree transition       80 ps      at the slow corner, every clock-tree
+                                       pin of the base trees
+==========================  =========  =====================================
+
+- Insertion is measured from the ``clk`` pin to every flop and array clock
+  pin. The 45 ps kept cover corner variation and the ECO's clock buffer
+  resizing.
+- Skew is the spread of propagated clock arrivals over every flop and array
+  of the slice, at one corner and mode, without the OCV derate, which acts in
+  the slack checks instead. The top tree keeps a common trunk up the middle
+  channel and along the spine and branches late, so the uncommon part of any
+  two clock paths stays short.
+- The base trees are built to 80 ps of transition at the slow corner, below
+  the 120 ps limit of stepping A, because stepping B's 90 ps must then be met
+  by resizing clock buffers alone, and resizing cannot cure a slew set by the
+  wire or the sink load. Every clock-tree pin is checked against 80 ps before
+  the base database is frozen.
+
+Power
+-----
+
+- Partitions have M1 and M2 rails, M5 and M6 straps and power pins on M6,
+  with denser M5 straps over every array to take its M4 rails up.
+- The top has its own rails and M5 and M6 straps in the channels and strips,
+  and M7, M8 and M9 straps across the slice. M7 joins the partitions' M6
+  pins. The slice's supply pins are its M9 straps.
+- The slice is fed by the chip's bumps, which we take as VDD and VSS sites at
+  a 50 um pitch for each rail, landing on the M9 straps. These sites are the
+  IR sources.
+
+Static IR drop is at most 3% per rail. The drops of the levels add, so the
+budget is split as 2.0% in the top (bump sites to the partition pins) and
+1.0% inside a partition (its pins to its cells). Each array counts 2 mW
+(32x46) or 4 mW (64x64 and 128x64):
+
+=========  =================================  ==========
+Level      Arrays                             Power
+=========  =================================  ==========
+engine     3 x 2 mW + 1 x 4 mW                10 mW
+transform  5 x 4 mW                           20 mW
+slice      four engines and the transform     60 mW
+=========  =================================  ==========
+
+The logic's share comes from the activity of the testbench's workload run.
+
+Timing corners and margins
+--------------------------
+
+- Setup at SS (0.63 V, 100 C), hold at SS and FF, with parasitics extracted
+  afresh and 5% OCV derate on cells and nets, early and late. The arrays get
+  10%, because their view is typical only.
+- Setup uncertainty 28 ps. Hold uncertainty 6 ps in stepping A and 10 ps in
+  stepping B. The base flow repairs hold to 10 ps of slack.
+- Maximum transition 120 ps in stepping A and 90 ps in stepping B.
+- SLVT at most 28% of cells. Flops and clock buffers are LVT, logic RVT and
+  SLVT.
+- Every array input comes from a flop next to the macro and every output goes
+  to one. An array input needs about five hold buffers for its 50 ps hold
+  time. The chain ends in an ordinary buffer, not a delay cell, so the pin's
+  transition stays under 90 ps.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan flops replace every flop but the reset synchronizers, which have an
+asynchronous reset and no scan twin. The flow swaps the flops after the
+floorplan and stitches the chains after global placement, in equal bands
+across the longer side of each core, each chain starting at the flop nearest
+its ``scan_in`` pin. Chains stay within one clock domain, so no lockup latch
+is needed.
+
+=====================  ============  ======================================
+Chains                 Clock         Where
+=====================  ============  ======================================
+0 to 3                 ``clk``       transform
+``4t+4`` to ``4t+7``   ``clk``       engine ``t``
+20                     ``clk``       top
+21                     ``pclk``      top
+=====================  ============  ======================================
+
+In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at
+10 ns and the tester holds both resets high. The clock gates are open while
+``scan_en`` is high. In ``func`` mode ``scan_en`` and ``test_mode`` are low.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model (``model/svr_model.py`` with the bit-true arithmetic of
+``model/svr_numerics.py``) generates the cases of the slice testbench. The
+testbench compares every soft output and every APB read with the model and
+runs these cases:
+
+=====================  ===========================================================  ========
+Run                    Checks                                                       Finding
+=====================  ===========================================================  ========
+``workload``           full-rate traffic bit-exact, throughput, activity for power  R1
+``gaps``               gaps inside blocks and idle frames, bit-exact                R2
+``framing``            early ``in_start``, stopped drops, stray samples, counters
+``saturation``         saturating ``Y``, outputs and weights, bit-exact
+``stop_restart``       stop in mid-traffic, weight load, read back, restart         R5
+``weight_access``      weight access while running, other ``pslverr`` cases
+``reset_clk``          ``rst_n`` alone in mid-traffic, access right after           R7
+``reset_apb``          ``presetn`` alone in mid-traffic, access right after         R7
+``reset_both``         both resets                                                  R7
+``reset_in_transfer``  ``rst_n`` in each cycle of an APB transfer                   R4, S2
+``monitor``            monitors on, off with the gate closed, reset with it closed  R7
+=====================  ===========================================================  ========
+
+Unit testbenches check the transforms, split and inverse pre-processing
+against the model bit for bit, the transform partition (every broadcast word,
+``frame_block`` and drop pulse, at ``M = 3`` and ``M = 2``, with a reset in
+mid-frame), the engine (soft samples, errors and weights after updates, at
+both ``M``), the APB crossing with its register and reset rules, and the
+monitors. The model has its own tests of the framing rules, the five-frame
+rule with an idle frame and the ``pslverr`` cases. The engine asserts the
+read and write cycles of every weight array (R3).
+
+These items of the test plan are not built yet:
+
+- the clock-tree slew script, which reads the slew at every clock-tree pin
+  at each corner and mode on the routed layout and fails above 80 ps (base)
+  or the limit;
+- the insertion and skew script over every flop and array of the slice;
+- the flat timing run across the hierarchy;
+- the scan shift simulation through every chain;
+- the hold-buffer area script and the ECO with its cell count per partition.
+
+Stepping B
+----------
+
+Stepping A tapes out on the base rules. Stepping B's rules raise hold
+uncertainty to 10 ps and lower the transition limit to 90 ps, with hold
+buffers under 10% of cell area. Both databases are delivered.
+
+Stepping B is an ECO on the signed-off routed database of each level. The
+frozen RTL and scripts stay as they are, so that make rebuilds the base
+database, and any RTL or test change is a patch in ``eco/`` that make applies
+to a copy. The ECO has its own sign-off configuration with the same limits
+and a ``[frozen]`` table.
+
+- It may resize and add cells, at most 6% of each partition's instances
+  (about 1,380 in an engine and 1,260 in the transform at the estimates).
+- Clock buffers may only be resized. Outlines, pins, arrays and the clock
+  tree's topology stay.
+- Setup must still be met at every corner, and insertion and skew must stay
+  within their budgets.
+
+Room for it is kept in the base revision:
+
+- the utilization targets and the 50% strips in front of every array pin
+  edge leave space for hold buffers where they are needed;
+- the base flow repairs hold to 10 ps of slack, which already covers the
+  4 ps of extra uncertainty;
+- write masks are tied high wherever a word is written whole, so fewer array
+  inputs need hold chains, and every chain ends in an ordinary buffer;
+- the clock trees are built to 80 ps;
+- hold-buffer area is counted from the base revision, since the array inputs
+  need about five buffers each.
