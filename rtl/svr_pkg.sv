@@ -62,6 +62,9 @@ package svr_pkg;
   // TRANSFORM
   // A block whose last sample is at the transform ports by this local cycle enters F0 in the next frame.
   localparam int XFORM_READY_CYCLE = FRAME_CYCLES - 3;
+  // The split takes bins in pairs: pair 0 is bin 0 (k = 0 and 32), pair 1 is bin 16 and pair p
+  // above 1 is bins p - 1 and 33 - p, so the pairs give the bins in slot order.
+  localparam int XFORM_PAIRS = 17;
 
   // SLICE PINS
   // Latencies at the slice pins, used by the model and the testbench. The top adds two
@@ -82,6 +85,19 @@ package svr_pkg;
       return 5'd0 - half;
     end
     return half;
+  endfunction
+
+  function automatic logic [4:0] pair_bin(input logic [4:0] pair, input logic second);
+    if (pair == 5'd0) begin
+      return 5'd0;
+    end
+    if (pair == 5'd1) begin
+      return 5'd16;
+    end
+    if (second) begin
+      return 5'd1 - pair;
+    end
+    return pair - 5'd1;
   endfunction
 
 endpackage

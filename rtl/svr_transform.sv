@@ -31,43 +31,71 @@ module svr_transform
   localparam int STORE_A_TIME = FFT_IN_TIME + FFT_LATENCY;       // S1 and S2 results
   localparam int STORE_B_TIME = STORE_A_TIME + 32;               // S3 results
   localparam int SPLIT_TIME = STORE_B_TIME + 1 + split_wait();   // first working store read
-  localparam int SPEC_WRITE_TIME = SPLIT_TIME + 4 + SPLIT_LATENCY;
+  localparam int SPLIT_WRITE = 4 + SPLIT_LATENCY + 2;            // first write of a pair, from its read
+  localparam int SPLIT_CYCLES = 3 * XFORM_PAIRS + SPLIT_WRITE - 1;
   localparam int CUR_READ_TIME = 2 * FRAME_CYCLES + SPEC_CUR_CYCLE - SPEC_TOP_STAGES - 4;
   localparam int DEL_READ_TIME = 6 * FRAME_CYCLES + SPEC_DEL_CYCLE - SPEC_TOP_STAGES - 4;
 
-  // The split reads bins in slot order, but the S3 results leave the pipeline bit-reversed, so the
-  // reads wait until the slot that lags most behind its write has been written.
+  function automatic int reverse(input int bin);
+    int reversed;
+    reversed = 0;
+    for (int b = 0; b < 5; b++) begin
+      reversed = reversed | (((bin >> b) & 1) << (4 - b));
+    end
+    return reversed;
+  endfunction
+
+  // The split reads the bins of pair p in cycles 3p and 3p + 1, but the S3 results leave the
+  // pipeline bit-reversed, so the reads wait until the bin that lags most has been written.
   function automatic int split_wait();
     int wait_cycles;
-    int bin;
-    int reversed;
+    int lag;
     wait_cycles = 0;
-    for (int slot = 0; slot < BINS; slot++) begin
-      bin = int'(slot_bin(5'(slot)));
-      reversed = 0;
-      for (int b = 0; b < 5; b++) begin
-        reversed = reversed | (((bin >> b) & 1) << (4 - b));
-      end
-      if (reversed - slot > wait_cycles) begin
-        wait_cycles = reversed - slot;
+    for (int pair = 0; pair < XFORM_PAIRS; pair++) begin
+      for (int second = 0; second < 2; second++) begin
+        lag = reverse(int'(pair_bin(5'(pair), 1'(second)))) - (3 * pair + second);
+        if (lag > wait_cycles) begin
+          wait_cycles = lag;
+        end
       end
     end
     return wait_cycles;
   endfunction
 
+  // Cycles from the current read of a slot back to its spectrum write, the least over all slots.
+  function automatic int write_margin();
+    int margin;
+    int slot;
+    int write_time;
+    margin = 1 << 20;
+    for (int pair = 0; pair < XFORM_PAIRS; pair++) begin
+      for (int second = 0; second < 2; second++) begin
+        if (pair < 2 && second == 1) begin
+          continue;
+        end
+        slot = (pair < 2) ? pair : 2 * pair - 2 + second;
+        write_time = SPLIT_TIME + 3 * pair + SPLIT_WRITE + second;
+        if (CUR_READ_TIME + SLOT_CYCLES * slot - write_time < margin) begin
+          margin = CUR_READ_TIME + SLOT_CYCLES * slot - write_time;
+        end
+      end
+    end
+    return margin;
+  endfunction
+
   // Every bin is written at least one cycle before its current broadcast read (R1), the two
   // broadcast streams never share a cycle, and a block leaves the working stores before the next
   // block of the same parity arrives.
-  if (SPEC_WRITE_TIME >= CUR_READ_TIME) begin : g_late_spectrum
+  if (write_margin() < 1) begin : g_late_spectrum
     $error("svr_transform: spectrum written after its first broadcast read");
   end
   if ((SPEC_CUR_CYCLE - SPEC_DEL_CYCLE) % SLOT_CYCLES == 0) begin : g_read_clash
     $error("svr_transform: current and delayed reads fall in one cycle");
   end
-  if (SPLIT_TIME + BINS > 2 * FRAME_CYCLES + STORE_A_TIME) begin : g_store_overrun
+  if (SPLIT_TIME + 3 * XFORM_PAIRS > 2 * FRAME_CYCLES + STORE_A_TIME) begin : g_store_overrun
     $error("svr_transform: working store reused before the split has read it");
   end
-  if (SPEC_WRITE_TIME + BINS - SPLIT_TIME > FRAME_CYCLES) begin : g_split_overlap
+  if (SPLIT_CYCLES >= FRAME_CYCLES) begin : g_split_overlap
     $error("svr_transform: split sequence longer than a frame");
   end
   if (4 * FFT_W > 64) begin : g_store_width

@@ -1,4 +1,4 @@
-// Split sequencer: working store reads in slot order, three real splits and the spectrum writes.
+// Split sequencer: working store reads by bin pair, two real splits and the spectrum writes.
 module svr_xform_split
   import svr_pkg::*;
 #(
@@ -19,159 +19,269 @@ module svr_xform_split
   output logic [SPEC_BUS_W-1:0] spec_wr_data
 );
 
-  localparam int OP_STEP = 3;                          // store read to split input
-  localparam int DC_STEP = OP_STEP + SPLIT_LATENCY;    // X[0].re leaves the split
-  localparam int WRITE_STEP = DC_STEP + 1;             // slot 0 written
-  localparam int LAST_STEP = WRITE_STEP + BINS - 1;
   localparam int POINT_W = 2 * FFT_W;
+  localparam int WORD_W = 2 * SPEC_W;
 
-  // STEP COUNTER
+  // PAIR SEQUENCE
+  // A pair takes three cycles, one per component. Its first bin is read in phase 0 and its
+  // second in phase 1, the splits run four cycles later and the results leave SPLIT_LATENCY
+  // cycles after that.
   logic       active;
-  logic [6:0] count;
-  logic [6:0] step;
+  logic [4:0] pair_q;
+  logic [1:0] phase_q;
   logic       block_valid;
   logic [2:0] block_q;
+  logic       seq_valid;
+  logic [4:0] seq_pair;
+  logic [1:0] seq_phase;
+
+  assign seq_valid = start | active;
+  assign seq_pair = start ? 5'd0 : pair_q;
+  assign seq_phase = start ? 2'd0 : phase_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      count <= '0;
+      pair_q <= '0;
+      phase_q <= '0;
       block_valid <= 1'b0;
       block_q <= '0;
-    end else if (start) begin
-      active <= 1'b1;
-      count <= 7'd1;
-      block_valid <= valid;
-      block_q <= block;
-    end else if (active) begin
-      count <= count + 1'b1;
-      if (count == 7'(LAST_STEP)) begin
-        active <= 1'b0;
+    end else begin
+      if (start) begin
+        block_valid <= valid;
+        block_q <= block;
+      end
+      if (seq_valid) begin
+        if (seq_phase == 2'd2) begin
+          phase_q <= 2'd0;
+          pair_q <= seq_pair + 1'b1;
+          active <= seq_pair != 5'(XFORM_PAIRS - 1);
+        end else begin
+          phase_q <= seq_phase + 1'b1;
+          pair_q <= seq_pair;
+          active <= 1'b1;
+        end
       end
     end
   end
 
-  assign step = start ? 7'd0 : count;
-
   // STORE READS
-  // Slot s reads word {parity, slot_bin(s)} of both stores, so Z[k] of all three components
-  // arrives together.
-  logic [4:0] read_slot;
+  // Word {parity, k} of both stores gives Z[k] of all three components at once.
+  logic [2:0] read_first;
+  logic [2:0] read_second;
 
-  assign read_slot = step[4:0];
-  assign store_rd_en = start | (active & (step < 7'(BINS)));
-  assign store_rd_addr = {start ? block[0] : block_q[0], slot_bin(read_slot)};
+  assign store_rd_en = seq_valid & (seq_phase != 2'd2);
+  assign store_rd_addr = {start ? block[0] : block_q[0], pair_bin(seq_pair, seq_phase[0])};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_first <= '0;
+      read_second <= '0;
+    end else begin
+      read_first <= {read_first[1:0], store_rd_en & ~seq_phase[0]};
+      read_second <= {read_second[1:0], store_rd_en & seq_phase[0]};
+    end
+  end
 
   // OPERANDS
-  // For slots 2j and 2j+1 the reads bring Z[j] then Z[32-j]. X[j] is formed when Z[32-j] arrives
-  // and X[32-j] one cycle later, so each split gets one operation a cycle. Bin 0 takes two
-  // operations (k = 0 and k = 32) and bin 16 one, which is why op o serves slot o - 1.
-  logic [2:0][POINT_W-1:0] z0;
-  logic [2:0][POINT_W-1:0] z1;
-  logic [2:0][POINT_W-1:0] z2;
-  logic [2:0][POINT_W-1:0] zk;
-  logic [2:0][POINT_W-1:0] zm;
-  logic                    op_valid;
-  logic [5:0]              op;
-  logic [5:0]              op_k;
+  // The first bin's points arrive just before the pair's first operation and are held. The second
+  // bin's points arrive in that cycle, so the first operation takes them from the store output.
+  logic [2:0][POINT_W-1:0] z_read;
+  logic [2:0][POINT_W-1:0] z_first;
+  logic [2:0][POINT_W-1:0] z_second;
+  logic [POINT_W-1:0]      operand_first;
+  logic [POINT_W-1:0]      operand_second;
 
-  assign z0[0] = store_a_rd_data[POINT_W-1:0];
-  assign z0[1] = store_a_rd_data[32+POINT_W-1:32];
-  assign z0[2] = store_b_rd_data[POINT_W-1:0];
+  assign z_read[0] = store_a_rd_data[POINT_W-1:0];
+  assign z_read[1] = store_a_rd_data[32+POINT_W-1:32];
+  assign z_read[2] = store_b_rd_data[POINT_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (read_first[2]) begin
+      z_first <= z_read;
+    end
+    if (read_second[2]) begin
+      z_second <= z_read;
+    end
+  end
 
   logic [63:POINT_W] unused_store_b;
   assign unused_store_b = store_b_rd_data[63:POINT_W];
 
+  // OPERATIONS
+  localparam int OP_DELAY = 4;
+
+  logic [OP_DELAY-1:0] op_valid_delay;
+  logic [4:0]          op_pair_delay [OP_DELAY];
+  logic [1:0]          op_phase_delay [OP_DELAY];
+  logic                op_valid;
+  logic [4:0]          op_pair;
+  logic [1:0]          op_phase;
+
   always_ff @(posedge clk) begin
-    z1 <= z0;
-    z2 <= z1;
-  end
-
-  assign op_valid = active & (step >= 7'(OP_STEP)) & (step <= 7'(OP_STEP + BINS));
-  assign op = 6'(step - 7'(OP_STEP));
-
-  always_comb begin
-    if (op == 6'd0) begin
-      op_k = 6'd0;
-    end else if (op == 6'd1) begin
-      op_k = 6'd32;
+    if (!rst_n) begin
+      op_valid_delay <= '0;
     end else begin
-      op_k = {1'b0, slot_bin(5'(op - 6'd1))};
+      op_valid_delay <= {op_valid_delay[OP_DELAY-2:0], seq_valid};
     end
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_operand
-    always_comb begin
-      if (op == 6'd0) begin
-        zk[i] = z0[i];
-        zm[i] = z0[i];
-      end else if (op <= 6'd2) begin
-        zk[i] = z1[i];
-        zm[i] = z1[i];
-      end else if (op[0]) begin
-        zk[i] = z1[i];
-        zm[i] = z0[i];
-      end else begin
-        zk[i] = z1[i];
-        zm[i] = z2[i];
-      end
+  always_ff @(posedge clk) begin
+    op_pair_delay[0] <= seq_pair;
+    op_phase_delay[0] <= seq_phase;
+    for (int i = 1; i < OP_DELAY; i++) begin
+      op_pair_delay[i] <= op_pair_delay[i-1];
+      op_phase_delay[i] <= op_phase_delay[i-1];
+    end
+  end
+
+  assign op_valid = op_valid_delay[OP_DELAY-1];
+  assign op_pair = op_pair_delay[OP_DELAY-1];
+  assign op_phase = op_phase_delay[OP_DELAY-1];
+
+  always_comb begin
+    operand_first = z_first[0];
+    operand_second = (op_phase == 2'd0) ? z_read[0] : z_second[0];
+    if (op_phase == 2'd1) begin
+      operand_first = z_first[1];
+      operand_second = z_second[1];
+    end else if (op_phase == 2'd2) begin
+      operand_first = z_first[2];
+      operand_second = z_second[2];
     end
   end
 
   // SPLITS
-  logic [2:0]             split_valid;
-  logic [2:0][SPEC_W-1:0] x_re;
-  logic [2:0][SPEC_W-1:0] x_im;
-  logic [2:0][SPEC_W-1:0] dc_re;
+  // Split 0 gives X[k] of the first bin and split 1 X[32 - k]. Pair 0 runs k = 0 and k = 32,
+  // whose real parts are bin 0, and pair 1 (bin 16) needs split 0 alone.
+  logic [5:0]        k_first;
+  logic [5:0]        k_second;
+  logic [1:0]        split_valid;
+  logic [SPEC_W-1:0] x_re [2];
+  logic [SPEC_W-1:0] x_im [2];
 
-  for (genvar i = 0; i < 3; i++) begin : g_split
-    svr_fft_split #(
-      .OUT_W(SPEC_W),
-      .SHIFT(SPEC_SHIFT)
-    ) u_split (
-      .clk(clk),
-      .rst_n(rst_n),
-      .in_valid(op_valid),
-      .k(op_k),
-      .zk_re(zk[i][FFT_W-1:0]),
-      .zk_im(zk[i][POINT_W-1:FFT_W]),
-      .zm_re(zm[i][FFT_W-1:0]),
-      .zm_im(zm[i][POINT_W-1:FFT_W]),
-      .out_valid(split_valid[i]),
-      .x_re(x_re[i]),
-      .x_im(x_im[i])
-    );
-  end
-
-  // SPECTRUM WRITES
-  // Bin 0 packs X[0].re (held from the k = 0 operation) with X[32].re as its imaginary part.
-  logic       dc_step;
-  logic       write_step;
-  logic [4:0] write_slot;
-
-  assign dc_step = active & (step == 7'(DC_STEP));
-  assign write_step = active & (step >= 7'(WRITE_STEP)) & (step <= 7'(LAST_STEP));
-  assign write_slot = 5'(step - 7'(WRITE_STEP));
-
-  always_ff @(posedge clk) begin
-    if (dc_step) begin
-      dc_re <= x_re;
+  always_comb begin
+    if (op_pair == 5'd0) begin
+      k_first = 6'd0;
+      k_second = 6'd32;
+    end else begin
+      k_first = {1'b0, pair_bin(op_pair, 1'b0)};
+      k_second = 6'd33 - {1'b0, op_pair};
     end
   end
 
-  assign spec_wr_en = write_step & block_valid;
-  assign spec_wr_array = block_q[0];
-  assign spec_wr_addr = {block_q[2:1], slot_bin(write_slot)};
+  svr_fft_split #(
+    .OUT_W(SPEC_W),
+    .SHIFT(SPEC_SHIFT)
+  ) u_split_first (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(op_valid),
+    .k(k_first),
+    .zk_re(operand_first[FFT_W-1:0]),
+    .zk_im(operand_first[POINT_W-1:FFT_W]),
+    .zm_re(operand_second[FFT_W-1:0]),
+    .zm_im(operand_second[POINT_W-1:FFT_W]),
+    .out_valid(split_valid[0]),
+    .x_re(x_re[0]),
+    .x_im(x_im[0])
+  );
 
-  for (genvar i = 0; i < 3; i++) begin : g_word
-    assign spec_wr_data[2*SPEC_W*i +: 2*SPEC_W] = (write_slot == 5'd0) ? {x_re[i], dc_re[i]}
-                                                                       : {x_im[i], x_re[i]};
+  svr_fft_split #(
+    .OUT_W(SPEC_W),
+    .SHIFT(SPEC_SHIFT)
+  ) u_split_second (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(op_valid & (op_pair != 5'd1)),
+    .k(k_second),
+    .zk_re(operand_second[FFT_W-1:0]),
+    .zk_im(operand_second[POINT_W-1:FFT_W]),
+    .zm_re(operand_first[FFT_W-1:0]),
+    .zm_im(operand_first[POINT_W-1:FFT_W]),
+    .out_valid(split_valid[1]),
+    .x_re(x_re[1]),
+    .x_im(x_im[1])
+  );
+
+  // RESULTS
+  logic [SPLIT_LATENCY-1:0] out_valid_delay;
+  logic [4:0]               out_pair_delay [SPLIT_LATENCY];
+  logic [1:0]               out_phase_delay [SPLIT_LATENCY];
+  logic                     out_valid;
+  logic [4:0]               out_pair;
+  logic [1:0]               out_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_delay <= '0;
+    end else begin
+      out_valid_delay <= {out_valid_delay[SPLIT_LATENCY-2:0], op_valid};
+    end
   end
 
-  // SCHEDULE CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n && block_valid && (dc_step || write_step)) begin
-      assert (&split_valid);
+    out_pair_delay[0] <= op_pair;
+    out_phase_delay[0] <= op_phase;
+    for (int i = 1; i < SPLIT_LATENCY; i++) begin
+      out_pair_delay[i] <= out_pair_delay[i-1];
+      out_phase_delay[i] <= out_phase_delay[i-1];
+    end
+  end
+
+  assign out_valid = out_valid_delay[SPLIT_LATENCY-1];
+  assign out_pair = out_pair_delay[SPLIT_LATENCY-1];
+  assign out_phase = out_phase_delay[SPLIT_LATENCY-1];
+
+  // SPECTRUM WORDS
+  // Bin 0 packs X[0].re with X[32].re as its imaginary part. The first bin's word is written with
+  // its S3 result, the second bin's word one cycle later.
+  logic [WORD_W-1:0]     word_first;
+  logic [WORD_W-1:0]     word_second;
+  logic [1:0][WORD_W-1:0] first_low;
+  logic [2:0][WORD_W-1:0] second_word;
+  logic                  second_pending;
+  logic [4:0]            second_bin;
+
+  assign word_first = (out_pair == 5'd0) ? {x_re[1], x_re[0]} : {x_im[0], x_re[0]};
+  assign word_second = {x_im[1], x_re[1]};
+
+  always_ff @(posedge clk) begin
+    if (out_valid && out_phase == 2'd0) begin
+      first_low[0] <= word_first;
+      second_word[0] <= word_second;
+    end
+    if (out_valid && out_phase == 2'd1) begin
+      first_low[1] <= word_first;
+      second_word[1] <= word_second;
+    end
+    if (out_valid && out_phase == 2'd2) begin
+      second_word[2] <= word_second;
+      second_bin <= pair_bin(out_pair, 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_pending <= 1'b0;
+    end else begin
+      second_pending <= out_valid && out_phase == 2'd2 && out_pair > 5'd1;
+    end
+  end
+
+  logic write_first;
+
+  assign write_first = out_valid && out_phase == 2'd2;
+  assign spec_wr_en = (write_first | second_pending) & block_valid;
+  assign spec_wr_array = block_q[0];
+  assign spec_wr_addr = {block_q[2:1], write_first ? pair_bin(out_pair, 1'b0) : second_bin};
+  assign spec_wr_data = write_first ? {word_first, first_low[1], first_low[0]} : second_word;
+
+  // SCHEDULE CHECKS
+  // The sequence is timed from the split latency, so every result must be valid when it is used.
+  always_ff @(posedge clk) begin
+    if (rst_n && block_valid && out_valid) begin
+      assert (split_valid[0] && (split_valid[1] || out_pair == 5'd1));
     end
   end
 
