@@ -112,6 +112,8 @@ module svr_bin_engine
   logic [45:0]               weight [INPUTS];
   logic signed [GRAD_W-1:0]  grad_re [INPUTS];
   logic signed [GRAD_W-1:0]  grad_im [INPUTS];
+  logic                      grad_carry_re [INPUTS];
+  logic                      grad_carry_im [INPUTS];
   logic signed [FFT_W-1:0]   y_re;
   logic signed [FFT_W-1:0]   y_im;
   logic signed [ESPEC_W-1:0] espec_re;
@@ -133,7 +135,9 @@ module svr_bin_engine
     .y_re(y_re),
     .y_im(y_im),
     .grad_re(grad_re),
-    .grad_im(grad_im)
+    .grad_im(grad_im),
+    .grad_carry_re(grad_carry_re),
+    .grad_carry_im(grad_carry_im)
   );
 
   svr_engine_weights #(
@@ -146,6 +150,8 @@ module svr_bin_engine
     .frame_par(frame_par),
     .grad_re(grad_re),
     .grad_im(grad_im),
+    .grad_carry_re(grad_carry_re),
+    .grad_carry_im(grad_carry_im),
     .weight(weight),
     .wacc_req(wacc_req_q),
     .wacc_write(wacc_write_q),

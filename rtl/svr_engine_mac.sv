@@ -17,7 +17,9 @@ module svr_engine_mac
   output logic signed [FFT_W-1:0]  y_re,
   output logic signed [FFT_W-1:0]  y_im,
   output logic signed [GRAD_W-1:0] grad_re [INPUTS],
-  output logic signed [GRAD_W-1:0] grad_im [INPUTS]
+  output logic signed [GRAD_W-1:0] grad_im [INPUTS],
+  output logic                     grad_carry_re [INPUTS],
+  output logic                     grad_carry_im [INPUTS]
 );
 
   localparam int T = SLOT_CYCLES;
@@ -156,39 +158,45 @@ module svr_engine_mac
     end
   end
 
-  function automatic logic signed [GRAD_W-1:0] round_step(input logic signed [P_W-1:0] value,
-                                                          input logic [MU_W-1:0] shift);
-    logic signed [P_W:0] biased;
-    biased = (P_W + 1)'(value);
-    if (shift != '0) begin
-      biased = biased + ((P_W+1)'(1) <<< (shift - 1'b1));
+  // rnd(G, mu) is (G >>> mu) plus bit mu - 1 of G. The bit goes to the weight adder as its carry,
+  // so the rounding costs no adder here.
+  function automatic logic round_bit(input logic signed [P_W-1:0] value, input logic [MU_W-1:0] shift);
+    if (shift == '0) begin
+      return 1'b0;
     end
-    biased = biased >>> shift;
-    return GRAD_W'(biased);
+    return value[5'(shift) - 5'd1];
   endfunction
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_grad
     localparam int MUL = (INPUTS + i) % M;
     localparam int GRAD_PHASE = (product_phase(INPUTS + i) + 3) % T;
 
-    logic signed [GRAD_W-1:0] rounded_re;
-    logic signed [GRAD_W-1:0] rounded_im;
+    logic signed [GRAD_W-1:0] shifted_re;
+    logic signed [GRAD_W-1:0] shifted_im;
+    logic                     carry_re;
+    logic                     carry_im;
 
     always_ff @(posedge clk) begin
       if (phase == 2'(GRAD_PHASE)) begin
-        rounded_re <= round_step(product_re[MUL], step);
-        rounded_im <= round_step(product_im[MUL], step);
+        shifted_re <= GRAD_W'(product_re[MUL] >>> step);
+        shifted_im <= GRAD_W'(product_im[MUL] >>> step);
+        carry_re <= round_bit(product_re[MUL], step);
+        carry_im <= round_bit(product_im[MUL], step);
       end
     end
 
     if (update_skew(i) > 0) begin : g_skew
       always_ff @(posedge clk) begin
-        grad_re[i] <= rounded_re;
-        grad_im[i] <= rounded_im;
+        grad_re[i] <= shifted_re;
+        grad_im[i] <= shifted_im;
+        grad_carry_re[i] <= carry_re;
+        grad_carry_im[i] <= carry_im;
       end
     end else begin : g_direct
-      assign grad_re[i] = rounded_re;
-      assign grad_im[i] = rounded_im;
+      assign grad_re[i] = shifted_re;
+      assign grad_im[i] = shifted_im;
+      assign grad_carry_re[i] = carry_re;
+      assign grad_carry_im[i] = carry_im;
     end
   end
 

@@ -11,6 +11,8 @@ module svr_engine_weights
   input  logic                      frame_par,
   input  logic signed [GRAD_W-1:0]  grad_re [INPUTS],
   input  logic signed [GRAD_W-1:0]  grad_im [INPUTS],
+  input  logic                      grad_carry_re [INPUTS],
+  input  logic                      grad_carry_im [INPUTS],
   output logic [45:0]               weight [INPUTS],
   input  logic                      wacc_req,
   input  logic                      wacc_write,
@@ -28,10 +30,11 @@ module svr_engine_weights
 
   // Overflow is read from the bits above the weight, which keeps the adder the only carry chain.
   function automatic logic [WEIGHT_W-1:0] add_sat(input logic [WEIGHT_W-1:0] weight_part,
-                                                 input logic signed [GRAD_W-1:0] step);
+                                                 input logic signed [GRAD_W-1:0] step,
+                                                 input logic carry);
     logic signed [GRAD_W:0]     sum;
     logic [GRAD_W-WEIGHT_W+1:0] top;
-    sum = (GRAD_W + 1)'($signed(weight_part)) + (GRAD_W + 1)'(step);
+    sum = (GRAD_W + 1)'($signed(weight_part)) + (GRAD_W + 1)'(step) + (GRAD_W + 1)'(carry);
     top = sum[GRAD_W:WEIGHT_W-1];
     if (!(&top) && (|top)) begin
       return {sum[GRAD_W], {(WEIGHT_W-1){~sum[GRAD_W]}}};
@@ -202,8 +205,8 @@ module svr_engine_weights
       if (update_pending[READ_LATENCY-1]) begin
         wr_addr <= update_bin[READ_LATENCY-1];
         wr_data <= {2'b00,
-                    add_sat(weight[i][2*WEIGHT_W-1:WEIGHT_W], grad_im[i]),
-                    add_sat(weight[i][WEIGHT_W-1:0], grad_re[i])};
+                    add_sat(weight[i][2*WEIGHT_W-1:WEIGHT_W], grad_im[i], grad_carry_im[i]),
+                    add_sat(weight[i][WEIGHT_W-1:0], grad_re[i], grad_carry_re[i])};
       end else begin
         wr_addr <= access_bin[READ_LATENCY-1];
         wr_data <= access_merged;
