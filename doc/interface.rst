@@ -1,6 +1,24 @@
 Chinquapin-SVR slice interface
 ==============================
 
+The slice takes a stream of Stokes samples on its west edge, returns four
+tributaries of soft samples on its east edge and is controlled over APB4 on
+its south edge. This document gives what is seen at the ports and registers.
+The frame schedule, number formats and reset lengths are derived in the slice
+plan.
+
+Cycles
+------
+
+A cycle ``c`` of a clock is the value driven after the rising edge that
+starts it and sampled by the edge that ends it. Frames are counted by the
+top's frame counter. ``FRAME_CYCLES`` is 64 at ``M = 3`` and 96 at ``M = 2``.
+Frame 0, cycle 0 begins ``RESET_TO_FRAME = 10`` clk edges after the first
+edge at which the slice samples ``rst_n`` high, and frames follow without
+gaps until the next reset. A block's frames F0 to F6 are numbered from the
+frame in which it enters the transform, as in the plan, and every frame
+cycle below is a top frame cycle at the slice pins.
+
 Slice ports
 -----------
 
@@ -17,22 +35,25 @@ Port                            Dir  Width  Clock  Edge   Function
 ``out_data``                    out  32     clk    east   tributary ``t`` in bits ``8t+7:8t``
 ``pclk``                        in   1             south  APB clock, 10 ns
 ``presetn``                     in   1      async  south  APB reset, active low
-``paddr``                       in   12     pclk   south  APB4
-``psel``, ``penable``,          in   1      pclk   south  APB4
-``pwrite``
-``pwdata``                      in   32     pclk   south  APB4
-``pstrb``                       in   4      pclk   south  APB4
-``pprot``                       in   3      pclk   south  APB4, ignored
-``prdata``                      out  32     pclk   south  APB4
-``pready``, ``pslverr``         out  1      pclk   south  APB4
+``paddr``                       in   12     pclk   south  APB4 address
+``psel``                        in   1      pclk   south  APB4 select
+``penable``                     in   1      pclk   south  APB4 enable, not used
+``pwrite``                      in   1      pclk   south  APB4 direction
+``pwdata``                      in   32     pclk   south  APB4 write data
+``pstrb``                       in   4      pclk   south  APB4 write strobes
+``pprot``                       in   3      pclk   south  APB4 protection, ignored
+``prdata``                      out  32     pclk   south  APB4 read data
+``pready``                      out  1      pclk   south  APB4 ready
+``pslverr``                     out  1      pclk   south  APB4 error
 ``scan_en``                     in   1             south  scan shift enable
 ``test_mode``                   in   1             south  test mode
 ``scan_in``                     in   22            south  scan chain inputs
 ``scan_out``                    out  22            south  scan chain outputs
 ==============================  ===  =====  =====  =====  ==============================================
 
-Scan chains: 0 to 3 transform, ``4t+4`` to ``4t+7`` engine ``t``, 20 top
-``clk`` domain, 21 top ``pclk`` domain.
+Scan chains 0 to 3 are in the transform, ``4t+4`` to ``4t+7`` in engine
+``t``, 20 in the top's ``clk`` domain and 21 in its ``pclk`` domain. In
+functional use ``scan_en`` and ``test_mode`` are held low.
 
 Block input
 -----------
@@ -40,33 +61,80 @@ Block input
 A block is the sample with ``in_start`` and ``in_valid`` high and the next 63
 samples with ``in_valid`` high. Gaps (``in_valid`` low) are allowed anywhere.
 Samples 0 to 31 overlap the previous block and samples 32 to 63 are new.
-``in_start`` with ``in_valid`` low is ignored.
+``in_start`` and ``in_data`` are ignored while ``in_valid`` is low, and
+samples that belong to no block are ignored.
 
-- A block whose last sample is on the pins by frame cycle
-  ``BLOCK_READY_CYCLE`` (top frame cycles) enters F0 in the next frame;
-  otherwise one frame later.
-- ``in_start`` before a block has 64 samples drops the partial block and
-  counts it in ``DROP_EARLY``. The new block starts.
-- A block whose ``in_start`` arrives while the block buffer is full is
-  dropped and counted in ``DROP_FULL``.
-- While the slice is stopped, a block is dropped at its ``in_start`` and
-  counted in ``DROP_STOPPED``.
-- Samples with ``in_valid`` high that belong to no block are ignored.
+The block buffer holds four complete blocks. A complete block holds its place
+from its last sample until the last cycle of its F0 frame. A block whose last
+sample is on the pins by frame cycle ``BLOCK_READY_CYCLE`` (59 at ``M = 3``,
+91 at ``M = 2``) can enter F0 in the next frame, and a later one from the
+frame after. Blocks enter F0 in arrival order, at most one per frame, and only
+in a frame that runs (see Run and stop) and follows a frame that runs.
+
+An ``in_start`` drops blocks in these cases, each counted by one in its
+counter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case at the ``in_start``
+     - Outcome
+   * - a block is still filling (fewer than 64 samples)
+     - The partial block is dropped and counted in ``DROP_EARLY``. The new
+       block starts with this sample.
+   * - four complete blocks hold their places
+     - The new block is dropped and counted in ``DROP_FULL``. Its samples are
+       ignored.
+   * - the slice is stopped
+     - The new block is dropped and counted in ``DROP_STOPPED``. Its samples
+       are ignored.
+
+The cases combine. An early ``in_start`` while the buffer is full or the
+slice is stopped counts in both counters, in the same cycle. With steady
+input at ``M = 3`` the buffer never fills, because at most one block arrives
+and one leaves per frame.
 
 Soft output
 -----------
 
-A block's 32 soft samples leave on 32 consecutive cycles, ``out_start`` on
-the first, starting ``OUT_LATENCY`` cycles after the top frame start of the
-block's F4. Sample ``m`` is output sample ``32 + m`` of the block's inverse
-transform. All four tributaries leave together.
+Sample ``m`` (0 to 31) of a block leaves in frame cycle ``OUT_LATENCY + m``
+of its F4 frame, with ``OUT_LATENCY = 23``, so a block's samples leave on 32
+consecutive cycles with ``out_start`` on the first. Sample ``m`` is output
+sample ``32 + m`` of the block's inverse transform. All four tributaries
+leave together. ``out_data`` is not reset and carries no meaning while
+``out_valid`` is low.
 
-APB registers
+APB transfers
 -------------
 
-Every register is in the ``clk`` domain and is reached through the
-request and acknowledge handshake. Registers are 32 bits and are written
-whole.
+The slave is APB4 on ``pclk``. A transfer starts on ``psel`` and ``penable``
+is not used, but the master must still follow the APB4 protocol. ``pprot``
+is ignored. Every register is in the ``clk`` domain and is reached through a
+request and acknowledge crossing, so every transfer has wait states:
+
+======================================================  ==================
+Transfer                                                Wait states
+======================================================  ==================
+refused because the ``clk`` domain is in reset          2
+served register access                                  5 or 6
+served weight access                                    5 to 7
+======================================================  ==================
+
+The count of a served transfer depends on the phase of ``pclk`` against
+``clk`` and on the synchronizers, and software must not rely on it. A
+transfer may follow the previous one with no idle cycle. ``pslverr`` is
+valid only in the cycle with ``pready`` high. A read that ends with
+``pslverr`` returns 0. ``prdata`` is not specified for writes.
+
+A write acts in the ``clk`` domain about 33 ns after its setup cycle. A read
+samples the register at about the same time.
+
+Registers
+---------
+
+Registers are 32 bits wide and written whole. Bits outside the fields are
+ignored on writes and read as 0.
 
 ======  ================  ======  ===========  ==============================================
 Offset  Name              Access  Reset        Fields
@@ -85,56 +153,177 @@ Offset  Name              Access  Reset        Fields
 0x038   ``MON_RESULT2``   RO      0            tributary 2
 0x03C   ``MON_RESULT3``   RO      0            tributary 3
 0x040   ``MON_COUNT``     RO      0            [15:0] completed windows, wrapping
-0x400   ``WEIGHT``        RW      not reset    768 words, see below
+0x400   ``WEIGHT``        RW      not reset    768 words, up to 0xFFC
 ======  ================  ======  ===========  ==============================================
 
 Weight word ``((engine*3 + input)*32 + bin)*2 + part`` is at offset
-``0x400 + 4 * index``: ``part`` 0 is the real and 1 the imaginary part, in
-bits [21:0], read back sign-extended. Weights can be read and written only
-while ``STATUS.STOPPED`` is 1. Arrays are not cleared by reset, so software
-loads every weight before the first run.
+``0x400 + 4 * index``. ``part`` 0 is the real and 1 the imaginary part of the
+22-bit weight, in bits [21:0], read back sign-extended. Input 0 is S1, 1 S2
+and 2 S3. A unit weight is 0x100000. A weight write changes only the part
+addressed. Weights can be read and written only while ``STATUS.STOPPED`` is
+1. The arrays are not cleared by reset, so software loads every weight before
+the first run.
 
 An access completes with ``pslverr`` and has no effect when:
 
-- the address is not in the table (reads return 0);
+- the address is not in the table or not word-aligned;
 - it writes a read-only register;
 - it writes with ``pstrb`` other than 0xF;
 - it reaches a weight while ``STATUS.STOPPED`` is 0;
-- the ``clk`` domain is in reset, or enters reset while the access waits.
-
-Registers are reset by ``rst_n``, so a register write cut by a ``clk`` reset
-leaves the reset value. Weights are not reset: a weight write whose request
-reached the ``clk`` domain before ``rst_n`` fell can already be in the array
-when the access ends with ``pslverr``. The weight then holds either its old
-or its new value, and software must write it again. An access that starts
-while the ``clk`` domain is in reset never has an effect.
+- the ``clk`` domain is in reset, or enters reset while the access waits
+  (see Resets).
 
 Run and stop
 ------------
 
-``CTRL.RUN`` is sampled at every frame start. ``SLICER``, ``STEP`` and
-``MON_CTRL`` are also sampled at frame starts, and each frame's work uses the
-values sampled at its start. A write that reaches the ``clk`` domain before a
-frame start takes effect in that frame.
+The sequencer samples ``CTRL.RUN``, ``SLICER``, ``STEP`` and ``MON_CTRL`` at
+the end of frame cycle ``FRAME_CYCLES - 2`` of every frame, and these values
+hold for the next frame. A block's slicer level is the value of its F4 frame
+and its update step the value of its F6 frame. A write that reaches the
+``clk`` domain before that cycle therefore acts from the next frame.
 
-After ``RUN`` is cleared, no new block enters F0, blocks are dropped at
-``in_start``, and ``STATUS.STOPPED`` rises after the last F6 weight write of
-the last block has completed. Setting ``RUN`` again empties the block buffer,
-and blocks are accepted from the next ``in_start``.
+A frame runs when ``RUN`` was 1 at its sampling point. After ``RUN`` is
+cleared, no new block enters F0, complete blocks wait, and every ``in_start``
+is dropped and counted in ``DROP_STOPPED``. Blocks already past F0 finish,
+with their outputs and updates.
+
+In the first frame that runs after one that did not, the block buffer is
+emptied without counting: waiting blocks and a block being filled are
+discarded. An ``in_start`` from frame cycle ``FRAME_CYCLES - 2`` of the frame
+before it is accepted. A block that fills in this frame enters F0 at the
+earliest in the frame after, since F0 needs two frames that run.
+
+``STATUS`` changes at the same sampling point:
+
+- ``RUNNING`` is ``RUN`` as sampled for the next frame;
+- ``STOPPED`` is set when ``RUN`` is sampled 0 and no block has been in F0 in
+  any of the last seven frames, so no block is in F1 to F7 in the next frame;
+- ``STOPPED`` is cleared when ``RUN`` is sampled 1.
+
+``STOPPED`` therefore rises 56 cycles (``M = 3``) or 85 cycles (``M = 2``)
+after the last update write of the last block, and reads 1 after reset.
+Because APB transfers are serial, a weight access that starts while
+``STOPPED`` is 1 ends before software can set ``RUN`` again.
 
 Error-power monitors
 --------------------
 
 With ``MON_CTRL.ENABLE`` set, each monitor sums the squared slicer error of
-every soft sample of its tributary over windows of ``2^LOG2_FRAMES`` frames,
-counted at the top's frame starts from the first frame start with
-``ENABLE`` set. A block's errors count in the window that holds the start of
-its F4. At the end of each window the sum (saturated at 0xFFFFFFFF) goes to
-``MON_RESULTt``, ``MON_COUNT`` increments and the sum restarts. With
-``ENABLE`` clear the monitors are clock-gated and hold their results.
+every soft sample of its tributary over windows of ``2^LOG2_FRAMES`` frames.
+A block's errors count in the window that holds the start of its F4 frame,
+with the ``ENABLE`` value of that frame. The first window starts with the
+first frame whose ``ENABLE`` is 1, and its length is the ``LOG2_FRAMES`` of
+its first frame. Windows follow each other without gaps while ``ENABLE``
+stays 1.
+
+At the end of each window the sum (saturated at 0xFFFFFFFF) goes to
+``MON_RESULTt``, ``MON_COUNT`` increments and the next window starts at 0.
+Both change in frame cycle ``OUT_LATENCY + 1`` of the frame after the
+window's last frame. An unfinished window is dropped without a result when a
+frame with ``ENABLE`` 0 follows it, and a window whose last frame had
+``ENABLE`` set is still published. While ``ENABLE`` is 0 the monitors are
+clock-gated and hold their results.
+
+Resets
+------
+
+Either reset can be asserted alone, at any time. Their minimum lengths are
+48 clk cycles for ``rst_n`` and 2 ``pclk`` periods for ``presetn``, derived in
+the plan. Both are asynchronous at the pins, and the order of release is
+free.
+
+``rst_n`` alone:
+
+- every register but ``WEIGHT`` returns to its reset value, and ``STATUS``
+  reads stopped;
+- ``out_valid`` and ``out_start`` are low from the third rising clk edge with
+  ``rst_n`` low until the first block after the reset;
+- blocks in flight are lost, and none of their outputs appear after the
+  reset. An update cut by the reset leaves the bins already written updated
+  and the others unchanged;
+- the block input ignores samples while the slice is in reset. An
+  ``in_start`` before frame 0 of the new count may be ignored or counted in
+  ``DROP_STOPPED``. Later ones are counted, since ``RUN`` is 0.
+
+``presetn`` alone:
+
+- the APB side returns to idle with ``pready`` and ``pslverr`` low, and a
+  transfer in progress never completes on the bus;
+- the ``clk`` domain, the frames and the traffic go on. A register or weight
+  write that was in progress takes effect or not, and the order is free.
+
+APB accesses around a reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Setup cycle of the access
+     - Outcome
+   * - while ``rst_n`` is low, or within 13 clk cycles after it rises
+     - ``pslverr``, no effect
+   * - 48 or more clk cycles after ``rst_n`` rises
+     - served
+   * - between those
+     - either, and ``pslverr`` always means no effect
+   * - at one of the first three ``pclk`` edges after ``presetn`` rises
+     - ``pslverr``, no effect
+   * - at the fourth ``pclk`` edge after ``presetn`` rises or later
+     - served
+
+An access in progress when ``rst_n`` falls either completes normally before
+the ``pclk`` side sees the reset or ends with ``pslverr``. A register write
+cut this way leaves the register at its reset value. A weight write cut this
+way leaves the weight at its old or its new value, whether or not the access
+ends with ``pslverr``, and software must write it again. A read cut this way
+returns the right data without ``pslverr``, or 0 with it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - apply read and update write of one weight
+     - Fixed order. The apply of a block in F2 in frame ``f`` reads each bin
+       before the update of frame ``f`` writes it, so an update of the block
+       whose F2 is in frame ``f`` is first used by the block whose F2 is in
+       frame ``f + 5`` or later, whether or not frames between are idle.
+   * - APB weight access while blocks are running
+     - Refused with ``pslverr`` and no effect unless ``STATUS.STOPPED`` is 1,
+       which means that no update write is pending.
+   * - APB access and a reset of either domain
+     - As in Resets.
+   * - ``in_start`` while the block buffer is full
+     - The new block is dropped and counted in ``DROP_FULL``.
+   * - ``in_start`` before 64 samples
+     - The partial block is dropped and counted in ``DROP_EARLY``, and a new
+       block starts.
+   * - a drop and a write that clears its counter
+     - No drop is lost. A drop that reaches the counter in the cycle of the
+       clear or later counts in the new value, so the count reads 1 when both
+       fall in one cycle.
+   * - a register write and the sampling point of a frame
+     - The value held at the end of frame cycle ``FRAME_CYCLES - 2`` is used
+       for the next frame. Software that needs a known frame writes at least
+       a frame ahead.
+   * - a ``STATUS`` read and a frame change
+     - The read returns the value in the ``clk`` cycle in which the access
+       is served.
+   * - two APB transfers
+     - Served one at a time, in bus order.
 
 Partition ports
 ---------------
+
+Every partition port is registered at the pin inside the partition. Cycles
+are local frame cycles, which equal the top's frame cycles, since
+``frame_start`` reaches all five partitions in the same cycle. ``T`` is
+``SLOT_CYCLES`` and ``s`` a bin slot. Partition ``scan_out`` ports are tied
+low in the RTL, and the flow stitches the chains.
 
 ``svr_transform``:
 
@@ -150,7 +339,8 @@ Port                   Dir  Width  Function
 ``in_start``           in   1
 ``in_data``            in   24
 ``frame_start``        in   1      high in local cycle 0 of every frame
-``frame_run``          in   1      run state, changes only with ``frame_start``
+``frame_run``          in   1      run state of the frame, changes only with
+                                   ``frame_start``
 ``frame_block``        out  1      one-cycle pulse in local cycle 1 of a frame
                                    whose F0 carries a block
 ``spec_data``          out  60     spectrum broadcast
@@ -158,6 +348,17 @@ Port                   Dir  Width  Function
 ``stat_drop_full``     out  1      one-cycle pulse per block dropped, buffer full
 ``stat_drop_stopped``  out  1      one-cycle pulse per block dropped while stopped
 =====================  ===  =====  ================================================
+
+- ``rst_n`` is registered once more inside, so the partition leaves reset one
+  cycle after its port. A sample in the first port cycle with ``rst_n`` high
+  is lost.
+- ``frame_run`` is the only input with logic before its first flop, a single
+  AND gate in front of the ``frame_block`` flop.
+- ``spec_data`` carries the current spectrum of slot ``s`` in F2:5+Ts and the
+  delayed spectrum in F6:(Ts + ``SPEC_DEL_CYCLE`` - 3), counted from the
+  block's frames, and is zero in cycles without a read (``M = 2`` only).
+- A drop pulse comes two cycles after the ``in_start`` at the port. Two
+  pulses can coincide.
 
 ``svr_bin_engine``:
 
@@ -176,7 +377,7 @@ Port                   Dir  Width  Function
 ``cfg_mu``             in   4      update step, changes only with ``frame_start``
 ``spec_data``          in   60     spectrum broadcast
 ``soft_valid``         out  1      soft samples of the block in F4
-``soft_start``         out  1
+``soft_start``         out  1      with soft sample 0
 ``soft_data``          out  8
 ``err_valid``          out  1      slicer error, same cycles as ``soft_valid``
 ``err_data``           out  10
@@ -190,5 +391,18 @@ Port                   Dir  Width  Function
 ``wacc_rdata``         out  22     read data, valid with ``wacc_ack`` and held
 =====================  ===  =====  ================================================
 
-The top sends ``wacc_req`` only while the slice is stopped. A write is a
-read-modify-write of the whole weight word.
+- ``spec_data`` carries the current spectrum of slot ``s`` in F2:Ts+8 and
+  the delayed spectrum in F6:Ts+``SPEC_DEL_CYCLE`` (1 at ``M = 3``, 3 at
+  ``M = 2``).
+- ``cfg_level`` is taken at the start of the block's F4 frame and
+  ``cfg_mu`` at the start of its F6 frame.
+- Soft sample and error ``m`` are in F4:20+m.
+- ``wacc_ack`` is high exactly ``WACC_LATENCY = 5`` cycles after
+  ``wacc_req``. A write is a read-modify-write of the whole weight word, and
+  its array write lands two cycles after the acknowledge, so a request issued
+  in the cycle after the acknowledge already sees it. ``wacc_rdata`` holds
+  until the next read.
+- The top raises ``wacc_req`` only while no block is in the engine, and the
+  engine asserts it.
+- Reset clears the frame counter, job valid bits, the access pipeline and
+  the output valids. Arrays and data registers are not reset.
