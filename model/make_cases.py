@@ -17,6 +17,7 @@ PCLK_NS = 10.0
 RST_CLK_CYCLES = 48
 RST_APB_CYCLES = 2
 REG_WINDOW = 16
+FIRST_ACCESS = 64           # rst_n rose RESET_TO_FRAME + 1 cycles before cycle 0
 LEVEL = 20
 MU = 1
 
@@ -72,8 +73,8 @@ class Case:
         self.fc = self.package['FRAME_CYCLES']
         self.samples = []
         self.ops = []
-        self.cursor = 0
-        self.apb_end = 0
+        self.cursor = FIRST_ACCESS
+        self.apb_end = FIRST_ACCESS
         self.base = 0
         self.weights = None
         self.stream_position = 0

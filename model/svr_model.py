@@ -200,7 +200,7 @@ class SliceModel:
         self.now = -1
         self.op_end_early = 0
         self.op_end_late = 0
-        self.apb_blocked_until = -(1 << 40)
+        self.apb_blocked_until = -1 - self.p['RESET_TO_FRAME']
 
         for index, op in enumerate(ops):
             self.do_op(op, ops[index + 1:])

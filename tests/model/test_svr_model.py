@@ -34,8 +34,8 @@ def block_samples(cycles, seed=0, start=True):
 
 
 def running(*later):
-    return [Op(2, sm.WRITE, sm.SLICER, 20), Op(2 * FC + 2, sm.WRITE, sm.STEP, 1),
-            Op(4 * FC + 2, sm.WRITE, sm.CTRL, 1), *later]
+    return [Op(FC + 2, sm.WRITE, sm.SLICER, 20), Op(3 * FC + 2, sm.WRITE, sm.STEP, 1),
+            Op(5 * FC + 2, sm.WRITE, sm.CTRL, 1), *later]
 
 
 def f0_frames(model):
@@ -124,7 +124,7 @@ def test_update_moves_weights():
 
 def test_reset_values_and_id():
     addresses = [sm.ID, sm.CTRL, sm.STATUS, sm.SLICER, sm.STEP, sm.MON_CTRL, sm.DROP_EARLY, sm.MON_COUNT]
-    ops = [Op(n * 2 * FC, sm.READ, addr) for n, addr in enumerate(addresses)]
+    ops = [Op((n + 1) * 2 * FC, sm.READ, addr) for n, addr in enumerate(addresses)]
     sm.SliceModel(PACKAGE).run([], ops)
     assert [op.rdata for op in ops] == [0x53565231, 0, 1, 0, 0, 0, 0, 0]
     assert not any(op.pslverr for op in ops)
@@ -141,6 +141,7 @@ def test_reset_values_and_id():
     (Op(0, sm.READ, sm.weight_address(0, 0, 0, 0)), 0),
 ])
 def test_pslverr_cases(op, error):
+    op.cycle = 2 * FC
     sm.SliceModel(PACKAGE).run([], [op])
     assert op.pslverr == error
 
@@ -157,11 +158,17 @@ def test_weight_access_only_while_stopped():
 
 def test_write_outside_the_frame_window_is_refused():
     with pytest.raises(sm.Ambiguous):
-        sm.SliceModel(PACKAGE).run([], [Op(FC - 20, sm.WRITE, sm.CTRL, 1)])
+        sm.SliceModel(PACKAGE).run([], [Op(3 * FC - 20, sm.WRITE, sm.CTRL, 1)])
+
+
+def test_access_soon_after_the_first_reset_is_refused():
+    with pytest.raises(sm.Ambiguous):
+        sm.SliceModel(PACKAGE).run([], [Op(0, sm.READ, sm.ID)])
 
 
 def test_access_after_reset_gets_pslverr():
-    ops = [Op(FC, sm.RESET_CLK, length=48), Op(FC + 48, sm.READ, sm.STATUS), Op(4 * FC, sm.READ, sm.STATUS)]
+    ops = [Op(2 * FC, sm.RESET_CLK, length=48), Op(2 * FC + 48, sm.READ, sm.STATUS),
+           Op(5 * FC, sm.READ, sm.STATUS)]
     sm.SliceModel(PACKAGE).run([], ops)
     assert (ops[1].pslverr, ops[2].pslverr, ops[2].rdata) == (1, 0, 1)
 
