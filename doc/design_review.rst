@@ -3,8 +3,10 @@ Design review record
 
 The plan was reviewed against the requirements before any design work. Each
 finding below comes with a case that fails on the unrevised plan. The plan
-was changed for every finding, and no requirement was eased. A second
-reading of the revised plan added S1 and S2.
+was changed for every finding, and no requirement was eased. S1 and S2 came
+up later, while the plan and the interface were completed, and were handled
+the same way. The last column names the run or check that covers a finding,
+and says so where it is not built yet.
 
 Findings
 --------
@@ -27,8 +29,8 @@ Findings
      - The forward transforms take two frames (F0, F1) and the broadcast
        moves to F2. Spectrum arrays keep a block for eight frames. Output
        latency grows by one frame; the weight loop does not change.
-     - Run ``workload``, bit-exact against the model; the transform's unit
-       bench checks every broadcast word.
+     - Run ``workload``, bit-exact against the model. The transform's unit
+       bench checks every broadcast word at both ``M``.
    * - R2
      - Five blocks back to back, then a block with a missing sample, so one
        frame is idle. A model that counts blocks applies updates one block
@@ -37,8 +39,8 @@ Findings
      - The update rule is stated in frames: the update of the block whose
        F2 is in frame f is used from frame f + 5. The model tracks each
        block's frame. Full-rate traffic still gives the fifth block.
-     - Run ``gaps`` (gaps inside blocks and idle frames), bit-exact; model
-       test of the rule with an idle frame.
+     - Run ``gaps`` (gaps inside blocks and idle frames), bit-exact. The
+       model's test of the rule with an idle frame.
    * - R3
      - The update of bin 31 reads at edge 61 and cannot write before edge 64,
        one cycle past the frame, so the weight loop grows to 320 cycles or
@@ -48,7 +50,7 @@ Findings
        and writes one cycle after it, so the loop is 319 cycles and the
        apply still sees the old weight.
      - Assertions in the engine on the read and write cycles of every
-       weight array; run ``workload``.
+       weight array and on the loop bound. Run ``workload``.
    * - R4
      - A ``clk`` reset during a pending APB access either hangs the bus for
        the whole reset, lets the access land after it, or returns zero read
@@ -61,7 +63,7 @@ Findings
        Holding registers have no reset.
      - Run ``reset_in_transfer`` (``rst_n`` asserted in each cycle of an
        APB transfer, at its minimum length, with an access in the first
-       cycle after it ends).
+       cycle after it ends). The top's unit bench of the crossing.
    * - R5
      - Software stops the slice and loads a weight while F6 writes are still
        pending, and a late update writes the old value back. Blocks that
@@ -71,7 +73,7 @@ Findings
        while stopped, ``STOPPED`` rises after the last F6 write and gates
        weight access, and a restart empties the block buffer.
      - Run ``stop_restart`` (stop, load, read back and restart in
-       mid-traffic); run ``weight_access``.
+       mid-traffic) and run ``weight_access``.
    * - R6
      - At M = 2 a bin's three cycles carry delayed, current and delayed
        spectra, so the apply multiplies by the wrong spectrum. The sizing
@@ -79,16 +81,18 @@ Findings
      - medium
      - Each bin has a slot of 6/M cycles with the current spectrum and the
        delayed one at fixed offsets in it. M is chosen between 2 and 3.
-     - The sizing record in the run records; the testbench run at the M
-       not chosen, recorded there.
+     - The engine and transform unit benches at ``M = 3`` and ``M = 2``.
+       The sizing record, with the testbench run at the ``M`` not chosen, is
+       not written yet.
    * - R7
      - A monitor that is switched off has its clock gate closed during
        ``rst_n``, so its flops miss the synchronous reset. Four-state
        simulation hides it, because an unknown enable gives an unknown edge.
      - medium
      - The clock-gate wrapper ORs the local reset into the enable.
-     - Run ``monitor`` (reset with the gate closed); resets from arbitrary
-       states in the reset runs; gate-level simulation from random starts.
+     - Run ``monitor`` and the monitor's unit bench (reset with the gate
+       closed). The reset runs. Gate-level simulation from random starts at
+       sign-off.
    * - R8
      - Every sink is balanced to about 550 ps of insertion, so an output
        register's data leaves at about 664 ps against a required 538 ps if
@@ -97,7 +101,8 @@ Findings
      - Slice port budgets count from the mean clock arrival at the
        registers, because the distributor, the merge and the neighbouring
        slices are balanced to the same insertion.
-     - Sign-off timing of the top in both modes; the flat timing run.
+     - Sign-off timing of the top in both modes. The flat timing run, not
+       built yet.
    * - R9
      - A transform output register at its pin is clocked at about 336 ps,
        so an ideal-edge partition budget fails every registered output by
@@ -106,7 +111,8 @@ Findings
      - Partition budgets also count from the partition's own mean register
        arrival, and the top's timing views include the internal latency
        that the top tree balances.
-     - Each partition's sign-off timing; the flat timing run.
+     - Each partition's sign-off timing. The flat timing run, not built
+       yet.
    * - R10
      - Two registers that share 80 ps of clock path pick up 47 ps of derate
        on the other 940 ps, so the skew read from the derated timer
@@ -115,7 +121,8 @@ Findings
      - Skew is the spread of propagated arrivals at one corner and mode
        without the derate, which acts in the slack checks. The top tree
        keeps a common trunk and branches late.
-     - The project's insertion and skew script at every corner and mode.
+     - The project's insertion and skew script at every corner and mode,
+       not built yet.
    * - R11
      - The transform's 716 driven array inputs need about five hold buffers
        each, 9.4% of its cell area, and chains that end in a delay cell
@@ -125,8 +132,8 @@ Findings
      - Write masks are tied high where words are written whole. Hold chains
        on array inputs end in an ordinary buffer. Hold-buffer area is
        counted from the base revision.
-     - The project's hold-buffer area script at each level; the ECO cell
-       count per partition.
+     - The project's hold-buffer area script at each level and the ECO
+       cell count per partition, neither built yet.
    * - S1
      - The base trees are built to the 120 ps transition limit. A clock net
        at 112 ps in the base passes, but stepping B needs 90 ps and may
