@@ -65,6 +65,8 @@ def main():
         weights[0][k] = (weights[0][k][0] + (1 << 20), weights[0][k][1])
     for i in range(3):
         weights[i][0] = (rng.choice([1 << 20, (1 << 21) - 1, -(1 << 21)]), 1 << 19)
+    for k in range(4, 28, 3):
+        weights[2][k] = ((1 << 21) - 40, 40 - (1 << 21))
     acks = {}
 
     def access(write, i, k, part, data, expected):
@@ -86,6 +88,8 @@ def main():
     valid = [1 if 0 <= g <= 11 and g != 6 else 0 for g in range(frames)]
     level = [40 if g < 7 else 25 for g in range(frames + 8)]
     mu = [9 if g < 9 else 11 for g in range(frames + 8)]
+    mu[14] = 0
+    mu[15] = 15
     spectra = {}
     # Spectra of random PAM-4 sample blocks, and one block of full-scale random bins.
     for g in range(-4, frames + 1):
