@@ -135,9 +135,4 @@ ci-early:
 	exit $$status
 
 ci-floorplan:
-	@checker=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
-	if [ -z "$$checker" ]; then echo "ci-floorplan: scripts/check_floorplan is missing"; exit 1; fi; \
-	case $$checker in \
-	  *.tcl) openroad -no_init -exit $$checker $(call partition_results,svr_bin_engine)/3_3_place_gp.odb ;; \
-	  *.py) $(PYTHON) $$checker $(call partition_results,svr_bin_engine)/3_3_place_gp.odb ;; \
-	esac
+	CHECK_PLACED=$(call partition_results,svr_bin_engine)/3_3_place_gp.odb openroad -exit -no_init scripts/check_floorplan.tcl
