@@ -157,15 +157,18 @@ are presented in the cycle given and return three cycles later.
    * - store B writes S3 results, bit-reversed
      - F1:16 to F1:47
      - F0:80 to F1:15
-   * - store reads in slot order (both stores)
-     - F1:45 to F2:12
-     - F1:13 to F1:44
-   * - split operations (33, bin 0 takes two)
-     - F1:48 to F2:16
-     - F1:16 to F1:48
-   * - spectrum write, slot ``s``
-     - F1:54+s
-     - F1:22+s
+   * - store reads, two per pair in three cycles (both stores)
+     - F1:41 to F2:26
+     - F1:9 to F1:58
+   * - split operations (17 pairs, three components each)
+     - F1:45 to F2:31
+     - F1:13 to F1:63
+   * - spectrum writes, slots 0 and 1
+     - F1:52, F1:55
+     - F1:20, F1:23
+   * - spectrum writes, slots ``2j`` and ``2j+1`` (``j >= 1``)
+     - F1:55+3j, F1:56+3j
+     - F1:23+3j, F1:24+3j
    * - current read, slot ``s``
      - F2:1+2s
      - F2:1+3s
@@ -179,10 +182,17 @@ are presented in the cycle given and return three cycles later.
      - F5:62+2s
      - F6:0+3s
 
-The store reads wait 29 cycles after the first S3 result, because slot 3 needs
-``Z[31]``, the last result in bit-reversed order. At ``M = 3`` slot ``s`` is
-written in F1:54+s and first read in F2:1+2s, so slot 0 has 11 cycles of
-margin and later slots more. The schedule is checked at elaboration, and the
+The split takes the bins in pairs in slot order: pair 0 is bin 0 (``k = 0``
+and ``k = 32``, whose real parts are packed), pair 1 is bin 16 and pair
+``p > 1`` is bins ``p - 1`` and ``33 - p``. A pair takes three cycles, one
+component each, on two split units, one for ``X[k]`` and one for
+``X[32-k]``. The store reads wait 25 cycles after the first S3 result,
+because pair 2 needs ``Z[31]``, the last result in bit-reversed order.
+
+At ``M = 3`` every slot is written at least 11 cycles before its current read
+(slot 2 is the closest, slots 0 and 1 have 13 and 12), and the margin grows by
+about half a cycle a slot after that, because the writes come every 1.5 cycles
+and the reads every 2. The schedule is checked at elaboration, and the
 pipeline latencies (43 cycles for ``svr_fft32``, 5 for ``svr_fft_split``) by
 assertions on every block.
 
@@ -230,9 +240,11 @@ Times are cycles of the block's frames at the engine's ports, for slot ``s``
    * - inverse pre-processing call
      - F2:16+2s
    * - ``Z`` write (half word, buffer words 0 to 31)
-     - F2:21+2s, one cycle later if it meets an error spectrum write
+     - F2:21+2s, one cycle later while error spectra are written (odd
+       cycles 21 to 51)
    * - ``Z`` read, word ``i`` (natural pairs)
-     - F3:6+2i, one cycle early if it meets an error spectrum read
+     - F3:5+2i, one cycle ahead of its slot because the error spectrum
+       reads take every even cycle
    * - inverse transform input, point ``n``
      - F3:9+n
    * - inverse output (bit-reversed), position ``p``
@@ -495,11 +507,11 @@ at the transform, and one block in each of F2 to F6 at an engine).
      - 32: update of the block in F6, even cycles
    * - transform buffer
      - 16 ``Z`` words (block in F3) and 32 error spectrum words (block in F5
-       and F6); an error spectrum read keeps its cycle and a ``Z`` read that
-       meets it goes one cycle early
+       and F6). An error spectrum read keeps its cycle, and a ``Z`` read
+       that meets it goes one cycle early.
      - 32 ``Z`` half words (block in F2) and 16 error spectrum words (block in
-       F5); an error spectrum write keeps its cycle and a ``Z`` write that
-       meets it waits one cycle
+       F5). An error spectrum write keeps its cycle, and a ``Z`` write that
+       meets it waits one cycle.
 
 .. list-table:: Transform, M = 3, frame g
    :header-rows: 1
@@ -512,7 +524,7 @@ at the transform, and one block in each of F2 to F6 at an engine).
      - c1 to c63: block ``g``. c0: last S3 word of block ``g - 1``
      - filling block, at most every other cycle
    * - store A
-     - c45 to c63: block ``g - 1``. c0 to c12: block ``g - 2``
+     - c41 to c63: block ``g - 1``. c0 to c26: block ``g - 2``
      - c48 to c63: block ``g``. c0 to c15: block ``g - 1``
    * - store B
      - same cycles and words as store A
@@ -520,16 +532,19 @@ at the transform, and one block in each of F2 to F6 at an engine).
    * - spectrum array ``g mod 2``
      - odd c1 to c63: current, block ``g - 2``. Even c0 to c56: delayed,
        block ``g - 6``
-     - c0 to c21: block ``g - 2``, slots 10 to 31
+     - c0 to c37: block ``g - 2``, slots 6 to 31
    * - spectrum array ``(g - 1) mod 2``
      - c58, c60, c62: delayed slots 0 to 2, block ``g - 5``
-     - c54 to c63: block ``g - 1``, slots 0 to 9
+     - c52 to c62: block ``g - 1``, slots 0 to 5
 
 No array is read and written at one word in one cycle:
 
 - the block buffer reads only complete blocks and writes only the slot being
   filled;
-- the stores are written in one region and read in the other;
+- a store region is written by one block and read by the split. In c41 to
+  c47 store B still receives the last S3 results of block ``g - 1`` while the
+  split reads that block, but every word is read at least one cycle after its
+  write;
 - a spectrum word is written once, 11 or more cycles before its first read,
   and rewritten only eight frames after its F0, after its last delayed read
   (F6:56);
@@ -642,33 +657,38 @@ Partition shapes
 
 Each partition has a one-row margin (1.08 um) between die and core.
 
-- Engine, 108.0 x 64.8 um (core 105.84 x 62.64 um, 6,630 um2). The three
-  weight arrays (6.08 x 16.8 um) are stacked on the west edge from the north
-  corner, pins east, and take 50.4 um of the core height. The transform
-  buffer (8.36 x 28.0 um) is on the east edge, pins west, centred on the
-  stack. The multipliers sit between them. All 160 pins are on the south
-  edge.
-- Transform, 54.0 x 141.75 um (core 51.84 x 139.59 um, 7,236 um2). The west
-  column holds store A in the north corner, the block buffer just above the
-  input pins and store B in the south corner, pins east. The east column holds
-  the two spectrum arrays (8.36 x 33.6 um) above and below the spectrum pins,
-  pins west. The transform is as tall as both engine rows and the spine, so
-  its spectrum pins meet the spine without a detour.
+- Engine, 172.8 x 113.4 um (core 170.64 x 111.24 um). The three weight
+  arrays (6.08 x 16.8 um) are stacked at mid-height on the west edge, pins
+  east. The transform buffer (8.36 x 28.0 um) is on the east edge at
+  mid-height, pins west. The multipliers sit between them. All 160 pins are on
+  the south edge.
+- Transform, 98.28 x 238.68 um (core 96.12 x 236.52 um). The west column
+  holds store A in the north corner, the block buffer just above the input
+  pins and store B in the south corner, pins east. The east column holds the
+  two spectrum arrays (8.36 x 33.6 um) above and below the spectrum pins, pins
+  west. The transform is as tall as both engine rows and the spine, so its
+  spectrum pins meet the spine without a detour.
 
-At the utilization targets the arrays leave room for these cells:
+The core of each partition is its measured area over its utilization target.
+Utilization counts cells, taps and arrays over the core. The cell area is
+taken from the first synthesis at ``M = 3``, plus 0.0729 um2 a flop for the
+scan swap (``DFFHQNx1`` to ``SDFHx1``) and about 1% for taps:
 
-=========  ===========  ===========  ============  ================
-Partition  Core (um2)   Arrays       Target        Cell area (um2)
-=========  ===========  ===========  ============  ================
-engine     6,630        540 um2      50%           2,775
-transform  7,236        1,311 um2    52%           2,452
-=========  ===========  ===========  ============  ================
+=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
+Partition  Cells   Flops  Cells um2   Arrays  Taps   Target  Core needed  Core chosen
+=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
+engine     69,782  5,485  8,933       541     120    50%     19,180       18,982
+transform  80,663  6,183  10,385      1,311   130    52%     22,742       22,734
+=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
 
-That is the estimate of 23,000 and 21,000 cells at about 0.12 um2 a cell.
-Utilization counts cells, taps and arrays over the core. The first synthesis
-of the transform with the flow's settings gave 80,668 cells (11,219 um2),
-nearly all of it in the nine twiddle multipliers, which the core above cannot
-hold. The partition sizes are therefore not final.
+Areas are in um2. The partitions are three to four times the estimates of
+23,000 and 21,000 cells, and above the specification's cell
+settings. Most of it is in the twiddle multipliers (about 5,800 cells each,
+five in an engine and nine in the transform at that synthesis) and the
+engine's three complex multipliers (4,300 to 4,500 cells each). The transform
+has since dropped one split unit and its twiddle multiplier. The sizes follow
+the cell count and are redone when the RTL or ``M`` changes, and last at RTL
+freeze.
 
 Outline
 ~~~~~~~
@@ -680,20 +700,25 @@ The outline is a rectangle twice as wide as tall. With strip width
 - width ``W = 2s + w_T + 2c + 2w_E``;
 - height ``H = W / 2``, which must be at least ``2h_E + c`` and ``h_T``.
 
-The channels are whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um under
-the 12 um limit, because placing a partition can move it by up to one routing
-track. That gives 11.772 um (218 sites) between columns and 11.61 um (43 rows)
-for the spine. The floorplan script measures the channels after placement and
-stops if one is wider than 12 um.
+The partition shapes are chosen so that both conditions bind together, which
+gives ``h_E`` about 112 um, ``w_E`` about 171 um and ``w_T`` about 96 um from
+the core areas above. The channels are whole sites (0.054 um) and rows
+(0.27 um), aimed 0.2 um under the 12 um limit, because placing a partition
+can move it by up to one routing track. That gives 11.772 um (218 sites)
+between columns and 11.61 um (43 rows) for the spine. The floorplan script
+measures the channels after placement and stops if one is wider than 12 um.
 
-With the present partition sizes ``W = 10 + 54.0 + 23.54 + 216.0 = 303.54 um``,
-rounded up to 304.02 um (whole sites), and ``H = 152.01 um``, which leaves
-10.8 um over ``2h_E + c = 141.21 um`` and 10.3 um over the transform. The
-width binds. The outline is fixed at RTL freeze from the measured cell area
-of each partition at its utilization target, by the same sums.
+With the chosen partitions:
 
-The top's 10,000 cells (about 1,200 um2) fill about a tenth of the channels,
-strips and margins around the engines.
+- ``W = 10 + 98.28 + 23.54 + 345.6 = 477.4 um``;
+- ``2h_E + c = 238.4 um`` and ``h_T = 238.68 um``, against ``W / 2 = 238.7 um``.
+
+The current estimate of the outline is therefore about 477.5 x 238.7 um,
+rounded up to whole sites and rows by the top's floorplan. The outline is
+fixed at RTL freeze by the same sums from the measured areas.
+
+The top's 10,000 cells (about 1,300 um2) fill about a tenth of the 12,000 um2
+of channels, strips and margins.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -890,7 +915,8 @@ to a copy. The ECO has its own sign-off configuration with the same limits
 and a ``[frozen]`` table.
 
 - It may resize and add cells, at most 6% of each partition's instances
-  (about 1,380 in an engine and 1,260 in the transform at the estimates).
+  (about 4,200 in an engine and 4,800 in the transform at the first
+  synthesis).
 - Clock buffers may only be resized. Outlines, pins, arrays and the clock
   tree's topology stay.
 - Setup must still be met at every corner, and insertion and skew must stay
