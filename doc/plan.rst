@@ -429,8 +429,23 @@ Scaling
   spectrum inside ``ESPEC_W``. ``ESPEC_SHIFT = 1`` would saturate by 1 LSB,
   only at ``A = 0`` with every error at 128.
 
-The word lengths follow the method of section 4.2 of the reference thesis,
-which sets each internal width by simulating the error rate against it.
+Word-length study
+~~~~~~~~~~~~~~~~~
+
+The internal widths follow the method of section 4.2 of the reference thesis:
+the symbol error rate is simulated against each internal width with the input
+fixed at 8 bits, and the shortest width after which it no longer improves is
+taken. The run record *Word-length study* gives the channel, the sweep and
+the figures. It ran the bit-true model on one PAM-4 Stokes channel at 18, 22
+and 30 dB and changed no constant:
+
+- ``WMUL_W = 12``: the error rate stops improving at 12 bits.
+- ``FFT_W = 16``: the error rate is flat from 11 bits, so the width is set by
+  the rule that a full-scale 8-bit block never saturates the forward
+  transform (14 bits) and by the growth of the unscaled inverse transform.
+- ``ESPEC_W = 12``: flat from 9 bits with the step held constant. The extra
+  bits leave room for the larger errors while the weights converge, which the
+  study did not sweep.
 
 Memories
 --------
