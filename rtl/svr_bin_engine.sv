@@ -182,8 +182,20 @@ module svr_bin_engine
   );
 
   // SCHEDULE CHECKS
+  // The checks start after the first reset, because the pipelines hold random values before it.
+  // A 16-bit key that only reset writes keeps a random start from arming them.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == CHECK_KEY) begin
       assert (SPEC_DEL_CYCLE == APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS) - 2);
       assert (MU_BASE % F >= 1);
       if (start_q) begin

@@ -103,6 +103,18 @@ module svr_engine_weights
     end
   end
 
+  // The checks start after the first reset, because the pipelines hold random values before it.
+  // A 16-bit key that only reset writes keeps a random start from arming them.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
   // ARRAYS
   for (genvar i = 0; i < INPUTS; i++) begin : g_array
     localparam int APPLY_READ = APPLY_CYCLE + product_phase(i) - READ_LATENCY;
@@ -236,7 +248,7 @@ module svr_engine_weights
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_key == CHECK_KEY) begin
         assert (!(apply_fire && update_fire));
         assert (!(rd_en && wr_en && rd_addr == wr_addr));
         assert (!(access_here && (|job_valid)));

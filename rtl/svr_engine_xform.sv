@@ -634,6 +634,18 @@ module svr_engine_xform
   assign espec_im = (eout_fire && eout_slot == 5'd0) ? split_nyquist : split_im;
 
   // SCHEDULE CHECKS
+  // Checks start after the first reset, because the pipelines hold random values before it.
+  // A 16-bit key that only reset writes keeps a random start from arming them.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
   // The checks follow valid blocks only, because a frame_start that moves the frame counter
   // leaves the pipelines of idle blocks out of step.
   logic held_checked;
@@ -643,7 +655,7 @@ module svr_engine_xform
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_key == CHECK_KEY) begin
       assert (SCHEDULE_OK);
       assert (pre_valid == pre_expected[PRE_LATENCY-1]);
       assert (!(inv_fire && err_fire));
