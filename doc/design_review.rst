@@ -28,7 +28,7 @@ Findings
      - high
      - The forward transforms take two frames (F0, F1) and the broadcast
        moves to F2. Spectrum arrays keep a block for eight frames. Output
-       latency grows by one frame; the weight loop does not change.
+       latency grows by one frame, and the weight loop does not change.
      - Run ``workload``, bit-exact against the model. The transform's unit
        bench checks every broadcast word at both ``M``.
    * - R2

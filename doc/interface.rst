@@ -145,9 +145,9 @@ Offset  Name              Access  Reset        Fields
 0x00C   ``SLICER``        RW      0            [6:0] ``LEVEL``, the slicer level ``A``
 0x010   ``STEP``          RW      0            [3:0] ``MU``, the update step ``2^-MU``
 0x014   ``MON_CTRL``      RW      0            [0] ``ENABLE``, [11:8] ``LOG2_FRAMES``
-0x018   ``DROP_EARLY``    RW      0            [15:0] count, saturating; a write clears it
-0x01C   ``DROP_FULL``     RW      0            [15:0] count, saturating; a write clears it
-0x020   ``DROP_STOPPED``  RW      0            [15:0] count, saturating; a write clears it
+0x018   ``DROP_EARLY``    RW      0            [15:0] count, saturating, cleared by a write
+0x01C   ``DROP_FULL``     RW      0            [15:0] count, saturating, cleared by a write
+0x020   ``DROP_STOPPED``  RW      0            [15:0] count, saturating, cleared by a write
 0x030   ``MON_RESULT0``   RO      0            error power of tributary 0, saturating
 0x034   ``MON_RESULT1``   RO      0            tributary 1
 0x038   ``MON_RESULT2``   RO      0            tributary 2

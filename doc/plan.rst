@@ -126,8 +126,8 @@ starts, a full buffer and a stopped slice.
 The transform partition
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Times are cycles of the block's frames at the transform's ports. Array reads
-are presented in the cycle given and return three cycles later.
+Times are the transform's local frame cycles of the block's frames. Array
+reads are presented in the cycle given and return three cycles later.
 
 .. list-table::
    :header-rows: 1
