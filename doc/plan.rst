@@ -333,7 +333,7 @@ The weight loop runs from the first apply read of a block to its last update
 write:
 
 - ``M = 3``: F2:7 to F6:70, 319 cycles against the bound of 320 (five 64-cycle
-  blocks). The engine asserts the bound at elaboration.
+  blocks). The engine asserts the bound in simulation.
 - ``M = 2``: F2:7 to F6:105 (array 1), 482 cycles. The 320-cycle bound is
   stated for 64-cycle blocks. At ``M = 2`` every bin's write still comes
   before the apply read of that bin in frame ``f + 5`` (by 91 cycles).
