@@ -84,8 +84,8 @@ module svr_engine_xform
   localparam int SOFT_START = 2 * F + SOFT_CYCLE;
 
   localparam int UPDATE_START = 4 * F + APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS);
-  localparam int ECALL_BASE = UPDATE_START - 1 - SPLIT_LATENCY;
-  localparam int EREAD_BASE = ECALL_BASE - READ_LATENCY - T;
+  localparam int SPLIT_CALL = UPDATE_START - 1 - SPLIT_LATENCY;
+  localparam int ESPEC_READ = SPLIT_CALL - READ_LATENCY - T;
 
   function automatic int error_word(input int slot);
     if (slot % 2 == 0) begin
@@ -108,8 +108,8 @@ module svr_engine_xform
       last_read = 0;
       for (int slot = 0; slot < BINS; slot++) begin
         if (error_word(slot) == word) begin
-          ok &= EREAD_BASE + T * slot >= ERR_OUT + 2 * bitrev4(word) + 2;
-          last_read = max2(last_read, EREAD_BASE + T * slot);
+          ok &= ESPEC_READ + T * slot >= ERR_OUT + 2 * bitrev4(word) + 2;
+          last_read = max2(last_read, ESPEC_READ + T * slot);
         end
       end
       ok &= ERR_OUT + 2 * F + 2 * bitrev4(word) + 1 > last_read;
@@ -124,28 +124,28 @@ module svr_engine_xform
   /* verilator lint_off UNUSEDSIGNAL */
   logic       call_fire, call_valid, call_parity;
   logic [4:0] call_slot;
-  logic       zread_fire, zread_valid, zread_parity;
-  logic [4:0] zread_word;
-  logic       zearly_fire, zearly_valid, zearly_parity;
-  logic [4:0] zearly_word;
-  logic       eread_fire, eread_valid, eread_parity;
-  logic [4:0] eread_slot;
-  logic       eearly_fire, eearly_valid, eearly_parity;
-  logic [4:0] eearly_slot;
-  logic       inv_fire, inv_valid, inv_parity;
-  logic [4:0] inv_point;
-  logic       err_fire, err_valid_job, err_parity;
-  logic [4:0] err_point;
-  logic       invout_fire, invout_valid, invout_parity;
-  logic [4:0] invout_point;
-  logic       errout_fire, errout_valid, errout_parity;
-  logic [4:0] errout_point;
+  logic       zpair_read_fire, zpair_read_valid, zpair_read_parity;
+  logic [4:0] zpair_read_word;
+  logic       zpair_early_fire, zpair_early_valid, zpair_early_parity;
+  logic [4:0] zpair_early_word;
+  logic       espec_read_fire, espec_read_valid, espec_read_parity;
+  logic [4:0] espec_read_slot;
+  logic       espec_early_fire, espec_early_valid, espec_early_parity;
+  logic [4:0] espec_early_slot;
+  logic       inverse_fire, inverse_valid, inverse_parity;
+  logic [4:0] inverse_point;
+  logic       error_fire, error_valid, error_parity;
+  logic [4:0] error_point;
+  logic       inverse_out_fire, inverse_out_valid, inverse_out_parity;
+  logic [4:0] inverse_out_point;
+  logic       error_out_fire, error_out_valid, error_out_parity;
+  logic [4:0] error_out_point;
   logic       soft_fire, soft_job, soft_parity;
   logic [4:0] soft_sample;
-  logic       ecall_fire, ecall_valid, ecall_parity;
-  logic [4:0] ecall_slot;
-  logic       eout_fire, eout_valid, eout_parity;
-  logic [4:0] eout_slot;
+  logic       espec_call_fire, espec_call_valid, espec_call_parity;
+  logic [4:0] espec_call_slot;
+  logic       espec_out_fire, espec_out_valid, espec_out_parity;
+  logic [4:0] espec_out_slot;
   /* verilator lint_on UNUSEDSIGNAL */
 
   svr_engine_event #(.BASE(CALL_BASE), .STEP(T), .COUNT(BINS)) u_call (
@@ -153,44 +153,44 @@ module svr_engine_xform
     .fire(call_fire), .index(call_slot), .valid(call_valid), .parity(call_parity)
   );
 
-  svr_engine_event #(.BASE(INV_START - READ_LATENCY), .STEP(2), .COUNT(16)) u_zread (
+  svr_engine_event #(.BASE(INV_START - READ_LATENCY), .STEP(2), .COUNT(16)) u_zpair_read (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(zread_fire), .index(zread_word), .valid(zread_valid), .parity(zread_parity)
+    .fire(zpair_read_fire), .index(zpair_read_word), .valid(zpair_read_valid), .parity(zpair_read_parity)
   );
 
-  svr_engine_event #(.BASE(INV_START - READ_LATENCY - 1), .STEP(2), .COUNT(16)) u_zearly (
+  svr_engine_event #(.BASE(INV_START - READ_LATENCY - 1), .STEP(2), .COUNT(16)) u_zpair_early (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(zearly_fire), .index(zearly_word), .valid(zearly_valid), .parity(zearly_parity)
+    .fire(zpair_early_fire), .index(zpair_early_word), .valid(zpair_early_valid), .parity(zpair_early_parity)
   );
 
-  svr_engine_event #(.BASE(EREAD_BASE), .STEP(T), .COUNT(BINS)) u_eread (
+  svr_engine_event #(.BASE(ESPEC_READ), .STEP(T), .COUNT(BINS)) u_espec_read (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(eread_fire), .index(eread_slot), .valid(eread_valid), .parity(eread_parity)
+    .fire(espec_read_fire), .index(espec_read_slot), .valid(espec_read_valid), .parity(espec_read_parity)
   );
 
-  svr_engine_event #(.BASE(EREAD_BASE - 1), .STEP(T), .COUNT(BINS)) u_eearly (
+  svr_engine_event #(.BASE(ESPEC_READ - 1), .STEP(T), .COUNT(BINS)) u_espec_early (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(eearly_fire), .index(eearly_slot), .valid(eearly_valid), .parity(eearly_parity)
+    .fire(espec_early_fire), .index(espec_early_slot), .valid(espec_early_valid), .parity(espec_early_parity)
   );
 
-  svr_engine_event #(.BASE(INV_START), .STEP(1), .COUNT(32)) u_inv (
+  svr_engine_event #(.BASE(INV_START), .STEP(1), .COUNT(32)) u_inverse (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(inv_fire), .index(inv_point), .valid(inv_valid), .parity(inv_parity)
+    .fire(inverse_fire), .index(inverse_point), .valid(inverse_valid), .parity(inverse_parity)
   );
 
-  svr_engine_event #(.BASE(ERR_START), .STEP(1), .COUNT(32)) u_err (
+  svr_engine_event #(.BASE(ERR_START), .STEP(1), .COUNT(32)) u_error (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(err_fire), .index(err_point), .valid(err_valid_job), .parity(err_parity)
+    .fire(error_fire), .index(error_point), .valid(error_valid), .parity(error_parity)
   );
 
-  svr_engine_event #(.BASE(INV_OUT), .STEP(1), .COUNT(32)) u_invout (
+  svr_engine_event #(.BASE(INV_OUT), .STEP(1), .COUNT(32)) u_inverse_out (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(invout_fire), .index(invout_point), .valid(invout_valid), .parity(invout_parity)
+    .fire(inverse_out_fire), .index(inverse_out_point), .valid(inverse_out_valid), .parity(inverse_out_parity)
   );
 
-  svr_engine_event #(.BASE(ERR_OUT), .STEP(1), .COUNT(32)) u_errout (
+  svr_engine_event #(.BASE(ERR_OUT), .STEP(1), .COUNT(32)) u_error_out (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(errout_fire), .index(errout_point), .valid(errout_valid), .parity(errout_parity)
+    .fire(error_out_fire), .index(error_out_point), .valid(error_out_valid), .parity(error_out_parity)
   );
 
   svr_engine_event #(.BASE(SOFT_START - 1), .STEP(1), .COUNT(32)) u_soft (
@@ -198,14 +198,14 @@ module svr_engine_xform
     .fire(soft_fire), .index(soft_sample), .valid(soft_job), .parity(soft_parity)
   );
 
-  svr_engine_event #(.BASE(ECALL_BASE), .STEP(T), .COUNT(BINS)) u_ecall (
+  svr_engine_event #(.BASE(SPLIT_CALL), .STEP(T), .COUNT(BINS)) u_espec_call (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(ecall_fire), .index(ecall_slot), .valid(ecall_valid), .parity(ecall_parity)
+    .fire(espec_call_fire), .index(espec_call_slot), .valid(espec_call_valid), .parity(espec_call_parity)
   );
 
-  svr_engine_event #(.BASE(ECALL_BASE + SPLIT_LATENCY), .STEP(T), .COUNT(BINS)) u_eout (
+  svr_engine_event #(.BASE(SPLIT_CALL + SPLIT_LATENCY), .STEP(T), .COUNT(BINS)) u_espec_out (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(eout_fire), .index(eout_slot), .valid(eout_valid), .parity(eout_parity)
+    .fire(espec_out_fire), .index(espec_out_slot), .valid(espec_out_valid), .parity(espec_out_parity)
   );
 
   // Y PAIRS
@@ -340,13 +340,13 @@ module svr_engine_xform
   logic [1:0]              held_half;
   logic [31:0]             held_data;
 
-  assign ze_write = errout_fire && errout_point[0];
-  assign ze_addr = {1'b1, errout_parity, 4'(bitrev4(int'(errout_point[4:1])))};
+  assign ze_write = error_out_fire && error_out_point[0];
+  assign ze_addr = {1'b1, error_out_parity, 4'(bitrev4(int'(error_out_point[4:1])))};
   assign z_addr = {1'b0, pre_parity[PRE_LATENCY-1], pre_bin[PRE_LATENCY-1][4:1]};
   assign z_half = pre_bin[PRE_LATENCY-1][0] ? 2'b10 : 2'b01;
 
   always_ff @(posedge clk) begin
-    if (errout_fire && !errout_point[0]) begin
+    if (error_out_fire && !error_out_point[0]) begin
       ze_even_re <= out_re;
       ze_even_im <= out_im;
     end
@@ -389,24 +389,24 @@ module svr_engine_xform
   logic       z_early;
   logic [3:0] z_word;
   logic       z_parity;
-  logic [3:0] e_word;
+  logic [3:0] espec_word;
   logic [READ_LATENCY-1:0] tag_z;
   logic [READ_LATENCY-1:0] tag_e;
   logic [READ_LATENCY-1:0] tag_odd;
   logic [63:0] z_current;
-  logic signed [FFT_W-1:0] e_low_re, e_low_im;
-  logic signed [FFT_W-1:0] e_high_re, e_high_im;
+  logic signed [FFT_W-1:0] espec_low_re, espec_low_im;
+  logic signed [FFT_W-1:0] espec_high_re, espec_high_im;
 
-  assign z_early = zearly_fire && eearly_fire;
-  assign z_read = (zread_fire && !eread_fire) || z_early;
-  assign z_word = z_early ? zearly_word[3:0] : zread_word[3:0];
-  assign z_parity = z_early ? zearly_parity : zread_parity;
-  assign e_word = 4'(error_word(int'(eread_slot)));
+  assign z_early = zpair_early_fire && espec_early_fire;
+  assign z_read = (zpair_read_fire && !espec_read_fire) || z_early;
+  assign z_word = z_early ? zpair_early_word[3:0] : zpair_read_word[3:0];
+  assign z_parity = z_early ? zpair_early_parity : zpair_read_parity;
+  assign espec_word = 4'(error_word(int'(espec_read_slot)));
 
   always_comb begin
-    rd_en = eread_fire || z_read;
-    if (eread_fire) begin
-      rd_addr = {1'b1, eread_parity, e_word};
+    rd_en = espec_read_fire || z_read;
+    if (espec_read_fire) begin
+      rd_addr = {1'b1, espec_read_parity, espec_word};
     end else begin
       rd_addr = {1'b0, z_parity, z_word};
     end
@@ -417,10 +417,10 @@ module svr_engine_xform
       tag_z <= '0;
       tag_e <= '0;
     end else begin
-      tag_z <= {tag_z[READ_LATENCY-2:0], z_read && !eread_fire};
-      tag_e <= {tag_e[READ_LATENCY-2:0], eread_fire};
+      tag_z <= {tag_z[READ_LATENCY-2:0], z_read && !espec_read_fire};
+      tag_e <= {tag_e[READ_LATENCY-2:0], espec_read_fire};
     end
-    tag_odd <= {tag_odd[READ_LATENCY-2:0], eread_slot[0]};
+    tag_odd <= {tag_odd[READ_LATENCY-2:0], espec_read_slot[0]};
   end
 
   always_ff @(posedge clk) begin
@@ -428,12 +428,12 @@ module svr_engine_xform
       z_current <= rd_data;
     end
     if (tag_e[READ_LATENCY-1] && !tag_odd[READ_LATENCY-1]) begin
-      e_low_re <= rd_data[FFT_W-1:0];
-      e_low_im <= rd_data[2*FFT_W-1:FFT_W];
+      espec_low_re <= rd_data[FFT_W-1:0];
+      espec_low_im <= rd_data[2*FFT_W-1:FFT_W];
     end
     if (tag_e[READ_LATENCY-1] && tag_odd[READ_LATENCY-1]) begin
-      e_high_re <= rd_data[32+FFT_W-1:32];
-      e_high_im <= rd_data[32+2*FFT_W-1:32+FFT_W];
+      espec_high_re <= rd_data[32+FFT_W-1:32];
+      espec_high_im <= rd_data[32+2*FFT_W-1:32+FFT_W];
     end
   end
 
@@ -461,12 +461,12 @@ module svr_engine_xform
         pair_valid[stage] <= 1'b0;
       end
     end else begin
-      pair_valid[0] <= invout_fire && invout_point[0];
+      pair_valid[0] <= inverse_out_fire && inverse_out_point[0];
       for (int stage = 1; stage < STORE_DELAY; stage++) begin
         pair_valid[stage] <= pair_valid[stage-1];
       end
     end
-    pair_entry[0] <= 4'(bitrev4(int'(invout_point[4:1])));
+    pair_entry[0] <= 4'(bitrev4(int'(inverse_out_point[4:1])));
     pair_data[0] <= {soft_sample_of(out_im), soft_sample_of(out_re)};
     for (int stage = 1; stage < STORE_DELAY; stage++) begin
       pair_entry[stage] <= pair_entry[stage-1];
@@ -499,7 +499,7 @@ module svr_engine_xform
   logic signed [ERR_W-1:0] error_re;
   logic signed [ERR_W-1:0] error_im;
 
-  assign error_pair = store[err_point[3:0]];
+  assign error_pair = store[error_point[3:0]];
 
   svr_engine_slicer u_error_re (
     .sample(error_pair[SAMPLE_W-1:0]),
@@ -514,15 +514,15 @@ module svr_engine_xform
   );
 
   always_comb begin
-    fft_valid = inv_fire || err_fire;
+    fft_valid = inverse_fire || error_fire;
     fft_first = 1'b0;
-    fft_inverse = inv_fire;
-    fft_scale = inv_fire ? INV_SCALE : ERR_SCALE;
+    fft_inverse = inverse_fire;
+    fft_scale = inverse_fire ? INV_SCALE : ERR_SCALE;
     fft_re = '0;
     fft_im = '0;
-    if (inv_fire) begin
-      fft_first = inv_point == 5'd0;
-      if (inv_point[0]) begin
+    if (inverse_fire) begin
+      fft_first = inverse_point == 5'd0;
+      if (inverse_point[0]) begin
         fft_re = z_current[32+FFT_W-1:32];
         fft_im = z_current[32+2*FFT_W-1:32+FFT_W];
       end else if (tag_z[READ_LATENCY-1]) begin
@@ -532,9 +532,9 @@ module svr_engine_xform
         fft_re = z_current[FFT_W-1:0];
         fft_im = z_current[2*FFT_W-1:FFT_W];
       end
-    end else if (err_fire) begin
-      fft_first = err_point == 5'd0;
-      if (err_point[4]) begin
+    end else if (error_fire) begin
+      fft_first = error_point == 5'd0;
+      if (error_point[4]) begin
         fft_re = FFT_W'(error_re);
         fft_im = FFT_W'(error_im);
       end
@@ -581,24 +581,24 @@ module svr_engine_xform
   logic signed [ESPEC_W-1:0] split_nyquist;
   logic                      nyquist_call;
 
-  assign nyquist_call = cycle == 7'((ECALL_BASE - 1 + F) % F);
+  assign nyquist_call = cycle == 7'((SPLIT_CALL - 1 + F) % F);
 
   always_comb begin
-    split_in = ecall_fire || nyquist_call;
-    split_k = {1'b0, slot_bin(ecall_slot)};
-    zk_re = e_low_re;
-    zk_im = e_low_im;
-    zm_re = e_low_re;
-    zm_im = e_low_im;
-    if (ecall_fire) begin
-      if (ecall_slot[0]) begin
-        zk_re = e_high_re;
-        zk_im = e_high_im;
-        if (ecall_slot == 5'd1) begin
-          zm_re = e_high_re;
-          zm_im = e_high_im;
+    split_in = espec_call_fire || nyquist_call;
+    split_k = {1'b0, slot_bin(espec_call_slot)};
+    zk_re = espec_low_re;
+    zk_im = espec_low_im;
+    zm_re = espec_low_re;
+    zm_im = espec_low_im;
+    if (espec_call_fire) begin
+      if (espec_call_slot[0]) begin
+        zk_re = espec_high_re;
+        zk_im = espec_high_im;
+        if (espec_call_slot == 5'd1) begin
+          zm_re = espec_high_re;
+          zm_im = espec_high_im;
         end
-      end else if (ecall_slot != 5'd0) begin
+      end else if (espec_call_slot != 5'd0) begin
         zm_re = rd_data[32+FFT_W-1:32];
         zm_im = rd_data[32+2*FFT_W-1:32+FFT_W];
       end
@@ -625,13 +625,13 @@ module svr_engine_xform
   );
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'((ECALL_BASE - 1 + SPLIT_LATENCY) % F)) begin
+    if (cycle == 7'((SPLIT_CALL - 1 + SPLIT_LATENCY) % F)) begin
       split_nyquist <= split_re;
     end
   end
 
   assign espec_re = split_re;
-  assign espec_im = (eout_fire && eout_slot == 5'd0) ? split_nyquist : split_im;
+  assign espec_im = (espec_out_fire && espec_out_slot == 5'd0) ? split_nyquist : split_im;
 
   // SCHEDULE CHECKS
   // Checks start after the first reset, because the pipelines hold random values before it.
@@ -651,27 +651,27 @@ module svr_engine_xform
   logic held_checked;
 
   always_ff @(posedge clk) begin
-    held_checked <= ze_write && errout_valid;
+    held_checked <= ze_write && error_out_valid;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n && check_key == CHECK_KEY) begin
       assert (SCHEDULE_OK);
       assert (pre_valid == pre_expected[PRE_LATENCY-1]);
-      assert (!(inv_fire && err_fire));
-      if (invout_fire && invout_valid) begin
-        assert (out_valid && out_first == (invout_point == 5'd0));
+      assert (!(inverse_fire && error_fire));
+      if (inverse_out_fire && inverse_out_valid) begin
+        assert (out_valid && out_first == (inverse_out_point == 5'd0));
       end
-      if (errout_fire && errout_valid) begin
-        assert (out_valid && out_first == (errout_point == 5'd0));
+      if (error_out_fire && error_out_valid) begin
+        assert (out_valid && out_first == (error_out_point == 5'd0));
       end
       if (held_checked) begin
         assert (!(held_valid && pre_valid));
       end
-      if (eout_fire && eout_valid) begin
+      if (espec_out_fire && espec_out_valid) begin
         assert (split_valid);
       end
-      if (ecall_fire && ecall_valid && !ecall_slot[0] && ecall_slot != 5'd0) begin
+      if (espec_call_fire && espec_call_valid && !espec_call_slot[0] && espec_call_slot != 5'd0) begin
         assert (tag_e[READ_LATENCY-1] && tag_odd[READ_LATENCY-1]);
       end
     end
