@@ -44,9 +44,10 @@ if {$needed_width > $die_ux + 1e-6 || $needed_height > $die_uy + 1e-6 || $transf
 }
 
 # COLUMNS
-# The transform follows the west strip, and the two engine columns follow it
-# with one channel each. The east strip takes what is left.
-set transform_x [expr {$core_lx + ceil(($strip - $core_lx) / $site_width - 1e-6) * $site_width}]
+# The transform and the two engine columns follow each other with one channel
+# between each pair. Width left over goes evenly to the west and east strips.
+set inner_width [expr {$transform_width + 2 * $x_channel + 2 * $engine_width}]
+set transform_x [expr {$core_lx + ceil((($die_ux - $inner_width) / 2 - $core_lx) / $site_width - 1e-6) * $site_width}]
 set west_x [expr {$transform_x + $transform_width + $x_channel}]
 set east_x [expr {$west_x + $engine_width + $x_channel}]
 
@@ -89,7 +90,7 @@ foreach {name width} $channels {
     error "floorplan: the $name channel is $width um wide"
   }
 }
-puts [format "floorplan: east strip %.3f um" [expr {$die_ux - $east_ux}]]
+puts [format "floorplan: west strip %.3f um, east strip %.3f um" [lindex [box_of $transform] 0] [expr {$die_ux - $east_ux}]]
 
 # PINS
 # The pins follow the partitions, so they are placed here rather than before the macros.
