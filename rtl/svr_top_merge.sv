@@ -64,18 +64,17 @@ module svr_top_merge
   end
 
   // EAST STRIP
+  // Soft data is cleared too, so that every slice output is defined while rst_n is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_start <= 1'b0;
+      out_data <= '0;
     end else begin
       out_valid <= spine_valid;
       out_start <= spine_start;
+      out_data <= spine_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    out_data <= spine_data;
   end
 
 endmodule

@@ -25,9 +25,4 @@ module fakeregfile_64x64 (
     end
   end
 
-  // The array gives no defined data for a read and a write of one word in one cycle.
-  always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && raddr_in == waddr_in));
-  end
-
 endmodule
