@@ -412,7 +412,7 @@ def case_weight_access():
     case.read(sm.weight_address(1, 1, 1, 1))
     for addr in (sm.ID, sm.STATUS, sm.MON_RESULT[2], sm.MON_COUNT):
         case.write(addr, 0xFFFFFFFF)
-    for addr in (0x024, 0x028, 0x02C, 0x044, 0x100, 0x3FC):
+    for addr in (0x024, 0x028, 0x02C, 0x044, 0x100, 0x3FC, 0x005, 0x402):
         case.read(addr)
         case.write(addr, 0x5A5A5A5A)
     case.write_framed(sm.SLICER, 0x55)

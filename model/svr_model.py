@@ -26,7 +26,7 @@ APB_LAND = 4
 APB_REACH = 32
 APB_OP = 112                # about ten pclk periods, weight accesses included
 CUT_END = 58                # a transfer cut by rst_n has ended this long after the fall
-FLAG_SET = 10               # an access started this soon after a reset ends surely gets pslverr
+FLAG_SET = 2                # an access started this soon after a reset ends surely gets pslverr
 FLAG_CLEAR = 48             # and one started later than this is surely served
 REG_MARGIN = 2
 COUNTER_LATENCY = 16
@@ -295,9 +295,9 @@ class SliceModel:
         elif not run and self.run_state:
             self.run_state = 0
             self.stop_frame = f
-            last_f6 = max([g + 6 for g in self.blocks], default=f - 1)
-            self.stop_early = self.frame_start(max(f, last_f6 + 1))
-            self.stop_late = self.frame_start(max(f, last_f6 + 1) + 2)
+            settled = self.frame_start(max([f] + [g + 8 for g in self.blocks]))
+            self.stop_early = settled - 3
+            self.stop_late = settled + 1
             self.set_status(fs - 2, fs + RESET_SETTLE)
         if self.stop_frame is not None and not self.stopped:
             self.stopped = 1
@@ -306,7 +306,8 @@ class SliceModel:
             self.history[STATUS].set(self.stop_early, self.stop_late, value)
 
         # F0 entry
-        if run and self.buffer and self.buffer[0].ready_frame <= f:
+        previous_run = self.sampled.get(f - 1, (0,))[0]
+        if run and previous_run and self.buffer and self.buffer[0].ready_frame <= f:
             block = self.buffer.pop(0)
             block.f0 = f
             block.spectra = [self.forward([s[i] for s in block.samples]) for i in range(3)]
@@ -353,10 +354,10 @@ class SliceModel:
             if f > first and (f - first) % length == 0:
                 self.mon_results = [min(value, 0xFFFFFFFF) for value in self.mon_sum]
                 self.mon_count = (self.mon_count + 1) & 0xFFFF
-                late = fs + 2 * self.fc + self.p['OUT_LATENCY']
+                published = fs + self.p['OUT_LATENCY'] + 1
                 for t in range(4):
-                    self.history[MON_RESULT[t]].set(fs, late, self.mon_results[t])
-                self.history[MON_COUNT].set(fs, late, self.mon_count)
+                    self.history[MON_RESULT[t]].set(published - 1, published + 2, self.mon_results[t])
+                self.history[MON_COUNT].set(published - 1, published + 2, self.mon_count)
                 self.mon_sum = [0, 0, 0, 0]
         if not enable:
             self.mon_window = None
@@ -385,8 +386,6 @@ class SliceModel:
             if near or near_next:
                 raise Ambiguous(f'in_start in cycle {sample.cycle} next to a run change')
             if self.receiving is not None:
-                if not self.run_state:
-                    raise Ambiguous(f'partial block cut by in_start while stopped, cycle {sample.cycle}')
                 self.count(DROP_EARLY, sample.cycle)
                 self.receiving = None
             if not self.run_state:
@@ -445,9 +444,14 @@ class SliceModel:
 
         if start_early <= self.apb_blocked_until + FLAG_CLEAR:
             if start_late > self.apb_blocked_until + FLAG_SET:
-                raise Ambiguous(f'access at {op.cycle} may start inside or after the reset flag window')
-            op.pslverr = 1
-            op.mask = 0
+                if op.kind != READ:
+                    raise Ambiguous(f'access at {op.cycle} may start inside or after the reset flag window')
+                op.free = 1
+                op.mask = 0
+                self.op_end_early = start_early + APB_MIN
+                self.op_end_late = start_late + APB_OP
+                return
+            self.refuse(op)
             self.op_end_early = start_early + APB_MIN
             self.op_end_late = start_late + APB_OP
             return
@@ -455,8 +459,7 @@ class SliceModel:
             if land_early <= fall <= land_late:
                 raise Ambiguous(f'access at {op.cycle} overlaps the rst_n fall at {fall}')
         if self.in_reset:
-            op.pslverr = 1
-            op.mask = 0
+            self.refuse(op)
             self.op_end_early = start_early + APB_MIN
             self.op_end_late = start_late + APB_OP
             return
@@ -488,19 +491,26 @@ class SliceModel:
         if self.blocks or self.buffer or self.receiving:
             raise Ambiguous(f'transfer at {op.cycle} is cut by rst_n while blocks are in flight')
         self.advance(min(land_early, fall - 1))
-        op.pslverr = 1
-        op.mask = 0
+        self.refuse(op)
         self.op_end_early = min(start_early + APB_MIN, fall)
         self.op_end_late = fall + CUT_END
         if fall <= land_early or start_early <= self.apb_blocked_until + FLAG_CLEAR:
             return
         op.free = 1
+        op.mask = 0
         op.pslverr = 1 if fall < start_early + APB_OP // 2 else 0
         if op.kind == WRITE and self.is_weight(op.addr) and op.strb == 0xF and self.stopped_over(land_early, fall):
             index = (op.addr - WEIGHT_BASE) // 4
             self.weight_either[index] = signed(op.data, self.p['WEIGHT_W'])
         elif op.kind == POLL:
             raise Ambiguous(f'poll at {op.cycle} cut by rst_n')
+
+    def refuse(self, op):
+        op.pslverr = 1
+        op.rdata = 0
+        op.mask = 0xFFFFFFFF if op.kind == READ else 0
+        if op.kind == READ_EITHER:
+            raise Ambiguous(f'read of either value at {op.cycle} is refused')
 
     def history_for(self, addr):
         if addr in self.history:
@@ -546,8 +556,7 @@ class SliceModel:
         addr = op.addr
         if self.is_weight(addr):
             if not self.stopped_over(first, last):
-                op.pslverr = 1
-                op.mask = 0
+                self.refuse(op)
                 return
             index = (addr - WEIGHT_BASE) // 4
             part = index % 2

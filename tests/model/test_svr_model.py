@@ -161,9 +161,12 @@ def test_write_outside_the_frame_window_is_refused():
         sm.SliceModel(PACKAGE).run([], [Op(3 * FC - 20, sm.WRITE, sm.CTRL, 1)])
 
 
-def test_access_soon_after_the_first_reset_is_refused():
+def test_access_soon_after_the_first_reset_is_not_placed():
     with pytest.raises(sm.Ambiguous):
-        sm.SliceModel(PACKAGE).run([], [Op(0, sm.READ, sm.ID)])
+        sm.SliceModel(PACKAGE).run([], [Op(0, sm.WRITE, sm.SLICER, 1)])
+    read = Op(0, sm.READ, sm.ID)
+    sm.SliceModel(PACKAGE).run([], [read])
+    assert (read.free, read.mask) == (1, 0)
 
 
 def test_access_after_reset_gets_pslverr():
