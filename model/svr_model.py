@@ -1,5 +1,4 @@
 import pathlib
-import re
 import sys
 from dataclasses import dataclass, field
 
@@ -91,9 +90,10 @@ class Block:
     ready_frame: int = 0
     f0: int = 0
     spectra: list = None
-    y: list = field(default_factory=dict)
-    errors: list = field(default_factory=dict)
-    espec: list = field(default_factory=dict)
+    y: dict = field(default_factory=dict)
+    soft: dict = field(default_factory=dict)
+    errors: dict = field(default_factory=dict)
+    espec: dict = field(default_factory=dict)
 
 
 def signed(value, bits):
@@ -330,7 +330,6 @@ class SliceModel:
                 soft, errors = self.slicer(block.y[t], level)
                 block.errors[t] = errors
                 block.espec[t] = self.error_spectrum(errors)
-                block.soft = getattr(block, 'soft', {})
                 block.soft[t] = soft
             for m in range(32):
                 word = 0
