@@ -186,13 +186,14 @@ class Case:
             self.samples.append(Sample(cycle, 1 if n == 0 and start else 0, *[v & 0xFF for v in triple]))
         return cycles[-1]
 
-    def full_rate(self, first_cycle, count, quiet=(), **channel):
-        """Back-to-back blocks; a block whose in_start falls in a quiet span is sent without it."""
+    def full_rate(self, first_cycle, count, quiet=(), spacing=None, **channel):
+        """One block a frame, or every spacing cycles; a block whose in_start falls in a quiet span
+        is sent without it."""
         cycle = first_cycle
         for _ in range(count):
             start = not any(first <= cycle <= last for first, last in quiet)
             self.send(list(range(cycle, cycle + 64)), self.next_block(**channel), start)
-            cycle += 64
+            cycle += spacing or self.fc
         return cycle
 
     def quiet_span(self, fall, length):
@@ -327,14 +328,20 @@ def case_framing():
     case.send([cycle + 1, cycle + 2], case.next_block()[:2])
     cycle = case.full_rate(cycle + 3, 2)
 
+    # blocks back to back on every cycle, faster than one a frame at M = 2, fill the buffer
+    cycle = case.frame_start(case.frame_at(cycle) + 2) + 20
+    cycle = case.full_rate(cycle, 12, spacing=64)
+    cycle = case.full_rate(cycle + 2 * case.fc, 2)
+
     case.cursor = max(case.cursor, cycle + 8 * case.fc)
     for reg in (sm.DROP_EARLY, sm.DROP_FULL, sm.DROP_STOPPED):
         case.read(reg)
     case.write(sm.DROP_EARLY, 0x1234, strb=0x3)
     case.read(sm.DROP_EARLY)
     case.write(sm.DROP_EARLY, 0xFFFF)
+    case.write(sm.DROP_FULL, 0)
     case.write(sm.DROP_STOPPED, 0)
-    for reg in (sm.DROP_EARLY, sm.DROP_STOPPED):
+    for reg in (sm.DROP_EARLY, sm.DROP_FULL, sm.DROP_STOPPED):
         case.read(reg)
     return case
 
@@ -380,7 +387,7 @@ def case_stop_restart():
     run_frame = case.start_run()
 
     # input runs through the stop and the restart
-    count = (case.frame_start(run_frame + 10) - traffic_start) // 64
+    count = (case.frame_start(run_frame + 10) - traffic_start) // case.fc
     cycle = case.full_rate(traffic_start, count)
     case.cursor = max(case.cursor, cycle + 8 * case.fc)
     case.read(sm.DROP_STOPPED)
@@ -490,7 +497,7 @@ def case_reset_apb():
         case.read(reg)
     case.write_framed(sm.STEP, MU + 1)
     case.read(sm.STEP)
-    end = case.full_rate(cycle, (case.cursor + 6 * case.fc - cycle) // 64)
+    end = case.full_rate(cycle, (case.cursor + 6 * case.fc - cycle) // case.fc)
     case.cursor = max(case.cursor, end + 5 * case.fc)
     case.read_monitors()
     return case
@@ -582,7 +589,7 @@ def case_monitor():
 
     # reset with the gate closed, then traffic again with the monitors on
     fall_frame = case.frame_at(stop_at) + 12
-    case.full_rate(traffic, (case.frame_start(fall_frame - 10) - traffic) // 64)
+    case.full_rate(traffic, (case.frame_start(fall_frame - 10) - traffic) // case.fc)
     fall = case.frame_start(fall_frame) + 24
     case.reset_clk(fall)
     case.cursor = fall + RST_CLK_CYCLES + 2 * case.fc

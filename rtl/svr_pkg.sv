@@ -2,7 +2,7 @@
 package svr_pkg;
 
   // SIZING
-  localparam int M = 3;                          // complex multipliers per engine (2 or 3)
+  localparam int M = 2;                          // complex multipliers per engine (2 or 3)
   localparam int FRAME_CYCLES = 192 / M;         // 64 at M = 3, 96 at M = 2
   localparam int SLOT_CYCLES = 6 / M;            // cycles per bin slot
   localparam int BINS = 32;

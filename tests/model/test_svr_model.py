@@ -83,6 +83,23 @@ def test_blocks_dropped_while_stopped():
     assert list(f0_frames(model)) == [10 * FC + 30]
 
 
+def test_back_to_back_blocks_fill_the_buffer():
+    model = unit_model()
+    first = 8 * FC + 20
+    samples = []
+    for n in range(12):
+        samples += block_samples(range(first + 64 * n, first + 64 * n + 64), n)
+    model.run(samples, running(Op(40 * FC, sm.READ, sm.DROP_FULL)))
+    dropped = model.ops[-1].rdata
+    assert dropped + len(f0_frames(model)) == 12
+    if FC == 64:
+        assert dropped == 0
+    else:
+        assert dropped > 0
+        kept = sorted(f0_frames(model))
+        assert kept[:5] == [first + 64 * n for n in range(5)]
+
+
 def test_outputs_follow_f4():
     model = unit_model()
     first = 8 * FC + 30
@@ -102,7 +119,7 @@ def test_update_counted_in_frames_with_an_idle_frame():
         if n == 5:
             cycle += FC
         samples += block_samples(range(cycle, cycle + 64), n)
-        cycle += 64
+        cycle += FC
     model.run(samples, running())
     f0 = f0_frames(model)
     assert len(set(f0.values())) == 12
