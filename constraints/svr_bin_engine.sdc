@@ -39,14 +39,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets count from this partition's own mean register arrival. Every port is
-# registered at its pin, so an input keeps 150 ps for the wire, the input buffer
-# and setup, and an output keeps 170 ps for clock to output and the wire.
+# registered at its pin, so an input keeps 150 ps of the 941 ps period for the
+# wire, the input buffer and setup, and an output keeps 170 ps for clock to
+# output and the wire. Shift mode keeps the same outside times.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_inside 150
-set output_inside 170
-set input_max [expr {$clk_period - $input_inside}]
-set output_max [expr {$clk_period - $output_inside}]
+set input_max [expr {941 - 150}]
+set output_max [expr {941 - 170}]
 
 # Frame control, configuration and reset from the sequencer
 set control_inputs [get_ports {rst_n frame_start frame_valid cfg_level* cfg_mu*}]
@@ -69,7 +68,19 @@ set_output_delay {*}$outside -max $output_max [get_ports {wacc_ack wacc_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {wacc_ack wacc_rdata*}]
 
 # Scan
-set_input_delay {*}$outside -max $input_max [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
+# scan_en switches only in shift, at 10 ns, and the flow times it at the
+# functional clock. scan_out carries a chain only in shift, and the chains end
+# wherever the stitch leaves them. Outside shift both get the whole period, so
+# that repair sizes nothing for a path that carries no data in that mode.
+set enable_max $input_max
+set scan_out_max $output_max
+if {$mode ne "shift"} {
+  set enable_max 0
+  set scan_out_max 0
+}
+set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max $input_max [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_out_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -37,8 +37,8 @@ proc place_array {name x y orientation} {
 
 # Pins of every fakeregfile are on its left edge. R0 turns them west and MY turns them east.
 # ENGINE
-# Weight arrays stacked on the west edge from the north corner, pins east.
-# The transform buffer on the east edge faces them across the multipliers.
+# Weight arrays stacked at mid-height on the west edge, pins east. The
+# transform buffer on the east edge faces them across the multipliers.
 if {[$block getName] eq "svr_bin_engine"} {
   set weights [arrays_of fakeregfile_32x46]
   set buffer [arrays_of fakeregfile_64x64]
@@ -46,13 +46,13 @@ if {[$block getName] eq "svr_bin_engine"} {
   require_count $buffer 1 "transform buffer"
 
   set weight_height 16.8
-  set y [expr {$core_uy - $weight_height}]
+  set middle [expr {($core_ly + $core_uy) / 2}]
+  set y [expr {$middle + 0.5 * $weight_height}]
   foreach name $weights {
     set y [expr {[place_array $name $core_lx $y MY] - $weight_height}]
   }
 
-  set stack_middle [expr {$core_uy - 1.5 * $weight_height}]
-  place_array [lindex $buffer 0] [expr {$core_ux - 8.36}] [expr {$stack_middle - 14.0}] R0
+  place_array [lindex $buffer 0] [expr {$core_ux - 8.36}] [expr {$middle - 14.0}] R0
 }
 
 # TRANSFORM
