@@ -103,7 +103,7 @@ def parse_pkg(path=PKG_PATH):
         constants[name] = _eval_sv(expr, constants)
     for name in ("FFT_W", "SPEC_W", "ESPEC_W", "WEIGHT_W", "WMUL_W", "SAMPLE_W", "FWD_SCALE",
                  "INV_SCALE", "ERR_SCALE", "SPEC_SHIFT", "ESPEC_SHIFT", "Y_SHIFT", "IPRE_SHIFT",
-                 "OUT_SHIFT", "TWIDDLE_W", "ERR_W"):
+                 "OUT_SHIFT", "TWIDDLE_W", "ERR_W", "UPD_GAIN"):
         if name not in constants:
             raise ValueError(f"svr_pkg: {name} not found in {path}")
     return constants
@@ -126,6 +126,7 @@ ESPEC_SHIFT = PKG["ESPEC_SHIFT"]
 Y_SHIFT = PKG["Y_SHIFT"]
 IPRE_SHIFT = PKG["IPRE_SHIFT"]
 OUT_SHIFT = PKG["OUT_SHIFT"]
+UPD_GAIN = PKG["UPD_GAIN"]
 
 TWIDDLE_FRAC = 10
 
@@ -338,6 +339,7 @@ def gradient(e, x, k):
     return (e[0] * x[0] + e[1] * x[1], e[1] * x[0] - e[0] * x[1])
 
 
-def update(w, e, x, k, mu, weight_w=WEIGHT_W):
+def update(w, e, x, k, mu, weight_w=WEIGHT_W, gain=UPD_GAIN):
+    """W + rnd(G * 2^gain, mu), saturated."""
     g = gradient(e, x, k)
-    return (sat(w[0] + rnd(g[0], mu), weight_w), sat(w[1] + rnd(g[1], mu), weight_w))
+    return (sat(w[0] + rnd(g[0] << gain, mu), weight_w), sat(w[1] + rnd(g[1] << gain, mu), weight_w))

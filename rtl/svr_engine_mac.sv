@@ -158,30 +158,47 @@ module svr_engine_mac
     end
   end
 
-  // rnd(G, mu) is (G >>> mu) plus bit mu - 1 of G. The bit goes to the weight adder as its carry,
-  // so the rounding costs no adder here.
-  function automatic logic round_bit(input logic signed [P_W-1:0] value, input logic [MU_W-1:0] shift);
+  // The update step is rnd(G * 2^UPD_GAIN, mu). Its rounding bit goes to the weight adder as
+  // the carry, so the rounding costs no adder here. A step beyond GRAD_W bits is clamped, which
+  // saturates the weight exactly as the full step would, because the weight has only 22 bits.
+  localparam int GAIN_W = P_W + UPD_GAIN;
+
+  function automatic logic round_bit(input logic signed [GAIN_W-1:0] value, input logic [MU_W-1:0] shift);
     if (shift == '0) begin
       return 1'b0;
     end
-    return value[5'(shift) - 5'd1];
+    return value[6'(shift) - 6'd1];
+  endfunction
+
+  function automatic logic signed [GRAD_W-1:0] clamp(input logic signed [GAIN_W-1:0] value);
+    logic [GAIN_W-GRAD_W:0] top;
+    top = value[GAIN_W-1:GRAD_W-1];
+    if (!(&top) && (|top)) begin
+      return {value[GAIN_W-1], {(GRAD_W-1){~value[GAIN_W-1]}}};
+    end
+    return value[GRAD_W-1:0];
   endfunction
 
   for (genvar i = 0; i < INPUTS; i++) begin : g_grad
     localparam int MUL = (INPUTS + i) % M;
     localparam int GRAD_PHASE = (product_phase(INPUTS + i) + 3) % T;
 
+    logic signed [GAIN_W-1:0] gained_re;
+    logic signed [GAIN_W-1:0] gained_im;
     logic signed [GRAD_W-1:0] shifted_re;
     logic signed [GRAD_W-1:0] shifted_im;
     logic                     carry_re;
     logic                     carry_im;
 
+    assign gained_re = GAIN_W'(product_re[MUL]) <<< UPD_GAIN;
+    assign gained_im = GAIN_W'(product_im[MUL]) <<< UPD_GAIN;
+
     always_ff @(posedge clk) begin
       if (phase == 2'(GRAD_PHASE)) begin
-        shifted_re <= GRAD_W'(product_re[MUL] >>> step);
-        shifted_im <= GRAD_W'(product_im[MUL] >>> step);
-        carry_re <= round_bit(product_re[MUL], step);
-        carry_im <= round_bit(product_im[MUL], step);
+        shifted_re <= clamp(gained_re >>> step);
+        shifted_im <= clamp(gained_im >>> step);
+        carry_re <= round_bit(gained_re, step);
+        carry_im <= round_bit(gained_im, step);
       end
     end
 

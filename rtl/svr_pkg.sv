@@ -32,6 +32,7 @@ package svr_pkg;
   localparam int OUT_SHIFT = 1;                  // inverse output to SAMPLE_W
   localparam logic [4:0] ERR_SCALE = 5'b00000;   // error transform
   localparam int ESPEC_SHIFT = 2;                // error split output to ESPEC_W
+  localparam int UPD_GAIN = 10;                  // gradient left shift ahead of the rounding by mu
 
   // SCHEDULE
   // Engine-local frame cycles at the engine's spec_data port.

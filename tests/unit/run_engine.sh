@@ -1,8 +1,8 @@
 #!/bin/sh
-# SVR_PKG may name a copy of svr_pkg.sv with another M.
+# SVR_PKG may name a copy of svr_pkg.sv with another M, and ENGINE_BUILD another output folder.
 set -e
 cd "$(dirname "$0")/../.."
-out=build/engine/unit
+out=${ENGINE_BUILD:-build/engine/unit}
 pkg=${SVR_PKG:-rtl/svr_pkg.sv}
 mkdir -p "$out"
 python3 tests/unit/engine/make_vectors.py --pkg "$pkg" --out "$out" "$@"

@@ -88,6 +88,9 @@ def main():
     valid = [1 if 0 <= g <= 11 and g != 6 else 0 for g in range(frames)]
     level = [40 if g < 7 else 25 for g in range(frames + 8)]
     mu = [9 if g < 9 else 11 for g in range(frames + 8)]
+    # The full-scale block 3 updates at mu 0, so that a few steps overflow the gradient register
+    # and must be clamped.
+    mu[7] = 0
     mu[14] = 0
     mu[15] = 15
     spectra = {}
@@ -185,7 +188,10 @@ def main():
     with open(out / "length.txt", "w") as handle:
         handle.write(f"{len(stim)}\n")
     changed = sum(weights[i][k] != loaded[i][k] for i in range(3) for k in range(32))
-    print(f"{len(stim)} cycles, {sum(valid)} blocks, {changed} of 96 weights changed by updates")
+    limits = (-(1 << (weight_w - 1)), (1 << (weight_w - 1)) - 1)
+    saturated = sum(part in limits for i in range(3) for k in range(32) for part in weights[i][k])
+    print(f"{len(stim)} cycles, {sum(valid)} blocks, {changed} of 96 weights changed by updates, "
+          f"{saturated} of 192 parts at a limit")
 
 
 if __name__ == "__main__":
