@@ -1,9 +1,9 @@
 Chinquapin-SVR slice plan
 =========================
 
-The slice is one of 32 identical equalizer slices of a Stokes-vector
+The slice is one of the identical equalizer slices of a Stokes-vector
 direct-detection receiver. The chip hands the slices overlap-save blocks in
-rotation, so each slice sees every 32nd block. For each block the slice
+rotation, each with 32 new samples. For each block the slice
 transforms the three Stokes components (S1, S2, S3) to 32 frequency bins,
 applies a three-input complex weight per bin for each of four real tributaries
 (XI, XQ, YI, YQ), returns 32 equalized samples of each tributary and adapts
@@ -56,7 +56,13 @@ sample triple a cycle. The RTL supports ``M = 3`` and ``M = 2``. ``M = 4``
 would leave a quarter of the multipliers idle, because no frame can be shorter
 than the 64 cycles that a block takes to arrive. ``M`` is chosen after the
 first synthesis, between 2 and 3, to bring the cell count nearest the
-estimate. The package currently sets ``M = 3``.
+estimate.
+
+The package sets ``M = 2``, which takes one complex multiplier (about 4,000
+cells) out of each engine. The frame is then 96 cycles, and a slice takes one
+block a frame. The chip's slice count follows from the frame: the 17 GS/s
+stream brings 32 new samples every 1.88 ns, so 48 slices are needed in
+rotation at ``M = 2`` (90.4 ns a frame) and 32 at ``M = 3`` (60.2 ns).
 
 Clocks and resets
 -----------------
@@ -334,9 +340,12 @@ write:
 
 - ``M = 3``: F2:7 to F6:70, 319 cycles against the bound of 320 (five 64-cycle
   blocks). The engine asserts the bound in simulation.
-- ``M = 2``: F2:7 to F6:105 (array 1), 482 cycles. The 320-cycle bound is
-  stated for 64-cycle blocks. At ``M = 2`` every bin's write still comes
-  before the apply read of that bin in frame ``f + 5`` (by 91 cycles).
+- ``M = 2``: F2:7 to F6:105 (array 1), 482 cycles. Five 96-cycle frames are
+  480 cycles, so the loop as a whole is two cycles longer. The rule still
+  holds bin by bin, because every bin's write comes 91 cycles or more before
+  the apply read of that bin in frame ``f + 5``. The slot-0 read of frame
+  ``f + 5`` comes before the slot-31 write of frame ``f + 4``, but they
+  address different bins.
 
 Number formats
 --------------
@@ -357,6 +366,7 @@ twiddle                12            ``TWIDDLE_W``, ``c = floor(1024 cos(theta) 
 spectrum ``X``         10            ``SPEC_W``, real and imaginary
 weight ``W``           22            ``WEIGHT_W``, a unit weight is 2^20
 multiplier weight      12            ``WMUL_W``, ``wq = W >>> 10`` (floor)
+weight step            24            gradient register, clamped
 apply output ``Y``     16            ``FFT_W``
 soft output            8             ``SAMPLE_W``
 slicer error ``e``     10            ``ERR_W``, never saturates
@@ -408,7 +418,11 @@ which it rounds or saturates, in data-flow order:
    saturated to ``ESPEC_W``.
 10. Update, with ``mu`` from ``STEP.MU`` and ``X`` the block's own delayed
     spectrum: ``G = E conj(X)`` exact (bin 0 as two real products), then
-    ``W = sat(W + rnd(G, mu), WEIGHT_W)``.
+    ``W = sat(W + rnd(G * 2^UPD_GAIN, mu), WEIGHT_W)`` with ``UPD_GAIN = 10``.
+    The step is ``G << (10 - mu)`` for ``mu <= 10`` and ``rnd(G, mu - 10)``
+    above. It is clamped to the 24-bit gradient register, which gives exactly
+    the saturated weight, because any step of 2^23 or more overflows a 22-bit
+    weight either way.
 11. Monitor: each soft sample adds ``e^2`` to its tributary's sum, which
     saturates at 2^32 - 1.
 
@@ -428,6 +442,14 @@ Scaling
   at most 4096 before the split. ``ESPEC_SHIFT = 2`` keeps every error
   spectrum inside ``ESPEC_W``. ``ESPEC_SHIFT = 1`` would saturate by 1 LSB,
   only at ``A = 0`` with every error at 128.
+- ``UPD_GAIN = 10`` sets the adaptation speed. One update moves a weight error
+  ``v`` by ``-alpha v`` with ``alpha = 2^(UPD_GAIN - mu - 21) x 5A^2`` for
+  PAM-4 levels of plus or minus A and 3A. The weight that a block uses is five
+  frames old, so the loop is stable for ``alpha < 2 sin(pi/18) = 0.35`` and
+  does not overshoot below 0.08. With the gain at 10, ``mu = 4`` stays stable
+  at full scale (0.24 at ``A = 40``), and ``mu`` from 4 to 6 at ``A = 20`` or
+  from 6 to 8 at ``A = 40`` gives ``alpha`` from 0.015 to 0.06. A gain of 11
+  would make ``mu = 4`` unstable at ``A = 40``.
 
 Word-length study
 ~~~~~~~~~~~~~~~~~
@@ -447,6 +469,9 @@ and 30 dB and changed no constant:
   bits leave room for the larger errors while the weights converge, which the
   study did not sweep.
 
+The study ran before the update gain was added, when its weights barely
+moved, so it must be repeated with ``UPD_GAIN = 10``.
+
 Memories
 --------
 
@@ -456,7 +481,8 @@ port, ``rclk`` and ``wclk`` on ``clk``). Each sits behind ``svr_rf_32x46``,
 output beside the macro. A read presented in cycle ``t`` returns data in
 cycle ``t + 3``. A write presented in cycle ``t`` is seen by a read presented
 in cycle ``t + 1`` or later. A read and a write of one word are never
-presented in one cycle, and the array models assert it. The kit gives these
+presented in one cycle. The engine asserts it for the weight arrays. The
+transform's arrays rely on the schedule below. The kit gives these
 arrays a typical Liberty view only, so timing derates them by 10% and every
 figure that rests on them is an estimate.
 
@@ -567,8 +593,21 @@ No array is read and written at one word in one cycle:
   its update read, while the read port serves other bins;
 - an APB weight access reaches an array only while no block is in the engine.
 
-At ``M = 2`` the accesses are the same in kind, at the times of the schedule
-tables, with a third of the read cycles free.
+At ``M = 2`` each weight array reads twice and writes once in every
+three-cycle slot, and the cycle within the slot (counted from cycle 1, so
+that cycle ``c`` is position ``(c - 1) mod 3``) separates the accesses:
+
+=======  ===========  ============  ===========
+Array    Apply read   Update read   Write
+=======  ===========  ============  ===========
+0        0            2             0
+1        0            1             2
+2        1            0             1
+=======  ===========  ============  ===========
+
+The transform and the engine's transform buffer make the same accesses as at
+``M = 3``, at the times of the schedule tables, with a third of the read
+cycles free.
 
 Resets
 ------
@@ -709,31 +748,35 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle twice as wide as tall. With strip width
-``s = 5 um``, channel width ``c``, engine ``w_E x h_E`` and transform
-``w_T x h_T``:
+``s = 5 um``, channel width ``c``, engine ``w_E x h_E``, transform
+``w_T x h_T`` and the one-row core margin ``r = 1.08 um``:
 
-- width ``W = 2s + w_T + 2c + 2w_E``;
-- height ``H = W / 2``, which must be at least ``2h_E + c`` and ``h_T``.
+- the width needs ``W >= 2s + w_T + 2c + 2w_E``;
+- the height needs ``H >= 2h_E + c`` and ``H >= h_T + 2r``;
+- ``W = 2H``.
 
-The partition shapes are chosen so that both conditions bind together, which
-gives ``h_E`` about 112 um, ``w_E`` about 171 um and ``w_T`` about 96 um from
-the core areas above. The channels are whole sites (0.054 um) and rows
-(0.27 um), aimed 0.2 um under the 12 um limit, because placing a partition
-can move it by up to one routing track. That gives 11.772 um (218 sites)
-between columns and 11.61 um (43 rows) for the spine. The floorplan script
-measures the channels after placement and stops if one is wider than 12 um.
+The partition shapes are chosen so that the width and the height bind
+together, which gives ``h_E`` about 112 um, ``w_E`` about 171 um and ``w_T``
+about 96 um from the core areas above. The channels are whole sites
+(0.054 um) and rows (0.27 um), aimed 0.2 um under the 12 um limit, because
+placing a partition can move it by up to one routing track. That gives
+11.772 um (218 sites) between columns and 11.61 um (43 rows) for the spine.
+The floorplan script measures the channels after placement and stops if one
+is wider than 12 um.
 
 With the chosen partitions:
 
-- ``W = 10 + 98.28 + 23.54 + 345.6 = 477.4 um``;
-- ``2h_E + c = 238.4 um`` and ``h_T = 238.68 um``, against ``W / 2 = 238.7 um``.
+- height: the transform needs ``238.68 + 2 x 1.08 = 240.84 um`` (892 rows),
+  and the engine rows and spine ``2 x 113.4 + 11.61 = 238.41 um``;
+- width: ``2 x 240.84 = 481.68 um`` (8,920 sites), against
+  ``10 + 98.28 + 23.54 + 345.6 = 477.42 um`` needed.
 
-The current estimate of the outline is therefore about 477.5 x 238.7 um,
-rounded up to whole sites and rows by the top's floorplan. The outline is
-fixed at RTL freeze by the same sums from the measured areas.
+The outline is therefore 481.68 x 240.84 um at present. The 4.26 um left over
+is shared between the west and east strips, which become about 7.1 um wide.
+The outline is fixed at RTL freeze by the same sums from the measured areas.
 
-The top's 10,000 cells (about 1,300 um2) fill about a tenth of the 12,000 um2
-of channels, strips and margins.
+The top's first synthesis gave 7,570 cells (953 um2, with the partitions as
+black boxes), about 7% of the 14,200 um2 of channels, strips and margins.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -757,6 +800,10 @@ the partition's part and the 28 ps setup uncertainty. Clock skew between the
 two registers comes out of the top's share. Long top paths (the broadcast to
 the east engines, the outputs of the west engines) get register stages in the
 spine, so every top path is one hop of at most one channel length.
+
+Outside the shift mode ``scan_en`` and a partition's ``scan_out`` are given
+the whole period, because they carry no data there, and repair must not size
+cells for them.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
