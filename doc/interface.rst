@@ -12,7 +12,8 @@ Cycles
 
 A cycle ``c`` of a clock is the value driven after the rising edge that
 starts it and sampled by the edge that ends it. Frames are counted by the
-top's frame counter. ``FRAME_CYCLES`` is 64 at ``M = 3`` and 96 at ``M = 2``.
+top's frame counter. ``FRAME_CYCLES`` is 96, because the package sets
+``M = 2``, and would be 64 at ``M = 3``.
 Frame 0, cycle 0 begins ``RESET_TO_FRAME = 10`` clk edges after the first
 edge at which the slice samples ``rst_n`` high, and frames follow without
 gaps until the next reset. A block's frames F0 to F6 are numbered from the
@@ -91,9 +92,10 @@ counter:
        are ignored.
 
 The cases combine. An early ``in_start`` while the buffer is full or the
-slice is stopped counts in both counters, in the same cycle. With steady
-input at ``M = 3`` the buffer never fills, because at most one block arrives
-and one leaves per frame.
+slice is stopped counts in both counters, in the same cycle. The buffer
+fills only when blocks arrive faster than one a frame. At ``M = 2`` a block
+can arrive every 64 cycles against 96-cycle frames, so a distributor that
+sends back to back fills it. At ``M = 3`` it never fills.
 
 Soft output
 -----------
@@ -102,8 +104,8 @@ Sample ``m`` (0 to 31) of a block leaves in frame cycle ``OUT_LATENCY + m``
 of its F4 frame, with ``OUT_LATENCY = 23``, so a block's samples leave on 32
 consecutive cycles with ``out_start`` on the first. Sample ``m`` is output
 sample ``32 + m`` of the block's inverse transform. All four tributaries
-leave together. ``out_data`` is not reset and carries no meaning while
-``out_valid`` is low.
+leave together. ``out_data`` carries no meaning while ``out_valid`` is
+low, except in reset, when it is 0.
 
 APB transfers
 -------------
@@ -143,7 +145,7 @@ Offset  Name              Access  Reset        Fields
 0x004   ``CTRL``          RW      0            [0] ``RUN``
 0x008   ``STATUS``        RO      0x1          [0] ``STOPPED``, [1] ``RUNNING``
 0x00C   ``SLICER``        RW      0            [6:0] ``LEVEL``, the slicer level ``A``
-0x010   ``STEP``          RW      0            [3:0] ``MU``, the update step ``2^-MU``
+0x010   ``STEP``          RW      0            [3:0] ``MU``, gradient scaled by ``2^(10-MU)``
 0x014   ``MON_CTRL``      RW      0            [0] ``ENABLE``, [11:8] ``LOG2_FRAMES``
 0x018   ``DROP_EARLY``    RW      0            [15:0] count, saturating, cleared by a write
 0x01C   ``DROP_FULL``     RW      0            [15:0] count, saturating, cleared by a write
@@ -236,8 +238,9 @@ free.
 
 - every register but ``WEIGHT`` returns to its reset value, and ``STATUS``
   reads stopped;
-- ``out_valid`` and ``out_start`` are low from the third rising clk edge with
-  ``rst_n`` low until the first block after the reset;
+- ``out_valid``, ``out_start`` and ``out_data`` are 0 from the third rising
+  clk edge with ``rst_n`` low until ``rst_n`` rises, and ``out_valid`` stays
+  low until the first block after the reset;
 - blocks in flight are lost, and none of their outputs appear after the
   reset. An update cut by the reset leaves the bins already written updated
   and the others unchanged;
