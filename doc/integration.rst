@@ -1,8 +1,11 @@
 Chinquapin-SVR slice integration notes
 ======================================
 
-The chip places 32 copies of the slice ``svr_slice``. Each copy takes its
-blocks from the distributor on its west edge, returns soft samples to the
+The chip places copies of the slice ``svr_slice`` in rotation. With two
+multipliers per engine (``M = 2``) a slice takes one block every 96 cycles,
+so the chip needs 48 copies to keep up with the 17 GS/s stream, where
+``M = 3`` would need 32. Each copy takes its blocks from the distributor on
+its west edge, returns soft samples to the
 merge on its east edge and is controlled over APB on its south edge. These
 notes give what the chip needs to place, connect, clock, power and start a
 slice. The port behaviour is in the interface specification, and the budgets
@@ -15,7 +18,7 @@ Outline and layers
 ------------------
 
 The slice is a rectangle twice as wide as tall. It is fixed at RTL freeze.
-The present estimate is about 477.5 x 238.7 um. Signals use M1 to M7 (the
+It is 481.68 x 240.84 um at present. Signals use M1 to M7 (the
 partitions inside use M1 to M6), and M8 and M9 carry power. Inside the slice
 the transform sits in a column on the west side and the four engines in two
 rows east of it, around a horizontal spine at mid-height.
@@ -88,8 +91,9 @@ APB outputs                            pclk                   375 ps
   insertion as the slice, within the skew limit.
 - The minimum input and output delays are 0 ps on every pin.
 - The pins are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
-- Every block input and soft output is registered in a 5 um strip at its edge
-  of the slice, so the paths between pins and registers are short.
+- Every block input and soft output is registered in a strip about 7 um wide
+  at its edge of the slice, so the paths between pins and registers are
+  short.
 - ``rst_n`` and ``presetn`` are asynchronous. Inside the slice they reach
   only their reset synchronizers, within one ``clk`` period.
 
