@@ -198,7 +198,8 @@ because pair 2 needs ``Z[31]``, the last result in bit-reversed order.
 At ``M = 3`` every slot is written at least 11 cycles before its current read
 (slot 2 is the closest, slots 0 and 1 have 13 and 12), and the margin grows by
 about half a cycle a slot after that, because the writes come every 1.5 cycles
-and the reads every 2. The schedule is checked at elaboration, and the
+and the reads every 2. At ``M = 2`` the split ends in F1, far ahead of the
+first read. The schedule is checked at elaboration, and the
 pipeline latencies (43 cycles for ``svr_fft32``, 5 for ``svr_fft_split``) by
 assertions on every block.
 
@@ -249,8 +250,8 @@ Times are cycles of the block's frames at the engine's ports, for slot ``s``
      - F2:21+2s, one cycle later while error spectra are written (odd
        cycles 21 to 51)
    * - ``Z`` read, word ``i`` (natural pairs)
-     - F3:5+2i, one cycle ahead of its slot because the error spectrum
-       reads take every even cycle
+     - F3:5+2i, one cycle ahead of its nominal cycle, because the error
+       spectrum reads take every even cycle
    * - inverse transform input, point ``n``
      - F3:9+n
    * - inverse output (bit-reversed), position ``p``
@@ -313,10 +314,40 @@ slot, so the arrays differ in their cycles:
      - F6:12+3s
      - F6:11+3s
 
-The rest of the engine at ``M = 2``: ``Y`` in F2:15+3s, pre-processing
-F2:18+3s, ``Z`` writes F2:23+3s, inverse input F3:10+n, inverse output
-F3:53+p, soft samples F4:20+m, error input F4:42+n, error output F4:85+p,
-error spectrum reads F5:89+3s, error split F5:95+3s and ``E`` in F6:4+3s.
+The other steps at ``M = 2``:
+
+.. list-table:: Engine schedule at M = 2
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycle
+   * - current spectrum at ``spec_data``
+     - F2:8+3s
+   * - ``Y`` registered
+     - F2:15+3s
+   * - inverse pre-processing call
+     - F2:18+3s
+   * - ``Z`` write
+     - F2:23+3s
+   * - inverse transform input, point ``n``
+     - F3:10+n
+   * - inverse output (bit-reversed), position ``p``
+     - F3:53+p
+   * - ``soft_data`` and ``err_data``, sample ``m``
+     - F4:20+m
+   * - error transform input, point ``n``
+     - F4:42+n
+   * - error transform output, position ``p``
+     - F4:85+p
+   * - error spectrum read
+     - F5:89+3s
+   * - error split call
+     - F5:95+3s
+   * - ``E`` into the multiplier hold register
+     - F6:4+3s
+   * - delayed spectrum at ``spec_data``
+     - F6:3+3s
 
 The update of array 1 reads one cycle later than the others at ``M = 2``,
 because otherwise its read would meet the apply read of the same array.
