@@ -19,7 +19,8 @@ top_orfs = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
   NUM_CORES=$(TOP_CORES)
 
-TOP_FLOORPLAN_HOOKS := $(addprefix flow/svr_slice/, floorplan.tcl pdn.tcl) constraints/svr_slice.sdc
+TOP_FLOORPLAN_HOOKS := $(addprefix flow/svr_slice/, floorplan.tcl pins.tcl pdn.tcl) constraints/svr_slice.sdc
+TOP_PLACE_HOOKS := $(addprefix flow/svr_slice/, scan_stitch.tcl resize_post.tcl)
 PARTITION_VIEW_FILES := $(foreach level,svr_bin_engine svr_transform,\
   $(PARTITION_BUILD)/$(level)/views/$(level).lef \
   $(foreach corner,slow typical fast,$(PARTITION_BUILD)/$(level)/views/$(level)_$(corner).lib))
@@ -40,6 +41,7 @@ svr_slice-floorplan: svr_slice-views-ready
 	$(top_orfs) floorplan
 
 svr_slice-place: svr_slice-floorplan
+	$(call drop_if_stale,$(top_results)/3_3_place_gp.odb,$(TOP_PLACE_HOOKS))
 	$(top_orfs) place
 
 svr_slice-cts: svr_slice-place

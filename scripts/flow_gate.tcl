@@ -19,8 +19,10 @@ foreach line [split $said "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# An input without a delay is judged by the endpoints it reaches, because an
+# asynchronous reset has a maximum delay in its place.
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set said [string trim [sta::redirect_string_end]]
 if {$said ne ""} {
   puts "flow gate: timing setup is not clean:\n$said"

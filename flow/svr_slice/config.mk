@@ -65,6 +65,8 @@ export MACRO_PLACE_HALO = 1.08 0.54
 # The top's cells fill a tenth of the channels and strips. A low target keeps
 # them spread along the spine rather than packed at the port registers.
 export PLACE_DENSITY = 0.35
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 
 # ROUTING
 export MAX_ROUTING_LAYER = M7
