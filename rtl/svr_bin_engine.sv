@@ -33,7 +33,7 @@ module svr_bin_engine
   localparam int T = SLOT_CYCLES;
   localparam int GRAD_W = 24;
   localparam int GRID_START = ((2 - APPLY_CYCLE) % F + F) % F;   // grid position in frame cycle 2
-  localparam int MU_BASE = 4 * F + APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS) + 2;
+  localparam int MU_BASE = 4 * F + first_update_cycle() + 2;
 
   // The flow stitches the scan chains.
   assign scan_out = 4'b0000;
@@ -196,8 +196,11 @@ module svr_bin_engine
 
   always_ff @(posedge clk) begin
     if (rst_n && check_key == CHECK_KEY) begin
-      assert (SPEC_DEL_CYCLE == APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS) - 2);
+      assert (SPEC_DEL_CYCLE == first_update_cycle() - 2);
       assert (MU_BASE % F >= 1);
+      for (int i = 0; i < INPUTS; i++) begin
+        assert (4 * F + update_cycle(i) + T * (BINS - 1) + 3 <= MU_BASE + F);
+      end
       if (start_q) begin
         assert (cycle == 7'd1 || job_valid == '0);
       end

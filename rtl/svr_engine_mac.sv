@@ -26,7 +26,7 @@ module svr_engine_mac
   localparam int A_W = (WMUL_W > ESPEC_W) ? WMUL_W : ESPEC_W;
   localparam int P_W = 24;
   localparam int SUM_W = P_W + 2;
-  localparam int HOLD_PHASE = (product_phase(3) - 1 + T) % T;
+  localparam int HOLD_PHASE = ((first_update_cycle() - 1 - APPLY_CYCLE) % T + T) % T;
   localparam int Y_PHASE = (product_phase(2) + 3) % T;
 
   // OPERAND HOLD
@@ -57,9 +57,6 @@ module svr_engine_mac
   logic signed [P_W-1:0]    product_im [M];
   logic signed [P_W-1:0]    held_re [M];
   logic signed [P_W-1:0]    held_im [M];
-  logic [4:0]               update_slot;
-
-  assign update_slot = slot + 5'(UPDATE_LEAD);
 
   for (genvar m = 0; m < M; m++) begin : g_mul
     always_comb begin
@@ -83,7 +80,7 @@ module svr_engine_mac
             b_re[m] = delayed[2*SPEC_W*(q-INPUTS) +: SPEC_W];
             b_im[m] = delayed[2*SPEC_W*(q-INPUTS)+SPEC_W +: SPEC_W];
             conjugate[m] = 1'b1;
-            real_pair[m] = update_slot == 5'd0;
+            real_pair[m] = 5'(slot + 5'(update_lead(q - INPUTS))) == 5'd0;
           end
         end
       end
@@ -202,19 +199,10 @@ module svr_engine_mac
       end
     end
 
-    if (update_skew(i) > 0) begin : g_skew
-      always_ff @(posedge clk) begin
-        grad_re[i] <= shifted_re;
-        grad_im[i] <= shifted_im;
-        grad_carry_re[i] <= carry_re;
-        grad_carry_im[i] <= carry_im;
-      end
-    end else begin : g_direct
-      assign grad_re[i] = shifted_re;
-      assign grad_im[i] = shifted_im;
-      assign grad_carry_re[i] = carry_re;
-      assign grad_carry_im[i] = carry_im;
-    end
+    assign grad_re[i] = shifted_re;
+    assign grad_im[i] = shifted_im;
+    assign grad_carry_re[i] = carry_re;
+    assign grad_carry_im[i] = carry_im;
   end
 
 endmodule

@@ -118,11 +118,10 @@ module svr_engine_weights
   // ARRAYS
   for (genvar i = 0; i < INPUTS; i++) begin : g_array
     localparam int APPLY_READ = APPLY_CYCLE + product_phase(i) - READ_LATENCY;
-    localparam int UPDATE_READ = 4 * F + APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS + i)
-                                 + 1 + update_skew(i);
+    localparam int UPDATE_READ = 4 * F + update_cycle(i) + 1 + update_skew(i);
     localparam int UPDATE_WRITE = UPDATE_READ + READ_LATENCY + 1;
     localparam int WRITE_AFTER_APPLY = UPDATE_WRITE - 4 * F - APPLY_READ;
-    localparam int LOOP = UPDATE_WRITE + T * (BINS - 1) - APPLY_READ;
+    localparam int LOOP = UPDATE_WRITE + T * (BINS - 1) - (APPLY_CYCLE - READ_LATENCY);  // from the block's first read
 
     logic                apply_fire;
     logic [4:0]          apply_slot;
@@ -253,7 +252,8 @@ module svr_engine_weights
         assert (!(rd_en && wr_en && rd_addr == wr_addr));
         assert (!(access_here && (|job_valid)));
         assert (WRITE_AFTER_APPLY >= 1 && WRITE_AFTER_APPLY < F);
-        assert (M != 3 || LOOP <= 320);
+        assert (LOOP <= 5 * F);
+        assert (update_skew(i) < T);
         if (wr_en && wr_update) begin
           assert (apply_seen[WRITE_AFTER_APPLY-1] && apply_bin_seen[WRITE_AFTER_APPLY-1] == wr_addr);
         end

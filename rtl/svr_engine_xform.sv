@@ -83,7 +83,7 @@ module svr_engine_xform
   localparam int STORE_DELAY = max2(1, ERR_LAG - FFT_LATENCY - F + 22);
   localparam int SOFT_START = 2 * F + SOFT_CYCLE;
 
-  localparam int UPDATE_START = 4 * F + APPLY_CYCLE - T * UPDATE_LEAD + product_phase(INPUTS);
+  localparam int UPDATE_START = 4 * F + first_update_cycle();
   localparam int SPLIT_CALL = UPDATE_START - 1 - SPLIT_LATENCY;
   localparam int ESPEC_READ = SPLIT_CALL - READ_LATENCY - T;
 

@@ -36,9 +36,7 @@ package svr_pkg;
 
   // SCHEDULE
   // Engine-local frame cycles at the engine's spec_data port.
-  // At M = 2 the delayed spectrum comes two cycles later, so that it is still held when the
-  // update products of its slot (second and third cycle of the slot) load their operands.
-  localparam int SPEC_DEL_CYCLE = (M == 3) ? 1 : 3;  // delayed spectrum of slot s at SLOT_CYCLES*s + this
+  localparam int SPEC_DEL_CYCLE = 1;             // delayed spectrum of slot s at SLOT_CYCLES*s + 1
   localparam int SPEC_CUR_CYCLE = 8;             // current spectrum of slot s at SLOT_CYCLES*s + 8
   localparam int SPEC_TOP_STAGES = 3;            // top registers from transform to engine ports
 
@@ -47,7 +45,6 @@ package svr_pkg;
   localparam int JOB_STAGES = 6;                 // engine jobs tracked, F2 to one frame past F6
   localparam int WACC_LATENCY = 5;               // wacc_req to wacc_ack, cycles
   localparam int APPLY_CYCLE = SPEC_CUR_CYCLE + 2;   // slot 0 apply operands enter the multipliers
-  localparam int UPDATE_LEAD = (M == 3) ? 4 : 2;     // slots by which the update runs ahead of the apply
 
   // Product q (apply of input q for q < 3, update of input q - 3 otherwise) uses multiplier
   // q mod M in this cycle of its slot.
@@ -55,9 +52,37 @@ package svr_pkg;
     return q / M;
   endfunction
 
-  // At M = 2 the update of input 1 waits one cycle, so that its array read misses the apply read.
+  // Slots by which the update of input i runs ahead of the apply. At M = 2 the updates of
+  // inputs 1 and 2 take the last cycle of the slot before the one that carries input 0, so that
+  // the weight loop stays within five frames.
+  function automatic int update_lead(input int i);
+    if (M == 3) begin
+      return 4;
+    end
+    return (i == 0) ? 2 : 3;
+  endfunction
+
+  // Update operands of input i for slot 0, in cycles from the start of the block's F6 frame.
+  function automatic int update_cycle(input int i);
+    return APPLY_CYCLE - SLOT_CYCLES * update_lead(i) + product_phase(INPUTS + i);
+  endfunction
+
+  function automatic int first_update_cycle();
+    int first;
+    first = update_cycle(0);
+    for (int i = 1; i < INPUTS; i++) begin
+      if (update_cycle(i) < first) begin
+        first = update_cycle(i);
+      end
+    end
+    return first;
+  endfunction
+
+  // At M = 2 the update reads of inputs 1 and 2 wait one and two cycles. Input 1 then misses its
+  // apply read, and input 2 writes after its apply read. The gradient register holds a whole slot,
+  // so the wait needs no extra stage.
   function automatic int update_skew(input int i);
-    return (M == 2 && i == 1) ? 1 : 0;
+    return (M == 2) ? i : 0;
   endfunction
 
   // TRANSFORM
