@@ -19,7 +19,7 @@ RST_APB_CYCLES = 2
 REG_WINDOW = 16
 FIRST_ACCESS = 64           # rst_n rose RESET_TO_FRAME + 1 cycles before cycle 0
 LEVEL = 20
-MU = 1
+MU = 4                      # about 0.06 of the weight error removed per block at LEVEL
 
 
 # CHANNEL
@@ -246,10 +246,19 @@ class Case:
 def case_workload():
     case = Case('workload', seed=11)
     case.load_weights(identity_weights(case.rng))
-    case.setup(monitor=0x301)
+    case.setup()
+    window = 8
+    op = case.write_framed(sm.MON_CTRL, (3 << 8) | 1)
+    first_window = case.frame_at(op.cycle) + 1
     run_frame = case.start_run()
     first = case.frame_start(run_frame + 1) + 3
     end = case.full_rate(first, 40)
+
+    # error power of every window falls as the weights adapt
+    for count in range(1, 6):
+        case.cursor = max(case.cursor, case.frame_start(first_window + count * window) + 2 * case.fc + 40)
+        for reg in (*sm.MON_RESULT, sm.MON_COUNT):
+            case.read(reg)
     case.cursor = max(case.cursor, end + 5 * case.fc)
     case.read_monitors()
     for reg in (sm.DROP_EARLY, sm.DROP_FULL, sm.DROP_STOPPED, sm.STATUS):

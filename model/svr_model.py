@@ -187,7 +187,7 @@ class SliceModel:
         for i in range(3):
             for k in range(32):
                 w = self.weights[engine][i][k]
-                w[:] = nm.update(w, E[k], spectra[i][k], k, mu, self.p['WEIGHT_W'])
+                w[:] = nm.update(w, E[k], spectra[i][k], k, mu, self.p['WEIGHT_W'], self.p['UPD_GAIN'])
 
     # RUN
 
