@@ -255,9 +255,11 @@ def case_workload():
     end = case.full_rate(first, 40)
 
     # error power of every window falls as the weights adapt
+    # The four reads start just after a window's results are published and end before the next.
     for count in range(1, 6):
-        case.cursor = max(case.cursor, case.frame_start(first_window + count * window) + 2 * case.fc + 40)
-        for reg in (*sm.MON_RESULT, sm.MON_COUNT):
+        published = case.frame_start(first_window + count * window) + case.package['OUT_LATENCY'] + 1
+        case.cursor = max(case.cursor, published + 8)
+        for reg in sm.MON_RESULT:
             case.read(reg)
     case.cursor = max(case.cursor, end + 5 * case.fc)
     case.read_monitors()
