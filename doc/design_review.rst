@@ -48,9 +48,11 @@ Findings
      - medium
      - The update reads three cycles before the apply read of the same bin
        and writes one cycle after it, so the loop is 319 cycles and the
-       apply still sees the old weight.
+       apply still sees the old weight. At ``M = 2`` the loop is 480 cycles,
+       five 96-cycle frames.
      - Assertions in the engine on the read and write cycles of every
-       weight array and on the loop bound. Run ``workload``.
+       weight array and on the loop bound of five frames. Run
+       ``workload``.
    * - R4
      - A ``clk`` reset during a pending APB access either hangs the bus for
        the whole reset, lets the access land after it, or returns zero read

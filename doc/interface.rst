@@ -202,7 +202,7 @@ earliest in the frame after, since F0 needs two frames that run.
   any of the last seven frames, so no block is in F1 to F7 in the next frame;
 - ``STOPPED`` is cleared when ``RUN`` is sampled 1.
 
-``STOPPED`` therefore rises 56 cycles (``M = 3``) or 85 cycles (``M = 2``)
+``STOPPED`` therefore rises 56 cycles (``M = 3``) or 87 cycles (``M = 2``)
 after the last update write of the last block, and reads 1 after reset.
 Because APB transfers are serial, a weight access that starts while
 ``STOPPED`` is 1 ends before software can set ``RUN`` again.
@@ -357,9 +357,10 @@ Port                   Dir  Width  Function
   is lost.
 - ``frame_run`` is the only input with logic before its first flop, a single
   AND gate in front of the ``frame_block`` flop.
-- ``spec_data`` carries the current spectrum of slot ``s`` in F2:5+Ts and the
-  delayed spectrum in F6:(Ts + ``SPEC_DEL_CYCLE`` - 3), counted from the
-  block's frames, and is zero in cycles without a read (``M = 2`` only).
+- ``spec_data`` carries the current spectrum of slot ``s`` in F2:Ts+5 and the
+  delayed spectrum in F6:Ts-2 (slot 0 in the last cycles of F5), three cycles
+  before each reaches the engines. It is zero in cycles without a read
+  (``M = 2`` only).
 - A drop pulse comes two cycles after the ``in_start`` at the port. Two
   pulses can coincide.
 
@@ -395,8 +396,7 @@ Port                   Dir  Width  Function
 =====================  ===  =====  ================================================
 
 - ``spec_data`` carries the current spectrum of slot ``s`` in F2:Ts+8 and
-  the delayed spectrum in F6:Ts+``SPEC_DEL_CYCLE`` (1 at ``M = 3``, 3 at
-  ``M = 2``).
+  the delayed spectrum in F6:Ts+1.
 - ``cfg_level`` is taken at the start of the block's F4 frame and
   ``cfg_mu`` at the start of its F6 frame.
 - Soft sample and error ``m`` are in F4:20+m.

@@ -183,10 +183,10 @@ reads are presented in the cycle given and return three cycles later.
      - F2:5+3s
    * - delayed read, slot ``s``
      - F5:58+2s
-     - F5:92+3s
+     - F5:90+3s
    * - ``spec_data`` delayed, slot ``s``
      - F5:62+2s
-     - F6:0+3s
+     - F5:94+3s
 
 The split takes the bins in pairs in slot order: pair 0 is bin 0 (``k = 0``
 and ``k = 32``, whose real parts are packed), pair 1 is bin 16 and pair
@@ -214,15 +214,13 @@ placed along the spine. At an engine's port:
   ``SLOT_CYCLES*s + SPEC_CUR_CYCLE``, with ``SPEC_CUR_CYCLE = 8``, so the last
   slots fall in the first cycles of the next frame (slots 28 to 31 at ``M = 3``);
 - the delayed spectrum of slot ``s`` (block in F6) is in cycle
-  ``SLOT_CYCLES*s + SPEC_DEL_CYCLE``, with ``SPEC_DEL_CYCLE`` 1 at ``M = 3``
-  and 3 at ``M = 2``.
+  ``SLOT_CYCLES*s + SPEC_DEL_CYCLE``, with ``SPEC_DEL_CYCLE = 1``.
 
 At ``M = 3`` every cycle carries a word, current on even and delayed on odd
 cycles. At ``M = 2`` one cycle in three carries no read and the bus is zero
 then. Idle blocks are still read and broadcast, with stale array contents and
-``frame_valid`` low. At ``M = 2`` the delayed word comes two cycles later in
-its slot, so that it is still held when the second and third cycles of the
-slot load the update operands.
+``frame_valid`` low. At ``M = 2`` the engine holds the delayed spectrum and
+the error spectrum over the three cycles that load a slot's update operands.
 
 The bin engine
 ~~~~~~~~~~~~~~
@@ -303,16 +301,16 @@ slot, so the arrays differ in their cycles:
      - F2:11+3s
    * - update operands
      - F6:5+3s
-     - F6:6+3s
-     - F6:6+3s
+     - F6:3+3s
+     - F6:3+3s
    * - update read
      - F6:6+3s
-     - F6:8+3s
-     - F6:7+3s
+     - F6:5+3s
+     - F6:6+3s
    * - update write
      - F6:10+3s
-     - F6:12+3s
-     - F6:11+3s
+     - F6:9+3s
+     - F6:10+3s
 
 The other steps at ``M = 2``:
 
@@ -341,26 +339,29 @@ The other steps at ``M = 2``:
    * - error transform output, position ``p``
      - F4:85+p
    * - error spectrum read
-     - F5:89+3s
+     - F5:87+3s
    * - error split call
-     - F5:95+3s
+     - F5:93+3s
    * - ``E`` into the multiplier hold register
-     - F6:4+3s
+     - F6:2+3s
    * - delayed spectrum at ``spec_data``
-     - F6:3+3s
+     - F6:1+3s
 
-The update of array 1 reads one cycle later than the others at ``M = 2``,
-because otherwise its read would meet the apply read of the same array.
+At ``M = 2`` the update products of inputs 1 and 2 for slot ``s`` take the
+last cycle of the slot before the one that carries input 0, and their array
+reads wait one and two cycles, using the gradient register, which holds a
+whole slot. Input 1 then misses its apply read, and input 2 writes after its
+apply read, and the loop stays within five frames.
 
 Update rule and weight loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 F6 of a block is F2 of the block four frames later. In every slot the update
-writes a weight one cycle (``M = 3``) or three to five cycles (``M = 2``)
+writes a weight one cycle (``M = 3``) or two to three cycles (``M = 2``)
 after the apply read of the same bin, so the apply in F2 sees the weight
-before this frame's update. The last write of a frame is
-presented in cycle 6 (``M = 3``) or 9 (``M = 2``) of the next frame, before
-that frame's apply reaches the same bin. The rule is therefore counted in
+before this frame's update. The last write of a frame is presented in cycle 6
+(``M = 3``) or 7 (``M = 2``) of the next frame, before that frame's apply
+reaches the same bin. The rule is therefore counted in
 frames: the update of the block whose F2 is in frame ``f`` is first used by
 the block whose F2 is in frame ``f + 5`` or later. At full rate this is the
 fifth block after it, as in the reference model. The frame counter runs
@@ -370,13 +371,11 @@ The weight loop runs from the first apply read of a block to its last update
 write:
 
 - ``M = 3``: F2:7 to F6:70, 319 cycles against the bound of 320 (five 64-cycle
-  blocks). The engine asserts the bound in simulation.
-- ``M = 2``: F2:7 to F6:105 (array 1), 482 cycles. Five 96-cycle frames are
-  480 cycles, so the loop as a whole is two cycles longer. The rule still
-  holds bin by bin, because every bin's write comes 91 cycles or more before
-  the apply read of that bin in frame ``f + 5``. The slot-0 read of frame
-  ``f + 5`` comes before the slot-31 write of frame ``f + 4``, but they
-  address different bins.
+  blocks).
+- ``M = 2``: F2:7 to F6:103 (arrays 0 and 2), 480 cycles against five 96-cycle
+  frames.
+
+The engine asserts in simulation that the loop is at most five frames.
 
 Number formats
 --------------
@@ -633,7 +632,7 @@ Array    Apply read   Update read   Write
 =======  ===========  ============  ===========
 0        0            2             0
 1        0            1             2
-2        1            0             1
+2        1            2             0
 =======  ===========  ============  ===========
 
 The transform and the engine's transform buffer make the same accesses as at
