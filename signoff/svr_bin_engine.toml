@@ -28,6 +28,18 @@ sdc = ["constraints/svr_bin_engine.sdc"]
 name = "shift"
 sdc = ["constraints/svr_bin_engine.sdc"]
 
+# PORT BUDGETS
+# Every port is registered at the pin, and the budgets count from the partition's
+# own mean register arrival: an input keeps 150 ps for the wire and setup inside,
+# an output 170 ps for clock to output and the wire. The top gets the rest. Shift
+# keeps the same figures, as the slice's own port limits do.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.791]
+output_ns = [0.0, 0.771]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
