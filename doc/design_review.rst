@@ -83,10 +83,9 @@ Findings
      - medium
      - Each bin has a slot of 6/M cycles with the current spectrum and the
        delayed one at fixed offsets in it. M is chosen between 2 and 3.
-     - The engine and transform unit benches at ``M = 3`` and ``M = 2``,
-       and the testbench's eleven runs at ``M = 2``, the value chosen. The
-       sizing record, with the testbench run at ``M = 3``, is not written
-       yet.
+     - The run record *Multiplier count*: the choice of ``M = 2`` after the
+       first synthesis, and all eleven testbench runs at ``M = 2`` and at
+       ``M = 3``. The engine and transform unit benches at both values.
    * - R7
      - A monitor that is switched off has its clock gate closed during
        ``rst_n``, so its flops miss the synchronous reset. Four-state

@@ -18,7 +18,8 @@ Outline and layers
 ------------------
 
 The slice is a rectangle twice as wide as tall. It is fixed at RTL freeze.
-It is 481.68 x 240.84 um at present. Signals use M1 to M7 (the
+The top's floorplan has 481.68 x 240.84 um at present, and the partition
+sizes of the latest floorplan run give about 456.84 x 228.42 um. Signals use M1 to M7 (the
 partitions inside use M1 to M6), and M8 and M9 carry power. Inside the slice
 the transform sits in a column on the west side and the four engines in two
 rows east of it, around a horizontal spine at mid-height.

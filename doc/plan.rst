@@ -58,8 +58,9 @@ than the 64 cycles that a block takes to arrive. ``M`` is chosen after the
 first synthesis, between 2 and 3, to bring the cell count nearest the
 estimate.
 
-The package sets ``M = 2``, which takes one complex multiplier (about 4,000
-cells) out of each engine. The frame is then 96 cycles, and a slice takes one
+The package sets ``M = 2``, which takes one complex multiplier (about 4,400
+cells) out of each engine. The run record *Multiplier count* gives the first
+synthesis, the decision and the testbench at both values. The frame is then 96 cycles, and a slice takes one
 block a frame. The chip's slice count follows from the frame: the 17 GS/s
 stream brings 32 new samples every 1.88 ns, so 48 slices are needed in
 rotation at ``M = 2`` (90.4 ns a frame) and 32 at ``M = 3`` (60.2 ns).
@@ -741,38 +742,52 @@ Partition shapes
 
 Each partition has a one-row margin (1.08 um) between die and core.
 
-- Engine, 172.8 x 113.4 um (core 170.64 x 111.24 um). The three weight
-  arrays (6.08 x 16.8 um) are stacked at mid-height on the west edge, pins
-  east. The transform buffer (8.36 x 28.0 um) is on the east edge at
-  mid-height, pins west. The multipliers sit between them. All 160 pins are on
-  the south edge.
-- Transform, 98.28 x 238.68 um (core 96.12 x 236.52 um). The west column
-  holds store A in the north corner, the block buffer just above the input
-  pins and store B in the south corner, pins east. The east column holds the
-  two spectrum arrays (8.36 x 33.6 um) above and below the spectrum pins, pins
-  west. The transform is as tall as both engine rows and the spine, so its
-  spectrum pins meet the spine without a detour.
+- Engine. The three weight arrays (6.08 x 16.8 um) are stacked at mid-height
+  on the west edge, pins east. The transform buffer (8.36 x 28.0 um) is on
+  the east edge at mid-height, pins west. The multipliers sit between them.
+  All 160 pins are on the south edge.
+- Transform. The west column holds store A in the north corner, the block
+  buffer just above the input pins and store B in the south corner, pins
+  east. The east column holds the two spectrum arrays (8.36 x 33.6 um) above
+  and below the spectrum pins, pins west. The transform is as tall as both
+  engine rows and the spine, so its spectrum pins meet the spine without a
+  detour.
 
-The core of each partition is its measured area over its utilization target.
-Utilization counts cells, taps and arrays over the core. The cell area is
-taken from the first synthesis at ``M = 3``, plus 0.0729 um2 a flop for the
-scan swap (``DFFHQNx1`` to ``SDFHx1``) and about 1% for taps:
+The core of each partition is its measured area over its utilization target,
+where utilization counts cells, taps and arrays over the core. The area is
+read from the partition's floorplan database, after the scan swap (0.0729 um2
+more a flop, ``DFFHQNx1`` to ``SDFHx1``) and the taps. The shapes are then
+chosen so that the width and the height of the outline bind together (see
+Outline).
 
-=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
-Partition  Cells   Flops  Cells um2   Arrays  Taps   Target  Core needed  Core chosen
-=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
-engine     69,782  5,485  8,933       541     120    50%     19,180       18,982
-transform  80,663  6,183  10,385      1,311   130    52%     22,742       22,734
-=========  ======  =====  ==========  ======  =====  ======  ===========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
 
-Areas are in um2. The partitions are three to four times the estimates of
-23,000 and 21,000 cells, and above the specification's cell
-settings. Most of it is in the twiddle multipliers (about 5,800 cells each,
-five in an engine and nine in the transform at that synthesis) and the
-engine's three complex multipliers (4,300 to 4,500 cells each). The transform
-has since dropped one split unit and its twiddle multiplier. The sizes follow
-the cell count and are redone when the RTL or ``M`` changes, and last at RTL
-freeze.
+   * - Sizing pass
+     - Engine area
+     - Engine die
+     - Transform area
+     - Transform die
+   * - first synthesis, ``M = 3`` (69,782 and 80,663 cells)
+     - 9,590 um2
+     - 172.8 x 113.4 um
+     - 11,826 um2
+     - 98.28 x 238.68 um
+   * - floorplan run at ``M = 2`` (61,005 and 65,637 instances)
+     - 8,493 um2
+     - 163.89 x 107.19 um
+     - 9,949 um2
+     - 87.534 x 226.26 um
+
+The areas include cells, taps and arrays (541 um2 in an engine, 1,311 um2 in
+the transform). The engine core is sized for 50% and the transform for 52%.
+The second pass gives the sizes for the next runs. The partitions are about
+three times the estimates of 23,000 and 21,000 cells, and above the
+specification's cell settings. Most of it is in the twiddle multipliers (about
+5,800 cells each) and the engine's complex multipliers (4,300 to 4,500 cells
+each). The sizes follow the cell count and are redone whenever the RTL
+changes, and last at RTL freeze.
 
 Outline
 ~~~~~~~
@@ -785,28 +800,38 @@ The outline is a rectangle twice as wide as tall. With strip width
 - the height needs ``H >= 2h_E + c`` and ``H >= h_T + 2r``;
 - ``W = 2H``.
 
-The partition shapes are chosen so that the width and the height bind
-together, which gives ``h_E`` about 112 um, ``w_E`` about 171 um and ``w_T``
-about 96 um from the core areas above. The channels are whole sites
-(0.054 um) and rows (0.27 um), aimed 0.2 um under the 12 um limit, because
-placing a partition can move it by up to one routing track. That gives
-11.772 um (218 sites) between columns and 11.61 um (43 rows) for the spine.
-The floorplan script measures the channels after placement and stops if one
-is wider than 12 um.
+The channels are whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um
+under the 12 um limit, because placing a partition can move it by up to one
+routing track. That gives 11.772 um (218 sites) between columns and 11.61 um
+(43 rows) for the spine. The floorplan script measures the channels after
+placement and stops if one is wider than 12 um. Width left over goes evenly to
+the west and east strips.
 
-With the chosen partitions:
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-- height: the transform needs ``238.68 + 2 x 1.08 = 240.84 um`` (892 rows),
-  and the engine rows and spine ``2 x 113.4 + 11.61 = 238.41 um``;
-- width: ``2 x 240.84 = 481.68 um`` (8,920 sites), against
-  ``10 + 98.28 + 23.54 + 345.6 = 477.42 um`` needed.
+   * - Sizing pass
+     - Height needed (transform, engines)
+     - Width needed
+     - Outline
+   * - first synthesis
+     - 240.84 um, 238.41 um
+     - 477.42 um
+     - 481.68 x 240.84 um, strips about 7.1 um
+   * - floorplan run at ``M = 2``
+     - 228.42 um, 225.99 um
+     - 448.86 um
+     - 456.84 x 228.42 um, strips about 9 um
 
-The outline is therefore 481.68 x 240.84 um at present. The 4.26 um left over
-is shared between the west and east strips, which become about 7.1 um wide.
-The outline is fixed at RTL freeze by the same sums from the measured areas.
+In both passes the transform sets the height, and twice the height leaves a
+few microns of width to the strips. The top's floorplan uses the outline of
+the first pass until it is rerun with the second. The outline is fixed at RTL
+freeze by the same sums from the measured areas.
 
 The top's first synthesis gave 7,570 cells (953 um2, with the partitions as
-black boxes), about 7% of the 14,200 um2 of channels, strips and margins.
+black boxes), under a tenth of the channels, strips and margins (about
+14,000 um2 in either outline).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1007,8 +1032,8 @@ to a copy. The ECO has its own sign-off configuration with the same limits
 and a ``[frozen]`` table.
 
 - It may resize and add cells, at most 6% of each partition's instances
-  (about 4,200 in an engine and 4,800 in the transform at the first
-  synthesis).
+  (about 3,700 in an engine and 3,900 in the transform at the latest
+  count).
 - Clock buffers may only be resized. Outlines, pins, arrays and the clock
   tree's topology stay.
 - Setup must still be met at every corner, and insertion and skew must stay
