@@ -344,6 +344,14 @@ def case_framing():
     cycle = case.full_rate(cycle, 12, spacing=64)
     cycle = case.full_rate(cycle + 2 * case.fc, 2)
 
+    # stop while a block fills, then an early in_start while stopped counts in both counters
+    case.cursor = max(case.cursor, cycle + case.fc)
+    stop_frame = case.stop()
+    boundary = case.frame_start(stop_frame)
+    block = case.next_block()
+    case.send(list(range(boundary - 30, boundary + 30)), block[:60])
+    case.full_rate(boundary + 30, 1)
+
     case.cursor = max(case.cursor, cycle + 8 * case.fc)
     for reg in (sm.DROP_EARLY, sm.DROP_FULL, sm.DROP_STOPPED):
         case.read(reg)
@@ -611,6 +619,13 @@ def case_monitor():
     cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 6)
     case.cursor = max(case.cursor, cycle + 5 * case.fc)
     case.read_monitors()
+
+    # one-frame windows until the window count passes 2^11
+    op = case.write_framed(sm.MON_CTRL, 1)
+    case.cursor = case.frame_start(case.frame_at(op.cycle) + 2060)
+    case.write_framed(sm.MON_CTRL, 0)
+    case.cursor += 3 * case.fc
+    case.read(sm.MON_COUNT)
     return case
 
 
