@@ -29,6 +29,31 @@ module svr_engine_mac
   localparam int HOLD_PHASE = ((first_update_cycle() - 1 - APPLY_CYCLE) % T + T) % T;
   localparam int Y_PHASE = (product_phase(2) + 3) % T;
 
+  // GRID COPY
+  // The selects of the next cycle are decoded into registers here, so that the operand muxes and
+  // the hold enables see flops and not the engine's grid counter. After a resynchronization of
+  // the grid the copy is one cycle late, which happens only while no job is valid.
+  logic [1:0]          next_phase;
+  logic [4:0]          next_slot;
+  logic [1:0]          local_phase;
+  logic [2*INPUTS-1:0] pick;                     // product q is on its multiplier
+  logic [2*INPUTS-1:0] bin_zero;                 // product q is of bin 0
+
+  assign next_phase = (phase == 2'(T - 1)) ? 2'd0 : phase + 2'd1;
+  assign next_slot = (phase == 2'(T - 1)) ? slot + 5'd1 : slot;
+
+  always_ff @(posedge clk) begin
+    local_phase <= next_phase;
+    for (int q = 0; q < 2 * INPUTS; q++) begin
+      pick[q] <= int'(next_phase) == product_phase(q);
+      if (q < INPUTS) begin
+        bin_zero[q] <= next_slot == 5'd0;
+      end else begin
+        bin_zero[q] <= 5'(next_slot + 5'(update_lead(q - INPUTS))) == 5'd0;
+      end
+    end
+  end
+
   // OPERAND HOLD
   logic [SPEC_BUS_W-1:0]     current;
   logic [SPEC_BUS_W-1:0]     delayed;
@@ -36,10 +61,10 @@ module svr_engine_mac
   logic signed [ESPEC_W-1:0] error_im;
 
   always_ff @(posedge clk) begin
-    if (phase == 2'(T - 1)) begin
+    if (local_phase == 2'(T - 1)) begin
       current <= spec_q;
     end
-    if (phase == 2'(HOLD_PHASE)) begin
+    if (local_phase == 2'(HOLD_PHASE)) begin
       delayed <= spec_q;
       error_re <= espec_re;
       error_im <= espec_im;
@@ -67,20 +92,20 @@ module svr_engine_mac
       conjugate[m] = 1'b0;
       real_pair[m] = 1'b0;
       for (int q = m; q < 2 * INPUTS; q += M) begin
-        if (int'(phase) == product_phase(q)) begin
+        if (pick[q]) begin
           if (q < INPUTS) begin
             a_re[m] = A_W'($signed(weight[q][WEIGHT_W-1 -: WMUL_W]));
             a_im[m] = A_W'($signed(weight[q][2*WEIGHT_W-1 -: WMUL_W]));
             b_re[m] = current[2*SPEC_W*q +: SPEC_W];
             b_im[m] = current[2*SPEC_W*q+SPEC_W +: SPEC_W];
-            real_pair[m] = slot == 5'd0;
+            real_pair[m] = bin_zero[q];
           end else begin
             a_re[m] = A_W'(error_re);
             a_im[m] = A_W'(error_im);
             b_re[m] = delayed[2*SPEC_W*(q-INPUTS) +: SPEC_W];
             b_im[m] = delayed[2*SPEC_W*(q-INPUTS)+SPEC_W +: SPEC_W];
             conjugate[m] = 1'b1;
-            real_pair[m] = 5'(slot + 5'(update_lead(q - INPUTS))) == 5'd0;
+            real_pair[m] = bin_zero[q];
           end
         end
       end
@@ -139,7 +164,7 @@ module svr_engine_mac
   end
 
   always_ff @(posedge clk) begin
-    if (phase == 2'(Y_PHASE)) begin
+    if (local_phase == 2'(Y_PHASE)) begin
       y_re <= round_sat(sum_re);
       y_im <= round_sat(sum_im);
     end
@@ -191,7 +216,7 @@ module svr_engine_mac
     assign gained_im = GAIN_W'(product_im[MUL]) <<< UPD_GAIN;
 
     always_ff @(posedge clk) begin
-      if (phase == 2'(GRAD_PHASE)) begin
+      if (local_phase == 2'(GRAD_PHASE)) begin
         shifted_re <= clamp(gained_re >>> step);
         shifted_im <= clamp(gained_im >>> step);
         carry_re <= round_bit(gained_re, step);
