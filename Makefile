@@ -108,7 +108,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run signoff/svr_slice.toml --only lock,design,bench --out $(CI_OUT)/bench
+	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bench
 
 ci-unit:
 	@scripts=(tests/unit/run_*.sh); \
@@ -131,9 +131,9 @@ ci-synth: svr_transform-synth svr_slice-synth
 
 ci-early:
 	@status=0; \
-	signoff run signoff/svr_bin_engine.toml --early $(call partition_results,svr_bin_engine)/3_3_place_gp.odb --out $(CI_OUT)/early_svr_bin_engine || status=1; \
-	signoff run signoff/svr_transform.toml --early $(call partition_results,svr_transform)/1_2_yosys.v --out $(CI_OUT)/early_svr_transform || status=1; \
-	signoff run signoff/svr_slice.toml --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/early_svr_slice || status=1; \
+	signoff run signoff/svr_bin_engine.toml -j $(NUM_CORES) --early $(call partition_results,svr_bin_engine)/3_3_place_gp.odb --out $(CI_OUT)/early_svr_bin_engine || status=1; \
+	signoff run signoff/svr_transform.toml -j $(NUM_CORES) --early $(call partition_results,svr_transform)/1_2_yosys.v --out $(CI_OUT)/early_svr_transform || status=1; \
+	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/early_svr_slice || status=1; \
 	exit $$status
 
 ci-floorplan:
