@@ -46,11 +46,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
 
 # FLOORPLAN
-# 481.68 x 240.84 um, twice as wide as tall. The transform's height sets it, and
+# 456.84 x 228.42 um, twice as wide as tall. The transform's height sets it, and
 # the width holds the transform, two engines, three channels under 12 um and the
 # west and east strips of at least 5 um.
-export DIE_AREA ?= 0 0 481.68 240.84
-export CORE_AREA ?= 1.08 1.08 480.6 239.76
+export DIE_AREA ?= 0 0 456.84 228.42
+export CORE_AREA ?= 1.08 1.08 455.76 227.34
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
