@@ -415,4 +415,33 @@ module svr_transform
     .spec_data(spec_data)
   );
 
+  // ARRAY CHECKS
+  // The checks start after the first reset, because the sequencers hold random values before it.
+  // A 16-bit key that only reset writes keeps a random start from arming them.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
+  // A word read in the cycle of its write would return the old contents, so no schedule may
+  // read a word at the wrapper port in the cycle that writes it.
+  always_ff @(posedge clk) begin
+    if (rst_q && check_key == CHECK_KEY) begin
+      assert (!(buffer_rd_en && buffer_wr_en && buffer_rd_addr == buffer_wr_addr))
+        else $error("svr_transform: block buffer word %0d read and written in one cycle",
+                    buffer_rd_addr);
+      assert (!(store_rd_en && store_a_wr_en && store_rd_addr == store_a_wr_addr))
+        else $error("svr_transform: store A word %0d read and written in one cycle",
+                    store_rd_addr);
+      assert (!(store_rd_en && store_b_wr_en && store_rd_addr == store_b_wr_addr))
+        else $error("svr_transform: store B word %0d read and written in one cycle",
+                    store_rd_addr);
+    end
+  end
+
 endmodule

@@ -87,26 +87,62 @@ module svr_xform_bcast
   assign del_array = del_start ? del_block[0] : del_block_q[0];
   assign del_addr = del_start ? {del_block[2:1], 5'd0} : {del_block_q[2:1], slot_bin(del_slot)};
 
+  // SCHEDULE CHECKS
+  // The checks start after the first reset, because the sequencers hold random values before it.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
+  // The streams are offset by a cycle count that is not a multiple of the slot, so they never
+  // read in one cycle and the output never has to drop one of them.
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == CHECK_KEY) begin
+      assert (!(cur_read && del_read))
+        else $error("svr_xform_bcast: current and delayed reads in one cycle");
+    end
+  end
+
   // SPECTRUM ARRAYS
   logic [63:0] rd_data [2];
 
   for (genvar a = 0; a < 2; a++) begin : g_array
     logic       rd_cur;
     logic       rd_del;
+    logic       rd_en;
+    logic [6:0] rd_addr;
+    logic       wr_en;
 
     assign rd_cur = cur_read & (cur_array == 1'(a));
     assign rd_del = del_read & (del_array == 1'(a));
+    assign rd_en = rd_cur | rd_del;
+    assign rd_addr = rd_cur ? cur_addr : del_addr;
+    assign wr_en = spec_wr_en & (spec_wr_array == 1'(a));
 
     svr_rf_128x64 u_spectrum (
       .clk(clk),
-      .rd_en(rd_cur | rd_del),
-      .rd_addr(rd_cur ? cur_addr : del_addr),
+      .rd_en(rd_en),
+      .rd_addr(rd_addr),
       .rd_data(rd_data[a]),
-      .wr_en(spec_wr_en & (spec_wr_array == 1'(a))),
+      .wr_en(wr_en),
       .wr_addr(spec_wr_addr),
       .wr_half(2'b11),
       .wr_data(64'(spec_wr_data))
     );
+
+    // A word read in the cycle of its write would return the old contents.
+    always_ff @(posedge clk) begin
+      if (rst_n && check_key == CHECK_KEY) begin
+        assert (!(rd_en && wr_en && rd_addr == spec_wr_addr))
+          else $error("svr_xform_bcast: spectrum array %0d word %0d read and written in one cycle",
+                      a, rd_addr);
+      end
+    end
   end
 
   // OUTPUT
@@ -135,14 +171,6 @@ module svr_xform_bcast
       end else begin
         spec_data <= '0;
       end
-    end
-  end
-
-  // The streams are offset by a cycle count that is not a multiple of the slot, so they never
-  // read in one cycle and the output never has to drop one of them.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(cur_read && del_read));
     end
   end
 

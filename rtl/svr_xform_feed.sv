@@ -105,4 +105,25 @@ module svr_xform_feed
   logic [63-6*SAMPLE_W:0] unused_bits;
   assign unused_bits = buffer_rd_data[63:6*SAMPLE_W];
 
+  // SCHEDULE CHECKS
+  // The checks start after the first reset, because the sequencers hold random values before it.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
+  // A block that entered F0 while the previous one was still being read would take the read
+  // port from it.
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == CHECK_KEY) begin
+      assert (!(start && active))
+        else $error("svr_xform_feed: block buffer read by two blocks in one cycle");
+    end
+  end
+
 endmodule

@@ -278,10 +278,29 @@ module svr_xform_split
   assign spec_wr_data = write_first ? {word_first, first_low[1], first_low[0]} : second_word;
 
   // SCHEDULE CHECKS
-  // The sequence is timed from the split latency, so every result must be valid when it is used.
+  // The checks start after the first reset, because the sequencers hold random values before it.
+  localparam logic [15:0] CHECK_KEY = 16'hc3a5;
+
+  logic [15:0] check_key;
+
   always_ff @(posedge clk) begin
-    if (rst_n && block_valid && out_valid) begin
-      assert (split_valid[0] && (split_valid[1] || out_pair == 5'd1));
+    if (!rst_n) begin
+      check_key <= CHECK_KEY;
+    end
+  end
+
+  // The sequence is timed from the split latency, so every result must be valid when it is used.
+  // A pair's second word must not meet the next pair's first word at the spectrum write port, and
+  // a new block must not start while the previous one still reads the stores.
+  always_ff @(posedge clk) begin
+    if (rst_n && check_key == CHECK_KEY) begin
+      if (block_valid && out_valid) begin
+        assert (split_valid[0] && (split_valid[1] || out_pair == 5'd1));
+      end
+      assert (!(block_valid && write_first && second_pending))
+        else $error("svr_xform_split: two spectrum writes in one cycle");
+      assert (!(start && active && (valid || block_valid)))
+        else $error("svr_xform_split: working stores read by two blocks in one cycle");
     end
   end
 
