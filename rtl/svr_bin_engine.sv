@@ -38,6 +38,14 @@ module svr_bin_engine
   // The flow stitches the scan chains.
   assign scan_out = 4'b0000;
 
+  // RESET REGISTER
+  // The port's reset is registered once, so that its fanout starts inside the partition.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // PORT REGISTERS
   logic                  start_q;
   logic                  valid_q;
@@ -52,7 +60,7 @@ module svr_bin_engine
   logic [WEIGHT_W-1:0]   wacc_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start_q <= 1'b0;
       wacc_req_q <= 1'b0;
     end else begin
@@ -85,7 +93,7 @@ module svr_bin_engine
   logic                  frame_par;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cycle <= '0;
       grid_slot <= '0;
       grid_phase <= '0;
@@ -144,7 +152,7 @@ module svr_bin_engine
     .GRAD_W(GRAD_W)
   ) u_weights (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .cycle(cycle),
     .job_valid(job_valid),
     .frame_par(frame_par),
@@ -165,7 +173,7 @@ module svr_bin_engine
 
   svr_engine_xform u_xform (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .cycle(cycle),
     .job_valid(job_valid),
     .frame_par(frame_par),
@@ -189,13 +197,13 @@ module svr_bin_engine
   logic [15:0] check_key;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       check_key <= CHECK_KEY;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check_key == CHECK_KEY) begin
+    if (reset_n && check_key == CHECK_KEY) begin
       assert (SPEC_DEL_CYCLE == first_update_cycle() - 2);
       assert (MU_BASE % F >= 1);
       for (int i = 0; i < INPUTS; i++) begin

@@ -56,6 +56,9 @@ def main():
         stim.append(dict(idle(), rst_n=0))
         expect.append({"soft": None, "ack": None})
 
+    # The engine registers its reset port, so it leaves reset one cycle after the port.
+    new_cycle()
+
     # WEIGHT LOAD
     # Input 0 is near identity and input 1 a small cross term, input 2 large enough to saturate.
     spread = [1 << 16, 1 << 17, 1 << 20]
