@@ -114,7 +114,7 @@ foreach inst $macros {
   set uy [micron [$box yMax]]
   set intruders {}
   foreach cell [$block getInsts] {
-    if {[[$cell getMaster] isBlock]} {
+    if {[[$cell getMaster] isBlock] || ![$cell isPlaced]} {
       continue
     }
     set cell_box [$cell getBBox]

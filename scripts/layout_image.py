@@ -14,8 +14,8 @@ picture = pya.Layout()
 picture.dbu = placed.dbu
 sketch = picture.create_cell(top.name)
 outline = picture.layer(1, 0)
-cells = picture.layer(2, 0)
-arrays = picture.layer(3, 0)
+cells = picture.layer(3, 0)
+arrays = picture.layer(2, 0)
 sketch.shapes(outline).insert(top.bbox())
 for instance in top.each_inst():
     box = instance.bbox()
@@ -27,7 +27,7 @@ for instance in top.each_inst():
 view = pya.LayoutView()
 view.show_layout(picture, False)
 view.add_missing_layers()
-colours = {1: 0xffffff, 2: 0x3070d0, 3: 0xf08030}
+colours = {1: 0xffffff, 2: 0xf08030, 3: 0x3070d0}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current()
@@ -35,7 +35,7 @@ while not layers.at_end():
     properties.fill_color = colour
     properties.frame_color = colour
     properties.dither_pattern = 1 if properties.source_layer == 1 else 0
-    properties.width = 0 if properties.source_layer == 2 else 2
+    properties.width = 0 if properties.source_layer == 3 else 2
     view.set_layer_properties(layers, properties)
     layers.next()
 view.set_config("background-color", "#000000")

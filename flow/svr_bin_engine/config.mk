@@ -38,9 +38,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# 167.022 x 110.16 um die with a one-row margin, derived in the plan (Floorplan)
-export DIE_AREA ?= 0 0 167.022 110.16
-export CORE_AREA ?= 1.08 1.08 165.942 109.08
+# 163.89 x 107.19 um die with a one-row margin, derived in the plan (Floorplan)
+export DIE_AREA ?= 0 0 163.89 107.19
+export CORE_AREA ?= 1.08 1.08 162.81 106.11
 export MACRO_PLACEMENT_TCL = $(COMMON_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(COMMON_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -38,9 +38,9 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# 92.826 x 232.2 um die with a one-row margin, derived in the plan (Floorplan)
-export DIE_AREA ?= 0 0 92.826 232.2
-export CORE_AREA ?= 1.08 1.08 91.746 231.12
+# 87.534 x 226.26 um die with a one-row margin, derived in the plan (Floorplan)
+export DIE_AREA ?= 0 0 87.534 226.26
+export CORE_AREA ?= 1.08 1.08 86.454 225.18
 export MACRO_PLACEMENT_TCL = $(COMMON_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(COMMON_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -1,0 +1,5 @@
+level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+svr_bin_engine,global_place,-121.8,-10208.0,-17.0,0.099,,7947,61801,"RTL at 76d7c57 (M = 2); SS setup and FF hold with ideal clocks; overflow is the placer's density overflow; worst paths start at rst_n, which is not registered at the pin"
+svr_bin_engine,detail_place,-119.4,-9643.4,-17.1,,,7950,61842,"same run; worst register-to-register path -38.8 ps (twiddle product in u_xform/u_split/u_mult)"
+svr_transform,global_place,-60.2,-1616.8,-17.1,0.100,,8793,68371,"RTL at 76d7c57 (M = 2); SS setup and FF hold with ideal clocks; worst path is the twiddle product of u_fft_b stage 0"
+svr_transform,detail_place,-55.6,-1355.8,-17.3,,,8798,68419,"same run"
