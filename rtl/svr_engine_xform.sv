@@ -100,7 +100,7 @@ module svr_engine_xform
     ok = 1'b1;
     ok &= ERR_LAG >= FFT_LATENCY + STORE_DELAY + 6;
     ok &= ERR_START + 15 >= 2 * F + 1 && ERR_START + 15 < 3 * F;
-    ok &= SOFT_START >= INV_OUT + STORE_DELAY + 21;
+    ok &= SOFT_START >= INV_OUT + STORE_DELAY + 20;
     ok &= SOFT_START <= INV_OUT + F + STORE_DELAY - 18;
     ok &= SOFT_CYCLE >= 2 && SOFT_CYCLE + 32 <= F;
     ok &= CALL_BASE + 2 * F + PRE_LATENCY > INV_START + 30;
@@ -193,7 +193,7 @@ module svr_engine_xform
     .fire(error_out_fire), .index(error_out_point), .valid(error_out_valid), .parity(error_out_parity)
   );
 
-  svr_engine_event #(.BASE(SOFT_START - 2), .STEP(1), .COUNT(32)) u_soft (
+  svr_engine_event #(.BASE(SOFT_START - 1), .STEP(1), .COUNT(32)) u_soft (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
     .fire(soft_fire), .index(soft_sample), .valid(soft_job), .parity(soft_parity)
   );
@@ -542,30 +542,16 @@ module svr_engine_xform
   end
 
   // SOFT OUTPUT
-  // The sample is taken from the store one cycle ahead of the slicer, because the store mux and
-  // the slicer do not fit one cycle together.
-  logic [SAMPLE_W-1:0]     soft_pick;
-  logic                    soft_pick_fire;
-  logic                    soft_pick_job;
-  logic                    soft_pick_first;
-  logic signed [ERR_W-1:0] soft_error;
+  logic [SAMPLE_W-1:0]     out_sample;
+  logic signed [ERR_W-1:0] out_error;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      soft_pick_fire <= 1'b0;
-    end else begin
-      soft_pick_fire <= soft_fire;
-    end
-    soft_pick_job <= soft_job;
-    soft_pick_first <= soft_sample == 5'd0;
-    soft_pick <= soft_sample[0] ? store[soft_sample[4:1]][2*SAMPLE_W-1:SAMPLE_W]
-                               : store[soft_sample[4:1]][SAMPLE_W-1:0];
-  end
+  assign out_sample = soft_sample[0] ? store[soft_sample[4:1]][2*SAMPLE_W-1:SAMPLE_W]
+                                     : store[soft_sample[4:1]][SAMPLE_W-1:0];
 
   svr_engine_slicer u_out_error (
-    .sample(soft_pick),
+    .sample(out_sample),
     .level(soft_level),
-    .error(soft_error)
+    .error(out_error)
   );
 
   always_ff @(posedge clk) begin
@@ -574,13 +560,13 @@ module svr_engine_xform
       soft_start <= 1'b0;
       err_valid <= 1'b0;
     end else begin
-      soft_valid <= soft_pick_fire && soft_pick_job;
-      soft_start <= soft_pick_fire && soft_pick_job && soft_pick_first;
-      err_valid <= soft_pick_fire && soft_pick_job;
+      soft_valid <= soft_fire && soft_job;
+      soft_start <= soft_fire && soft_job && soft_sample == 5'd0;
+      err_valid <= soft_fire && soft_job;
     end
-    if (soft_pick_fire) begin
-      soft_data <= soft_pick;
-      err_data <= soft_error;
+    if (soft_fire) begin
+      soft_data <= out_sample;
+      err_data <= out_error;
     end
   end
 
