@@ -62,7 +62,27 @@ every flop (5,276 and 5,754), nothing above M6.
 - The hold misses of -17 ps are array inputs (50 ps hold time against an ideal
   clock). They are left to the repair after the clock tree, which has the
   keep-out strips beside each array for its buffers.
-- The SLVT share at floorplan is 31.6% (engine) and 32.4% (transform), above
-  the 28% limit. No Vt recovery step exists yet.
+- The SLVT share is 25.9% (engine) and 26.5% (transform) after detailed
+  placement, under the 28% limit. It was 31.6% and 32.4% at floorplan, before
+  the buffers of the placement steps (all LVT) were added, so the margin is
+  small.
 - The engine's reset was registered at its port in commit c5d92f5, after this
   run. That change has not been placed.
+
+Setup repair after placement
+----------------------------
+
+The stock ORFS step ``repair_timing`` after detailed placement (a side branch
+that the clock tree does not read) was run once on both databases, to see what
+sizing alone gains:
+
+=================  ========  =========  ======  =====================
+Partition          WNS (ps)  TNS (ps)   Cells   Moves
+=================  ========  =========  ======  =====================
+``svr_bin_engine`` -70.4     -4,611     62,103  250 resized (195 Vt)
+``svr_transform``  +0.1      0          68,795  195 resized (167 Vt)
+=================  ========  =========  ======  =====================
+
+The transform closes by sizing. The engine's remaining misses are the paths
+from ``rst_n``. The same repair runs in the flow after the clock tree, in the
+tree hook.

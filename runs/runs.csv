@@ -3,3 +3,5 @@ svr_bin_engine,global_place,-121.8,-10208.0,-17.0,0.099,,7947,61801,"RTL at 76d7
 svr_bin_engine,detail_place,-119.4,-9643.4,-17.1,,,7950,61842,"same run; worst register-to-register path -38.8 ps (twiddle product in u_xform/u_split/u_mult)"
 svr_transform,global_place,-60.2,-1616.8,-17.1,0.100,,8793,68371,"RTL at 76d7c57 (M = 2); SS setup and FF hold with ideal clocks; worst path is the twiddle product of u_fft_b stage 0"
 svr_transform,detail_place,-55.6,-1355.8,-17.3,,,8798,68419,"same run"
+svr_bin_engine,place_repair,-70.4,-4610.8,-7.4,,,7979,62103,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); remaining misses start at rst_n"
+svr_transform,place_repair,0.1,0.0,-7.6,,,8837,68795,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); 195 cells resized"
