@@ -29,7 +29,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 set_max_transition 120 [current_design]
 
 # TEST CONTROL
-# Functional sign-off holds the scan enable low, because in that mode the top ties it off.
+# Functional sign-off holds scan_en low, as the top does in functional operation.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -31,9 +31,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
-# The stock adder map and ABC's area script leave the multipliers far short of 941 ps.
+# With the stock adder map the engine's worst path was 250 ps slower at synthesis.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# Modules are mapped one by one, so that cell names keep their module's name.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -46,10 +47,12 @@ export IO_CONSTRAINTS = $(COMMON_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
 export PDN_TCL = $(COMMON_FLOW)/pdn.tcl
+# Rows stop 1.08 um beside an array and 0.54 um above and below it.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 
 # PLACEMENT
+# Cells may gather to 62% locally, which leaves the rest of the outline for the tree and hold repair.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_place_post.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW)/scan_stitch.tcl
@@ -58,7 +61,9 @@ export SCAN_CHAINS = 4
 # CLOCK TREE
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/cts_post.tcl
+# Timing is repaired in the tree hook, after the SDC is read again for the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
