@@ -1,4 +1,3 @@
-global chain_count
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
