@@ -92,11 +92,18 @@ set_input_delay {*}$pclk_outside -max $input_budget [get_ports {scan_in[21]}]
 set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[21]}]
 set_output_delay {*}$pclk_outside -max $output_budget [get_ports {scan_out[21]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[21]}]
+# The flow times the scan enable only so that shift paths get hold repair. The
+# tester holds it for many cycles around every capture, so its tree has the
+# whole period here.
 if {$mode eq "flow"} {
-  set_input_delay {*}$clk_outside -max $input_budget [get_ports scan_en]
-  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$pclk_outside -max $input_budget -add_delay [get_ports scan_en]
-  set_input_delay {*}$pclk_outside -min 0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clk_outside 0 [get_ports scan_en]
+  set_input_delay {*}$pclk_outside 0 -add_delay [get_ports scan_en]
+}
+# Scan outputs carry chain data that only the tester samples, in shift mode. In
+# functional operation they follow the last flop of each chain and nobody reads
+# them, so only their hold check is kept there.
+if {$mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # RESETS

@@ -46,20 +46,21 @@ export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
 
 # FLOORPLAN
-# 456.84 x 228.42 um, twice as wide as tall. The transform's height sets it, and
-# the width holds the transform, two engines, three channels under 12 um and the
-# west and east strips of at least 5 um.
-export DIE_AREA ?= 0 0 456.84 228.42
-export CORE_AREA ?= 1.08 1.08 455.76 227.34
+# 457.92 x 228.96 um, twice as wide as tall. The transform's height and two rows
+# of room for place_macro's move onto the tracks set it, and the width holds the
+# transform, two engines, three channels under 12 um and strips of at least 5 um.
+export DIE_AREA ?= 0 0 457.92 228.96
+export CORE_AREA ?= 1.08 1.08 456.84 227.88
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export TAPCELL_TCL = $(COMMON_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-# The macro placer still runs after the script and would refuse the tall
-# transform with the platform's 10 um halo. It keeps the partitions where they are.
-export MACRO_PLACE_HALO = 1.08 0.54
+# The macro placer still runs after the script and keeps the partitions where they
+# are, but it refuses any macro that does not fit the core with its halo. The
+# transform fills the core's height, so its halo has no height.
+export MACRO_PLACE_HALO = 1.08 0
 
 # PLACEMENT
 # The top's cells fill a tenth of the channels and strips. A low target keeps

@@ -33,6 +33,23 @@ proc clock_port {inst} {
   error "scan_stitch: no clock port found behind [$inst getName]"
 }
 
+# Index of the instance nearest a point, by Manhattan distance.
+proc nearest {insts point} {
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # A port's net, or the net behind the buffer that buffer_ports put on it.
 proc port_net {name} {
   set port [[ord::get_db_block] findBTerm $name]
@@ -109,29 +126,24 @@ dict for {clock chain} $::top_chains {
   set out_port [$block findBTerm "scan_out\[$chain\]"]
 
   # ORDER
-  # The chain starts at the flop nearest its scan_in pin and then steps to the
-  # nearest flop not yet taken.
+  # The flop nearest the scan_out pin is kept for the end of the chain, so that
+  # the output wire stays short. The chain starts at the flop nearest its
+  # scan_in pin and then steps to the nearest flop not yet taken.
+  set box [$out_port getBBox]
+  set last [nearest $pool [list [micron [$box xCenter]] [micron [$box yCenter]]]]
+  set last_flop [lindex $pool $last]
+  set pool [lreplace $pool $last $last]
   set box [$in_port getBBox]
   set here [list [micron [$box xCenter]] [micron [$box yCenter]]]
   set chain_order {}
   while {[llength $pool]} {
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach inst $pool {
-      lassign [location $inst] x y
-      set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [nearest $pool $here]
     set inst [lindex $pool $best]
     set pool [lreplace $pool $best $best]
     lappend chain_order $inst
     set here [location $inst]
   }
+  lappend chain_order $last_flop
 
   # STITCH
   set previous [port_net "scan_in\[$chain\]"]
