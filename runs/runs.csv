@@ -5,3 +5,4 @@ svr_transform,global_place,-60.2,-1616.8,-17.1,0.100,,8793,68371,"RTL at 76d7c57
 svr_transform,detail_place,-55.6,-1355.8,-17.3,,,8798,68419,"same run"
 svr_bin_engine,place_repair,-70.4,-4610.8,-7.4,,,7979,62103,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); remaining misses start at rst_n"
 svr_transform,place_repair,0.1,0.0,-7.6,,,8837,68795,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); 195 cells resized"
+svr_slice,detail_place,48.1,0.0,1.8,0.098,,1178,8852,"RTL at a2161b3; partitions from stand-in views written from their 3_place.odb at 76d7c57, so figures are estimates; SS setup and FF hold with ideal clocks; worst path is a monitor sum (u_monitor.sum[1]); overflow is the placer's density overflow"
