@@ -36,8 +36,10 @@ module svr_top_merge
   end
 
   always_ff @(posedge clk) begin
-    pin_data <= soft_data;
-    pin_err_data <= err_data;
+    for (int engine = 0; engine < 4; engine++) begin
+      pin_data[engine] <= soft_data[engine];
+      pin_err_data[engine] <= err_data[engine];
+    end
   end
 
   // SPINE
@@ -60,7 +62,9 @@ module svr_top_merge
 
   always_ff @(posedge clk) begin
     spine_data <= {pin_data[3], pin_data[2], pin_data[1], pin_data[0]};
-    mon_data <= pin_err_data;
+    for (int engine = 0; engine < 4; engine++) begin
+      mon_data[engine] <= pin_err_data[engine];
+    end
   end
 
   // EAST STRIP
