@@ -33,6 +33,11 @@ module svr_engine_event
   localparam int EARLY = (STAGE0 < 0) ? 0 : STAGE0;
   localparam int LATE = (STAGE0 + 1 >= JOB_STAGES) ? JOB_STAGES - 1 : STAGE0 + 1;
 
+  // A block holds a job stage only from cycle 2 of its F2 frame, so no event can come earlier.
+  if (BASE < 2) begin : g_too_early
+    $fatal(1, "svr_engine_event: BASE %0d is before the block holds a job stage", BASE);
+  end
+
   logic [7:0] distance;
   logic [7:0] position;
   logic       late;

@@ -67,7 +67,7 @@ module svr_engine_xform
   // the F4 frame has sampled the slicer level.
   function automatic int error_lag();
     int lag;
-    lag = max2(FFT_LATENCY + 7, 2 * F + 1 - 15 - INV_START);
+    lag = max2(FFT_LATENCY + 7, 2 * F + 1 - 14 - INV_START);
     while ((lag % F) < 32 || (lag % F) > F - 32) begin
       lag++;
     end
@@ -78,10 +78,26 @@ module svr_engine_xform
   localparam int ERR_START = INV_START + ERR_LAG;
   localparam int ERR_OUT = ERR_START + FFT_LATENCY;
 
-  // Soft pairs wait this long before the store, so that the next block's inverse output does not
-  // overwrite a pair before the error transform has read it.
-  localparam int STORE_DELAY = max2(1, ERR_LAG - FFT_LATENCY - F + 22);
+  // Store entry j holds the pair of inverse output 2 bitrev4(j) + 1. The soft output and the error
+  // transform read it two cycles before the sample is at the port or at the transform input,
+  // because the store mux and the slicer each take a cycle of their own.
   localparam int SOFT_START = 2 * F + SOFT_CYCLE;
+  localparam int SOFT_PICK = SOFT_START - 2;
+  localparam int ERROR_PICK = ERR_START + 16 - 2;
+
+  // Soft pairs wait this long before the store, so that the next block's inverse output does not
+  // overwrite a pair before the error transform and the soft output have read it.
+  function automatic int store_delay();
+    int delay;
+    delay = 1;
+    for (int entry = 0; entry < 16; entry++) begin
+      delay = max2(delay, ERROR_PICK + entry - INV_OUT - F - 2 * bitrev4(entry) - 1);
+      delay = max2(delay, SOFT_PICK + 2 * entry + 1 - INV_OUT - F - 2 * bitrev4(entry) - 1);
+    end
+    return delay;
+  endfunction
+
+  localparam int STORE_DELAY = store_delay();
 
   localparam int UPDATE_START = 4 * F + first_update_cycle();
   localparam int SPLIT_CALL = UPDATE_START - 1 - SPLIT_LATENCY;
@@ -97,12 +113,17 @@ module svr_engine_xform
   function automatic logic schedule_ok();
     logic ok;
     int   last_read;
+    int   store_write;
     ok = 1'b1;
-    ok &= ERR_LAG >= FFT_LATENCY + STORE_DELAY + 6;
-    ok &= ERR_START + 15 >= 2 * F + 1 && ERR_START + 15 < 3 * F;
-    ok &= SOFT_START >= INV_OUT + STORE_DELAY + 20;
-    ok &= SOFT_START <= INV_OUT + F + STORE_DELAY - 18;
-    ok &= SOFT_CYCLE >= 2 && SOFT_CYCLE + 32 <= F;
+    for (int entry = 0; entry < 16; entry++) begin
+      store_write = INV_OUT + 2 * bitrev4(entry) + 1 + STORE_DELAY;
+      ok &= ERROR_PICK + entry > store_write;
+      ok &= ERROR_PICK + entry <= store_write + F;
+      ok &= SOFT_PICK + 2 * entry > store_write;
+      ok &= SOFT_PICK + 2 * entry + 1 <= store_write + F;
+    end
+    ok &= ERROR_PICK >= 2 * F + 1 && ERROR_PICK < 3 * F;
+    ok &= SOFT_PICK >= 2 * F + 1 && SOFT_PICK < 3 * F && SOFT_CYCLE + 32 <= F;
     ok &= CALL_BASE + 2 * F + PRE_LATENCY > INV_START + 30;
     for (int word = 0; word < 16; word++) begin
       last_read = 0;
@@ -132,10 +153,10 @@ module svr_engine_xform
   logic [4:0] espec_read_slot;
   logic       espec_early_fire, espec_early_valid, espec_early_parity;
   logic [4:0] espec_early_slot;
-  logic       inverse_fire, inverse_valid, inverse_parity;
-  logic [4:0] inverse_point;
-  logic       error_fire, error_valid, error_parity;
-  logic [4:0] error_point;
+  logic       inverse_early_fire, inverse_early_valid, inverse_early_parity;
+  logic [4:0] inverse_early_point;
+  logic       error_pick_fire, error_pick_valid, error_pick_parity;
+  logic [4:0] error_pick_point;
   logic       inverse_out_fire, inverse_out_valid, inverse_out_parity;
   logic [4:0] inverse_out_point;
   logic       error_out_fire, error_out_valid, error_out_parity;
@@ -173,14 +194,16 @@ module svr_engine_xform
     .fire(espec_early_fire), .index(espec_early_slot), .valid(espec_early_valid), .parity(espec_early_parity)
   );
 
-  svr_engine_event #(.BASE(INV_START), .STEP(1), .COUNT(32)) u_inverse (
+  svr_engine_event #(.BASE(INV_START - 1), .STEP(1), .COUNT(32)) u_inverse (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(inverse_fire), .index(inverse_point), .valid(inverse_valid), .parity(inverse_parity)
+    .fire(inverse_early_fire), .index(inverse_early_point), .valid(inverse_early_valid),
+    .parity(inverse_early_parity)
   );
 
-  svr_engine_event #(.BASE(ERR_START), .STEP(1), .COUNT(32)) u_error (
+  svr_engine_event #(.BASE(ERR_START - 2), .STEP(1), .COUNT(32)) u_error (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(error_fire), .index(error_point), .valid(error_valid), .parity(error_parity)
+    .fire(error_pick_fire), .index(error_pick_point), .valid(error_pick_valid),
+    .parity(error_pick_parity)
   );
 
   svr_engine_event #(.BASE(INV_OUT), .STEP(1), .COUNT(32)) u_inverse_out (
@@ -193,7 +216,7 @@ module svr_engine_xform
     .fire(error_out_fire), .index(error_out_point), .valid(error_out_valid), .parity(error_out_parity)
   );
 
-  svr_engine_event #(.BASE(SOFT_START - 1), .STEP(1), .COUNT(32)) u_soft (
+  svr_engine_event #(.BASE(SOFT_PICK), .STEP(1), .COUNT(32)) u_soft (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
     .fire(soft_fire), .index(soft_sample), .valid(soft_job), .parity(soft_parity)
   );
@@ -486,31 +509,57 @@ module svr_engine_xform
   logic [LEVEL_W-1:0] error_level;
 
   always_ff @(posedge clk) begin
-    if (cycle == 7'((SOFT_START - 2) % F)) begin
+    if (cycle == 7'(SOFT_PICK % F)) begin
       soft_level <= level;
     end
-    if (cycle == 7'((ERR_START + 15) % F)) begin
+    if (cycle == 7'(ERROR_PICK % F)) begin
       error_level <= level;
     end
   end
 
   // TRANSFORM INPUT
+  // The transform's input mux sees only registers: the events are decoded a cycle early, and the
+  // error point takes its store pair two cycles early and its slicer error one cycle early.
+  logic                    inverse_fire;
+  logic [4:0]              inverse_point;
+  logic                    error_slice_fire;
+  logic [4:0]              error_slice_point;
+  logic                    error_fire;
+  logic [4:0]              error_point;
   logic [2*SAMPLE_W-1:0]   error_pair;
+  logic signed [ERR_W-1:0] slice_re;
+  logic signed [ERR_W-1:0] slice_im;
   logic signed [ERR_W-1:0] error_re;
   logic signed [ERR_W-1:0] error_im;
 
-  assign error_pair = store[error_point[3:0]];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inverse_fire <= 1'b0;
+      error_slice_fire <= 1'b0;
+      error_fire <= 1'b0;
+    end else begin
+      inverse_fire <= inverse_early_fire;
+      error_slice_fire <= error_pick_fire;
+      error_fire <= error_slice_fire;
+    end
+    inverse_point <= inverse_early_point;
+    error_slice_point <= error_pick_point;
+    error_point <= error_slice_point;
+    error_pair <= store[error_pick_point[3:0]];
+    error_re <= slice_re;
+    error_im <= slice_im;
+  end
 
   svr_engine_slicer u_error_re (
     .sample(error_pair[SAMPLE_W-1:0]),
     .level(error_level),
-    .error(error_re)
+    .error(slice_re)
   );
 
   svr_engine_slicer u_error_im (
     .sample(error_pair[2*SAMPLE_W-1:SAMPLE_W]),
     .level(error_level),
-    .error(error_im)
+    .error(slice_im)
   );
 
   always_comb begin
@@ -542,16 +591,30 @@ module svr_engine_xform
   end
 
   // SOFT OUTPUT
-  logic [SAMPLE_W-1:0]     out_sample;
-  logic signed [ERR_W-1:0] out_error;
+  // The sample is taken from the store a cycle ahead of the slicer, because the store mux and
+  // the slicer do not fit one cycle together.
+  logic [SAMPLE_W-1:0]     soft_pick;
+  logic                    soft_pick_fire;
+  logic                    soft_pick_job;
+  logic                    soft_pick_first;
+  logic signed [ERR_W-1:0] soft_error;
 
-  assign out_sample = soft_sample[0] ? store[soft_sample[4:1]][2*SAMPLE_W-1:SAMPLE_W]
-                                     : store[soft_sample[4:1]][SAMPLE_W-1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      soft_pick_fire <= 1'b0;
+    end else begin
+      soft_pick_fire <= soft_fire;
+    end
+    soft_pick_job <= soft_job;
+    soft_pick_first <= soft_sample == 5'd0;
+    soft_pick <= soft_sample[0] ? store[soft_sample[4:1]][2*SAMPLE_W-1:SAMPLE_W]
+                                : store[soft_sample[4:1]][SAMPLE_W-1:0];
+  end
 
   svr_engine_slicer u_out_error (
-    .sample(out_sample),
+    .sample(soft_pick),
     .level(soft_level),
-    .error(out_error)
+    .error(soft_error)
   );
 
   always_ff @(posedge clk) begin
@@ -560,13 +623,13 @@ module svr_engine_xform
       soft_start <= 1'b0;
       err_valid <= 1'b0;
     end else begin
-      soft_valid <= soft_fire && soft_job;
-      soft_start <= soft_fire && soft_job && soft_sample == 5'd0;
-      err_valid <= soft_fire && soft_job;
+      soft_valid <= soft_pick_fire && soft_pick_job;
+      soft_start <= soft_pick_fire && soft_pick_job && soft_pick_first;
+      err_valid <= soft_pick_fire && soft_pick_job;
     end
-    if (soft_fire) begin
-      soft_data <= out_sample;
-      err_data <= out_error;
+    if (soft_pick_fire) begin
+      soft_data <= soft_pick;
+      err_data <= soft_error;
     end
   end
 

@@ -6,7 +6,7 @@ out=${ENGINE_BUILD:-build/engine/unit}
 pkg=${SVR_PKG:-rtl/svr_pkg.sv}
 mkdir -p "$out"
 python3 tests/unit/engine/make_vectors.py --pkg "$pkg" --out "$out" "$@"
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
+verilator --binary --timing -j 2 -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --assert \
   --top-module svr_bin_engine_tb -Mdir "$out/obj" -o engine_tb \
   "$pkg" rtl/svr_fft_stage.sv rtl/svr_twiddle_*.sv rtl/svr_fft32.sv \
   rtl/svr_fft_split.sv rtl/svr_ifft_pre.sv rtl/macros/fakeregfile_32x46.sv \
