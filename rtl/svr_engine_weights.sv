@@ -123,16 +123,23 @@ module svr_engine_weights
     localparam int WRITE_AFTER_APPLY = UPDATE_WRITE - 4 * F - APPLY_READ;
     localparam int LOOP = UPDATE_WRITE + T * (BINS - 1) - (APPLY_CYCLE - READ_LATENCY);  // from the block's first read
 
-    logic                apply_fire;
-    logic [4:0]          apply_slot;
-    logic                apply_valid;
+    logic                apply_early_fire;
+    logic [4:0]          apply_early_slot;
+    logic                apply_early_valid;
+    logic                update_early_fire;
+    logic [4:0]          update_early_slot;
+    logic                update_early_valid;
     /* verilator lint_off UNUSEDSIGNAL */
     logic                apply_parity;
     logic                update_parity;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic                apply_fire;
+    logic [4:0]          apply_bin;
     logic                update_fire;
-    logic [4:0]          update_slot;
     logic                update_valid;
+    logic [4:0]          update_bin_now;
+    logic                scheduled_read;
+    logic [4:0]          scheduled_addr;
     logic                rd_en;
     logic [4:0]          rd_addr;
     logic                wr_en;
@@ -146,49 +153,57 @@ module svr_engine_weights
     logic [4:0]          apply_bin_seen [WRITE_AFTER_APPLY];
 
     svr_engine_event #(
-      .BASE(APPLY_READ),
+      .BASE(APPLY_READ - 1),
       .STEP(T),
       .COUNT(BINS)
     ) u_apply_read (
       .cycle(cycle),
       .job_valid(job_valid),
       .frame_par(frame_par),
-      .fire(apply_fire),
-      .index(apply_slot),
-      .valid(apply_valid),
+      .fire(apply_early_fire),
+      .index(apply_early_slot),
+      .valid(apply_early_valid),
       .parity(apply_parity)
     );
 
     svr_engine_event #(
-      .BASE(UPDATE_READ),
+      .BASE(UPDATE_READ - 1),
       .STEP(T),
       .COUNT(BINS)
     ) u_update_read (
       .cycle(cycle),
       .job_valid(job_valid),
       .frame_par(frame_par),
-      .fire(update_fire),
-      .index(update_slot),
-      .valid(update_valid),
+      .fire(update_early_fire),
+      .index(update_early_slot),
+      .valid(update_early_valid),
       .parity(update_parity)
     );
 
     // READ PORT
-    assign access_here = wacc_req && wacc_input == 2'(i);
-
-    always_comb begin
-      rd_en = 1'b0;
-      rd_addr = wacc_bin;
-      if (apply_fire && apply_valid) begin
-        rd_en = 1'b1;
-        rd_addr = slot_bin(apply_slot);
-      end else if (update_fire && update_valid) begin
-        rd_en = 1'b1;
-        rd_addr = slot_bin(update_slot);
-      end else if (access_here) begin
-        rd_en = 1'b1;
+    // Scheduled reads are decoded a cycle early into registers, so that the frame counter does
+    // not reach the wrapper's address register through the event decode and slot_bin.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        apply_fire <= 1'b0;
+        update_fire <= 1'b0;
+        scheduled_read <= 1'b0;
+      end else begin
+        apply_fire <= apply_early_fire;
+        update_fire <= update_early_fire;
+        scheduled_read <= (apply_early_fire && apply_early_valid)
+                          || (update_early_fire && update_early_valid);
       end
+      apply_bin <= slot_bin(apply_early_slot);
+      update_valid <= update_early_valid;
+      update_bin_now <= slot_bin(update_early_slot);
+      scheduled_addr <= (apply_early_fire && apply_early_valid) ? slot_bin(apply_early_slot)
+                                                                : slot_bin(update_early_slot);
     end
+
+    assign access_here = wacc_req && wacc_input == 2'(i);
+    assign rd_en = scheduled_read || access_here;
+    assign rd_addr = scheduled_read ? scheduled_addr : wacc_bin;
 
     // UPDATE ADD
     always_ff @(posedge clk) begin
@@ -197,7 +212,7 @@ module svr_engine_weights
       end else begin
         update_pending <= {update_pending[READ_LATENCY-2:0], update_fire && update_valid};
       end
-      update_bin[0] <= slot_bin(update_slot);
+      update_bin[0] <= update_bin_now;
       for (int stage = 1; stage < READ_LATENCY; stage++) begin
         update_bin[stage] <= update_bin[stage-1];
       end
@@ -239,7 +254,7 @@ module svr_engine_weights
     // the two reads of a slot must never share a cycle.
     always_ff @(posedge clk) begin
       apply_seen[0] <= apply_fire;
-      apply_bin_seen[0] <= slot_bin(apply_slot);
+      apply_bin_seen[0] <= apply_bin;
       for (int stage = 1; stage < WRITE_AFTER_APPLY; stage++) begin
         apply_seen[stage] <= apply_seen[stage-1];
         apply_bin_seen[stage] <= apply_bin_seen[stage-1];
