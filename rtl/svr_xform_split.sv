@@ -88,7 +88,7 @@ module svr_xform_split
   // bin's points arrive in that cycle, so the first operation takes them from the store output.
   logic [2:0][POINT_W-1:0] z_read;
   logic [2:0][POINT_W-1:0] z_first;
-  logic [2:0][POINT_W-1:0] z_second;
+  logic [2:1][POINT_W-1:0] z_second;              // component 0 is taken from the store output
   logic [POINT_W-1:0]      operand_first;
   logic [POINT_W-1:0]      operand_second;
 
@@ -101,7 +101,7 @@ module svr_xform_split
       z_first <= z_read;
     end
     if (read_second[2]) begin
-      z_second <= z_read;
+      z_second <= z_read[2:1];
     end
   end
 
@@ -141,7 +141,7 @@ module svr_xform_split
 
   always_comb begin
     operand_first = z_first[0];
-    operand_second = (op_phase == 2'd0) ? z_read[0] : z_second[0];
+    operand_second = z_read[0];
     if (op_phase == 2'd1) begin
       operand_first = z_first[1];
       operand_second = z_second[1];
