@@ -112,9 +112,12 @@ module svr_transform
   logic                  frame_start_q;
   logic                  run_q;
 
+  // frame_run is registered without a reset, so that no reset gate sits on its short port path.
+  // Its only reader, the framing, is held in reset meanwhile and flushes nothing after it.
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
     sample_data <= in_data;
+    run_q <= frame_run;
   end
 
   always_ff @(posedge clk) begin
@@ -122,12 +125,10 @@ module svr_transform
       sample_valid <= 1'b0;
       sample_start <= 1'b0;
       frame_start_q <= 1'b0;
-      run_q <= 1'b0;
     end else begin
       sample_valid <= in_valid;
       sample_start <= in_start;
       frame_start_q <= frame_start;
-      run_q <= frame_run;
     end
   end
 
@@ -135,30 +136,22 @@ module svr_transform
 
   // LOCAL TIME BASE
   // frame_start_q is high in local cycle 1. f0_valid[d] tells whether F0 of frame (frame - d)
-  // carried a block; it shifts at the end of local cycle 1, when frame_block is known.
+  // carried a block; it shifts at the end of local cycle 1, when block_start is known.
   logic [CYCLE_W-1:0] cycle;
+  logic [CYCLE_W-1:0] cycle_next;
   logic [2:0]         frame;
   logic [6:0]         f0_valid;
+  logic               block_start;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_q) begin
-      cycle <= '0;
-      frame <= '0;
-      f0_valid <= '0;
+      cycle_next = '0;
+    end else if (frame_start_q) begin
+      cycle_next = CYCLE_W'(2);
+    end else if (cycle == CYCLE_W'(FRAME_CYCLES - 1)) begin
+      cycle_next = '0;
     end else begin
-      if (frame_start_q) begin
-        cycle <= CYCLE_W'(2);
-      end else if (cycle == CYCLE_W'(FRAME_CYCLES - 1)) begin
-        cycle <= '0;
-      end else begin
-        cycle <= cycle + 1'b1;
-      end
-      if (cycle == CYCLE_W'(FRAME_CYCLES - 1)) begin
-        frame <= frame + 1'b1;
-      end
-      if (cycle == CYCLE_W'(1)) begin
-        f0_valid <= {f0_valid[5:0], frame_block};
-      end
+      cycle_next = cycle + 1'b1;
     end
   end
 
@@ -180,32 +173,63 @@ module svr_transform
     return history[age - 1];
   endfunction
 
-  logic       store_a_start;
+  // CYCLE DECODES
+  // Every compare against the cycle count is made on its next value and registered, so each
+  // decode leaves a flop in exactly the cycle it names and no compare sits in front of the
+  // sequencers or the array ports.
+  logic first_cycle;
+  logic entry_cycle;
+  logic release_cycle;
+  logic last_cycle;
+  logic store_a_start;
+  logic store_b_start;
+  logic split_start;
+  logic cur_start;
+  logic del_start;
+
+  always_ff @(posedge clk) begin
+    cycle <= cycle_next;
+    first_cycle <= cycle_next == '0;
+    entry_cycle <= cycle_next == CYCLE_W'(1);
+    release_cycle <= cycle_next == CYCLE_W'(2);
+    last_cycle <= cycle_next == CYCLE_W'(FRAME_CYCLES - 1);
+    store_a_start <= time_hit(cycle_next, STORE_A_TIME);
+    store_b_start <= time_hit(cycle_next, STORE_B_TIME);
+    split_start <= time_hit(cycle_next, SPLIT_TIME);
+    cur_start <= time_hit(cycle_next, CUR_READ_TIME);
+    del_start <= time_hit(cycle_next, DEL_READ_TIME);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      frame <= '0;
+      f0_valid <= '0;
+    end else begin
+      if (last_cycle) begin
+        frame <= frame + 1'b1;
+      end
+      if (entry_cycle) begin
+        f0_valid <= {f0_valid[5:0], block_start};
+      end
+    end
+  end
+
   logic       store_a_parity;
   logic       store_a_valid;
-  logic       store_b_start;
   logic       store_b_parity;
   logic       store_b_valid;
-  logic       split_start;
   logic [2:0] split_block;
   logic       split_valid;
-  logic       cur_start;
   logic [2:0] cur_block;
-  logic       del_start;
   logic [2:0] del_block;
 
-  assign store_a_start = time_hit(cycle, STORE_A_TIME);
   assign store_a_parity = frame[0] ^ 1'(STORE_A_TIME / FRAME_CYCLES);
   assign store_a_valid = time_valid(f0_valid, STORE_A_TIME);
-  assign store_b_start = time_hit(cycle, STORE_B_TIME);
   assign store_b_parity = frame[0] ^ 1'(STORE_B_TIME / FRAME_CYCLES);
   assign store_b_valid = time_valid(f0_valid, STORE_B_TIME);
-  assign split_start = time_hit(cycle, SPLIT_TIME);
   assign split_block = time_block(frame, SPLIT_TIME);
   assign split_valid = time_valid(f0_valid, SPLIT_TIME);
-  assign cur_start = time_hit(cycle, CUR_READ_TIME);
   assign cur_block = time_block(frame, CUR_READ_TIME);
-  assign del_start = time_hit(cycle, DEL_READ_TIME);
   assign del_block = time_block(frame, DEL_READ_TIME);
 
   // FRAMING AND BLOCK BUFFER
@@ -225,13 +249,14 @@ module svr_transform
     .sample_data(sample_data),
     .run(run_q),
     .frame_run(frame_run),
-    .first_cycle(cycle == '0),
-    .release_cycle(cycle == CYCLE_W'(2)),
-    .last_cycle(cycle == CYCLE_W'(FRAME_CYCLES - 1)),
+    .first_cycle(first_cycle),
+    .release_cycle(release_cycle),
+    .last_cycle(last_cycle),
     .buffer_wr_en(buffer_wr_en),
     .buffer_wr_addr(buffer_wr_addr),
     .buffer_wr_data(buffer_wr_data),
     .frame_block(frame_block),
+    .block_start(block_start),
     .read_slot(read_slot),
     .drop_early(stat_drop_early),
     .drop_full(stat_drop_full),
@@ -262,7 +287,7 @@ module svr_transform
   svr_xform_feed u_feed (
     .clk(clk),
     .rst_n(rst_q),
-    .start(frame_block),
+    .start(block_start),
     .read_slot(read_slot),
     .buffer_rd_en(buffer_rd_en),
     .buffer_rd_addr(buffer_rd_addr),
@@ -415,7 +440,7 @@ module svr_transform
     .spec_data(spec_data)
   );
 
-  // ARRAY CHECKS
+  // SCHEDULE CHECKS
   // The checks start after the first reset, because the sequencers hold random values before it.
   // A 16-bit key that only reset writes keeps a random start from arming them.
   localparam logic [15:0] CHECK_KEY = 16'hc3a5;
@@ -429,9 +454,12 @@ module svr_transform
   end
 
   // A word read in the cycle of its write would return the old contents, so no schedule may
-  // read a word at the wrapper port in the cycle that writes it.
+  // read a word at the wrapper port in the cycle that writes it. The internal copy of
+  // frame_block must match the port flop in every cycle.
   always_ff @(posedge clk) begin
     if (rst_q && check_key == CHECK_KEY) begin
+      assert (block_start == frame_block)
+        else $error("svr_transform: block_start differs from frame_block");
       assert (!(buffer_rd_en && buffer_wr_en && buffer_rd_addr == buffer_wr_addr))
         else $error("svr_transform: block buffer word %0d read and written in one cycle",
                     buffer_rd_addr);

@@ -15,7 +15,8 @@ module svr_xform_frame
   output logic                  buffer_wr_en,
   output logic [6:0]            buffer_wr_addr,
   output logic [63:0]           buffer_wr_data,
-  output logic                  frame_block,
+  output logic                  frame_block,     // port copy, no other load
+  output logic                  block_start,     // the same pulse for the partition
   output logic [1:0]            read_slot,
   output logic                  drop_early,
   output logic                  drop_full,
@@ -37,6 +38,7 @@ module svr_xform_frame
   logic [3:0]            busy;
   logic [3:0]            ready;
   logic                  armed;
+  logic                  armed_q;
   logic [1:0]            candidate_slot;
   logic                  reading;
   logic                  releasing;
@@ -44,6 +46,10 @@ module svr_xform_frame
   logic                  new_block;
   logic                  new_sample;
 
+  // The frame_block flop drives only its port, so that it can sit beside the frame_run and
+  // frame_block pins. The partition takes the same pulse from armed_q and the registered
+  // frame_run, which both hold their cycle 0 values in cycle 1.
+  assign block_start = armed_q & run;
   assign restart = run & ~run_last;
   assign new_block = sample_valid & sample_start;
   assign new_sample = sample_valid & ~sample_start & filling & ~restart;
@@ -71,6 +77,7 @@ module svr_xform_frame
       busy <= '0;
       ready <= '0;
       armed <= 1'b0;
+      armed_q <= 1'b0;
       candidate_slot <= '0;
       reading <= 1'b0;
       read_slot <= '0;
@@ -92,6 +99,7 @@ module svr_xform_frame
       // in the last cycle only if the ending frame ran too, because a block waiting through a stop
       // is flushed at the restart.
       armed <= last_cycle & run & ready[oldest_slot];
+      armed_q <= armed;
       if (last_cycle) begin
         candidate_slot <= oldest_slot;
       end
@@ -105,7 +113,7 @@ module svr_xform_frame
       if (release_cycle && releasing) begin
         busy[release_slot] <= 1'b0;
       end
-      if (frame_block) begin
+      if (block_start) begin
         reading <= 1'b1;
         ready[read_slot] <= 1'b0;
         oldest_slot <= read_slot + 1'b1;
