@@ -146,11 +146,14 @@ module svr_xform_bcast
   end
 
   // OUTPUT
-  // Cycles that carry no spectrum drive zero.
-  logic [2:0] cur_pending;
-  logic [2:0] cur_from;
-  logic [2:0] del_pending;
-  logic [2:0] del_from;
+  // Cycles that carry no spectrum drive zero. The source array is chosen a cycle ahead of the
+  // data, so the output register sees one two-way select.
+  logic [1:0] cur_pending;
+  logic [1:0] cur_from;
+  logic [1:0] del_pending;
+  logic [1:0] del_from;
+  logic       out_read;
+  logic       out_array;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,19 +161,17 @@ module svr_xform_bcast
       del_pending <= '0;
       cur_from <= '0;
       del_from <= '0;
+      out_read <= 1'b0;
+      out_array <= 1'b0;
       spec_data <= '0;
     end else begin
-      cur_pending <= {cur_pending[1:0], cur_read};
-      cur_from <= {cur_from[1:0], cur_array};
-      del_pending <= {del_pending[1:0], del_read};
-      del_from <= {del_from[1:0], del_array};
-      if (cur_pending[2]) begin
-        spec_data <= rd_data[cur_from[2]][SPEC_BUS_W-1:0];
-      end else if (del_pending[2]) begin
-        spec_data <= rd_data[del_from[2]][SPEC_BUS_W-1:0];
-      end else begin
-        spec_data <= '0;
-      end
+      cur_pending <= {cur_pending[0], cur_read};
+      cur_from <= {cur_from[0], cur_array};
+      del_pending <= {del_pending[0], del_read};
+      del_from <= {del_from[0], del_array};
+      out_read <= cur_pending[1] | del_pending[1];
+      out_array <= cur_pending[1] ? cur_from[1] : del_from[1];
+      spec_data <= out_read ? rd_data[out_array][SPEC_BUS_W-1:0] : '0;
     end
   end
 
