@@ -32,8 +32,9 @@ Decision
 We set ``M = 2``. Both values are far above the estimate, and ``M = 2`` is the
 nearer one: it removes one complex multiplier from each engine, about 4,400
 cells, which puts the engine at about 65,400 cells. ``M`` changes the
-transform's broadcast schedule but not its arithmetic. ``M = 4`` is not a choice, because the RTL does not support
-it and a frame cannot be shorter than the 64 cycles a block takes to arrive.
+transform's broadcast schedule but not its arithmetic. ``M = 4`` is not a
+choice, because the RTL does not support it and a frame cannot be shorter than
+the 64 cycles a block takes to arrive.
 
 The multiplier work per block is the same at both values: 96 cycles times 2
 multipliers, or 64 times 3, is 192 multiplier-cycles, which is the
@@ -51,24 +52,52 @@ Consequences
   take the four places and the next ``in_start`` is dropped and counted in
   ``DROP_FULL``, which the ``framing`` run checks (two drops). At ``M = 3``
   the same input fills no more than the buffer holds.
-- The partition outlines were derived from the ``M = 3`` counts and must be
-  redone from the ``M = 2`` synthesis.
+- The partition outlines were first derived from the ``M = 3`` counts and
+  have been derived again at ``M = 2`` (see the plan, section Floorplan).
+  The first placement at ``M = 2`` (commit ``76d7c57``) had 61,842 cells in
+  the engine and 68,419 in the transform after detailed placement (run record
+  *First placement of the partitions*).
 
-Synthesis at M = 2
-------------------
+Both values on one commit
+-------------------------
 
-Not run yet. The counts will be added here once the partition flow has
-synthesized the ``M = 2`` RTL.
+The first synthesis and the placement at ``M = 2`` come from different RTL,
+since the engine and the transform were changed in between (the transform
+lost a split unit and its twiddle multiplier, for example). To see the share
+of ``M`` alone, we synthesized both partitions at both values from commit
+``b5238d4``, with the flow's settings, in two scratch worktrees that differ
+only in the ``M`` line::
+
+    make svr_bin_engine-synth PARTITION_BUILD=build/verif2/syn_m2 NUM_CORES=1
+    make svr_transform-synth PARTITION_BUILD=build/verif2/syn_m2 NUM_CORES=1
+
+Cells and flops are from ``synth_stat.txt`` and include the arrays, and the
+area is the standard-cell area of the same report without them:
+
+==============  ===  ======  =====  ==========
+Partition       M    Cells   Flops  Area (um2)
+==============  ===  ======  =====  ==========
+svr_bin_engine  3    65,018  5,493  7,973
+svr_bin_engine  2    61,083  5,355  7,496
+svr_transform   3    65,863  5,919  8,179
+svr_transform   2    66,001  5,922  8,193
+==============  ===  ======  =====  ==========
+
+``M = 2`` saves 3,935 cells (6%) in each engine, which is one
+``svr_engine_cmul`` of 4,268 cells less a little schedule logic. The transform
+is the same size at both values. At ``M = 2`` the engine is still about 2.7
+times the estimate, and most of it is in the five twiddle multipliers of its
+transform pipeline (5,800 to 6,400 cells each).
 
 Testbench at both values
 ------------------------
 
 The testbench was run at the chosen value and once at ``M = 3``, the value
 not chosen, to show that the schedule holds at both. Both runs are of commit
-``cacac36``. For ``M = 3`` we made a scratch worktree of that commit, changed
+``b5238d4``. For ``M = 3`` we made a scratch worktree of that commit, changed
 only the ``M`` line of the package and regenerated the cases there::
 
-    git worktree add --detach build/verif2/wt_m3 cacac36
+    git worktree add --detach build/verif2/wt_m3 b5238d4
     # in the worktree: M = 3 in rtl/svr_pkg.sv
     python3 model/make_cases.py
     python3 -m pytest -q tests/model
@@ -81,7 +110,7 @@ Run                Outputs M = 2   Outputs M = 3   APB ops
 =================  ==============  ==============  ========
 workload           1280            1280            802
 gaps               704             704             773
-framing            544             608             782
+framing            544             608             784
 saturation         256             256             869
 stop_restart       608             608             824
 weight_access      256             256             837
@@ -89,7 +118,7 @@ reset_clk          385             385             787
 reset_apb          768             928             788
 reset_both         353             353             786
 reset_in_transfer  96              96              829
-monitor            3008            3104            805
+monitor            3008            3104            808
 =================  ==============  ==============  ========
 
 The bench reported ``BENCH PASS`` in all 22 runs, with the figures below:
@@ -104,4 +133,5 @@ M       bench_block_cycles  bench_multipliers   multiplier-cycles a block
 ``framing`` has fewer outputs at ``M = 2`` because two of its blocks are
 dropped with the buffer full. ``reset_apb`` and ``monitor`` size their
 traffic in frames, so the longer frame carries fewer blocks. Coverage and
-mutants were run at ``M = 2`` only.
+mutants were run at ``M = 2`` only, and no partition was placed at ``M = 3``
+after the first synthesis.
