@@ -53,7 +53,8 @@ Consequences
   ``DROP_FULL``, which the ``framing`` run checks (two drops). At ``M = 3``
   the same input fills no more than the buffer holds.
 - The partition outlines were first derived from the ``M = 3`` counts and
-  have been derived again at ``M = 2`` (see the plan, section Floorplan).
+  have been derived again at ``M = 2`` (*Chinquapin-SVR slice plan*, section
+  Floorplan).
   The first placement at ``M = 2`` (commit ``76d7c57``) had 61,842 cells in
   the engine and 68,419 in the transform after detailed placement (run record
   *First placement of the partitions*).
