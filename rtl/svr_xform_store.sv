@@ -103,22 +103,24 @@ module svr_xform_store
     end
   end
 
-  // The write sequence is timed from the pipeline latency, so a block's results must leave the
-  // pipelines exactly in the cycles that it writes. A sequence that starts while the previous
-  // block still writes would take the write port from it.
+  // A sequence that starts while the previous block still writes would take the write port
+  // from it. The write sequence is timed from the pipeline latency, so a block's results must
+  // leave the pipelines exactly in the cycles that it writes.
   always_ff @(posedge clk) begin
     if (rst_n && check_key == CHECK_KEY) begin
-      if (store_a_wr_en) begin
-        assert (fft_a_valid && fft_b_valid && (fft_a_first == (a_index == 5'd0))
-                && (fft_b_first == (a_index == 5'd0)));
-      end
-      if (store_b_wr_en) begin
-        assert (fft_a_valid && (fft_a_first == (b_index == 5'd0)));
-      end
       assert (!(a_start && a_valid && a_active && a_block_valid))
         else $error("svr_xform_store: store A written by two blocks in one cycle");
       assert (!(b_start && b_valid && b_active && b_block_valid))
         else $error("svr_xform_store: store B written by two blocks in one cycle");
+      if (store_a_wr_en) begin
+        assert (fft_a_valid && fft_b_valid && (fft_a_first == (a_index == 5'd0))
+                && (fft_b_first == (a_index == 5'd0)))
+          else $error("svr_xform_store: store A write without its pipeline result");
+      end
+      if (store_b_wr_en) begin
+        assert (fft_a_valid && (fft_a_first == (b_index == 5'd0)))
+          else $error("svr_xform_store: store B write without its pipeline result");
+      end
     end
   end
 
