@@ -86,3 +86,38 @@ Partition          WNS (ps)  TNS (ps)   Cells   Moves
 The transform closes by sizing. The engine's remaining misses are the paths
 from ``rst_n``. The same repair runs in the flow after the clock tree, in the
 tree hook.
+
+Engine with its reset registered
+--------------------------------
+
+The engine was placed again on the RTL at commit 1b8ab37, which registers
+``rst_n`` at its port. The outline and flow were unchanged.
+
+==========  ===================  ===================
+Stage       76d7c57 WNS / TNS    1b8ab37 WNS / TNS
+==========  ===================  ===================
+global      -121.8 / -10,208 ps  -84.2 / -1,876 ps
+detail      -119.4 / -9,643 ps   -52.5 / -1,505 ps
+==========  ===================  ===================
+
+The floorplan check passed (utilization 49.7% at floorplan). The worst paths
+now end at ``level_q`` and ``mu_q`` (-52.5 ps), which load ``cfg_level``
+and ``cfg_mu`` with ``frame_start`` straight from the port as the enable, so
+the input budget of 150 ps also holds the enable logic. The worst
+register-to-register path is the twiddle product in
+``u_xform/u_split/u_mult`` (-35.9 ps). The outputs ``wacc_rdata``,
+``err_valid`` and ``soft_valid`` miss their budget by 19 to 22 ps. SLVT is
+24.4% of the cells.
+
+Clock tree trial on the transform
+---------------------------------
+
+The tree hooks were run once on the transform's placed database (RTL at
+76d7c57): the array clock pins came off before the tree (5,754 sinks, 317
+buffers, five levels), went back onto the net of the register that drives each
+array's read address, and the SDC was read again with the tree built before
+repair. After setup repair the worst slack was -16.6 ps on
+``u_frame/frame_block``, the one registered output with input logic in front
+of it. Hold repair added 2,722 buffers (1.9% of the area) and left -22.0 ps,
+worst on SI pins, where neighbouring scan flops sit on different clock leaves.
+These figures use estimated parasitics and were not checked by sign-off.

@@ -6,3 +6,6 @@ svr_transform,detail_place,-55.6,-1355.8,-17.3,,,8798,68419,"same run"
 svr_bin_engine,place_repair,-70.4,-4610.8,-7.4,,,7979,62103,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); remaining misses start at rst_n"
 svr_transform,place_repair,0.1,0.0,-7.6,,,8837,68795,"RTL at 76d7c57; ORFS repair_timing after detailed placement with ideal clocks (side branch, not used by the tree); 195 cells resized"
 svr_slice,detail_place,48.1,0.0,1.8,0.098,,1178,8852,"RTL at a2161b3; partitions from stand-in views written from their 3_place.odb at 76d7c57, so figures are estimates; SS setup and FF hold with ideal clocks; worst path is a monitor sum (u_monitor.sum[1]); overflow is the placer's density overflow"
+svr_bin_engine,global_place,-84.2,-1875.6,-16.9,0.099,,8036,62697,"RTL at 1b8ab37 (engine reset registered at its port); worst paths are level_q and mu_q, loaded straight from the frame_start port"
+svr_bin_engine,detail_place,-52.5,-1504.5,-17.1,,,8039,62733,"same run; worst register-to-register -35.9 ps (u_xform/u_split/u_mult); SLVT 24.4%"
+svr_transform,cts,-16.6,-167.5,-22.0,,,9199,71936,"RTL at 76d7c57; tree with array clocks on the register tree, SDC read again, repair; setup before and hold after hold repair (2722 buffers, SI pins worst); estimated parasitics"
