@@ -76,11 +76,17 @@ module svr_bin_engine
     wacc_wdata_q <= wacc_wdata;
   end
 
-  // The configuration changes only with frame_start, so it is sampled in frame cycle 0.
+  // The configuration changes only with frame_start, so its port copy is taken in frame
+  // cycle 1, and every user picks it up from cycle 2 on.
+  logic [LEVEL_W-1:0] level_port_q;
+  logic [MU_W-1:0]    mu_port_q;
+
   always_ff @(posedge clk) begin
-    if (frame_start) begin
-      level_q <= cfg_level;
-      mu_q <= cfg_mu;
+    level_port_q <= cfg_level;
+    mu_port_q <= cfg_mu;
+    if (start_q) begin
+      level_q <= level_port_q;
+      mu_q <= mu_port_q;
     end
   end
 
@@ -205,7 +211,7 @@ module svr_bin_engine
   always_ff @(posedge clk) begin
     if (reset_n && check_key == CHECK_KEY) begin
       assert (SPEC_DEL_CYCLE == first_update_cycle() - 2);
-      assert (MU_BASE % F >= 1);
+      assert (MU_BASE % F >= 2);
       for (int i = 0; i < INPUTS; i++) begin
         assert (4 * F + update_cycle(i) + T * (BINS - 1) + 3 <= MU_BASE + F);
       end
