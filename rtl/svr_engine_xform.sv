@@ -143,8 +143,8 @@ module svr_engine_xform
 
   // EVENTS
   /* verilator lint_off UNUSEDSIGNAL */
-  logic       call_fire, call_valid, call_parity;
-  logic [4:0] call_slot;
+  logic       call_early_fire, call_early_valid, call_early_parity;
+  logic [4:0] call_early_slot;
   logic       zpair_read_fire, zpair_read_valid, zpair_read_parity;
   logic [4:0] zpair_read_word;
   logic       zpair_early_fire, zpair_early_valid, zpair_early_parity;
@@ -169,9 +169,10 @@ module svr_engine_xform
   logic [4:0] espec_out_slot;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  svr_engine_event #(.BASE(CALL_BASE), .STEP(T), .COUNT(BINS)) u_call (
+  svr_engine_event #(.BASE(CALL_BASE - 1), .STEP(T), .COUNT(BINS)) u_call (
     .cycle(cycle), .job_valid(job_valid), .frame_par(frame_par),
-    .fire(call_fire), .index(call_slot), .valid(call_valid), .parity(call_parity)
+    .fire(call_early_fire), .index(call_early_slot), .valid(call_early_valid),
+    .parity(call_early_parity)
   );
 
   svr_engine_event #(.BASE(INV_START - READ_LATENCY), .STEP(2), .COUNT(16)) u_zpair_read (
@@ -233,7 +234,24 @@ module svr_engine_xform
 
   // Y PAIRS
   // The call for an even slot runs when the Y of its partner arrives, and the call for the odd
-  // slot one slot later, so each pair is held in two registers.
+  // slot one slot later, so each pair is held in two registers. The call is decoded a cycle early,
+  // so that the operand mux into svr_ifft_pre starts at registers.
+  logic       call_fire;
+  logic [4:0] call_slot;
+  logic [4:0] call_bin;
+  logic       call_parity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      call_fire <= 1'b0;
+    end else begin
+      call_fire <= call_early_fire;
+    end
+    call_slot <= call_early_slot;
+    call_bin <= slot_bin(call_early_slot);
+    call_parity <= call_early_parity;
+  end
+
   logic signed [FFT_W-1:0] even_re, even_im;
   logic signed [FFT_W-1:0] odd_re, odd_im;
   logic signed [FFT_W-1:0] yk_re, yk_im;
@@ -271,7 +289,7 @@ module svr_engine_xform
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(call_fire),
-    .k(slot_bin(call_slot)),
+    .k(call_bin),
     .yk_re(yk_re),
     .yk_im(yk_im),
     .ym_re(ym_re),
@@ -296,7 +314,7 @@ module svr_engine_xform
         pre_expected[stage] <= pre_expected[stage-1];
       end
     end
-    pre_bin[0] <= slot_bin(call_slot);
+    pre_bin[0] <= call_bin;
     pre_parity[0] <= call_parity;
     for (int stage = 1; stage < PRE_LATENCY; stage++) begin
       pre_bin[stage] <= pre_bin[stage-1];
