@@ -183,6 +183,8 @@ module svr_fft_stage #(
       logic [5:0]                             rom_index;
       logic signed [svr_pkg::TWIDDLE_W-1:0]   rom_cos;
       logic signed [svr_pkg::TWIDDLE_W-1:0]   rom_sin;
+      logic signed [svr_pkg::TWIDDLE_W-1:0]   unity_cos;
+      logic signed [svr_pkg::TWIDDLE_W-1:0]   unity_sin;
       logic signed [svr_pkg::TWIDDLE_W-1:0]   twiddle_cos;
       logic signed [svr_pkg::TWIDDLE_W-1:0]   twiddle_sin;
       logic [1:0]                             valid_delay;
@@ -190,8 +192,9 @@ module svr_fft_stage #(
       logic [1:0]                             inverse_delay;
       logic [4:0]                             scale_delay [2];
 
-      // sums take index 0, which is an exact multiply by 1024
-      assign rom_index = butterfly ? 6'd0 : 6'({flush_count, 1'b0} << STAGE);
+      // Sums take index 0, which is an exact multiply by 1024. It has its own constant lookup, so
+      // that butterfly, which comes late from the previous stage, only drives the last mux.
+      assign rom_index = 6'({flush_count, 1'b0} << STAGE);
 
       svr_twiddle_rom u_rom (
         .index    (rom_index),
@@ -199,9 +202,20 @@ module svr_fft_stage #(
         .sin_value(rom_sin)
       );
 
+      svr_twiddle_rom u_unity (
+        .index    (6'd0),
+        .cos_value(unity_cos),
+        .sin_value(unity_sin)
+      );
+
       always_ff @(posedge clk) begin
-        twiddle_cos <= rom_cos;
-        twiddle_sin <= (flush_inverse && !butterfly) ? -rom_sin : rom_sin;
+        if (butterfly) begin
+          twiddle_cos <= unity_cos;
+          twiddle_sin <= unity_sin;
+        end else begin
+          twiddle_cos <= rom_cos;
+          twiddle_sin <= flush_inverse ? -rom_sin : rom_sin;
+        end
       end
 
       // Stage 2 twiddles are multiples of 45 degrees, which take constant multipliers.
