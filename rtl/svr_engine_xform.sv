@@ -67,7 +67,7 @@ module svr_engine_xform
   // the F4 frame has sampled the slicer level.
   function automatic int error_lag();
     int lag;
-    lag = max2(FFT_LATENCY + 7, 2 * F + 1 - 14 - INV_START);
+    lag = max2(FFT_LATENCY + 7, 2 * F + 2 - 14 - INV_START);
     while ((lag % F) < 32 || (lag % F) > F - 32) begin
       lag++;
     end
@@ -122,8 +122,8 @@ module svr_engine_xform
       ok &= SOFT_PICK + 2 * entry > store_write;
       ok &= SOFT_PICK + 2 * entry + 1 <= store_write + F;
     end
-    ok &= ERROR_PICK >= 2 * F + 1 && ERROR_PICK < 3 * F;
-    ok &= SOFT_PICK >= 2 * F + 1 && SOFT_PICK < 3 * F && SOFT_CYCLE + 32 <= F;
+    ok &= ERROR_PICK >= 2 * F + 2 && ERROR_PICK < 3 * F;
+    ok &= SOFT_PICK >= 2 * F + 2 && SOFT_PICK < 3 * F && SOFT_CYCLE + 32 <= F;
     ok &= CALL_BASE + 2 * F + PRE_LATENCY > INV_START + 30;
     for (int word = 0; word < 16; word++) begin
       last_read = 0;
