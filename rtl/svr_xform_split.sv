@@ -84,11 +84,13 @@ module svr_xform_split
   end
 
   // OPERANDS
-  // The first bin's points arrive just before the pair's first operation and are held. The second
-  // bin's points arrive in that cycle, so the first operation takes them from the store output.
+  // The first bin's points arrive just before the pair's first operation, the second bin's points
+  // in that cycle, so the first operation takes them from the store output. Component 2 of both
+  // bins is taken from z_late, the store output a cycle late, as the holding registers shift.
   logic [2:0][POINT_W-1:0] z_read;
-  logic [2:0][POINT_W-1:0] z_first;
-  logic [2:1][POINT_W-1:0] z_second;              // component 0 is taken from the store output
+  logic [POINT_W-1:0]      z_late;
+  logic [1:0][POINT_W-1:0] z_first;
+  logic [POINT_W-1:0]      z_second;             // component 1, then 2, of the second bin
   logic [POINT_W-1:0]      operand_first;
   logic [POINT_W-1:0]      operand_second;
 
@@ -97,11 +99,16 @@ module svr_xform_split
   assign z_read[2] = store_b_rd_data[POINT_W-1:0];
 
   always_ff @(posedge clk) begin
+    z_late <= z_read[2];
     if (read_first[2]) begin
-      z_first <= z_read;
+      z_first <= z_read[1:0];
+    end else begin
+      z_first <= {z_late, z_first[1]};
     end
     if (read_second[2]) begin
-      z_second <= z_read[2:1];
+      z_second <= z_read[1];
+    end else begin
+      z_second <= z_late;
     end
   end
 
@@ -139,17 +146,8 @@ module svr_xform_split
   assign op_pair = op_pair_delay[OP_DELAY-1];
   assign op_phase = op_phase_delay[OP_DELAY-1];
 
-  always_comb begin
-    operand_first = z_first[0];
-    operand_second = z_read[0];
-    if (op_phase == 2'd1) begin
-      operand_first = z_first[1];
-      operand_second = z_second[1];
-    end else if (op_phase == 2'd2) begin
-      operand_first = z_first[2];
-      operand_second = z_second[2];
-    end
-  end
+  assign operand_first = z_first[0];
+  assign operand_second = (op_phase == 2'd0) ? z_read[0] : z_second;
 
   // SPLITS
   // Split 0 gives X[k] of the first bin and split 1 X[32 - k]. Pair 0 runs k = 0 and k = 32,
@@ -235,28 +233,23 @@ module svr_xform_split
 
   // SPECTRUM WORDS
   // Bin 0 packs X[0].re with X[32].re as its imaginary part. The first bin's word is written with
-  // its S3 result, the second bin's word one cycle later.
-  logic [WORD_W-1:0]     word_first;
-  logic [WORD_W-1:0]     word_second;
+  // its S3 result, the second bin's word one cycle later. The component words shift in every
+  // cycle, so in phase 2 first_low holds phases 1 and 0 and a cycle later second_word holds all
+  // three.
+  logic [WORD_W-1:0]      word_first;
+  logic [WORD_W-1:0]      word_second;
   logic [1:0][WORD_W-1:0] first_low;
   logic [2:0][WORD_W-1:0] second_word;
-  logic                  second_pending;
-  logic [4:0]            second_bin;
+  logic                   second_pending;
+  logic [4:0]             second_bin;
 
   assign word_first = (out_pair == 5'd0) ? {x_re[1], x_re[0]} : {x_im[0], x_re[0]};
   assign word_second = {x_im[1], x_re[1]};
 
   always_ff @(posedge clk) begin
-    if (out_valid && out_phase == 2'd0) begin
-      first_low[0] <= word_first;
-      second_word[0] <= word_second;
-    end
-    if (out_valid && out_phase == 2'd1) begin
-      first_low[1] <= word_first;
-      second_word[1] <= word_second;
-    end
+    first_low <= {word_first, first_low[1]};
+    second_word <= {word_second, second_word[2:1]};
     if (out_valid && out_phase == 2'd2) begin
-      second_word[2] <= word_second;
       second_bin <= pair_bin(out_pair, 1'b1);
     end
   end
