@@ -14,11 +14,22 @@ partition_orfs = $(MAKE) -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
   NUM_CORES=$(NUM_CORES)
 
+VIEW_CORNERS = slow typical fast
+
+IMAGE_STAGE ?= 3_place
+IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_32x46.lef fakeregfile_64x64.lef fakeregfile_128x64.lef)
+IMAGE_SIZE_svr_bin_engine = -rd image_width=1000 -rd image_height=600
+IMAGE_SIZE_svr_transform = -rd image_width=700 -rd image_height=1000
+
 # The floorplan check reads the detailed placement, or CHECK_STAGE=3_3_place_gp after global placement.
 CHECK_STAGE ?= 3_place
 
 FLOORPLAN_HOOKS = $(addprefix flow/common/, macro_place.tcl pin_place.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_HOOKS = flow/common/global_place_post.tcl flow/common/scan_stitch.tcl
+PLACE_HOOKS = flow/common/global_place_post.tcl flow/common/scan_stitch.tcl flow/common/report_placed.tcl
+RESIZE_HOOKS = flow/common/supply_connect.tcl
+DETAIL_PLACE_HOOKS = flow/common/detail_place_post.tcl flow/common/report_placed.tcl
 
 # ORFS follows the RTL, the SDC and the stock scripts. A stage whose hooks or
 # settings changed is removed here, so that ORFS runs it and every later stage again.
@@ -29,7 +40,7 @@ define drop_if_stale
 endef
 
 define partition_rules
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gplace $(1)-place $(1)-cts $(1)-final $(1)-views $(1)-image $(1)-check $(1)-clean
 
 $(1)-synth:
 	$(call partition_orfs,$(1)) synth
@@ -43,7 +54,32 @@ $(1)-gplace: $(1)-floorplan
 	$(call partition_orfs,$(1)) $(call partition_results,$(1))/3_3_place_gp.odb
 
 $(1)-place: $(1)-gplace
+	$(call drop_if_stale,$(call partition_results,$(1))/3_4_place_resized.odb,$(RESIZE_HOOKS))
+	$(call drop_if_stale,$(call partition_results,$(1))/3_5_place_dp.odb,$(DETAIL_PLACE_HOOKS))
 	$(call partition_orfs,$(1)) place
+
+$(1)-cts: $(1)-place
+	$(call partition_orfs,$(1)) cts
+
+$(1)-final: $(1)-cts
+	$(call partition_orfs,$(1)) finish
+
+# Each corner is written in an openroad session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
+$(1)-views:
+	@for corner in $(VIEW_CORNERS); do \
+	  lef=0; if [ $$$$corner = $(firstword $(VIEW_CORNERS)) ]; then lef=1; fi; \
+	  $(call partition_orfs,$(1)) CORNERS=$$$$corner VIEW_LEF=$$$$lef VIEW_DIR=$(call partition_work,$(1))/views \
+	    RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$$$corner run || exit 1; \
+	done
+	@grep -h "^views:" $(call partition_work,$(1))/logs/asap7/$(1)/base/views_*.log
+	@ls -l $(call partition_work,$(1))/views
+
+$(1)-image:
+	IMAGE_ODB=$(call partition_results,$(1))/$(IMAGE_STAGE).odb IMAGE_DEF=$(call partition_work,$(1))/$(IMAGE_STAGE).def \
+	  openroad -exit -no_init -no_splash flow/common/write_def.tcl
+	klayout -zz -rd def_file=$(call partition_work,$(1))/$(IMAGE_STAGE).def -rd lefs="$(IMAGE_LEFS)" \
+	  -rd png=$(call partition_work,$(1))/$(1)_$(IMAGE_STAGE).png $(IMAGE_SIZE_$(1)) -r scripts/layout_image.py
 
 $(1)-check:
 	CHECK_PLACED=$(call partition_results,$(1))/$(CHECK_STAGE).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

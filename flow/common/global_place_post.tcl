@@ -10,3 +10,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # SCAN CHAINS
 source $::env(SCAN_STITCH_TCL)
+
+# RUN RECORD
+source [file join [file dirname [info script]] report_placed.tcl]
+estimate_parasitics -placement
+report_placed global_place

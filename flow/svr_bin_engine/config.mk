@@ -28,6 +28,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
+# Read only by the partition views, one corner to a session.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ARRAY_VIEWS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
@@ -57,6 +59,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_place_post.tcl
 export SCAN_STITCH_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 4
+export POST_RESIZE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+# Setup is repaired after detailed placement, so that the tree starts from a repaired database.
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/detail_place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(COMMON_FLOW)/cts_pre.tcl
@@ -68,3 +73,5 @@ export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/supply_connect.tcl
