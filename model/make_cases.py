@@ -53,7 +53,7 @@ def identity_weights(rng, cross=0.04, tilt=0.05):
                 if t < 3:
                     main = 1.0 if i == t else 0.0
                 else:
-                    main = 0.5 if i != 2 else 0.0
+                    main = (0.9, 0.1, 0.0)[i]       # S1 with a gain error and some S2, to adapt away
                 gain = main * (1 + tilt * math.cos(2 * math.pi * k / 64))
                 cross_term = 0.0 if main else cross * rng.uniform(-1, 1)
                 re_part = int(round(unit * (gain + cross_term)))
