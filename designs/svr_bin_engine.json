@@ -36,6 +36,7 @@
       "rtl/svr_reset_sync.sv",
       "rtl/svr_top_*.sv",
       "rtl/svr_slice.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
       "tb/svr_slice_tb.sv"
     ],
     "inc": [],
