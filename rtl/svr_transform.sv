@@ -105,32 +105,35 @@ module svr_transform
   localparam int CYCLE_W = $clog2(FRAME_CYCLES);
 
   // PORT REGISTERS
+  // The port registers take no reset, so that no reset gate sits on their short port paths.
+  // Valid, start and frame_start are cleared behind the register instead, by rst_last (rst_q a
+  // cycle late), which gives exactly the values a reset flop would hold. frame_run needs no
+  // clearing, because the framing is held in reset while it is undefined and a restart right
+  // after reset flushes nothing.
   logic                  rst_q;
+  logic                  rst_last;
+  logic                  valid_raw;
+  logic                  start_raw;
+  logic                  frame_start_raw;
   logic                  sample_valid;
   logic                  sample_start;
   logic [3*SAMPLE_W-1:0] sample_data;
   logic                  frame_start_q;
   logic                  run_q;
 
-  // frame_run is registered without a reset, so that no reset gate sits on its short port path.
-  // Its only reader, the framing, is held in reset meanwhile and flushes nothing after it.
   always_ff @(posedge clk) begin
     rst_q <= rst_n;
+    rst_last <= rst_q;
+    valid_raw <= in_valid;
+    start_raw <= in_start;
     sample_data <= in_data;
+    frame_start_raw <= frame_start;
     run_q <= frame_run;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      sample_valid <= 1'b0;
-      sample_start <= 1'b0;
-      frame_start_q <= 1'b0;
-    end else begin
-      sample_valid <= in_valid;
-      sample_start <= in_start;
-      frame_start_q <= frame_start;
-    end
-  end
+  assign sample_valid = valid_raw & rst_last;
+  assign sample_start = start_raw & rst_last;
+  assign frame_start_q = frame_start_raw & rst_last;
 
   assign scan_out = 4'b0000;
 
