@@ -13,3 +13,4 @@ global_connect
 estimate_parasitics -placement
 report_placed place_repair
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
