@@ -66,12 +66,6 @@ modes = ["func"]
 reason = "both resets are asynchronous pins, each released through its own svr_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode hands both reset pins straight to the logic, and the tester holds them high while shifting"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.req"]
 reason = "APB request, a level that stays high until the acknowledge returns"
