@@ -99,9 +99,10 @@ CI_OUT := build/signoff-ci
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; fi; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result after $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
