@@ -512,10 +512,25 @@ port, ``rclk`` and ``wclk`` on ``clk``). Each sits behind ``svr_rf_32x46``,
 output beside the macro. A read presented in cycle ``t`` returns data in
 cycle ``t + 3``. A write presented in cycle ``t`` is seen by a read presented
 in cycle ``t + 1`` or later. A read and a write of one word are never
-presented in one cycle. The engine asserts it for the weight arrays. The
-transform's arrays rely on the schedule below. The kit gives these
-arrays a typical Liberty view only, so timing derates them by 10% and every
-figure that rests on them is an estimate.
+presented in one cycle, so no design behaviour rests on what the macro returns
+then.
+The kit gives these arrays a typical Liberty view only, so timing derates
+them by 10% and every figure that rests on them is an estimate.
+
+The RTL checks the schedule below in simulation, after the first reset:
+
+- the engine asserts that no weight array is read and written at one word in
+  one cycle, that the apply and the update never read in one cycle, that an
+  APB weight access meets no block in the engine and that the weight loop is
+  at most five frames;
+- the transform asserts the same word rule on the block buffer, both
+  working stores and both spectrum arrays, and that no port is driven by two
+  block sequences in one cycle (a feed, a store write, a split read or a
+  spectrum write that starts while the previous one is still active);
+- the engine's transform buffer has no word check, because its ``Z`` and
+  error spectrum accesses are moved apart by a fixed rule (below), and every
+  sample that passes through it reaches the soft outputs and the weights that
+  the unit bench compares.
 
 .. list-table::
    :header-rows: 1
@@ -699,9 +714,18 @@ Partition resets
 ~~~~~~~~~~~~~~~~
 
 The top drives each partition's ``rst_n`` from the synchronized ``clk`` reset
-through one register on the spine, so the partitions enter and leave reset one
-cycle after the top. The transform registers ``rst_n`` once more at its port.
-The partitions use it as a synchronous reset.
+through one register on the spine. Each partition registers its ``rst_n`` port
+once more before it fans out and uses that copy as a synchronous reset, so a
+partition leaves reset one cycle after its ``rst_n`` port rises and two cycles
+after the top's own logic. The register keeps the port path short, because a
+port that fans out to thousands of reset gates cannot meet its budget.
+
+The transform's input port registers (``in_*``, ``frame_start``,
+``frame_run``) take no reset, to keep the reset gate off their port paths.
+The sample valid, block start and frame start are cleared behind the
+registers by the reset delayed one more cycle, which gives the values that
+reset flops would hold. A sample in the first port cycle with ``rst_n`` high
+is therefore ignored.
 
 Floorplan
 ---------
@@ -760,34 +784,25 @@ more a flop, ``DFFHQNx1`` to ``SDFHx1``) and the taps. The shapes are then
 chosen so that the width and the height of the outline bind together (see
 Outline).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
+The sizes in the flow come from the floorplan run at ``M = 2`` with 61,005
+(engine) and 65,637 (transform) instances, which read 47.7% on both outlines
+of that run:
 
-   * - Sizing pass
-     - Engine area
-     - Engine die
-     - Transform area
-     - Transform die
-   * - first synthesis, ``M = 3`` (69,782 and 80,663 cells)
-     - 9,590 um2
-     - 172.8 x 113.4 um
-     - 11,826 um2
-     - 98.28 x 238.68 um
-   * - floorplan run at ``M = 2`` (61,005 and 65,637 instances)
-     - 8,493 um2
-     - 163.89 x 107.19 um
-     - 9,949 um2
-     - 87.534 x 226.26 um
+=========  ====================  ======  ====================  ====================
+Partition  Cells, taps, arrays   Target  Core                  Die
+=========  ====================  ======  ====================  ====================
+engine     8,493 um2             50%     161.73 x 105.03 um    163.89 x 107.19 um
+transform  9,949 um2             52%     85.374 x 224.10 um    87.534 x 226.26 um
+=========  ====================  ======  ====================  ====================
 
-The areas include cells, taps and arrays (541 um2 in an engine, 1,311 um2 in
-the transform). The engine core is sized for 50% and the transform for 52%.
-The second pass gives the sizes for the next runs. The partitions are about
-three times the estimates of 23,000 and 21,000 cells, and above the
-specification's cell settings. Most of it is in the twiddle multipliers (about
-5,800 cells each) and the engine's complex multipliers (4,300 to 4,500 cells
-each). The sizes follow the cell count and are redone whenever the RTL
-changes, and last at RTL freeze.
+The arrays take 541 um2 of an engine and 1,311 um2 of the transform. The
+first synthesis at ``M = 3`` (69,782 and 80,663 cells) had needed
+172.8 x 113.4 um and 98.28 x 238.68 um. The partitions are about three times
+the estimates of 23,000 and 21,000 cells, and above the specification's cell
+settings. Most of it is in the twiddle multipliers (about 5,800 to 6,200
+cells each, five in an engine and nine in the transform) and the engine's
+complex multipliers (4,300 to 4,500 cells each). The sizes follow the cell
+count, so they are checked against the final count at RTL freeze.
 
 Outline
 ~~~~~~~
@@ -797,41 +812,43 @@ The outline is a rectangle twice as wide as tall. With strip width
 ``w_T x h_T`` and the one-row core margin ``r = 1.08 um``:
 
 - the width needs ``W >= 2s + w_T + 2c + 2w_E``;
-- the height needs ``H >= 2h_E + c`` and ``H >= h_T + 2r``;
+- the height needs ``H >= 2h_E + c`` and ``H >= h_T + 2r + 2 x 0.27 um``;
 - ``W = 2H``.
 
-The channels are whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um
-under the 12 um limit, because placing a partition can move it by up to one
-routing track. That gives 11.772 um (218 sites) between columns and 11.61 um
-(43 rows) for the spine. The floorplan script measures the channels after
-placement and stops if one is wider than 12 um. Width left over goes evenly to
-the west and east strips.
+The two extra rows (0.27 um each) above the transform are needed because
+``place_macro`` moves a block onto its routing tracks. Without them the first
+floorplan (228.42 um) pushed the transform out of the core. The channels are
+whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um under the 12 um limit
+for the same move, which gives 11.772 um (218 sites) between columns and
+11.61 um (43 rows) for the spine. The floorplan script measures the channels
+again after the move and stops if one is wider than 12 um. Width left over
+goes evenly to the west and east strips.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 26 26
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+height needed, transform    226.26 + 2 x 1.08 + 2 x 0.27 = 228.96 um
+height needed, engines      2 x 107.19 + 11.61 = 225.99 um
+width needed                448.86 um
+outline                     457.92 x 228.96 um (8,480 sites, 848 rows)
+==========================  ==========================================
 
-   * - Sizing pass
-     - Height needed (transform, engines)
-     - Width needed
-     - Outline
-   * - first synthesis
-     - 240.84 um, 238.41 um
-     - 477.42 um
-     - 481.68 x 240.84 um, strips about 7.1 um
-   * - floorplan run at ``M = 2``
-     - 228.42 um, 225.99 um
-     - 448.86 um
-     - 456.84 x 228.42 um, strips about 9 um
+The transform sets the height, and twice the height leaves 9 um of width to
+the strips. The top's first placement measured:
 
-In both passes the transform sets the height, and twice the height leaves a
-few microns of width to the strips. The top's floorplan uses the outline of
-the first pass until it is rerun with the second. The outline is fixed at RTL
-freeze by the same sums from the measured areas.
+==========================  =========
+Channel                     Width
+==========================  =========
+transform to west engines   11.772 um
+between engine columns      11.790 um
+spine                       11.610 um
+west strip                  9.558 um
+east strip                  9.486 um
+==========================  =========
 
-The top's first synthesis gave 7,570 cells (953 um2, with the partitions as
-black boxes), under a tenth of the channels, strips and margins (about
-14,000 um2 in either outline).
+The top's placement (with the partitions as stand-in views) has 8,852 cells
+and 1,178 um2 of cell area, under a tenth of the 14,800 um2 of channels,
+strips and margins.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
