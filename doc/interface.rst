@@ -66,7 +66,10 @@ Samples 0 to 31 overlap the previous block and samples 32 to 63 are new.
 samples that belong to no block are ignored.
 
 The block buffer holds four complete blocks. A complete block holds its place
-from its last sample until the last cycle of its F0 frame. A block whose last
+from its last sample until the last cycle of its F0 frame, so an ``in_start``
+finds the buffer full when the waiting blocks and the block whose F0 frame
+holds the ``in_start`` are four. The block being filled never counts,
+because an ``in_start`` while a block fills drops that block. A block whose last
 sample is on the pins by frame cycle ``BLOCK_READY_CYCLE`` (59 at ``M = 3``,
 91 at ``M = 2``) can enter F0 in the next frame, and a later one from the
 frame after. Blocks enter F0 in arrival order, at most one per frame, and only
@@ -352,9 +355,10 @@ Port                   Dir  Width  Function
 ``stat_drop_stopped``  out  1      one-cycle pulse per block dropped while stopped
 =====================  ===  =====  ================================================
 
-- ``rst_n`` is registered once more inside, so the partition leaves reset one
-  cycle after its port. A sample in the first port cycle with ``rst_n`` high
-  is lost.
+- ``rst_n`` is registered once inside, so the partition leaves reset one
+  cycle after its ``rst_n`` port rises. A sample in the first port cycle with
+  ``rst_n`` high is ignored. The input port registers have no reset, and their
+  valid, start and frame start are cleared behind them instead.
 - ``frame_run`` is the only input with logic before its first flop, a single
   AND gate in front of the ``frame_block`` flop.
 - ``spec_data`` carries the current spectrum of slot ``s`` in F2:Ts+5 and the
@@ -407,5 +411,7 @@ Port                   Dir  Width  Function
   until the next read.
 - The top raises ``wacc_req`` only while no block is in the engine, and the
   engine asserts it.
-- Reset clears the frame counter, job valid bits, the access pipeline and
-  the output valids. Arrays and data registers are not reset.
+- ``rst_n`` is registered once inside, so the engine leaves reset one cycle
+  after its ``rst_n`` port rises. Reset clears the frame counter, job valid
+  bits, the access pipeline and the output valids. Arrays and data registers
+  are not reset.

@@ -1022,8 +1022,35 @@ against the model bit for bit, the transform partition (every broadcast word,
 mid-frame), the engine (soft samples, errors and weights after updates, at
 both ``M``), the APB crossing with its register and reset rules, and the
 monitors. The model has its own tests of the framing rules, the five-frame
-rule with an idle frame and the ``pslverr`` cases. The engine asserts the
-read and write cycles of every weight array (R3).
+rule with an idle frame and the ``pslverr`` cases. The engine and the
+transform assert their array schedules (see Memories), which covers R3.
+
+The latest results on the slice are:
+
+==================================  ==================  ======
+Check                               Result              Bar
+==================================  ==================  ======
+testbench, eleven runs, ``M = 2``   all pass            all
+testbench, eleven runs, ``M = 3``   all pass            all
+line coverage                       96.4%               90%
+branch coverage                     92.9%               90%
+mutants, all drawn                  26 of 30 caught     26
+mutants, control logic              16 of 20 caught     14
+==================================  ==================  ======
+
+The ``M = 3`` runs were made on a copy with only ``M`` changed. Coverage
+and mutants ran at commit 0897b06. The four surviving mutants of the first
+draw change no slice pin in any cycle (lost resets of registers that every
+block rewrites before it reads them), so no case can catch them, and that
+bar has no margin. The control count varies by one with the load of the
+machine, because the equivalence proofs stop after a time limit.
+
+Each partition on its own reaches 87.7% (engine) and 87.0% (transform) of
+its branches, under the 90% bar. The arms that no run reaches are the
+saturation of the split, the inverse pre-processing and the twiddle products,
+which the input range cannot drive (the split output reaches -512 exactly at
+an all -128 block, and ``|Y|`` stays at most 6,144), and 24 twiddle table
+entries that no run reaches. This is open.
 
 These items of the test plan are not built yet:
 
