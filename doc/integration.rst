@@ -16,12 +16,13 @@ estimate, not a measurement. The slice is not signed off.
 Outline and layers
 ------------------
 
-The slice is a rectangle twice as wide as tall. It is fixed at RTL freeze.
-The top's floorplan has 481.68 x 240.84 um at present, and the partition
-sizes of the latest floorplan run give about 456.84 x 228.42 um. Signals use
-M1 to M7 (the partitions inside use M1 to M6), and M8 and M9 carry power. Inside the slice
-the transform sits in a column on the west side and the four engines in two
-rows east of it, around a horizontal spine at mid-height.
+The slice is a rectangle twice as wide as tall, 457.92 x 228.96 um in the
+top's floorplan. The partition sizes behind it come from a floorplan run
+before RTL freeze, so the outline is an estimate until the final partition
+counts confirm it. Signals use M1 to M7 (the partitions inside use M1 to M6),
+and M8 and M9 carry power. Inside the slice the transform sits in a column on
+the west side and the four engines in two rows east of it, around a
+horizontal spine at mid-height.
 
 Pins
 ----
@@ -91,8 +92,8 @@ APB outputs                            pclk                   375 ps
   insertion as the slice, within the skew limit.
 - The minimum input and output delays are 0 ps on every pin.
 - The pins are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
-- Every block input and soft output is registered in a strip about 7 um wide
-  at its edge of the slice, so the paths between pins and registers are
+- Every block input and soft output is registered in a strip about 9.5 um
+  wide at its edge of the slice, so the paths between pins and registers are
   short.
 - ``rst_n`` and ``presetn`` are asynchronous. Inside the slice they reach
   only their reset synchronizers, within one ``clk`` period.
@@ -147,8 +148,8 @@ Power
 Views
 -----
 
-``make views`` copies each level's views from its final database to
-``build/views/LEVEL``:
+``make views`` copies each level's views from its routed database to
+``build/views/LEVEL``, and fails while a level has no routed database:
 
 ==================  ===================================  ===================================
 Level               Layout and netlist                   Abstract and timing
@@ -158,11 +159,14 @@ Level               Layout and netlist                   Abstract and timing
 ``svr_bin_engine``  GDS, Verilog netlist, SDC, SPEF      LEF, Liberty (slow, typical, fast)
 ==================  ===================================  ===================================
 
-Each partition Liberty view is written in a session with one corner, from
-an SDC without a driving cell, and includes the partition's internal clock
-latency. The partition views are not written yet either. Timing that rests
-on the arrays is an estimate, because the kit gives them a typical view
-only, which is derated by 10% at every corner.
+``make LEVEL-views`` writes a partition's LEF and its three Liberty views,
+one corner to a session, from the latest of its routed, clock-tree and placed
+databases, with an SDC that has no driving cell. The views include the
+partition's internal clock latency and leave out the SDC derates, so the
+top's derate is not applied twice. The typical view uses the kit's typical
+cells. Timing that rests on the arrays is an estimate, because the kit gives
+them a typical view only, which is derated by 10% at every corner. The
+slice's own LEF and Liberty are not written by any target yet.
 
 The scan chain order of each partition is written beside its database
 (``scan_chains.csv``: chain, position, instance and whether the flop's ``QN``
