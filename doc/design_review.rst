@@ -51,8 +51,9 @@ Findings
        apply still sees the old weight. At ``M = 2`` the loop is 480 cycles,
        five 96-cycle frames.
      - Assertions in the engine on the read and write cycles of every
-       weight array and on the loop bound of five frames. Run
-       ``workload``.
+       weight array and on the loop bound of five frames, which pass in the
+       engine's unit bench at both ``M`` and in every testbench run. With
+       the bound one cycle tighter the unit bench fails at ``M = 2``.
    * - R4
      - A ``clk`` reset during a pending APB access either hangs the bus for
        the whole reset, lets the access land after it, or returns zero read
@@ -65,7 +66,9 @@ Findings
        Holding registers have no reset.
      - Run ``reset_in_transfer`` (``rst_n`` asserted in each cycle of an
        APB transfer, at its minimum length, with an access in the first
-       cycle after it ends). The top's unit bench of the crossing.
+       cycle after it ends). The top's unit bench of the crossing, seen
+       failing without the seen-low arming and without the abort when the
+       flag falls.
    * - R5
      - Software stops the slice and loads a weight while F6 writes are still
        pending, and a late update writes the old value back. Blocks that
@@ -93,8 +96,9 @@ Findings
      - medium
      - The clock-gate wrapper ORs the local reset into the enable.
      - Run ``monitor`` and the monitor's unit bench (reset with the gate
-       closed). The reset runs. Gate-level simulation from random starts at
-       sign-off.
+       closed, seen failing with a wrapper that stays closed in reset). The
+       reset runs. Gate-level simulation from random starts at sign-off,
+       not run yet because no level has a final netlist.
    * - R8
      - Every sink is balanced to about 550 ps of insertion, so an output
        register's data leaves at about 664 ps against a required 538 ps if
@@ -103,8 +107,10 @@ Findings
      - Slice port budgets count from the mean clock arrival at the
        registers, because the distributor, the merge and the neighbouring
        slices are balanced to the same insertion.
-     - Sign-off timing of the top in both modes. The flat timing run, not
-       built yet.
+     - Sign-off timing of the top in both modes, not run yet because no
+       level is routed. The top's placement against stand-in partition views
+       meets setup with these budgets (an estimate). The flat timing run,
+       not built yet.
    * - R9
      - A transform output register at its pin is clocked at about 336 ps,
        so an ideal-edge partition budget fails every registered output by
@@ -113,8 +119,9 @@ Findings
      - Partition budgets also count from the partition's own mean register
        arrival, and the top's timing views include the internal latency
        that the top tree balances.
-     - Each partition's sign-off timing. The flat timing run, not built
-       yet.
+     - Each partition's sign-off timing, not run yet because no partition
+       is routed. The placement runs time every partition port with these
+       budgets. The flat timing run, not built yet.
    * - R10
      - Two registers that share 80 ps of clock path pick up 47 ps of derate
        on the other 940 ps, so the skew read from the derated timer
@@ -135,7 +142,9 @@ Findings
        on array inputs end in an ordinary buffer. Hold-buffer area is
        counted from the base revision.
      - The project's hold-buffer area script at each level and the ECO
-       cell count per partition, neither built yet.
+       cell count per partition, neither built yet. A first clock tree of
+       the transform on earlier RTL, with estimated parasitics, added 2,722
+       hold buffers (1.9% of its area).
    * - S1
      - The base trees are built to the 120 ps transition limit. A clock net
        at 112 ps in the base passes, but stepping B needs 90 ps and may
