@@ -37,40 +37,45 @@ It runs in about 75 s on two processes.
 Results
 -------
 
-At the package values (``FFT_W`` 16, ``WMUL_W`` 12, ``ESPEC_W`` 12):
+The study was run again after the update gain (``UPD_GAIN`` = 10) was added,
+at commit f7ed766, because with the gain the weights adapt within the 600
+blocks. At the package values (``FFT_W`` 16, ``WMUL_W`` 12, ``ESPEC_W`` 12),
+SER and MER per SNR:
 
-=========  =============  =============  =============
-Width      SER at 18 dB   SER at 22 dB   MER at 30 dB
-=========  =============  =============  =============
-FFT_W 10   1.6e-2         5.7e-3         16.9 dB
-FFT_W 11   2.2e-3         0              21.0 dB
-FFT_W 16   2.2e-3         0              21.0 dB
-WMUL_W 8   2.8e-3         6.9e-5         20.7 dB
-WMUL_W 10  2.2e-3         3.5e-5         20.9 dB
-WMUL_W 12  2.2e-3         0              21.0 dB
-WMUL_W 16  2.3e-3         0              20.9 dB
-ESPEC_W 8  2.2e-3         0              20.9 dB
-ESPEC_W 9  2.3e-3         0              21.0 dB
-ESPEC_W 14 2.1e-3         0              21.0 dB
-=========  =============  =============  =============
+===========  ============  ============  =============
+Width        SER at 18 dB  SER at 22 dB  MER at 30 dB
+===========  ============  ============  =============
+FFT_W 10     2.1e-2        5.2e-3        17.4 dB
+FFT_W 11     2.8e-3        0             25.2 dB
+FFT_W 12     3.0e-3        0             25.3 dB
+FFT_W 16     3.0e-3        0             25.3 dB
+WMUL_W 8     3.2e-3        3.5e-5        25.0 dB
+WMUL_W 10    2.8e-3        0             25.2 dB
+WMUL_W 12    3.0e-3        0             25.3 dB
+WMUL_W 16    2.9e-3        3.5e-5        25.2 dB
+ESPEC_W 8    5.1e-3        1.0e-4        24.3 dB
+ESPEC_W 10   3.4e-3        3.5e-5        24.9 dB
+ESPEC_W 11   3.2e-3        0             25.1 dB
+ESPEC_W 12   3.0e-3        0             25.3 dB
+ESPEC_W 14   2.5e-3        0             25.3 dB
+===========  ============  ============  =============
 
-One error in 28,800 symbols is a rate of 3.5e-5, so the differences at 22 dB
-below ``WMUL_W`` 12 are one or two symbols. The MER floor of about 21 dB comes
-from the 8-bit input, the 10-bit spectra and the residual rotation error, and
-does not move with any of the three widths from the chosen values up.
+One error in 28,800 symbols is a rate of 3.5e-5, so single errors at 22 dB
+are within the noise of the run. The first run, before the update gain, had
+the weights nearly frozen and read a MER floor of about 21 dB; with adaptation
+the floor is about 25.3 dB.
 
 Choice
 ------
 
-- ``WMUL_W`` = 12: the error rate stops improving at 12 bits, and MER at 30 dB
-  is flat from 11 bits up.
+- ``WMUL_W`` = 12: MER at 30 dB is flat within 0.1 dB from 10 bits up, and
+  12 bits keep a margin for weights that move during adaptation.
 - ``FFT_W``: the error rate is flat from 11 bits, so the width is set by the
   rule that an 8-bit full-scale input never saturates the forward transform,
   which needs 14 bits (32 points of at most 128√2). The package keeps 16, which
   also covers the growth of the unscaled inverse transform at full scale.
-- ``ESPEC_W``: flat from 9 bits with the step held constant. The package keeps
-  12, which leaves room for the larger errors while the weights converge.
+- ``ESPEC_W`` = 12: with adaptation the error spectrum width now matters, and
+  MER at 30 dB rises up to 12 bits and is flat beyond.
 
 No package constant was changed by this study. Only the simple channel above
-was simulated, and the convergence from a larger weight error was not part of
-the sweep.
+was simulated.
