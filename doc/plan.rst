@@ -213,7 +213,8 @@ placed along the spine. At an engine's port:
 
 - the current spectrum of slot ``s`` (block in F2) is in cycle
   ``SLOT_CYCLES*s + SPEC_CUR_CYCLE``, with ``SPEC_CUR_CYCLE = 8``, so the last
-  slots fall in the first cycles of the next frame (slots 28 to 31 at ``M = 3``);
+  slots fall in the first cycles of the next frame (slots 28 to 31 at ``M = 3``,
+  30 and 31 at ``M = 2``);
 - the delayed spectrum of slot ``s`` (block in F6) is in cycle
   ``SLOT_CYCLES*s + SPEC_DEL_CYCLE``, with ``SPEC_DEL_CYCLE = 1``.
 
@@ -1027,23 +1028,23 @@ transform assert their array schedules (see Memories), which covers R3.
 
 The latest results on the slice are:
 
-==================================  ==================  ======
-Check                               Result              Bar
-==================================  ==================  ======
-testbench, eleven runs, ``M = 2``   all pass            all
-testbench, eleven runs, ``M = 3``   all pass            all
-line coverage                       96.4%               90%
-branch coverage                     92.9%               90%
-mutants, all drawn                  26 of 30 caught     26
-mutants, control logic              16 of 20 caught     14
-==================================  ==================  ======
+==================================  ==================  ======  ==========
+Check                               Result              Bar     Commit
+==================================  ==================  ======  ==========
+testbench, eleven runs, ``M = 2``   all pass            all     a7294cf
+testbench, eleven runs, ``M = 3``   all pass            all     8bae599
+line coverage                       96.4%               90%     0897b06
+branch coverage                     92.9%               90%     0897b06
+mutants, all drawn                  26 of 30 caught     26      0897b06
+mutants, control logic              16 of 20 caught     14      0897b06
+==================================  ==================  ======  ==========
 
-The ``M = 3`` runs were made on a copy with only ``M`` changed. Coverage
-and mutants ran at commit 0897b06. The four surviving mutants of the first
-draw change no slice pin in any cycle (lost resets of registers that every
-block rewrites before it reads them), so no case can catch them, and that
-bar has no margin. The control count varies by one with the load of the
-machine, because the equivalence proofs stop after a time limit.
+The ``M = 3`` runs were made on a copy with only ``M`` changed and the cases
+regenerated. The four surviving mutants of the first draw change no slice
+pin in any cycle (lost resets of registers that every block rewrites before
+it reads them), so no case can catch them, and that bar has no margin. The
+control count varies by one with the load of the machine, because the
+equivalence proofs stop after a time limit.
 
 Each partition on its own reaches 87.7% (engine) and 87.0% (transform) of
 its branches, under the 90% bar. The arms that no run reaches are the
