@@ -91,6 +91,8 @@ APB outputs                            pclk                   375 ps
   capturing registers and the neighbouring slices must be clocked at the same
   insertion as the slice, within the skew limit.
 - The minimum input and output delays are 0 ps on every pin.
+- The scan output budgets apply in shift mode only. In functional operation
+  nobody reads the scan outputs, so only their hold check is kept.
 - The pins are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 - Every block input and soft output is registered in a strip about 9.5 um
   wide at its edge of the slice, so the paths between pins and registers are

@@ -1041,8 +1041,8 @@ mutants, control logic              16 of 20 caught     14      0897b06
 
 The ``M = 3`` runs were made on a copy with only ``M`` changed and the cases
 regenerated. The four surviving mutants of the first draw change no slice
-pin in any cycle (lost resets of registers that every block rewrites before
-it reads them), so no case can catch them, and that bar has no margin. The
+pin in any cycle (lost or wrong reset values of registers that are written
+again before they are used), so no case can catch them, and that bar has no margin. The
 control count varies by one with the load of the machine, because the
 equivalence proofs stop after a time limit.
 
