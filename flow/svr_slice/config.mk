@@ -69,5 +69,12 @@ export PLACE_DENSITY = 0.35
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/resize_post.tcl
 
+# CLOCK TREE
+# Repair waits until the SDC has been read again with the tree in place.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MAX_ROUTING_LAYER = M7
