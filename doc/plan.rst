@@ -491,18 +491,20 @@ the symbol error rate is simulated against each internal width with the input
 fixed at 8 bits, and the shortest width after which it no longer improves is
 taken. The run record *Word-length study* gives the channel, the sweep and
 the figures. It ran the bit-true model on one PAM-4 Stokes channel at 18, 22
-and 30 dB and changed no constant:
+and 30 dB, with ``UPD_GAIN = 10`` so that the weights adapt within the run,
+and changed no constant:
 
-- ``WMUL_W = 12``: the error rate stops improving at 12 bits.
+- ``WMUL_W = 12``: the modulation error ratio (MER) at 30 dB is flat within
+  0.1 dB from 10
+  bits, and the two more bits leave room for weights that move while they
+  adapt.
 - ``FFT_W = 16``: the error rate is flat from 11 bits, so the width is set by
   the rule that a full-scale 8-bit block never saturates the forward
   transform (14 bits) and by the growth of the unscaled inverse transform.
-- ``ESPEC_W = 12``: flat from 9 bits with the step held constant. The extra
-  bits leave room for the larger errors while the weights converge, which the
-  study did not sweep.
+- ``ESPEC_W = 12``: the MER at 30 dB rises up to 12 bits and is flat
+  beyond.
 
-The study ran before the update gain was added, when its weights barely
-moved, so it must be repeated with ``UPD_GAIN = 10``.
+Only that one channel was simulated.
 
 Memories
 --------
