@@ -495,9 +495,8 @@ and 30 dB, with ``UPD_GAIN = 10`` so that the weights adapt within the run,
 and changed no constant:
 
 - ``WMUL_W = 12``: the modulation error ratio (MER) at 30 dB is flat within
-  0.1 dB from 10
-  bits, and the two more bits leave room for weights that move while they
-  adapt.
+  0.1 dB from 10 bits, and the two more bits leave room for weights that move
+  while they adapt.
 - ``FFT_W = 16``: the error rate is flat from 11 bits, so the width is set by
   the rule that a full-scale 8-bit block never saturates the forward
   transform (14 bits) and by the growth of the unscaled inverse transform.
