@@ -9,3 +9,9 @@ svr_slice,detail_place,48.1,0.0,1.8,0.098,,1178,8852,"RTL at a2161b3; partitions
 svr_bin_engine,global_place,-84.2,-1875.6,-16.9,0.099,,8036,62697,"RTL at 1b8ab37 (engine reset registered at its port); worst paths are level_q and mu_q, loaded straight from the frame_start port"
 svr_bin_engine,detail_place,-52.5,-1504.5,-17.1,,,8039,62733,"same run; worst register-to-register -35.9 ps (u_xform/u_split/u_mult); SLVT 24.4%"
 svr_transform,cts,-16.6,-167.5,-22.0,,,9199,71936,"RTL at 76d7c57; tree with array clocks on the register tree, SDC read again, repair; setup before and hold after hold repair (2722 buffers, SI pins worst); estimated parasitics"
+svr_bin_engine,global_place,-100.2,-2591.8,-16.8,0.0999,,8135,63528,"RTL at 4219d37 (repository 45c5fff, M = 2); SS setup and FF hold with ideal clocks; overflow is the placer's density overflow"
+svr_bin_engine,detail_place,-29.4,-493.2,-17.1,,,8138,63561,"same run, before the setup repair; worst u_xform/u_split/u_mult/im_cos[28] (twiddle product)"
+svr_bin_engine,place_repair,-4.1,-23.9,-16.9,,,8139,63573,"same run, setup repair inside the placement stage (3_place.odb); worst u_xform/u_pre/u_mult/im_sin[24]; SLVT 25.7%; floorplan check passes"
+svr_transform,global_place,-32.1,-586.4,-17.4,0.0992,,8760,68059,"RTL at 4219d37 (repository 45c5fff, M = 2); SS setup and FF hold with ideal clocks; overflow is the placer's density overflow"
+svr_transform,detail_place,-32.0,-688.5,-17.7,,,8763,68090,"same run, before the setup repair; worst u_frame/frame_block"
+svr_transform,place_repair,-2.7,-19.9,-17.5,,,8764,68107,"same run, setup repair inside the placement stage (3_place.odb); worst u_fft_b stage 0 twiddle product im_sin[26]; SLVT 27.1%; floorplan check passes"
