@@ -797,6 +797,17 @@ engine     8,493 um2             50%     161.73 x 105.03 um    163.89 x 107.19 u
 transform  9,949 um2             52%     85.374 x 224.10 um    87.534 x 226.26 um
 =========  ====================  ======  ====================  ====================
 
+The final placement runs on the frozen RTL (commit 4219d37, run record
+*Placement of the partitions*) read 50.6% (engine) and 52.3% (transform) on
+these outlines at floorplan, so the outlines are kept. Those runs have:
+
+=========  ================  ==================  ======  ===========  =====================
+Partition  Cells, synthesis  Cells, placed       Flops   SLVT share   Specification's cells
+=========  ================  ==================  ======  ===========  =====================
+engine     62,381            63,573 (8,139 um2)  5,357   25.7%        46,000
+transform  66,669            68,107 (8,764 um2)  5,698   27.1%        42,000
+=========  ================  ==================  ======  ===========  =====================
+
 The arrays take 541 um2 of an engine and 1,311 um2 of the transform. The
 first synthesis at ``M = 3`` (69,782 and 80,663 cells) had needed
 172.8 x 113.4 um and 98.28 x 238.68 um. The partitions are about three times
@@ -804,7 +815,7 @@ the estimates of 23,000 and 21,000 cells, and above the specification's cell
 settings. Most of it is in the twiddle multipliers (about 5,800 to 6,200
 cells each, five in an engine and nine in the transform) and the engine's
 complex multipliers (4,300 to 4,500 cells each). The sizes follow the cell
-count, so they are checked against the final count at RTL freeze.
+count, and the final count at RTL freeze left them as they are.
 
 Outline
 ~~~~~~~
@@ -968,6 +979,26 @@ Timing corners and margins
   time. The chain ends in an ordinary buffer, not a delay cell, so the pin's
   transition stays under 90 ps.
 
+The partitions are placed but not yet given a tree or routed. The final
+placement runs on the frozen RTL (commit 4219d37, run record *Placement of the
+partitions*) repair setup inside the placement stage, with ideal clocks and
+estimated parasitics:
+
+==========  ==============  ========  ========  =========
+Partition   Stage           WNS (ps)  TNS (ps)  Hold (ps)
+==========  ==============  ========  ========  =========
+engine      detail          -29.4     -493      -17.1
+engine      setup repair    -4.1      -24       -16.9
+transform   detail          -32.0     -689      -17.7
+transform   setup repair    -2.7      -20       -17.5
+==========  ==============  ========  ========  =========
+
+Every path that still misses is a whole 16 x 12 twiddle product in one cycle,
+which a second stage inside ``svr_twiddle_mult`` would clear. The hold misses
+are array inputs against an ideal clock and are left to the repair after the
+tree. The SLVT share after placement is 25.7% (engine) and 27.1%
+(transform), so the transform keeps less than a point of margin.
+
 Test
 ----
 
@@ -1078,8 +1109,8 @@ to a copy. The ECO has its own sign-off configuration with the same limits
 and a ``[frozen]`` table.
 
 - It may resize and add cells, at most 6% of each partition's instances
-  (about 3,700 in an engine and 3,900 in the transform at the latest
-  count).
+  (about 3,800 in an engine and 4,100 in the transform at the placed count
+  of the frozen RTL).
 - Clock buffers may only be resized. Outlines, pins, arrays and the clock
   tree's topology stay.
 - Setup must still be met at every corner, and insertion and skew must stay
