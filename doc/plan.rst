@@ -801,12 +801,12 @@ The final placement runs on the frozen RTL (commit 4219d37, run record
 *Placement of the partitions*) read 50.6% (engine) and 52.3% (transform) on
 these outlines at floorplan, so the outlines are kept. Those runs have:
 
-=========  ================  ==================  ======  ===========  =====================
-Partition  Cells, synthesis  Cells, placed       Flops   SLVT share   Specification's cells
-=========  ================  ==================  ======  ===========  =====================
-engine     62,381            63,573 (8,139 um2)  5,357   25.7%        46,000
-transform  66,669            68,107 (8,764 um2)  5,698   27.1%        42,000
-=========  ================  ==================  ======  ===========  =====================
+=========  ================  ==================  ======  =====================
+Partition  Cells, synthesis  Cells, placed       Flops   Specification's cells
+=========  ================  ==================  ======  =====================
+engine     62,381            63,573 (8,139 um2)  5,357   46,000
+transform  66,669            68,107 (8,764 um2)  5,698   42,000
+=========  ================  ==================  ======  =====================
 
 The arrays take 541 um2 of an engine and 1,311 um2 of the transform. The
 first synthesis at ``M = 3`` (69,782 and 80,663 cells) had needed
