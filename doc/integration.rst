@@ -16,10 +16,10 @@ estimate, not a measurement. The slice is not signed off.
 Outline and layers
 ------------------
 
-The slice is a rectangle twice as wide as tall, 457.92 x 228.96 um in the
-top's floorplan. The partition sizes behind it come from a floorplan run
-before RTL freeze, so the outline is an estimate until the final partition
-counts confirm it. Signals use M1 to M7 (the partitions inside use M1 to M6),
+The slice is a rectangle twice as wide as tall, 457.92 x 228.96 um. The
+partitions on the frozen RTL (commit 4219d37) fill their outlines to their
+utilization targets, so the outline is kept, but it is final only once the
+partitions are routed. Signals use M1 to M7 (the partitions inside use M1 to M6),
 and M8 and M9 carry power. Inside the slice the transform sits in a column on
 the west side and the four engines in two rows east of it, around a
 horizontal spine at mid-height.
@@ -168,7 +168,10 @@ partition's internal clock latency and leave out the SDC derates, so the
 top's derate is not applied twice. The typical view uses the kit's typical
 cells. Timing that rests on the arrays is an estimate, because the kit gives
 them a typical view only, which is derated by 10% at every corner. The
-slice's own LEF and Liberty are not written by any target yet.
+slice's own LEF and Liberty are not written by any target yet. The partition
+views in the build at present come from the repaired placements of the frozen
+RTL, with ideal clocks and estimated parasitics, so they serve the top's
+placement only.
 
 The scan chain order of each partition is written beside its database
 (``scan_chains.csv``: chain, position, instance and whether the flop's ``QN``
