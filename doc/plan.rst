@@ -27,8 +27,9 @@ Transform partition    ``svr_transform``    ``u_transform``                    2
 Bin engine partition   ``svr_bin_engine``   ``u_engine_0`` to ``u_engine_3``   23,000 cells
 =====================  ===================  =================================  =============
 
-The engine is hardened once and placed four times, so 54,000 unique cells
-give about 123,000 placed cells. Engine ``t`` serves tributary ``t``: 0 XI,
+The engine is hardened once and placed four times, so the estimates give
+54,000 unique and about 123,000 placed cells. The partitions came out close to
+three times larger (see Partition shapes), about 330,000 placed cells in all. Engine ``t`` serves tributary ``t``: 0 XI,
 1 XQ, 2 YI, 3 YQ. Every partition port is registered inside the partition at
 its pin, on both sides.
 
