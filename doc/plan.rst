@@ -29,9 +29,9 @@ Bin engine partition   ``svr_bin_engine``   ``u_engine_0`` to ``u_engine_3``   2
 
 The engine is hardened once and placed four times, so the estimates give
 54,000 unique and about 123,000 placed cells. The partitions came out close to
-three times larger (see Partition shapes), about 330,000 placed cells in all. Engine ``t`` serves tributary ``t``: 0 XI,
-1 XQ, 2 YI, 3 YQ. Every partition port is registered inside the partition at
-its pin, on both sides.
+three times larger (see Partition shapes), about 330,000 placed cells in
+all. Engine ``t`` serves tributary ``t``: 0 XI, 1 XQ, 2 YI, 3 YQ. Every
+partition port is registered inside the partition at its pin, on both sides.
 
 Data flow
 ---------
