@@ -15,3 +15,4 @@ svr_bin_engine,place_repair,-4.1,-23.9,-16.9,,,8139,63573,"same run, setup repai
 svr_transform,global_place,-32.1,-586.4,-17.4,0.0992,,8760,68059,"RTL at 4219d37 (repository 45c5fff, M = 2); SS setup and FF hold with ideal clocks; overflow is the placer's density overflow"
 svr_transform,detail_place,-32.0,-688.5,-17.7,,,8763,68090,"same run, before the setup repair; worst u_frame/frame_block"
 svr_transform,place_repair,-2.7,-19.9,-17.5,,,8764,68107,"same run, setup repair inside the placement stage (3_place.odb); worst u_fft_b stage 0 twiddle product im_sin[26]; SLVT 27.1%; floorplan check passes"
+svr_slice,detail_place,5.5,0.0,,0.193,,,8852,"RTL at 4219d37 with partition views from their repaired placements (d525001); estimates (placed views, ideal clocks); worst path is the bounded APB crossing into u_regs.hold_rdata"

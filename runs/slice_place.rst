@@ -72,3 +72,26 @@ Not checked
   The partition flow's own typical view will replace it.
 - The top's port registers and the partitions' clock pins are not balanced
   yet, since no tree was built.
+
+Placement on the frozen partitions
+----------------------------------
+
+The slice was placed again with ``make svr_slice-place`` (four threads) on the
+views that the partition flow wrote from the repaired placements of the frozen
+RTL (commit 4219d37, views at d525001). The views still carry estimated
+parasitics and ideal clock latency, so the figures remain estimates.
+
+=======================  ==========
+Figure                   Value
+=======================  ==========
+Setup WNS at SS          +5.5 ps
+Setup TNS at SS          0
+Top cells                8,852
+Placer density overflow  0.193
+=======================  ==========
+
+The worst setup path is the APB address holding register into the
+``clk``-side read data register, a bounded crossing (``set_max_delay``), not a
+``clk`` path. The picture (``svr_slice_place.png``) shows the partitions as
+blocks and the top's cells along the spine and the middle channel. Hold was
+not read on this run.

@@ -7,6 +7,7 @@ COLOURS = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0x76b7b2, 0xedc948,
            0xb07aa1, 0xff9da7, 0x9c755f, 0xbcbd22, 0x17becf, 0xd4a6c8]
 LOGIC_COLOUR = 0xbab0ac
 ARRAY_COLOUR = 0xffffff
+BLOCK_COLOUR = 0x3a5a8a
 PIN_COLOUR = 0xffff00
 
 # MACRO SIZES
@@ -34,6 +35,7 @@ units_per_micron = 1000
 die = None
 cells = []
 arrays = []
+blocks = []
 pins = []
 section = None
 with open(def_file) as text:
@@ -60,6 +62,8 @@ with open(def_file) as text:
             box = pya.Box(x, y, x + round(size_x * units_per_micron), y + round(size_y * units_per_micron))
             if words[2].startswith("fake"):
                 arrays.append((box, words[1]))
+            elif words[2].startswith("svr_"):
+                blocks.append((box, words[1]))
             elif not words[2].startswith(("TAPCELL", "FILLER", "DECAP")):
                 cells.append((box, unit_of(words[1])))
         elif section == "PINS":
@@ -109,6 +113,11 @@ for (column, row), areas in occupancy.items():
     bottom = die.bottom + row * tile
     sketch.shapes(layer(colour_of[unit])).insert(pya.Box(left, bottom, left + tile, bottom + tile))
 
+# Hardened partitions of a top level are drawn as filled blocks.
+block_layer = layer(BLOCK_COLOUR)
+for box, name in blocks:
+    sketch.shapes(block_layer).insert(box)
+
 array_layer = layer(ARRAY_COLOUR)
 for box, name in arrays:
     sketch.shapes(array_layer).insert(box)
@@ -141,7 +150,12 @@ for unit in units + [None]:
     label = unit if unit else "ports, repair, top"
     legend_entry(colour_of[unit], f"{label} ({unit_cells[unit]:,})",
                  pya.Box(legend_x, legend_y, legend_x + key_size, legend_y + key_size))
-legend_entry(ARRAY_COLOUR, f"array ({len(arrays)})", pya.Box(legend_x, legend_y, legend_x + key_size, legend_y + key_size))
+if blocks:
+    legend_entry(BLOCK_COLOUR, f"partition ({len(blocks)})", pya.Box(legend_x, legend_y, legend_x + key_size, legend_y + key_size))
+    for box, name in blocks:
+        sketch.shapes(text_layer).insert(pya.Text(name, box.center().x - int(40 * pixel), box.center().y))
+if arrays:
+    legend_entry(ARRAY_COLOUR, f"array ({len(arrays)})", pya.Box(legend_x, legend_y, legend_x + key_size, legend_y + key_size))
 legend_entry(PIN_COLOUR, f"signal pin ({len(pins)})",
              pya.Box(legend_x, legend_y + key_size // 3, legend_x + key_size, legend_y + 2 * key_size // 3))
 
