@@ -108,8 +108,9 @@ Findings
        registers, because the distributor, the merge and the neighbouring
        slices are balanced to the same insertion.
      - Sign-off timing of the top in both modes, not run yet because no
-       level is routed. The top's placement against stand-in partition views
-       meets setup with these budgets (an estimate). The flat timing run,
+       level is routed. The top's placement on the views of the placed
+       partitions meets setup with these budgets (+5.5 ps at the slow
+       corner, an estimate). The flat timing run,
        not built yet.
    * - R9
      - A transform output register at its pin is clocked at about 336 ps,

@@ -860,9 +860,9 @@ west strip                  9.558 um
 east strip                  9.486 um
 ==========================  =========
 
-The top's placement (with the partitions as stand-in views) has 8,852 cells
-and 1,178 um2 of cell area, under a tenth of the 14,800 um2 of channels,
-strips and margins.
+The top's first placement has 8,852 cells and 1,178 um2 of cell area, under
+a tenth of the 14,800 um2 of channels, strips and margins. The placement on
+the frozen partitions' views has the same cell count.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -994,11 +994,17 @@ transform   detail          -32.0     -689      -17.7
 transform   setup repair    -2.7      -20       -17.5
 ==========  ==============  ========  ========  =========
 
-Every path that still misses is a whole 16 x 12 twiddle product in one cycle,
-which a second stage inside ``svr_twiddle_mult`` would clear. The hold misses
-are array inputs against an ideal clock and are left to the repair after the
-tree. The SLVT share after placement is 25.7% (engine) and 27.1%
-(transform), so the transform keeps less than a point of margin.
+The slice placed on the views of these databases (commit 948da95, run record
+*First placement of the slice*) has +5.5 ps of setup slack at the slow
+corner. Its worst path is the bounded APB crossing into the ``clk``-side read
+data register. Hold was not read on that run. All of these figures rest on
+placed views with ideal clocks and are estimates.
+
+Every partition path that still misses is a whole 16 x 12 twiddle product in
+one cycle, which a second stage inside ``svr_twiddle_mult`` would clear. The
+hold misses are array inputs against an ideal clock and are left to the
+repair after the tree. The SLVT share after placement is 25.7% (engine) and
+27.1% (transform), so the transform keeps less than a point of margin.
 
 Test
 ----
