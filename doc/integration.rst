@@ -2,13 +2,14 @@ Chinquapin-SVR slice integration notes
 ======================================
 
 The chip places copies of the slice ``svr_slice`` in rotation. With two
-multipliers per engine (``M = 2``) a slice takes one block every 96 cycles,
-so the chip needs 48 copies to keep up with the 17 GS/s stream, where
-``M = 3`` would need 32. Each copy takes its blocks from the distributor on
-its west edge, returns soft samples to the merge on its east edge and is
-controlled over APB on its south edge. These notes give what the chip needs
-to place, connect, clock, power and start a slice. The port behaviour is in the interface specification, and the budgets
-behind the figures here are derived in the slice plan.
+multipliers per engine (``M = 2``) a slice takes one block every 96 cycles, so
+the chip needs 48 copies to keep up with the 17 GS/s stream, where ``M = 3``
+would need 32. Each copy takes its blocks from the distributor on its west
+edge, returns soft samples to the merge on its east edge and is controlled
+over APB on its south edge. These notes give what the chip needs to place,
+connect, clock, power and start a slice. The port behaviour is in the
+interface specification, and the budgets behind the figures here are derived
+in the slice plan.
 
 No level has a routed database yet, so every figure below is a target or an
 estimate, not a measurement. The slice is not signed off.
@@ -19,9 +20,9 @@ Outline and layers
 The slice is a rectangle twice as wide as tall, 457.92 x 228.96 um. The
 partitions on the frozen RTL (commit 4219d37) fill their outlines to their
 utilization targets, so the outline is kept, but it is final only once the
-partitions are routed. Signals use M1 to M7 (the partitions inside use M1 to M6),
-and M8 and M9 carry power. Inside the slice the transform sits in a column on
-the west side and the four engines in two rows east of it, around a
+partitions are routed. Signals use M1 to M7 (the partitions inside use M1 to
+M6), and M8 and M9 carry power. Inside the slice the transform sits in a
+column on the west side and the four engines in two rows east of it, around a
 horizontal spine at mid-height.
 
 Pins

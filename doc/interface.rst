@@ -68,8 +68,8 @@ samples that belong to no block are ignored.
 The block buffer holds four complete blocks. A complete block holds its place
 from its last sample until the last cycle of its F0 frame, so an ``in_start``
 finds the buffer full when the waiting blocks and the block whose F0 frame
-holds the ``in_start`` are four. The block being filled never counts,
-because an ``in_start`` while a block fills drops that block. A block whose last
+holds the ``in_start`` are four. The block being filled never counts, because
+an ``in_start`` while a block fills drops that block. A block whose last
 sample is on the pins by frame cycle ``BLOCK_READY_CYCLE`` (59 at ``M = 3``,
 91 at ``M = 2``) can enter F0 in the next frame, and a later one from the
 frame after. Blocks enter F0 in arrival order, at most one per frame, and only
