@@ -61,10 +61,11 @@ estimate.
 
 The package sets ``M = 2``, which takes one complex multiplier (about 4,400
 cells) out of each engine. The run record *Multiplier count* gives the first
-synthesis, the decision and the testbench at both values. The frame is then 96 cycles, and a slice takes one
-block a frame. The chip's slice count follows from the frame: the 17 GS/s
-stream brings 32 new samples every 1.88 ns, so 48 slices are needed in
-rotation at ``M = 2`` (90.4 ns a frame) and 32 at ``M = 3`` (60.2 ns).
+synthesis, the decision and the testbench at both values. The frame is then 96
+cycles, and a slice takes one block a frame. The chip's slice count follows
+from the frame: the 17 GS/s stream brings 32 new samples every 1.88 ns, so 48
+slices are needed in rotation at ``M = 2`` (90.4 ns a frame) and 32 at
+``M = 3`` (60.2 ns).
 
 Clocks and resets
 -----------------
@@ -1079,10 +1080,10 @@ mutants, control logic              16 of 20 caught     14      0897b06
 ==================================  ==================  ======  ==========
 
 The ``M = 3`` runs were made on a copy with only ``M`` changed and the cases
-regenerated. The four surviving mutants of the first draw change no slice
-pin in any cycle (lost or wrong reset values of registers that are written
-again before they are used), so no case can catch them, and that bar has no margin. The
-control count varies by one with the load of the machine, because the
+regenerated. The four surviving mutants of the first draw change no slice pin
+in any cycle (lost or wrong reset values of registers that are written again
+before they are used), so no case can catch them, and that bar has no margin.
+The control count varies by one with the load of the machine, because the
 equivalence proofs stop after a time limit.
 
 Each partition on its own reaches 87.7% (engine) and 87.0% (transform) of
