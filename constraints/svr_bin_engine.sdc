@@ -74,17 +74,21 @@ set_output_delay {*}$outside -min 0 [get_ports {wacc_ack wacc_rdata*}]
 # Scan
 # scan_en switches only in shift, at 10 ns, and the flow times it at the
 # functional clock. scan_out carries a chain only in shift, and the chains end
-# wherever the stitch leaves them. Outside shift both get the whole period, so
-# that repair sizes nothing for a path that carries no data in that mode.
+# wherever the stitch leaves them. Outside shift scan_en gets the whole period,
+# so that repair sizes nothing for a path that carries no data in that mode.
 set enable_max $input_max
-set scan_out_max $output_max
 if {$mode ne "shift"} {
   set enable_max 0
-  set scan_out_max 0
 }
 set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max $input_max [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_out_max [get_ports scan_out*]
+set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Outside shift the scan outputs follow the last flop of each chain and nothing
+# reads them, so only their hold check is kept there.
+if {$mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
