@@ -137,5 +137,7 @@ ci-early:
 	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/early_svr_slice || status=1; \
 	exit $$status
 
-ci-floorplan:
-	CHECK_PLACED=$(call partition_results,svr_bin_engine)/3_3_place_gp.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# The halo and keep-out rules hold only for a legal placement, so the check reads
+# the detailed placement rather than the global one.
+ci-floorplan: svr_bin_engine-place
+	CHECK_PLACED=$(call partition_results,svr_bin_engine)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
