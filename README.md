@@ -12,7 +12,7 @@ is built in ASAP7 at 1.0625 GHz (941 ps) in three levels: the top
 ![Placed slice: the transform on the west, four engines around the spine](runs/svr_slice_place.png)
 
 The slice placed on its partitions' views (top cells grey, along the spine and
-the middle channel). The partitions' own placements are in `runs/`.
+the middle channel). The partitions' own placement pictures are beside it in `runs/`.
 
 ## Targets and results
 
@@ -23,14 +23,14 @@ estimate. Nothing has been routed or run through the full `signoff` yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS, placed | 941 ps, WNS no worse than -47 ps | engine -4.1 ps, transform -2.7 ps, slice +5.5 ps | `runs/partition_place.rst`, `runs/slice_place.rst` |
+| Clock at SS, placed | 941 ps, WNS no worse than -47 ps | engine -4.1 ps, transform -2.7 ps, slice +5.5 ps | run records Placement of the partitions, First placement of the slice |
 | Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | bench run `workload` |
-| Size (engine) | estimate 23,000 cells, locked 46,000 | 62,381 synthesized, 63,573 placed | `runs/sizing.rst`, `runs/partition_place.rst` |
-| Size (transform) | estimate 21,000 cells, locked 42,000 | 66,669 synthesized, 68,107 placed | same |
-| Size (top) | estimate 10,000 cells, locked 20,000 | 8,852 placed | `runs/slice_place.rst` |
-| Utilization | engine 50%, transform 52% | 50.6%, 52.3% at floorplan | `runs/partition_place.rst` |
-| SLVT share | at most 28% | engine 25.7%, transform 27.1% after placement | same |
-| Channels | at most 12 um | 11.61 to 11.79 um | `runs/slice_place.rst` |
+| Size (engine) | estimate 23,000 cells, locked 46,000 | 62,381 synthesized, 63,573 placed | run records Multiplier count, Placement of the partitions |
+| Size (transform) | estimate 21,000 cells, locked 42,000 | 66,669 synthesized, 68,107 placed | Placement of the partitions |
+| Size (top) | estimate 10,000 cells, locked 20,000 | 8,852 placed | First placement of the slice |
+| Utilization | engine 50%, transform 52% | 50.6%, 52.3% at floorplan | Placement of the partitions |
+| SLVT share | at most 28% | engine 25.7%, transform 27.1% after placement | Placement of the partitions |
+| Channels | at most 12 um | 11.61 to 11.79 um | First placement of the slice |
 | Testbench | every run passes, bit-exact to the model | 11 of 11 runs | `signoff run ... --only design,bench` |
 | Coverage | 90% of lines and branches | slice 96.4% lines, 92.9% branches; partitions' branches open | `signoff run ... --only coverage` at 0897b06 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run ... --only mutants` |
@@ -47,7 +47,7 @@ Closed:
 - Bit-true reference model with its word-length study, and the testbench's
   eleven cases generated from it (`model/`, `tests/cases/`).
 - Full RTL of all three levels, pipelined for 941 ps, with `M = 2` chosen by
-  the sizing rule (`runs/sizing.rst`); the RTL also runs at `M = 3`.
+  the sizing rule (run record Multiplier count); the RTL also runs at `M = 3`.
 - Every level synthesized at full size and placed at 941 ps within 5% of the
   period at SS, with scan flops stitched into their chains.
 - CI: the bench with mutants, unit benches, model tests, the bin engine's
@@ -88,8 +88,8 @@ level off, and the items it has not passed yet stand in `signoff/pending`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan and clocking.
-- `doc/interface.rst`: ports, registers and the outcome of every collision.
-- `doc/integration.rst`: notes for chip integration.
-- `doc/design_review.rst`: the review findings and the tests that cover them.
-- `runs/`: the table of runs and a record of each run that decided something.
+In `doc/`: the Chinquapin-SVR slice plan (the specification, with floorplan
+and clocking), the slice interface (ports, registers and the outcome of every
+collision), the integration notes, and the design review record. In `runs/`:
+the table of runs (`runs.csv`), a record of each run that decided something
+and the layout pictures.
