@@ -25,9 +25,9 @@ estimate. Nothing has been routed or run through the full `signoff` yet.
 |---|---|---|---|
 | Clock at SS, placed | 941 ps, WNS no worse than -47 ps | engine -4.1 ps, transform -2.7 ps, slice +5.5 ps | run records Placement of the partitions, First placement of the slice |
 | Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | bench run `workload` |
-| Size (engine) | estimate 23,000 cells, locked 46,000 | 62,381 synthesized, 63,573 placed | run records Multiplier count, Placement of the partitions |
-| Size (transform) | estimate 21,000 cells, locked 42,000 | 66,669 synthesized, 68,107 placed | Placement of the partitions |
-| Size (top) | estimate 10,000 cells, locked 20,000 | 8,852 placed | First placement of the slice |
+| Size (engine) | estimate 23,000 cells, limit 46,000 | 62,381 synthesized, 63,573 placed | run records Multiplier count, Placement of the partitions |
+| Size (transform) | estimate 21,000 cells, limit 42,000 | 66,669 synthesized, 68,107 placed | Placement of the partitions |
+| Size (top) | estimate 10,000 cells, limit 20,000 | 8,852 placed | First placement of the slice |
 | Utilization | engine 50%, transform 52% | 50.6%, 52.3% at floorplan | Placement of the partitions |
 | SLVT share | at most 28% | engine 25.7%, transform 27.1% after placement | Placement of the partitions |
 | Channels | at most 12 um | 11.61 to 11.79 um | First placement of the slice |
@@ -56,7 +56,7 @@ Closed:
 
 Open:
 
-- Cell counts are well over the estimates and over the locked counts even
+- Cell counts are well over the estimates and over the specification's cell limits even
   with the 1.5 allowance. Most of the area is the twiddle multipliers of the
   transforms (about 5,800 cells each, eight in the transform, five in an
   engine). The design was neither padded nor cut.
