@@ -56,10 +56,12 @@ Closed:
 
 Open:
 
-- Cell counts are well over the estimates and over the specification's cell limits even
-  with the 1.5 allowance. Most of the area is the twiddle multipliers of the
-  transforms (about 5,800 cells each, eight in the transform, five in an
-  engine). The design was neither padded nor cut.
+- Cell counts are well over the estimates. The sign-off size check, which
+  allows 1.5 times the planned size with buffers and ties aside, passes on the
+  engine (58,894 logic cells against 69,000) and fails on the transform by 29
+  cells (63,029 against 63,000), at commit 006735c. Most of the area is the
+  twiddle multipliers of the transforms (about 5,800 cells each, eight in the
+  transform, five in an engine). The design was neither padded nor cut.
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32.
 - Clock trees, routing, GDS, full sign-off, flat timing, the scan-shift and
