@@ -33,7 +33,7 @@ estimate. Nothing has been routed or run through the full `signoff` yet.
 | Channels | at most 12 um | 11.61 to 11.79 um | First placement of the slice |
 | Testbench | every run passes, bit-exact to the model | 11 of 11 runs | `signoff run ... --only design,bench` |
 | Coverage | 90% of lines and branches | slice 96.4% lines, 92.9% branches; partitions' branches open | `signoff run ... --only coverage` at 8e08380 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `signoff run ... --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make ci` at ee1d4f7 |
 | Insertion, skew | 595 ps, 100 ps | not built (no clock tree yet) | |
 | Hold, transition | 6 ps and 120 ps (stepping B: 10 ps, 90 ps) | not closed (no clock tree yet) | |
 | Static IR drop | 3% per rail | not measured | |
