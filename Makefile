@@ -128,12 +128,14 @@ ci-flow: svr_bin_engine-gplace
 	GATE_ODB=3_3_place_gp.odb $(call partition_orfs,svr_bin_engine) run \
 	  RUN_SCRIPT=$(abspath scripts/flow_gate.tcl) RUN_LOG_NAME_STEM=flow_gate
 
-ci-synth: svr_transform-synth svr_slice-synth
+# The transform is placed globally, so that its early sign-off sees the stitched
+# scan chains that its exceptions name.
+ci-synth: svr_transform-gplace svr_slice-synth
 
 ci-early:
 	@status=0; \
 	signoff run signoff/svr_bin_engine.toml -j $(NUM_CORES) --early $(call partition_results,svr_bin_engine)/3_3_place_gp.odb --out $(CI_OUT)/early_svr_bin_engine || status=1; \
-	signoff run signoff/svr_transform.toml -j $(NUM_CORES) --early $(call partition_results,svr_transform)/1_2_yosys.v --out $(CI_OUT)/early_svr_transform || status=1; \
+	signoff run signoff/svr_transform.toml -j $(NUM_CORES) --early $(call partition_results,svr_transform)/3_3_place_gp.odb --out $(CI_OUT)/early_svr_transform || status=1; \
 	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --early $(top_results)/1_2_yosys.v --out $(CI_OUT)/early_svr_slice || status=1; \
 	exit $$status
 

@@ -75,7 +75,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants, unit benches, model tests, the bin engine through global placement with its flow gate, synthesis of the other levels, early sign-off of every level, and the floorplan check on the bin engine's detailed placement |
+| `make ci` | the test command: bench with mutants, unit benches, model tests, the bin engine through global placement with its flow gate, the transform through global placement and the top's synthesis, early sign-off of every level, and the floorplan check on the bin engine's detailed placement |
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, restarting from the first stage whose inputs changed |
 | `make signoff` | every level to GDS, then `signoff run` on each level (hours; outside CI) |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final databases |
