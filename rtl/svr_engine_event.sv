@@ -38,18 +38,20 @@ module svr_engine_event
     $fatal(1, "svr_engine_event: BASE %0d is before the block holds a job stage", BASE);
   end
 
-  logic [7:0] distance;
-  logic [7:0] position;
+  // Seven bits hold every distance, since cycle is below 128 and OFFSET below the frame. With
+  // eight, ABC aborted on an &dch assertion in the split call decode at BASE 380.
+  logic [6:0] distance;
+  logic [6:0] position;
   logic       late;
 
   always_comb begin
     if (int'(cycle) >= OFFSET) begin
-      distance = 8'(int'(cycle) - OFFSET);
+      distance = 7'(int'(cycle) - OFFSET);
     end else begin
-      distance = 8'(int'(cycle) + F - OFFSET);
+      distance = 7'(int'(cycle) + F - OFFSET);
     end
-    position = distance / 8'(STEP);
-    fire = (int'(distance) < STEP * COUNT) && (distance % 8'(STEP) == 8'd0);
+    position = distance / 7'(STEP);
+    fire = (int'(distance) < STEP * COUNT) && (distance % 7'(STEP) == 7'd0);
     index = position[4:0];
     late = int'(position) >= BOUNDARY;
     if (late) begin

@@ -25,9 +25,12 @@ module svr_engine_xform
 
   // Latencies of svr_fft32, svr_ifft_pre and svr_fft_split, from in_valid to out_valid.
   // The checks below compare them with the modules on every transform.
-  localparam int FFT_LATENCY = 43;
-  localparam int PRE_LATENCY = 5;
-  localparam int SPLIT_LATENCY = 5;
+  // Every twiddle product of the engine (pre-processing, transform and split) takes three
+  // register stages, so that each meets setup at SS once routed.
+  localparam int PAIR_MULT_STAGES = 3;
+  localparam int FFT_LATENCY = 45;
+  localparam int PRE_LATENCY = 6;
+  localparam int SPLIT_LATENCY = 6;
 
   // SCHEDULE
   // Every figure is a cycle counted from the start of the frame in which the block is in F2.
@@ -285,7 +288,9 @@ module svr_engine_xform
     end
   end
 
-  svr_ifft_pre u_pre (
+  svr_ifft_pre #(
+    .MULT_STAGES(PAIR_MULT_STAGES)
+  ) u_pre (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(call_fire),
@@ -332,7 +337,9 @@ module svr_engine_xform
   logic                    out_first;
   logic signed [FFT_W-1:0] out_re, out_im;
 
-  svr_fft32 u_fft (
+  svr_fft32 #(
+    .MULT_STAGES(PAIR_MULT_STAGES)
+  ) u_fft (
     .clk(clk),
     .rst_n(rst_n),
     .in_valid(fft_valid),
@@ -690,7 +697,8 @@ module svr_engine_xform
 
   svr_fft_split #(
     .OUT_W(ESPEC_W),
-    .SHIFT(ESPEC_SHIFT)
+    .SHIFT(ESPEC_SHIFT),
+    .MULT_STAGES(PAIR_MULT_STAGES)
   ) u_split (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,6 +1,7 @@
 // Inverse pre-processing: transform input Z[k] of the packed 64-point real output from Y[k] and Y[32-k].
 module svr_ifft_pre #(
-  parameter int SHIFT = svr_pkg::IPRE_SHIFT
+  parameter int SHIFT = svr_pkg::IPRE_SHIFT,
+  parameter int MULT_STAGES = 2  // of the twiddle product, 2 or 3
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -15,8 +16,8 @@ module svr_ifft_pre #(
   output logic signed [svr_pkg::FFT_W-1:0] z_im
 );
 
-  // input register, operands, two multiplier stages, output
-  localparam int LATENCY = 5;
+  // input register, operands, the multiplier stages, output
+  localparam int LATENCY = 3 + MULT_STAGES;
 
   localparam int W = svr_pkg::FFT_W;
   localparam int PAIR_W = W + 1;
@@ -88,10 +89,13 @@ module svr_ifft_pre #(
   logic signed [ROTATE_W-1:0] t_im;
   logic signed [PAIR_W-1:0]   a_re_delay [2];
   logic signed [PAIR_W-1:0]   a_im_delay [2];
+  logic signed [PAIR_W-1:0]   a_re_late;
+  logic signed [PAIR_W-1:0]   a_im_late;
 
   svr_twiddle_mult #(
-    .IN_W (ROTATE_IN_W),
-    .OUT_W(ROTATE_W)
+    .IN_W  (ROTATE_IN_W),
+    .OUT_W (ROTATE_W),
+    .STAGES(MULT_STAGES)
   ) u_mult (
     .clk      (clk),
     .p_re     (p_re),
@@ -109,14 +113,32 @@ module svr_ifft_pre #(
     a_im_delay[1] <= a_im_delay[0];
   end
 
+  // The third product stage's operand registers stand beside the array, so that the two-stage
+  // registers keep their names.
+  if (MULT_STAGES == 3) begin : g_operand_third
+    logic signed [PAIR_W-1:0] a_re_third;
+    logic signed [PAIR_W-1:0] a_im_third;
+
+    always_ff @(posedge clk) begin
+      a_re_third <= a_re_delay[1];
+      a_im_third <= a_im_delay[1];
+    end
+
+    assign a_re_late = a_re_third;
+    assign a_im_late = a_im_third;
+  end else begin : g_operand_second
+    assign a_re_late = a_re_delay[1];
+    assign a_im_late = a_im_delay[1];
+  end
+
   // ROUND AND SATURATE
   logic signed [TOTAL_W-1:0] total_re;
   logic signed [TOTAL_W-1:0] total_im;
   logic signed [ROUND_W-1:0] round_re;
   logic signed [ROUND_W-1:0] round_im;
 
-  assign total_re = TOTAL_W'(a_re_delay[1]) + TOTAL_W'(t_re) + HALF;
-  assign total_im = TOTAL_W'(a_im_delay[1]) + TOTAL_W'(t_im) + HALF;
+  assign total_re = TOTAL_W'(a_re_late) + TOTAL_W'(t_re) + HALF;
+  assign total_im = TOTAL_W'(a_im_late) + TOTAL_W'(t_im) + HALF;
   assign round_re = ROUND_W'(total_re >>> SHIFT);
   assign round_im = ROUND_W'(total_im >>> SHIFT);
 

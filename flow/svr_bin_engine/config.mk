@@ -43,9 +43,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(COMMON_FLOW)/synth_arrays.tcl
 
 # FLOORPLAN
-# 166.59 x 107.19 um die with a one-row margin, derived in the plan (Floorplan)
-export DIE_AREA ?= 0 0 166.59 107.19
-export CORE_AREA ?= 1.08 1.08 165.51 106.11
+# 168.912 x 107.46 um die with a one-row margin, derived in the plan (Floorplan):
+# the third stage of the twiddle products needs 166.752 x 105.30 um of core at 50%.
+export DIE_AREA ?= 0 0 168.912 107.46
+export CORE_AREA ?= 1.08 1.08 167.832 106.38
 export MACRO_PLACEMENT_TCL = $(COMMON_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS = $(COMMON_FLOW)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl

@@ -9,6 +9,8 @@ set site_width 0.054
 set row_height 0.27
 set strip 5.0                                    ;# west and east port register strips
 set channel 12.0                                 ;# widest channel between partitions
+set column_channel 9.7                           ;# aim of the two column channels, which give
+                                                 ;# the engines the width of their third product stage
 
 # PARTITIONS
 set engines {}
@@ -34,7 +36,7 @@ set transform_height [ord::dbu_to_microns [$transform_master getHeight]]
 
 # Channels are whole sites and rows. place_macro then moves each block by up to
 # a track onto the routing grid, so they are aimed 0.2 um under the limit.
-set x_channel [expr {floor(($channel - 0.2) / $site_width + 1e-6) * $site_width}]
+set x_channel [expr {floor(($column_channel - 0.2) / $site_width + 1e-6) * $site_width}]
 set y_channel [expr {floor(($channel - 0.2) / $row_height + 1e-6) * $row_height}]
 
 set needed_width [expr {2 * $strip + $transform_width + 2 * $x_channel + 2 * $engine_width}]

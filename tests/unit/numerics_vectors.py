@@ -11,15 +11,15 @@ sys.path.insert(0, str(ROOT / "model"))
 import svr_numerics as sn  # noqa: E402
 
 
-def rtl_latency(module):
+def rtl_latency(module, settings):
     text = (ROOT / "rtl" / f"{module}.sv").read_text()
     match = re.search(r"localparam\s+int\s+LATENCY\s*=\s*([^;]+);", text)
     if match is None:
         raise SystemExit(f"no LATENCY in rtl/{module}.sv")
     expr = match.group(1)
-    # A parameter in the expression takes its default, which is the setting that the bench builds.
+    # A parameter in the expression takes the bench's setting, or else its default.
     for name, value in re.findall(r"parameter\s+int\s+(\w+)\s*=\s*(\d+)", text):
-        expr = re.sub(rf"\b{name}\b", value, expr)
+        expr = re.sub(rf"\b{name}\b", str(settings.get(name, value)), expr)
     if not re.fullmatch(r"[\d\s+\-*()]+", expr):
         raise SystemExit(f"cannot evaluate LATENCY of {module}: {expr}")
     return eval(expr, {"__builtins__": {}})
@@ -66,8 +66,8 @@ def sign_matched_samples(k, component, sign):
 
 # 32-POINT TRANSFORM
 
-def fft32_vectors(rng, directory, count):
-    latency = rtl_latency("svr_fft32")
+def fft32_vectors(rng, directory, count, settings):
+    latency = rtl_latency("svr_fft32", settings)
     width = sn.FFT_W
     transforms = []
     for k in (0, 1, 5, 13, 16, 31, 32):
@@ -175,20 +175,22 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--transforms", type=int, default=400)
     parser.add_argument("--pairs", type=int, default=20000)
+    parser.add_argument("--mult-stages", type=int, help="MULT_STAGES of the units, else their default")
     args = parser.parse_args()
+    settings = {} if args.mult_stages is None else {"MULT_STAGES": args.mult_stages}
     args.directory.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
-    print("fft32: %d transforms, %d cycles" % fft32_vectors(rng, args.directory, args.transforms))
+    print("fft32: %d transforms, %d cycles" % fft32_vectors(rng, args.directory, args.transforms, settings))
 
-    latency = rtl_latency("svr_fft_split")
+    latency = rtl_latency("svr_fft_split", settings)
     for name, out_w, shift in (("split_spec", sn.SPEC_W, sn.SPEC_SHIFT), ("split_espec", sn.ESPEC_W, sn.ESPEC_SHIFT)):
         def function(zk, zm, k, out_w=out_w, shift=shift):
             return sn.split_pair(zk, zm, k, shift, out_w)
         count, cycles = pair_vectors(args.directory, name, pair_inputs(rng, args.pairs, 32), latency, function, out_w, rng)
         print(f"{name}: {count} bins, {cycles} cycles, OUT_W {out_w}, SHIFT {shift}")
 
-    latency = rtl_latency("svr_ifft_pre")
+    latency = rtl_latency("svr_ifft_pre", settings)
 
     def pre_function(yk, ym, k):
         return sn.ifft_pre_pair(yk, ym, k, sn.IPRE_SHIFT, sn.FFT_W)

@@ -1,5 +1,7 @@
 // Compares svr_fft32 cycle by cycle with vectors from the numerics model.
-module tb_svr_fft32;
+module tb_svr_fft32 #(
+  parameter int MULT_STAGES = 2
+);
 
   localparam int W = svr_pkg::FFT_W;
 
@@ -16,7 +18,9 @@ module tb_svr_fft32;
   logic signed [W-1:0] out_re;
   logic signed [W-1:0] out_im;
 
-  svr_fft32 u_dut (
+  svr_fft32 #(
+    .MULT_STAGES(MULT_STAGES)
+  ) u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (in_valid),

@@ -1,6 +1,7 @@
 // Compares svr_fft_split cycle by cycle with vectors from the numerics model.
 module tb_svr_fft_split #(
-  parameter bit ERROR = 1'b0  // error spectrum settings instead of the input spectrum's
+  parameter bit ERROR = 1'b0,  // error spectrum settings instead of the input spectrum's
+  parameter int MULT_STAGES = 2
 );
 
   localparam int OUT_W = ERROR ? svr_pkg::ESPEC_W : svr_pkg::SPEC_W;
@@ -22,7 +23,8 @@ module tb_svr_fft_split #(
 
   svr_fft_split #(
     .OUT_W(OUT_W),
-    .SHIFT(SHIFT)
+    .SHIFT(SHIFT),
+    .MULT_STAGES(MULT_STAGES)
   ) u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -109,7 +111,8 @@ module tb_svr_fft_split #(
       $fatal(1, "FAIL: svr_fft_split (OUT_W %0d, SHIFT %0d) %0d mismatches in %0d cycles", OUT_W, SHIFT,
              errors, cycle);
     end
-    $display("PASS: svr_fft_split (OUT_W %0d, SHIFT %0d) %0d cycles, %0d bins", OUT_W, SHIFT, cycle, compared);
+    $display("PASS: svr_fft_split (OUT_W %0d, SHIFT %0d) %0d cycles, %0d bins, LATENCY %0d", OUT_W, SHIFT, cycle,
+             compared, u_dut.LATENCY);
     $finish;
   end
 

@@ -1,5 +1,7 @@
 // Compares svr_ifft_pre cycle by cycle with vectors from the numerics model.
-module tb_svr_ifft_pre;
+module tb_svr_ifft_pre #(
+  parameter int MULT_STAGES = 2
+);
 
   localparam int W = svr_pkg::FFT_W;
 
@@ -15,7 +17,9 @@ module tb_svr_ifft_pre;
   logic signed [W-1:0] z_re;
   logic signed [W-1:0] z_im;
 
-  svr_ifft_pre u_dut (
+  svr_ifft_pre #(
+    .MULT_STAGES(MULT_STAGES)
+  ) u_dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .in_valid (in_valid),
@@ -100,7 +104,7 @@ module tb_svr_ifft_pre;
     if (errors != 0) begin
       $fatal(1, "FAIL: svr_ifft_pre %0d mismatches in %0d cycles", errors, cycle);
     end
-    $display("PASS: svr_ifft_pre %0d cycles, %0d bins", cycle, compared);
+    $display("PASS: svr_ifft_pre %0d cycles, %0d bins, LATENCY %0d", cycle, compared, u_dut.LATENCY);
     $finish;
   end
 
