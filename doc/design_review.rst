@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before any design work. Each
 finding below comes with a case that fails on the unrevised plan. The plan
 was changed for every finding, and no requirement was eased. S1 and S2 came
 up later, while the plan and the interface were completed, and were handled
-the same way. S3 is a later RTL change, which was read against both
-schedules before it was made. The last column names the run or check that
-covers a finding, and says so where it is not built yet.
+the same way. S3 and S4 are later RTL changes. S3 was read against both
+schedules before it was made, and that reading already covered the engine
+with all four of its twiddle products at three stages, which is the change
+of S4. The last column names the run or check that covers a finding, and
+says so where it is not built or not run yet.
 
 Findings
 --------
@@ -195,3 +197,35 @@ Findings
        the store and split assertions on every block, mutants and coverage
        (commit 96b7e4a). The transform's unit bench fails if the old latencies
        are kept.
+   * - S4
+     - After routing in the closure pass, on the RTL of S3, the engine
+       misses setup by 29.2 ps at SS on its split's two-stage 17 x 12
+       twiddle product (``u_xform/u_split/u_mult``). Its other two-stage
+       products are close behind: at global route the inverse
+       pre-processing's 18 x 12 product misses by 13.8 ps, and the products
+       of its transform's stages 0 and 1 pass by 1.0 and 4.2 ps.
+     - high
+     - All four general twiddle products of the engine (its transform's
+       stages 0 and 1, its split and its inverse pre-processing) take the
+       three-stage product of S3, whose reading had already checked this
+       engine schedule at both ``M``. In the engine ``svr_fft32`` takes 45
+       cycles and ``svr_ifft_pre`` and ``svr_fft_split`` 6. No port,
+       interface latency, weight-loop figure or same-word rule moves, and
+       ``STORE_DELAY`` falls from 8 to 6. At ``M = 3`` the soft store keeps
+       one cycle of slack (two before) and the error spectrum read six
+       cycles (ten before). At ``M = 2`` they keep 32 and 71. The engine's
+       die grows to 168.912 x 107.46 um with one more row and with width
+       taken from the two column channels, which narrow to 9.45 um, so that
+       it reads 49.91% at floorplan against its 50%. The event decoder's distance is 7
+       bits, which is exact for every input and avoids an ABC assertion
+       abort in the synthesis of the split call decoder. The abort depends
+       on net order, so a later engine change must be synthesized before it
+       lands.
+     - The numerics bench at two and at three product stages, and the
+       engine's unit bench at ``M = 2`` and ``M = 3``, both on commit
+       394fb9a. The unit bench fails on a scratch copy with the old
+       latencies, or with the transform's latency at 43, and on a corrupted
+       expected sample. ``SCHEDULE_OK`` and the latency assertions on every
+       block. The eleven testbench runs, mutants and coverage: not yet run
+       on 394fb9a. The engine's placement, routing and sign-off timing: not
+       yet run on 394fb9a.

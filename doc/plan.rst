@@ -212,7 +212,9 @@ three register stages (``MULT_STAGES = 3``): the half products of the
 twiddle's low six and high six bits, their sums with the rounding constant,
 then rounding and saturation. So ``svr_fft32`` takes 45 cycles and
 ``svr_fft_split`` 6. The eighth-turn products of stage 2 keep two stages. The
-engine's instances of the same modules keep two stages, 43 and 5 cycles.
+engine's instances of these modules and its ``svr_ifft_pre`` take three
+stages as well (``PAIR_MULT_STAGES``), so there ``svr_fft32`` also takes 45
+cycles and ``svr_fft_split`` and ``svr_ifft_pre`` 6 each.
 
 Broadcast timing
 ~~~~~~~~~~~~~~~~
@@ -257,25 +259,25 @@ Times are cycles of the block's frames at the engine's ports, for slot ``s``
    * - inverse pre-processing call
      - F2:16+2s
    * - ``Z`` write (half word, buffer words 0 to 31)
-     - F2:21+2s, one cycle later while error spectra are written (odd
-       cycles 21 to 51)
+     - F2:22+2s, one cycle later while error spectra are written (even
+       cycles 24 to 54)
    * - ``Z`` read, word ``i`` (natural pairs)
-     - F3:5+2i, one cycle ahead of its nominal cycle, because the error
-       spectrum reads take every even cycle
+     - F3:6+2i, one cycle ahead of its nominal cycle, because the error
+       spectrum reads take every odd cycle
    * - inverse transform input, point ``n``
-     - F3:9+n
+     - F3:10+n
    * - inverse output (bit-reversed), position ``p``
-     - F3:52+p
+     - F3:55+p
    * - ``soft_data`` and ``err_data``, sample ``m``
      - F4:20+m
    * - error transform input, point ``n`` (zero for ``n < 16``)
-     - F4:41+n
+     - F4:42+n
    * - error transform output, position ``p``
-     - F5:20+p, word pairs written on odd ``p``
+     - F5:23+p, word pairs written on odd ``p``
    * - error spectrum read
-     - F5:56+2s
+     - F5:55+2s
    * - error split call (``X[32]`` of bin 0 one cycle earlier)
-     - F5:61+2s
+     - F5:60+2s
    * - ``E`` into the multiplier hold register
      - F6:2+2s
    * - delayed spectrum at ``spec_data``
@@ -288,7 +290,7 @@ Times are cycles of the block's frames at the engine's ports, for slot ``s``
      - F6:8+2s
 
 One transform pipeline per engine takes 64 input points a frame: the inverse
-transform in cycles 9 to 40 and the error transform in cycles 41 to 8 of the
+transform in cycles 10 to 41 and the error transform in cycles 42 to 9 of the
 next frame.
 
 At ``M = 2`` the products are dealt to the two multipliers as (apply 0,
@@ -339,21 +341,21 @@ The other steps at ``M = 2``:
    * - inverse pre-processing call
      - F2:18+3s
    * - ``Z`` write
-     - F2:23+3s
+     - F2:24+3s
    * - inverse transform input, point ``n``
-     - F3:10+n
+     - F3:11+n
    * - inverse output (bit-reversed), position ``p``
-     - F3:53+p
+     - F3:56+p
    * - ``soft_data`` and ``err_data``, sample ``m``
      - F4:20+m
    * - error transform input, point ``n``
-     - F4:42+n
+     - F4:43+n
    * - error transform output, position ``p``
-     - F4:85+p
+     - F4:88+p
    * - error spectrum read
-     - F5:87+3s
+     - F5:86+3s
    * - error split call
-     - F5:93+3s
+     - F5:92+3s
    * - ``E`` into the multiplier hold register
      - F6:2+3s
    * - delayed spectrum at ``spec_data``
@@ -364,6 +366,50 @@ last cycle of the slot before the one that carries input 0, and their array
 reads wait one and two cycles, using the gradient register, which holds a
 whole slot. Input 1 then misses its apply read, and input 2 writes after its
 apply read, and the loop stays within five frames.
+
+Every engine cycle above is derived in ``svr_engine_xform`` from the
+latencies of its three pipelines (45 cycles for ``svr_fft32``, 6 for
+``svr_ifft_pre`` and ``svr_fft_split``). The schedule is checked at
+elaboration (``SCHEDULE_OK``), and the latencies by assertions on every
+block. The soft pairs wait ``STORE_DELAY = 6`` cycles before the soft store at
+both ``M``. The margins of the schedule's rules are, in cycles of slack
+(0 means that a rule is met exactly):
+
+.. list-table:: Engine schedule margins
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Rule
+     - M = 3
+     - M = 2
+   * - soft output reads a pair after its store write
+     - 1
+     - 32
+   * - soft output reads a pair before the next block's store write
+     - 25
+     - 26
+   * - error transform reads a pair after its store write
+     - 36
+     - 68
+   * - error transform reads a pair before the next block's store write
+       (sets ``STORE_DELAY``)
+     - 0
+     - 0
+   * - error spectrum word read after its write
+     - 6
+     - 71
+   * - error spectrum word kept until its last read
+     - 46
+     - 19
+   * - ``Z`` region free before the next block writes it
+     - 45
+     - 78
+
+At ``M = 3`` the soft store's one cycle means that the steps before the
+inverse transform can take one more cycle of latency, but not two without
+moving ``SOFT_CYCLE`` and with it ``OUT_LATENCY``. A longer transform
+pipeline shortens ``STORE_DELAY`` instead. Every cycle added to the error
+transform or to the split comes out of the error spectrum margin.
 
 Update rule and weight loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +432,17 @@ write:
   blocks).
 - ``M = 2``: F2:7 to F6:103 (arrays 0 and 2), 480 cycles against five 96-cycle
   frames.
+
+The error path is scheduled backward from the update: the split is called
+``SPLIT_LATENCY + 1`` cycles before the first update and the error spectrum
+is read a slot and three cycles before that. The pipeline latencies
+therefore do not enter the loop. The third product stages added one cycle to
+the pre-processing, two to each transform and one to the split. The soft
+store takes up the inverse transform's two (``STORE_DELAY`` falls from 8 to
+6), and the other four come out of the margin between the error transform's
+output and the error spectrum read, which falls from 10 to 6 cycles at
+``M = 3`` and from 75 to 71 at ``M = 2``. The pre-processing's cycle also
+takes the soft store's margin at ``M = 3`` from 2 cycles to 1.
 
 The engine asserts in simulation that the loop is at most five frames.
 
@@ -739,12 +796,16 @@ is therefore ignored.
 Floorplan
 ---------
 
-The RTL is frozen at commit 96b7e4a. The freeze moved there from commit 4219d37
-because the transform missed setup by 27 ps at SS after routing on its twiddle
-products, which now take three register stages (see The transform
-partition). The outline is 457.92 x 228.96 um, twice as wide as tall, derived
-below from the partitions' measured areas at their utilization targets. A
-later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 394fb9a. The freeze moved from commit 4219d37 to
+96b7e4a because the transform missed setup by 27 ps at SS after routing on
+its twiddle products, and from there to 394fb9a because the engine missed it
+by 29.2 ps at SS after routing (run record *Closure pass*) on the 17 x 12
+twiddle product of its split. Every general twiddle product of both
+partitions now takes three register stages (see The transform partition and
+Timing corners and margins). The outline is 457.92 x 228.96 um, twice as wide
+as tall, derived below from the partitions' measured areas at their
+utilization targets. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 The data enter on the west, spread to four engines and leave on the east. M7
 is vertical and the partitions own M1 to M6, so every east-west signal of the
@@ -821,15 +882,30 @@ record *Placement of the partitions*) read 50.6% (engine) and 52.3%
 strips had 9.5 um of width each against the 5 um they need. The closure pass
 (run record *Closure pass*) therefore widened the cores out of the strips'
 spare width, by 2.7 um in each engine and 3.51 um in the transform, which
-leaves each strip 5.076 um. On the netlists of the frozen commit 96b7e4a the
-floorplan databases read 49.98% and 51.19%:
+leaves each strip 5.076 um. On the netlists of commit 96b7e4a the floorplan
+databases read 49.98% (engine, core 164.43 x 105.03 um) and 51.19%
+(transform).
 
-=========  ====================  ====================  ======================
-Partition  Core                  Die                   Utilization, floorplan
-=========  ====================  ====================  ======================
-engine     164.43 x 105.03 um    166.59 x 107.19 um    49.98% (50%)
-transform  88.884 x 224.10 um    91.044 x 226.26 um    51.19% (52%)
-=========  ====================  ====================  ======================
+The engine's third product stages (commit 394fb9a) add cells that this core
+cannot hold at 50%. The engine's rows and the spine must lie inside the
+slice's core (226.80 um high), which leaves room for one more row
+(2 x 107.46 + 11.61 = 226.53 um). The engine therefore also takes the width
+of the two column channels, which narrow from 11.772 um to 9.45 um, while
+the strips stay at 5.076 um (see Outline). The floorplan databases of the
+frozen netlists read:
+
+=========  ====================  ====================  ======================  ==========
+Partition  Core                  Die                   Utilization, floorplan  Commit
+=========  ====================  ====================  ======================  ==========
+engine     166.752 x 105.30 um   168.912 x 107.46 um   49.91% (50%)            394fb9a
+transform  88.884 x 224.10 um    91.044 x 226.26 um    51.19% (52%)            96b7e4a
+=========  ====================  ====================  ======================  ==========
+
+The engine's database has 8,165.4 um2 of cells, 57.4 um2 of taps and
+540.5 um2 of arrays over 17,559.0 um2 of core. At 50% it needs
+17,526.6 um2, which the one extra row alone (17,320 um2 at most within the
+old column channels) does not give. Commit 394fb9a leaves the transform's
+RTL as it is, so its figure stands.
 
 The first freeze's placement runs have:
 
@@ -847,40 +923,48 @@ the estimates of 23,000 and 21,000 cells, and above the specification's cell
 settings. Most of it is in the twiddle multipliers (about 5,800 to 6,200
 cells each, five in an engine and eight in the transform) and the engine's
 complex multipliers (4,300 to 4,500 cells each). The sizes follow the cell
-count, and the final count at RTL freeze left them as they are.
+count, and the engine's was refitted for its third product stages (above).
 
 Outline
 ~~~~~~~
 
 The outline is a rectangle twice as wide as tall. With strip width
-``s = 5 um``, channel width ``c``, engine ``w_E x h_E``, transform
-``w_T x h_T`` and the one-row core margin ``r = 1.08 um``:
+``s = 5 um``, column channel width ``c_x``, spine width ``c_y``, engine
+``w_E x h_E``, transform ``w_T x h_T`` and the one-row core margin
+``r = 1.08 um``:
 
-- the width needs ``W >= 2s + w_T + 2c + 2w_E``;
-- the height needs ``H >= 2h_E + c`` and ``H >= h_T + 2r + 2 x 0.27 um``;
+- the width needs ``W >= 2s + w_T + 2c_x + 2w_E``;
+- the height needs ``H >= 2h_E + c_y + 2r`` and
+  ``H >= h_T + 2r + 2 x 0.27 um``;
 - ``W = 2H``.
 
 The two extra rows (0.27 um each) above the transform are needed because
 ``place_macro`` moves a block onto its routing tracks. Without them the first
 floorplan (228.42 um) pushed the transform out of the core. The channels are
-whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um under the 12 um limit
-for the same move, which gives 11.772 um (218 sites) between columns and
-11.61 um (43 rows) for the spine. The floorplan script measures the channels
-again after the move and stops if one is wider than 12 um. Width left over
-goes evenly to the west and east strips.
+whole sites (0.054 um) and rows (0.27 um), aimed 0.2 um under their figure
+for the same move. The spine is aimed under the 12 um limit, which gives
+11.61 um (43 rows). The two column channels (transform to west engines, and
+between the engine columns) are aimed under 9.7 um, which gives 9.45 um
+(175 sites), because the engines take the rest of the width (see Partition
+shapes). The floorplan script measures the channels again after the move and
+stops if one is wider than 12 um. Width left over goes evenly to the west and
+east strips.
 
-==========================  ==========================================
+==========================  ====================================================
 Figure                      Value
-==========================  ==========================================
+==========================  ====================================================
 height needed, transform    226.26 + 2 x 1.08 + 2 x 0.27 = 228.96 um
-height needed, engines      2 x 107.19 + 11.61 = 225.99 um
-width needed                448.86 um
+height needed, engines      2 x 107.46 + 11.61 + 2 x 1.08 = 228.69 um
+width needed, 5 um strips   2 x 5 + 91.044 + 2 x 9.45 + 2 x 168.912 = 457.77 um
 outline                     457.92 x 228.96 um (8,480 sites, 848 rows)
-==========================  ==========================================
+strips                      5.076 um, west and east
+==========================  ====================================================
 
-The transform sets the height, and twice the height left 9 um of width to
-the strips, which the closure pass gave to the partitions' cores (above).
-The top's first placement, on the first outlines, measured:
+The transform sets the height. Twice the height left 9 um of width to the
+strips, which the closure pass gave to the partitions' cores (above), and the
+narrower column channels of commit 394fb9a give the engines 2.322 um more
+each, so the width now binds as well. The top's first placement, on the
+first outlines with 11.772 um column channels, measured:
 
 ==========================  =========
 Channel                     Width
@@ -893,8 +977,11 @@ east strip                  9.486 um
 ==========================  =========
 
 The top's first placement has 8,852 cells and 1,178 um2 of cell area, under
-a tenth of the 14,800 um2 of channels, strips and margins. The placement on
-the frozen partitions' views has the same cell count.
+a tenth of the 14,800 um2 of channels, strips and margins that the first
+outlines left. The placement on the views of the first freeze's partitions has
+the same cell count. The outlines of commit 394fb9a leave 11,641 um2, still
+about ten times that cell area. No placement of the slice with the 9.45 um
+column channels has been made yet.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1070,26 +1157,64 @@ After the repair round the engine misses setup by 3.6 ps on its split's
 twiddle product, and the transform by 27 ps on the twiddle products of its
 forward transforms (worst in ``u_fft_a`` stage 0) and of its split. The
 transform's six general twiddle products therefore take a third register
-stage (commit 96b7e4a). The engine keeps two stages, because its miss is
-small and its 50% utilization has no room for the flops that a third stage
-adds to its four products (about 440). Each product was synthesized alone
-with Yosys in the flow's steps (ABC at the 941 ps target) and timed with
-OpenSTA against the SS libraries, with no wires and 95 ps of input delay for
-the launching flop. A stage's figure is the latest arrival at its flops:
+stage (commit 96b7e4a). The engine kept two stages then, because its miss was
+small and its core had no room at 50% for the flops of a third stage.
 
-=============================  =======  =======  =======  =====  =======
-Product                        Stage 1  Stage 2  Stage 3  Flops  Area
-=============================  =======  =======  =======  =====  =======
-16 x 12, two stages            718 ps   691 ps            144    673 um2
-16 x 12, three stages          596 ps   559 ps   208 ps   250    685 um2
-17 x 12 (split), two stages    787 ps   760 ps            156    709 um2
-17 x 12 (split), three stages  653 ps   593 ps   62 ps    268    728 um2
-=============================  =======  =======  =======  =====  =======
+In the closure pass (run record *Closure pass*), on the RTL of 96b7e4a, the
+engine missed setup at SS by 46.9 ps at global route and by 29.2 ps at
+sign-off after routing, on four endpoints of its split's 17 x 12 product
+(``u_xform/u_split/u_mult``). Its other two-stage products were close behind.
+An OpenSTA run outside the flow on the closure pass's global-route database,
+which gives the flow's own -46.9 ps, puts 16 of the 21 failing endpoints in
+the split's product and 5 in the 18 x 12 product of the inverse
+pre-processing (worst -13.8 ps), while the products of the transform's stages
+0 and 1 pass with 1.0 and 4.2 ps. All four general twiddle products of the
+engine therefore take the third stage as well (commit 394fb9a): stages 0 and
+1 of its transform, its split and its inverse pre-processing, with the
+schedule above. The engine's die was widened to hold them at 50% (see
+Partition shapes).
 
-The worst stage is 122 ps shorter at 16 bits and 134 ps at 17 bits. The
-split's third stage is wiring only, because its result is not saturated.
-With two stages the product's netlist is the same as before the change, so
-the engine's instances do not change.
+Each product was synthesized alone with Yosys in the flow's steps (ABC at the
+941 ps target) and timed with OpenSTA against the SS libraries, with no wires
+and 95 ps of input delay for the launching flop. A stage's figure is the
+latest arrival at its flops:
+
+======================================  =======  =======  =======  =====  =======
+Product                                 Stage 1  Stage 2  Stage 3  Flops  Area
+======================================  =======  =======  =======  =====  =======
+16 x 12, two stages                     718 ps   691 ps            144    673 um2
+16 x 12, three stages                   596 ps   559 ps   208 ps   250    685 um2
+17 x 12 (split), two stages             787 ps   760 ps            156    709 um2
+17 x 12 (split), three stages           653 ps   593 ps   62 ps    268    728 um2
+18 x 12 (pre-processing), two stages    703 ps   673 ps            162    755 um2
+18 x 12 (pre-processing), three stages  666 ps   640 ps   62 ps    280    746 um2
+======================================  =======  =======  =======  =====  =======
+
+The worst stage is 122 ps shorter at 16 bits, 134 ps at 17 bits and 37 ps at
+18 bits. The third stage of the split and of the pre-processing is wiring
+only, because their results are not saturated. Alone, ABC maps the 18-bit
+product faster than the 17-bit one, yet in the engine the pre-processing
+failed at global route while the 16-bit products passed, so a product timed
+alone does not rank the engine's paths. The products were therefore also timed
+in the engine's own netlist, from scratch syntheses with the flow's synthesis
+step outside its build: one of the RTL of 96b7e4a and one of the RTL of
+394fb9a (which differs from the commit in one comment only). The figures are
+OpenSTA's latest arrival at each register group, at SS with an ideal clock, no
+wires and no input delay:
+
+============================================  ============  ================
+Engine instance                               Two stages    Three stages
+============================================  ============  ================
+``u_xform/u_split/u_mult`` (17 x 12)          826, 787 ps   615, 585, 62 ps
+``u_xform/u_pre/u_mult`` (18 x 12)            821, 774 ps   639, 602, 62 ps
+``u_xform/u_fft`` stages 0 and 1 (16 x 12)    785, 747 ps   718, 682, 208 ps
+============================================  ============  ================
+
+The worst product stage of the engine thus falls from 826 ps to 718 ps before
+placement. The two scratch syntheses have 5,419 and 5,911 flops. No layout of
+the engine has been made on commit 394fb9a yet, so its slack after routing,
+its routed utilization and its SLVT share are still the closure pass's
+figures with two-stage products (-29.2 ps, 53.00% and 28.15%).
 
 Test
 ----
@@ -1142,13 +1267,14 @@ Run                    Checks                                                   
 =====================  ===========================================================  ========
 
 Unit testbenches check the transforms, split and inverse pre-processing
-against the model bit for bit, the transform partition (every broadcast word,
-``frame_block`` and drop pulse, at ``M = 3`` and ``M = 2``, with a reset in
-mid-frame), the engine (soft samples, errors and weights after updates, at
-both ``M``), the APB crossing with its register and reset rules, and the
-monitors. The model has its own tests of the framing rules, the five-frame
-rule with an idle frame and the ``pslverr`` cases. The engine and the
-transform assert their array schedules (see Memories), which covers R3.
+against the model bit for bit, with two and with three product stages, the
+transform partition (every broadcast word, ``frame_block`` and drop pulse, at
+``M = 3`` and ``M = 2``, with a reset in mid-frame), the engine (soft samples,
+errors and weights after updates, at both ``M``), the APB crossing with its
+register and reset rules, and the monitors. The model has its own tests of the
+framing rules, the five-frame rule with an idle frame and the ``pslverr``
+cases. The engine and the transform assert their array schedules (see
+Memories), which covers R3.
 
 The latest results on the slice are:
 
@@ -1162,6 +1288,10 @@ branch coverage                     92.9%               90%     0897b06
 mutants, all drawn                  26 of 30 caught     26      96b7e4a
 mutants, control logic              16 of 20 caught     14      96b7e4a
 ==================================  ==================  ======  ==========
+
+None of these has been run on commit 394fb9a yet, and neither have the
+partitions' coverage and mutants. On that commit the numerics bench passes at
+two and at three product stages, and the engine's unit bench at both ``M``.
 
 The ``M = 3`` runs were made on a copy with only ``M`` changed and the cases
 regenerated. No case can catch the eight survivors (four of the first draw and
@@ -1228,7 +1358,7 @@ and a ``[frozen]`` table.
 
 - It may resize and add cells, at most 6% of each partition's instances
   (about 3,800 in an engine and 4,100 in the transform at the placed count
-  of the frozen RTL).
+  of the first freeze's RTL).
 - Clock buffers may only be resized. Outlines, pins, arrays and the clock
   tree's topology stay.
 - Setup must still be met at every corner, and insertion and skew must stay
