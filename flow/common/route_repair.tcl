@@ -99,8 +99,11 @@ foreach inst [$block getInsts] {
 puts "repair: $constant_drivers drivers of constant nets resized"
 
 # Every input port but the clocks drives buffers only. The setup repair of the
-# flow may have taken a port's buffer out again.
-set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+# flow may have taken a port's buffer out again. The buffer's output net is
+# timed on no wire here, so it is a strong one. A BUFx2 on the engine's scan_in
+# wire (12.7 fF) passed 85 ps once routed, and took the engine's worst setup
+# from +8.2 to -17.4 ps.
+set port_buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set port_buffers 0
 foreach port [get_ports -quiet * -filter "direction==input"] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -175,6 +178,101 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts "repair: $clock_resized clock buffer sizes changed"
+
+# DRIVERS OF SLOW NETS
+# The resizer times a buffer that it adds on no wire at all, so a BUFx2 on a
+# long wire passed the limit once routed, and a port net of the transform lost
+# 20 ps of setup that way in stepping B. A driver whose loads pass the limit,
+# less the slew margin, is therefore sized up first, one drive a round. That
+# keeps the net and its extracted wire, and repair_design buffers what is left.
+set signal_limit 120.0
+if {[env_var_exists_and_non_empty ECO_MAX_TRANSITION]} {
+  set signal_limit $::env(ECO_MAX_TRANSITION)
+}
+set slew_margin 5.0
+if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
+  set slew_margin [expr {max($slew_margin, $::env(SLEW_MARGIN))}]
+}
+set drive_target [expr {$signal_limit * (1.0 - $slew_margin / 100.0)}]
+set dont_use_patterns {}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set dont_use_patterns $::env(DONT_USE_CELLS)
+}
+set drives {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast vt]} {
+      continue
+    }
+    # The scan flops are kept from synthesis and repair, but a stronger one may replace one.
+    set used 1
+    foreach pattern $dont_use_patterns {
+      if {[string match $pattern $name] && $family ne "SDFH"} {
+        set used 0
+      }
+    }
+    if {$used} {
+      dict lappend drives $family/$vt [list [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}] $name]
+    }
+  }
+}
+proc stronger_master {master} {
+  global drives
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> family drive fast vt]
+      || ![dict exists $drives $family/$vt]} {
+    return ""
+  }
+  set own [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+  set pins [lsort [lmap mterm [[[ord::get_db] findMaster $master] getMTerms] {$mterm getName}]]
+  foreach candidate [lsort -real -index 0 [dict get $drives $family/$vt]] {
+    set other [[ord::get_db] findMaster [lindex $candidate 1]]
+    if {[lindex $candidate 0] > $own && [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] eq $pins} {
+      return [lindex $candidate 1]
+    }
+  }
+  return ""
+}
+set clock_set {}
+foreach name $clock_cells_before {
+  dict set clock_set $name 1
+}
+set drivers_resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set resized_this_round 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $clock_set [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set worst 0.0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $drive_target} {
+        continue
+      }
+      set stronger [stronger_master [[$inst getMaster] getName]]
+      if {$stronger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        incr resized_this_round
+      }
+      break
+    }
+  }
+  incr drivers_resized $resized_this_round
+  if {!$resized_this_round} {
+    break
+  }
+}
+puts "repair: $drivers_resized drivers of nets over [format %.0f $drive_target] ps sized up"
 
 repair_design_helper
 set change_limit $::env(ECO_CHANGE_LIMIT)
@@ -308,7 +406,8 @@ puts $record [list set repair_changes [dict create \
   instances $instances added [llength [dict get $changes added]] \
   resized [llength [dict get $changes resized]] removed [dict get $changes removed] \
   allowed $allowed changed_nets [dict size $reroute] dropped_nets $dropped kept_wires $kept \
-  constant_drivers $constant_drivers port_buffers $port_buffers clock_resized $clock_resized]]
+  constant_drivers $constant_drivers port_buffers $port_buffers clock_resized $clock_resized \
+  drivers_resized $drivers_resized]]
 puts $record [list set repair_added [dict get $changes added]]
 puts $record [list set repair_resized [dict get $changes resized]]
 close $record

@@ -147,7 +147,7 @@ lappend lines ""
 dict set repair_changes routed_nets $unrouted
 dict set repair_changes kept_nets_routed_again $retouched
 set changed [expr {[dict get $repair_changes added] + [dict get $repair_changes resized] + [dict get $repair_changes removed]}]
-foreach key {instances added resized removed constant_drivers port_buffers clock_resized changed_nets \
+foreach key {instances added resized removed constant_drivers port_buffers clock_resized drivers_resized changed_nets \
     dropped_nets routed_nets kept_wires kept_nets_routed_again} {
   lappend lines [format "%-22s %d" [string map {_ " "} $key] [dict get $repair_changes $key]]
 }
