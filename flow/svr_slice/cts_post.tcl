@@ -10,11 +10,12 @@
 # the top's registers arrive together.
 # ORFS sources this hook inside a procedure, and the procedures below share these.
 global block dbu clock_tree_fanout clock_tree_extent clock_tree_leg clock_tree_regroup \
-  clock_tree_master clock_tree_count clock_tree_blocks
+  clock_tree_master clock_tree_count clock_tree_blocks clock_tree_leaf_extent
 set clock_tree_fanout 10         ;# leaves of one bottom buffer
 set clock_tree_extent 70         ;# um, half perimeter of a bottom group
 set clock_tree_leg 80            ;# um
 set clock_tree_regroup 25        ;# um, a register farther from its leaf buffer moves
+set clock_tree_leaf_extent 30    ;# um, half perimeter of a leaf buffer's registers
 set clock_tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set clock_tree_count 0
 set block [ord::get_db_block]
@@ -477,7 +478,92 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LEAVES
+# The builder clustered some of pclk's scattered registers into leaves of up to
+# 79 um (8 clock pins at 77.9 ps at TT, against sign-off's 60). A leaf whose
+# registers span more than clock_tree_leaf_extent is split by bisection, and each
+# part but the first gets a buffer of the leaf's own master, fed from the leaf
+# buffer's input, so that every part stays at the leaf's depth.
+proc leaf_points {net} {
+  set points {}
+  foreach iterm [net_loads $net] {
+    if {![is_dummy [$iterm getInst]]} {
+      lappend points [concat [pin_xy $iterm] [list $iterm]]
+    }
+  }
+  return $points
+}
+
+proc leaf_parts {points} {
+  lassign [box_of $points] x0 y0 x1 y1
+  if {[llength $points] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $::clock_tree_leaf_extent * $::dbu} {
+    return [list $points]
+  }
+  lassign [split_points $points] low high
+  return [concat [leaf_parts $low] [leaf_parts $high]]
+}
+
+proc split_leaves {} {
+  set split 0
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {![is_buffer $inst] || [is_tree_start $inst] || [is_dummy $inst]} {
+      continue
+    }
+    set out_net [[output_iterm $inst] getNet]
+    if {[$out_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set points [leaf_points $out_net]
+    if {![llength $points]} {
+      continue
+    }
+    set registers 1
+    foreach point $points {
+      set load [[lindex $point 2] getInst]
+      if {[is_buffer $load] || [[$load getMaster] isBlock]} {
+        set registers 0
+      }
+    }
+    if {!$registers} {
+      continue
+    }
+    set parts [leaf_parts $points]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    incr split
+    set input_net [[input_iterm $inst] getNet]
+    set master [$inst getMaster]
+    foreach part [lrange $parts 1 end] {
+      lassign [box_of $part] x0 y0 x1 y1
+      lassign [free_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+      set name clkbuf_leaf_split_$::clock_tree_count
+      set net [odb::dbNet_create $::block clknet_leaf_split_$::clock_tree_count]
+      incr ::clock_tree_count
+      set buffer [odb::dbInst_create $::block $master $name]
+      $net setSigType CLOCK
+      [input_iterm $buffer] connect $input_net
+      [output_iterm $buffer] connect $net
+      foreach point $part {
+        [lindex $point 2] disconnect
+        [lindex $point 2] connect $net
+      }
+      set box [$buffer getBBox]
+      $buffer setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    lassign [box_of [lindex $parts 0]] x0 y0 x1 y1
+    lassign [free_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+  }
+  puts "clock_tree: $split leaves wider than $::clock_tree_leaf_extent um split, $added leaf buffers added"
+}
+
 # TREES FROM THE CLOCK PINS
+split_leaves
 set feeds {}
 foreach port {clk pclk} {
   lappend feeds [rebuild_tree [[$block findBTerm $port] getNet] $port]

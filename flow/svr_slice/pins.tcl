@@ -69,13 +69,17 @@ place_edge_pins [ports_matching {out_valid out_start out_data*}] east [expr {$mi
 # The APB port, pclk and the resets sit on either side of it.
 place_edge_pins clk south $clock_x $clock_x
 place_edge_pins [ports_matching {paddr* psel penable pwrite pwdata* pstrb* pprot* presetn pclk}] south \
-  [expr {$clock_x - 40.0}] [expr {$clock_x - 2.0}]
+  [expr {$clock_x - 44.0}] [expr {$clock_x - 5.0}]
 place_edge_pins [ports_matching {rst_n prdata* pready pslverr}] south \
   [expr {$clock_x + 2.0}] [expr {$clock_x + 30.0}]
 
 # SCAN
-# Each chain's pins sit under its partition's column, the top's own chains and
-# the test controls east of the APB port.
+# A partition covers the south edge from its foot to the spine, and the top has no
+# rows under it, so a scan port there could not be buffered for a hundred microns.
+# Each partition's scan ports therefore sit at the foot of the channel or strip
+# beside its scan pins: the transform's at the channel to the west engines, the
+# west engines' at the middle channel west of clk, and the east engines' with the
+# top's chains and the test controls at the east strip.
 set transform_chains {}
 set west_chains {}
 set east_chains {}
@@ -91,10 +95,13 @@ foreach engine {0 2 1 3} {
     }
   }
 }
-place_edge_pins [ports_matching $transform_chains] south [expr {$transform_lx + 6.0}] [expr {$transform_ux - 6.0}]
-place_edge_pins [ports_matching $west_chains] south [expr {$west_lx + 6.0}] [expr {$clock_x - 46.0}]
+set foot_margin 0.6
+place_edge_pins [ports_matching $transform_chains] south \
+  [expr {$transform_ux + $foot_margin}] [expr {$west_lx - $foot_margin}]
+place_edge_pins [ports_matching $west_chains] south \
+  [expr {$west_ux + $foot_margin}] [expr {$clock_x - $foot_margin}]
 place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]} {scan_in\[21\]} {scan_out\[21\]} scan_en test_mode]] \
-  south [expr {$clock_x + 36.0}] [expr {$east_ux - 6.0}]
+  south [expr {$east_ux + $foot_margin}] [expr {$die_ux - $foot_margin}]
 
 # Every port must have a place in the lists above.
 foreach bterm [$block getBTerms] {
