@@ -74,20 +74,23 @@ order.
      - ``paddr[0..11]``, ``psel``, ``penable``, ``pwrite``,
        ``pwdata[0..31]``, ``pstrb[0..3]``, ``pprot[0..2]``, ``presetn``,
        ``pclk``
-     - from 40 um to 2 um west of ``clk``, ``pclk`` nearest to it
+     - from 44 um to 5 um west of ``clk``, ``pclk`` nearest to it
    * - south
      - ``rst_n``, ``prdata[0..31]``, ``pready``, ``pslverr``
      - from 2 um to 30 um east of ``clk``, ``rst_n`` nearest to it
    * - south
      - ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 3
-     - under the transform, 6 um in from its sides
+     - across the foot of the channel between the transform and the west
+       engines, 0.6 um in from its sides
    * - south
      - ``scan_in[i]``, ``scan_out[i]`` for chains 4 to 7 and 12 to 15
-     - under the west engine column, up to 46 um west of ``clk``
+     - across the foot of the middle channel, from 0.6 um east of the west
+       engines to 0.6 um west of ``clk``
    * - south
      - ``scan_in[i]``, ``scan_out[i]`` for chains 8 to 11, 16 to 21, then
        ``scan_en``, ``test_mode``
-     - from 36 um east of ``clk`` to 6 um inside the east engine column
+     - across the foot of the east strip, 0.6 um in from the east engines
+       and from the die's edge
 
 The pins of a scan chain alternate ``scan_in[i]``, ``scan_out[i]``.
 
