@@ -189,7 +189,7 @@ set signal_limit 120.0
 if {[env_var_exists_and_non_empty ECO_MAX_TRANSITION]} {
   set signal_limit $::env(ECO_MAX_TRANSITION)
 }
-set slew_margin 5.0
+set slew_margin 10.0
 if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
   set slew_margin [expr {max($slew_margin, $::env(SLEW_MARGIN))}]
 }
