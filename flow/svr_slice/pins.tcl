@@ -71,7 +71,7 @@ place_edge_pins clk south $clock_x $clock_x
 place_edge_pins [ports_matching {paddr* psel penable pwrite pwdata* pstrb* pprot* presetn pclk}] south \
   [expr {$clock_x - 44.0}] [expr {$clock_x - 5.0}]
 place_edge_pins [ports_matching {rst_n prdata* pready pslverr}] south \
-  [expr {$clock_x + 2.0}] [expr {$clock_x + 30.0}]
+  [expr {$clock_x + 5.0}] [expr {$clock_x + 33.0}]
 
 # SCAN
 # A partition covers the south edge from its foot to the spine, and the top has no
@@ -79,7 +79,9 @@ place_edge_pins [ports_matching {rst_n prdata* pready pslverr}] south \
 # Each partition's scan ports therefore sit at the foot of the channel or strip
 # beside its scan pins: the transform's at the channel to the west engines, the
 # west engines' at the middle channel west of clk, and the east engines' with the
-# top's chains and the test controls at the east strip.
+# top's own chains at the east strip. The test controls sit east of clk, beside
+# the reset logic that test_mode drives, since a net between the feet of two
+# channels runs unbuffered under a partition.
 set transform_chains {}
 set west_chains {}
 set east_chains {}
@@ -100,7 +102,9 @@ place_edge_pins [ports_matching $transform_chains] south \
   [expr {$transform_ux + $foot_margin}] [expr {$west_lx - $foot_margin}]
 place_edge_pins [ports_matching $west_chains] south \
   [expr {$west_ux + $foot_margin}] [expr {$clock_x - $foot_margin}]
-place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]} {scan_in\[21\]} {scan_out\[21\]} scan_en test_mode]] \
+place_edge_pins [ports_matching {scan_en test_mode}] south \
+  [expr {$clock_x + 1.5}] [expr {$clock_x + 3.5}]
+place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]} {scan_in\[21\]} {scan_out\[21\]}]] \
   south [expr {$east_ux + $foot_margin}] [expr {$die_ux - $foot_margin}]
 
 # Every port must have a place in the lists above.
