@@ -16,6 +16,52 @@ set db [ord::get_db]
 set next_flavour {R L L SL}
 set swapped {}
 set before [worst_slack -max]
+
+# TRANSITION AFTER THE ROUTE
+# A driver whose net passes its transition limit once routed gets the next
+# flavour too, which is stronger and keeps the footprint. Clock cells keep theirs.
+set clock_set {}
+foreach name [clock_cells [net_snapshot $block]] {
+  dict set clock_set $name 1
+}
+set signal_limit 120.0
+if {[env_var_exists_and_non_empty ECO_MAX_TRANSITION]} {
+  set signal_limit $::env(ECO_MAX_TRANSITION)
+}
+for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $clock_set [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set over 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+          if {[get_property $pin slew_max] > $signal_limit} {
+            set over 1
+          }
+        }
+      }
+      set faster [$db findMaster $stem[dict get $next_flavour $flavour]]
+      if {$over && $faster ne "NULL" && [$faster getWidth] == [[$inst getMaster] getWidth]} {
+        $inst swapMaster $faster
+        dict set swapped [$inst getName] $master
+        incr changed
+      }
+    }
+  }
+  puts "vt_swap: transition pass $pass, $changed drivers swapped, [sta::max_slew_violation_count] pins over"
+}
 for {set pass 1} {$pass <= 20} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} {
