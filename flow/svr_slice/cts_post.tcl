@@ -10,12 +10,14 @@
 # the top's registers arrive together.
 # ORFS sources this hook inside a procedure, and the procedures below share these.
 global block dbu clock_tree_fanout clock_tree_extent clock_tree_leg clock_tree_regroup \
-  clock_tree_master clock_tree_count clock_tree_blocks clock_tree_leaf_extent
+  clock_tree_master clock_tree_count clock_tree_blocks clock_tree_leaf_extent \
+  clock_tree_leaf_reach
 set clock_tree_fanout 10         ;# leaves of one bottom buffer
 set clock_tree_extent 70         ;# um, half perimeter of a bottom group
 set clock_tree_leg 80            ;# um
 set clock_tree_regroup 25        ;# um, a register farther from its leaf buffer moves
 set clock_tree_leaf_extent 30    ;# um, half perimeter of a leaf buffer's registers
+set clock_tree_leaf_reach 10     ;# um, farthest a leaf buffer may stand from their middle
 set clock_tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set clock_tree_count 0
 set block [ord::get_db_block]
@@ -480,10 +482,23 @@ foreach inst [$block getInsts] {
 
 # LEAVES
 # The builder clustered some of pclk's scattered registers into leaves of up to
-# 79 um (8 clock pins at 77.9 ps at TT, against sign-off's 60). A leaf whose
-# registers span more than clock_tree_leaf_extent is split by bisection, and each
-# part but the first gets a buffer of the leaf's own master, fed from the leaf
-# buffer's input, so that every part stays at the leaf's depth.
+# 79 um, and left some leaf buffers 60 um from their registers (clock pins at up
+# to 77.9 ps at TT, against sign-off's 60). A leaf whose registers span more than
+# clock_tree_leaf_extent is split by bisection, and each part but the first gets
+# a buffer of the leaf's own master, fed from the leaf buffer's input, so that
+# every part stays at the leaf's depth. A leaf buffer farther than
+# clock_tree_leaf_reach from its registers moves to them, with its dummy loads.
+proc move_leaf {inst x y} {
+  set box [$inst getBBox]
+  $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+  foreach iterm [net_loads [[output_iterm $inst] getNet]] {
+    set load [$iterm getInst]
+    if {[is_dummy $load]} {
+      $load setLocation [expr {int($x)}] [expr {int($y)}]
+    }
+  }
+}
+
 proc leaf_points {net} {
   set points {}
   foreach iterm [net_loads $net] {
@@ -506,6 +521,7 @@ proc leaf_parts {points} {
 proc split_leaves {} {
   set split 0
   set added 0
+  set moved 0
   foreach inst [$::block getInsts] {
     if {![is_buffer $inst] || [is_tree_start $inst] || [is_dummy $inst]} {
       continue
@@ -528,8 +544,16 @@ proc split_leaves {} {
     if {!$registers} {
       continue
     }
+    # A leaf buffer that the builder left away from its registers moves to them.
     set parts [leaf_parts $points]
     if {[llength $parts] < 2} {
+      lassign [box_of $points] x0 y0 x1 y1
+      lassign [free_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+      set box [$inst getBBox]
+      if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > $::clock_tree_leaf_reach * $::dbu} {
+        move_leaf $inst $x $y
+        incr moved
+      }
       continue
     }
     incr split
@@ -556,10 +580,10 @@ proc split_leaves {} {
     }
     lassign [box_of [lindex $parts 0]] x0 y0 x1 y1
     lassign [free_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
-    set box [$inst getBBox]
-    $inst setLocation [expr {int($x - [$box getDX] / 2)}] [expr {int($y - [$box getDY] / 2)}]
+    move_leaf $inst $x $y
   }
-  puts "clock_tree: $split leaves wider than $::clock_tree_leaf_extent um split, $added leaf buffers added"
+  puts "clock_tree: $split leaves wider than $::clock_tree_leaf_extent um split, $added leaf buffers added,\
+    $moved leaf buffers moved to their registers"
 }
 
 # TREES FROM THE CLOCK PINS
