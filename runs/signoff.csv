@@ -1,18 +1,18 @@
 name,figure,value
 svr_bin_engine,bench_block_cycles,96
 svr_bin_engine,bench_multipliers,2
-svr_bin_engine,cell_area_um2,8557.28
-svr_bin_engine,core_area_um2,17270.1
-svr_bin_engine,die_area_um2,17856.8
+svr_bin_engine,cell_area_um2,8509.91
+svr_bin_engine,core_area_um2,17559
+svr_bin_engine,die_area_um2,18151.3
 svr_bin_engine,excepted_endpoints,4
 svr_bin_engine,exceptions,2
-svr_bin_engine,hold_slack_ns,0.005663
+svr_bin_engine,hold_slack_ns,0.00582
 svr_bin_engine,period_ns,0.941
-svr_bin_engine,power_mw,53.4099
-svr_bin_engine,setup_slack_ns,-0.029248
-svr_bin_engine,synth_cells,62659
-svr_bin_engine,timed_endpoints,27479
-svr_bin_engine,wire_length_um,222147
+svr_bin_engine,power_mw,54.3021
+svr_bin_engine,setup_slack_ns,0.008026
+svr_bin_engine,synth_cells,63260
+svr_bin_engine,timed_endpoints,29919
+svr_bin_engine,wire_length_um,229960
 svr_slice,bench_block_cycles,96
 svr_slice,bench_multipliers,2
 svr_slice,cell_area_um2,1402.77
