@@ -550,7 +550,7 @@ proc split_leaves {} {
       lassign [box_of $points] x0 y0 x1 y1
       lassign [free_spot [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
       set box [$inst getBBox]
-      if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > $::clock_tree_leaf_reach * $::dbu} {
+      if {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2) > $::clock_tree_leaf_reach * $::dbu} {
         move_leaf $inst $x $y
         incr moved
       }
