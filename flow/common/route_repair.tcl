@@ -189,10 +189,12 @@ set signal_limit 120.0
 if {[env_var_exists_and_non_empty ECO_MAX_TRANSITION]} {
   set signal_limit $::env(ECO_MAX_TRANSITION)
 }
+# The round reads extracted wires, so it keeps 10% for the route of its changed
+# nets rather than the top's 30% for placement estimates. With 30% stepping B's
+# first ECO of the slice sized up 579 drivers and added BUFx2 wire buffers, and
+# missed setup by 8.9 ps. repair_design below takes the same margin.
 set slew_margin 10.0
-if {[env_var_exists_and_non_empty SLEW_MARGIN]} {
-  set slew_margin [expr {max($slew_margin, $::env(SLEW_MARGIN))}]
-}
+set ::env(SLEW_MARGIN) $slew_margin
 set drive_target [expr {$signal_limit * (1.0 - $slew_margin / 100.0)}]
 set dont_use_patterns {}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {

@@ -12,7 +12,8 @@ set db [ord::get_db]
 # The route of the changed nets moves setup by a few ps either way. The last
 # misses are mended by cells of lower threshold, which share the footprint and
 # pins of the cell they replace, so the wires stay as they are. Each pass swaps
-# the cells of the worst paths to the next flavour (R to L, L to SL).
+# the cells of the 200 worst endpoints' paths to the next flavour (R to L, L to
+# SL), since the scan enable's endpoints alone took the first 50 in the slice.
 set next_flavour {R L L SL}
 set swapped {}
 set before [worst_slack -max]
@@ -63,7 +64,7 @@ for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass}
   puts "vt_swap: transition pass $pass, $changed drivers swapped, [sta::max_slew_violation_count] pins over"
 }
 for {set pass 1} {$pass <= 20} {incr pass} {
-  set paths [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
   if {![llength $paths]} {
     break
   }
