@@ -15,11 +15,12 @@ partition_eco_results = $(call eco_results,$(call partition_results,$(1)))
 # The top is placed on the views and GDS of the partitions' own ECO results.
 ECO_TOP_VIEWS = $(foreach partition,$(PARTITIONS),$(call partition_eco_results,$(partition))/views/$(partition))
 ECO_TOP_INPUTS = $(foreach view,$(ECO_TOP_VIEWS),$(view).lef $(view).gds $(view)_slow.lib $(view)_fast.lib)
+# The views are named through the top's configuration, because a list given on
+# make's command line would drop the platform's own additions (the R and SL cell
+# LEFs, whose cells the GDS merge then left out).
 eco_top_orfs = $(top_orfs) \
-  ADDITIONAL_LEFS='$(addsuffix .lef,$(ECO_TOP_VIEWS))' \
-  SLOW_LIB_FILES='$$$$(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib,$(ECO_TOP_VIEWS))' \
-  FAST_LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(ECO_TOP_VIEWS))' \
-  ADDITIONAL_GDS='$(addsuffix .gds,$(ECO_TOP_VIEWS))'
+  ENGINE_VIEWS=$(call partition_eco_results,svr_bin_engine)/views/svr_bin_engine \
+  TRANSFORM_VIEWS=$(call partition_eco_results,svr_transform)/views/svr_transform
 
 # The signed-off database is copied into a variant of its own. The round writes
 # 6_1_fill there, and ORFS's final report and GDS steps run on it as usual.
