@@ -226,6 +226,6 @@ Findings
        394fb9a. The unit bench fails on a scratch copy with the old
        latencies, or with the transform's latency at 43, and on a corrupted
        expected sample. ``SCHEDULE_OK`` and the latency assertions on every
-       block. The eleven testbench runs, mutants and coverage: not yet run
-       on 394fb9a. The engine's placement, routing and sign-off timing: not
-       yet run on 394fb9a.
+       block. The eleven testbench runs, mutants, coverage and the engine's
+       whole sign-off run on its layout of 394fb9a, which passes (setup
+       +8.0 ps at SS; run record *Second closure pass*).

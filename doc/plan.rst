@@ -1211,10 +1211,10 @@ Engine instance                               Two stages    Three stages
 ============================================  ============  ================
 
 The worst product stage of the engine thus falls from 826 ps to 718 ps before
-placement. The two scratch syntheses have 5,419 and 5,911 flops. No layout of
-the engine has been made on commit 394fb9a yet, so its slack after routing,
-its routed utilization and its SLVT share are still the closure pass's
-figures with two-stage products (-29.2 ps, 53.00% and 28.15%).
+placement. The two scratch syntheses have 5,419 and 5,911 flops. The engine
+built on 394fb9a (run record *Second closure pass*) met setup at global route
+(+15.0 ps) and signs off with +8.0 ps at SS, 51.87% routed utilization and
+25.27% SLVT.
 
 Test
 ----

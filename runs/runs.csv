@@ -35,3 +35,9 @@ svr_transform,place_repair (pass 4),4.7,0.0,-17.5,,,8770,66507,"same run, setup 
 svr_transform,global_route (pass 4),0.0,0.0,,0,,,,"same run, repair at global route ran again with no congestion error (M5 demand 24,643 to 15,778 with the stores moved)"
 svr_transform,repair round (pass 4),5.3,0.0,5.6,0,0,,71918,"flow report; routed +16.5 ps, hold -8.7 ps mended (84 hold buffers), 270 nets routed again (68,879 wires kept), one threshold swap on port_buffer_1; 86 added, 50 resized"
 svr_slice,repair round (pass 4),-37.6,,9.5,0,0,1403,17439,"flow report on the closure pass views; routed +10.5 ps, round repair +12.4 ps, 209 nets routed again (10,756 wires kept), -80.0 ps after the route of the round's BUFx2 wire buffers, 15 threshold swaps; sign-off -41.5 ps at SS (scan_in[12] to u_engine_2), hold +9.5 ps; IR 1.70%/1.68%; DRC and LVS clean"
+svr_bin_engine,global_route (pass 5),15.0,0.0,,0,,,,"RTL 394fb9a (three-stage twiddle products), die 168.912 x 107.46 um, 49.91% at floorplan; flow report after global-route repair with its 15 ps margin"
+svr_bin_engine,repair round (pass 5),7.9,0.0,5.9,0,0,8510,67222,"flow report, round of 4412cd9; routed +16.2 ps, hold -4.4 ps mended (129 hold buffers, 2 BUFx6f port buffers), 312 nets routed again; the first round with BUFx2 port buffers ended at -1.64 ps; sign-off +8.0 ps, hold +5.8 ps, SIGNOFF PASS"
+svr_slice,repair round (pass 5),3.3,0.0,10.1,0,0,1417,17667,"third build of the pass (2cff54a) on the new engine views: scan ports at the channel feet, repeaters on nets over 60 um, pclk leaves split and moved; routed -0.8 ps, round +5.1 ps, -8.9 ps after the route of 123 nets, 13 threshold swaps; flat +3.3 ps at SS, hold +5.3 ps at FF"
+svr_transform,stepping B ECO (pass 5),1.4,0.0,1.3,0,0,9168,72004,"fecc8a5; 586 added, 250 resized (1.16%), 1,981 nets routed again; sign-off +1.7 ps, hold +1.4 ps with 10 ps uncertainty, SIGNOFF PASS"
+svr_bin_engine,stepping B ECO (pass 5),7.2,0.0,1.9,0,0,,67353,"fecc8a5; 505 added, 193 resized (1.04%), 1,673 nets routed again; sign-off OPEN on 6 pins at FF up to 92.6 ps against 90 ps"
+svr_slice,stepping B ECO (pass 5),13.9,0.0,9.3,0,0,,17696,"6eef783 on the partitions' ECO views; 98 added, 19 resized (0.66%), 244 nets routed again; 8 pins over 90 ps on the top's scan-chain links under u_engine_3"

@@ -13,22 +13,36 @@ svr_bin_engine,setup_slack_ns,0.008026
 svr_bin_engine,synth_cells,63260
 svr_bin_engine,timed_endpoints,29919
 svr_bin_engine,wire_length_um,229960
+svr_bin_engine_b,bench_block_cycles,96
+svr_bin_engine_b,bench_multipliers,2
+svr_bin_engine_b,cell_area_um2,8551.75
+svr_bin_engine_b,core_area_um2,17559
+svr_bin_engine_b,die_area_um2,18151.3
+svr_bin_engine_b,excepted_endpoints,4
+svr_bin_engine_b,exceptions,2
+svr_bin_engine_b,hold_slack_ns,0.001887
+svr_bin_engine_b,period_ns,0.941
+svr_bin_engine_b,power_mw,54.3164
+svr_bin_engine_b,setup_slack_ns,0.007238
+svr_bin_engine_b,synth_cells,63260
+svr_bin_engine_b,timed_endpoints,29919
+svr_bin_engine_b,wire_length_um,230273
 svr_slice,bench_block_cycles,96
 svr_slice,bench_multipliers,2
-svr_slice,cell_area_um2,1402.77
+svr_slice,cell_area_um2,1417
 svr_slice,core_area_um2,103366
 svr_slice,die_area_um2,104845
 svr_slice,excepted_endpoints,552
 svr_slice,exceptions,12
-svr_slice,hold_slack_ns,0.009475
+svr_slice,hold_slack_ns,0.008028
 svr_slice,max_delays_ns,0.941
 svr_slice,multiplier_cycles_per_block,192
 svr_slice,period_ns,0.941
-svr_slice,power_mw,287.767
-svr_slice,setup_slack_ns,-0.041456
+svr_slice,power_mw,291.226
+svr_slice,setup_slack_ns,0.003317
 svr_slice,synth_cells,7735
 svr_slice,timed_endpoints,5684
-svr_slice,wire_length_um,109237
+svr_slice,wire_length_um,107055
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2
 svr_transform,cell_area_um2,9118.83
@@ -43,3 +57,17 @@ svr_transform,setup_slack_ns,0.005084
 svr_transform,synth_cells,67406
 svr_transform,timed_endpoints,33630
 svr_transform,wire_length_um,225151
+svr_transform_b,bench_block_cycles,96
+svr_transform_b,bench_multipliers,2
+svr_transform_b,cell_area_um2,9168.25
+svr_transform_b,core_area_um2,19918.9
+svr_transform_b,die_area_um2,20599.6
+svr_transform_b,excepted_endpoints,4
+svr_transform_b,exceptions,2
+svr_transform_b,hold_slack_ns,0.001411
+svr_transform_b,period_ns,0.941
+svr_transform_b,power_mw,70.9656
+svr_transform_b,setup_slack_ns,0.001715
+svr_transform_b,synth_cells,67406
+svr_transform_b,timed_endpoints,33630
+svr_transform_b,wire_length_um,225601
