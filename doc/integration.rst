@@ -104,7 +104,7 @@ edge in two files, each with its edge, order, layer, position and shape:
 
 ``make pin-orders`` writes them with ``scripts/pin_order.py`` from the
 slice's final database (``PIN_ORDER_DB``), and each file names the database
-and its checksum. The present files come from the third pass's slice. The
+and its checksum. The present files come from the second closure pass's slice. The
 frozen check of stepping B holds pins and pin order, so both steppings share
 them.
 
