@@ -346,30 +346,26 @@ bar is 6% of a level's instances.
      - Share (bar 6%)
      - Run
    * - ``svr_bin_engine``
-     - 542
-     - 26
-     - 27,770
-     - 0.84% (568 of 67,978)
-     - trial ECO on the third pass's engine
+     - 505
+     - 193
+     - 1,748
+     - 1.04% (698 of 67,353)
+     - ECO at fecc8a5, sign-off OPEN
    * - ``svr_transform``
-     - not yet run
-     -
-     -
-     -
-     -
+     - 586
+     - 250
+     - 2,042
+     - 1.16% (836 of 72,004)
+     - ECO at fecc8a5, SIGNOFF PASS
    * - ``svr_slice`` (top)
-     - not yet run
-     -
-     -
-     -
-     -
+     - 98
+     - 19
+     - 244
+     - 0.66% (117 of 17,696)
+     - ECO at 6eef783, sign-off not passed
 
-The engine's figures come from ``signoff run signoff/svr_bin_engine_b.toml
---only frozen`` on the trial ECO of the third pass (``make svr_bin_engine-eco``
-on its final database), with the configuration's database paths set to that
-pass's files. The instance count is that of the ECO round's report. That
-round still routed every signal net again, so 27,770 nets were rerouted. The
-legalizer moved two resized cells, by 0.11 and 0.65 um, which is why the
-configuration does not hold ``placement``. Each partition counts once,
-although the engine is placed four times. The table will be filled from the
-stepping-B runs on the new databases.
+The partitions' figures come from the frozen check of their whole stepping-B
+runs (run record *Second closure pass*), the top's from its ECO round's
+report. The instance counts are those of the rounds' reports. Each partition
+counts once, although the engine is placed four times. The configuration does
+not hold ``placement``, because the legalizer may shift a resized cell.
