@@ -980,8 +980,15 @@ The top's first placement has 8,852 cells and 1,178 um2 of cell area, under
 a tenth of the 14,800 um2 of channels, strips and margins that the first
 outlines left. The placement on the views of the first freeze's partitions has
 the same cell count. The outlines of commit 394fb9a leave 11,641 um2, still
-about ten times that cell area. No placement of the slice with the 9.45 um
-column channels has been made yet.
+about ten times that cell area. The slice placed with the 9.45 um column
+channels routes with no violation and signs off (run record *Second closure
+pass*).
+
+The top has no rows under a partition, so a net between the feet of two
+channels runs unbuffered along the south edge. Each partition's scan ports
+therefore sit at the foot of the channel or strip beside its scan pins, the
+test controls beside the reset logic east of ``clk``, and every top net
+longer than 60 um gets repeaters after the placement repair.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1055,7 +1062,10 @@ every leaf at the same depth, and the same number of repeaters on every leg
 of a level whose longest leg passes 80 um. Delay chains in front of the
 register tree, the clock gate and each partition pin then match each
 partition pin plus its view's mean latency to the mean arrival of the top's
-registers (run record *Top clock tree*).
+registers (run record *Top clock tree*). Before that, a builder's leaf whose
+registers span more than 30 um is split, and a leaf buffer standing more than
+10 um from its registers moves to them with its dummy loads, since some pclk
+leaf buffers stood 60 um away in the middle channel.
 
 ==========================  =========  =====================================
 Budget                      Figure     Share
