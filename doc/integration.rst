@@ -359,13 +359,14 @@ bar is 6% of a level's instances.
      - ECO at fecc8a5, SIGNOFF PASS
    * - ``svr_slice`` (top)
      - 98
-     - 19
-     - 244
-     - 0.66% (117 of 17,696)
-     - ECO at 6eef783, sign-off not passed
+     - 39
+     - 258
+     - 0.77% (137 of 17,696)
+     - ECO at 6eef783, sign-off OPEN
 
-The partitions' figures come from the frozen check of their whole stepping-B
-runs (run record *Second closure pass*), the top's from its ECO round's
-report. The instance counts are those of the rounds' reports. Each partition
+The figures come from the frozen check of each level's whole stepping-B run
+(run record *Second closure pass*), which also counts the threshold swaps
+after the route as resized cells. The instance counts are those of the ECO
+rounds' reports. Each partition
 counts once, although the engine is placed four times. The configuration does
 not hold ``placement``, because the legalizer may shift a resized cell.

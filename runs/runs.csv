@@ -40,4 +40,4 @@ svr_bin_engine,repair round (pass 5),7.9,0.0,5.9,0,0,8510,67222,"flow report, ro
 svr_slice,repair round (pass 5),3.3,0.0,10.1,0,0,1417,17667,"third build of the pass (2cff54a) on the new engine views: scan ports at the channel feet, repeaters on nets over 60 um, pclk leaves split and moved; routed -0.8 ps, round +5.1 ps, -8.9 ps after the route of 123 nets, 13 threshold swaps; flat +3.3 ps at SS, hold +5.3 ps at FF"
 svr_transform,stepping B ECO (pass 5),1.4,0.0,1.3,0,0,9168,72004,"fecc8a5; 586 added, 250 resized (1.16%), 1,981 nets routed again; sign-off +1.7 ps, hold +1.4 ps with 10 ps uncertainty, SIGNOFF PASS"
 svr_bin_engine,stepping B ECO (pass 5),7.2,0.0,1.9,0,0,,67353,"fecc8a5; 505 added, 193 resized (1.04%), 1,673 nets routed again; sign-off OPEN on 6 pins at FF up to 92.6 ps against 90 ps"
-svr_slice,stepping B ECO (pass 5),13.9,0.0,9.3,0,0,,17696,"6eef783 on the partitions' ECO views; 98 added, 19 resized (0.66%), 244 nets routed again; 8 pins over 90 ps on the top's scan-chain links under u_engine_3"
+svr_slice,stepping B ECO (pass 5),13.9,0.0,9.3,0,0,,17696,"6eef783 on the partitions' ECO views; the round added 98 and resized 19 (frozen check 98 and 39, 0.77%), 244 nets routed again; sign-off +26.2 ps, hold +9.1 ps, OPEN on 8 pins up to 146.4 ps on the pclk chain's port nets under u_engine_3"

@@ -43,6 +43,22 @@ svr_slice,setup_slack_ns,0.003317
 svr_slice,synth_cells,7735
 svr_slice,timed_endpoints,5684
 svr_slice,wire_length_um,107055
+svr_slice_b,bench_block_cycles,96
+svr_slice_b,bench_multipliers,2
+svr_slice_b,cell_area_um2,1424.57
+svr_slice_b,core_area_um2,103366
+svr_slice_b,die_area_um2,104845
+svr_slice_b,excepted_endpoints,552
+svr_slice_b,exceptions,12
+svr_slice_b,hold_slack_ns,0.009104
+svr_slice_b,max_delays_ns,0.941
+svr_slice_b,multiplier_cycles_per_block,192
+svr_slice_b,period_ns,0.941
+svr_slice_b,power_mw,291.311
+svr_slice_b,setup_slack_ns,0.026185
+svr_slice_b,synth_cells,7735
+svr_slice_b,timed_endpoints,5684
+svr_slice_b,wire_length_um,107061
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2
 svr_transform,cell_area_um2,9118.83

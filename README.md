@@ -16,41 +16,49 @@ pictures are beside it in `runs/`.
 
 ## Targets and results
 
-The RTL is frozen at commit 96b7e4a (`M = 2`), moved from 4219d37 because the
-transform missed setup by 27 ps at SS after routing on its twiddle products,
-which now take three register stages there. The outline is 457.92 x
-228.96 um, twice as wide as tall (plan, Floorplan). Layout figures come from
-the closure pass (run record *Closure pass*): the partitions were built by the
-flow of commit b44cb13 and their views written at 2ff806e, whose partition
-flow is the same, and the slice was built at 2ff806e. Each level was judged by
-a whole `signoff run` (figures in `runs/signoff.csv`), and the own checks ran
-on the same databases. The arrays have a typical-only timing model, so every
-path through them is an estimate.
+The RTL is frozen at commit 394fb9a (`M = 2`). The freeze moved from 96b7e4a
+because the engine missed setup by 29.2 ps at SS on its split's twiddle
+product, and every general twiddle product of both partitions now takes three
+register stages. The outline is 457.92 x 228.96 um, twice as wide as tall
+(plan, Floorplan). Layout figures come from the second closure pass (run
+record *Second closure pass*): the engine was built at 4412cd9, the slice at
+2cff54a on the engine's new views, and the transform's database is the
+closure pass's (flow of b44cb13). Stepping B's ECOs of the partitions ran at
+fecc8a5 and the slice's at 6eef783, with its GDS merged again at 98f7a00.
+Each level and revision was judged by a whole `signoff run` (figures in
+`runs/signoff.csv`), and the own checks ran on the same databases. The arrays
+have a typical-only timing model, so every path through them is an estimate.
 
-Only `svr_transform` is signed off (SIGNOFF PASS). The engine is open on
-setup, so the slice is open too (its levels item needs both partitions to
-pass), and the slice has its own misses below.
+Stepping A signs off at every level. Stepping B signs off for the transform
+only, so no release is made yet.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup at SS | 941 ps, no negative slack | transform +5.1 ps; engine -29.2 ps (4 endpoints, the split's 17 x 12 twiddle product); slice -41.5 ps on the views (func; `scan_in[12]` to `u_engine_2`, which has no top register), +12.2 ps in shift; flat -43.2 ps at SS in func (17 endpoints: the engines' split products and the same scan path), passing at TT and FF and in shift | sign-off, `make flat-timing` |
-| Hold at SS, TT, FF | 6 ps uncertainty, no negative slack | transform +5.6 ps, engine +5.7 ps; slice +9.5 ps on the views (FF); flat +6.6 ps at FF, passing at every corner in both modes | sign-off, `make flat-timing` |
-| Transition | 120 ps (80 ps on clock paths) | engine and transform pass; slice 11 pins over at SS, all on the scan outputs (`scan_out[11]` 290.8 ps) | sign-off electrical |
-| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 223.1 ps and 31.0 ps, transform 222.2 ps and 39.0 ps at SS; whole slice 516.1 ps and 85.5 ps at SS, 413.4 and 77.8 at TT, 353.0 and 74.5 at FF (flat) | `make clock-tree` |
-| Clock-tree transition | 80 ps | engine 72.1 ps, transform 71.1 ps (both at FF); slice: the rebuilt main tree passes, the pclk tree reaches 77.9 ps at TT on 8 pins against sign-off's 60 ps there | sign-off clocks, `make clock-tree` |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.66% / 0.67%, transform 0.63% / 0.54% (VDD / VSS); slice 1.70% / 1.68% at the partitions' pins; at most 2.36% in all (VDD through `u_engine_3`) | sign-off ir, `scripts/ir_split.py` |
-| Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,107 logic cells, transform 63,422 | sign-off size |
-| Utilization (floorplan) | engine 50%, transform 52% | 49.98% and 51.19% (53.00% and 52.78% routed) | `scripts/own_checks.sh` |
-| SLVT share | at most 28% | engine 28.15% (over), transform 24.85%; slice top 13.60%, whole slice 27.05% | `scripts/own_checks.sh` |
-| Hold-buffer area | under 10% of cell area | engine 1.12%, transform 1.58%; slice 5.29% | `scripts/own_checks.sh` |
-| Channels | at most 12 um | 11.61 to 11.78 um | `scripts/own_checks.sh` |
-| Router DRC, DRC deck, LVS | none | both partitions clean; slice LVS clean, router clean; slice DRC deck clean | sign-off routing, drc, lvs |
-| Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | bench run `workload` |
-| Testbench | every run passes, bit-exact to the model | 11 of 11 runs | sign-off bench |
-| Coverage | 90% of lines and branches | engine and transform 100%, slice 99.4% / 98.6% | `make ci-coverage`, sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 16 of 20 (at the bar; the survivors change no pin, or only idle `out_data`), engine 28 and 17, transform 28 and 18 | `make ci`, sign-off |
-| Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level (29,017 flops in the slice) | `scripts/scan_shift.py` |
-| Reset, four-state | no control output unknown after reset | passes | `scripts/reset_x.sh` |
+| Level | Stepping A (base) | Stepping B (ECO) |
+|---|---|---|
+| `svr_bin_engine` | SIGNOFF PASS | SIGNOFF OPEN: 6 pins at FF up to 92.6 ps against 90 ps |
+| `svr_transform` | SIGNOFF PASS | SIGNOFF PASS |
+| `svr_slice` | SIGNOFF PASS | SIGNOFF OPEN: 8 pins up to 146.4 ps on the pclk chain's port nets; levels open while the engine is |
+
+| Target | Specification | Stepping A | Stepping B | Source |
+|---|---|---|---|---|
+| Setup at SS | 941 ps, no negative slack | engine +8.0 ps, transform +5.1 ps, slice +3.3 ps on the views; flat +3.3 ps at SS, +242.6 ps at TT, +302.7 ps at FF (func), +43.3 ps at SS (shift) | engine +7.2 ps, transform +1.7 ps, slice +26.2 ps | sign-off, `make flat-timing` |
+| Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +5.8 ps, transform +5.6 ps, slice +8.0 ps; flat +5.3 ps at FF, passing at every corner in both modes | engine +1.9 ps, transform +1.4 ps, slice +9.1 ps | sign-off, `make flat-timing` |
+| Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | transform passes; engine 6 pins at FF up to 92.6 ps; slice 8 pins at SS up to 146.4 ps (`scan_in[21]` and `scan_out[21]` nets) | sign-off electrical |
+| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.3 ps and 36.0 ps (sign-off, SS); whole slice 485.3 ps and 63.3 ps at SS, 388.5 ps and 59.9 ps at TT (flat) | not run flat | sign-off clocks, `make clock-tree` |
+| Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every clock pin passes sign-off's 60 ps at TT; flat, one tree pin of the slice is over 80 ps (`clkbuf_tree_clk_regs_47/A`, 95.7 ps at SS) | clock pins pass at every level | sign-off clocks, `make clock-tree` |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.58% / 0.66%, transform 0.63% / 0.54% (VDD / VSS); slice 1.77% / 1.72% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | transform 0.72% / 0.54% | sign-off ir, `scripts/ir_split.py` |
+| Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,508 logic cells, transform 63,422 | unchanged | sign-off size |
+| Utilization (floorplan) | engine 50%, transform 52% | 49.91% and 51.19% (51.87% and 52.78% routed) | | `scripts/own_checks.sh` |
+| SLVT share | at most 28% | engine 25.27%, transform 24.85%; slice top 14.37%, whole slice 24.84% | | `scripts/own_checks.sh` |
+| Hold-buffer area | under 10% of cell area | engine 1.33%, transform 1.58%, slice 4.93% | engine 1.75%, transform 2.03%, slice 5.33% | `scripts/own_checks.sh` |
+| ECO changes | at most 6% of each level's instances | | engine 505 added and 193 resized of 67,353 (1.04%), transform 586 and 250 of 72,004 (1.16%), slice 98 and 39 of 17,696 (0.77%) | sign-off frozen |
+| Channels | at most 12 um | 9.456 to 11.61 um | unchanged | `scripts/own_checks.sh` |
+| Router DRC, DRC deck, LVS | none | clean at every level | clean at every level | sign-off routing, drc, lvs |
+| Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | | bench run `workload` |
+| Testbench | every run passes, bit-exact to the model | 11 of 11 runs | | sign-off bench |
+| Coverage | 90% of lines and branches | engine and transform 100%, slice 99.4% / 98.6% | | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 16 of 20 (at the bar; the survivors change no pin, or only idle `out_data`), engine 29 of 30 and 18 of 20, transform 28 and 18 | | sign-off mutants |
+| Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level (30,969 flops in the slice) | | `scripts/scan_shift.py` |
+| Reset, four-state | no control output unknown after reset | passes | | `scripts/reset_x.sh` |
 
 ## What is closed and what is open
 
@@ -59,50 +67,46 @@ Closed:
 - Specification, interface specification, integration notes with the pin
   orders of both neighbours (`doc/pins/`), the review record, the bit-true
   model and its cases, and the full RTL of all three levels, frozen at
-  96b7e4a.
-- `svr_transform` signs off: three-stage twiddle products, working stores
-  beside the split in its east column, a core sized on its floorplan
-  database, strengthened array and row-end straps, and a repair round that
-  routes only the nets it changed.
-- Synthesis keeps every flip-flop's RTL name (arrays are mapped to word
-  registers first), so the rtl check passes on both partitions.
-- The partitions' timing views carry check tables measured with the derates
-  over the clock and data transitions, so they are no longer optimistic for
-  hold against flat timing.
-- The top's clock tree is rebuilt above the builder's leaf buffers, and its
-  upper grid joins every partition pin from M7 straps every 2.16 um.
-- Stepping B has its own sign-off configuration per level
-  (`signoff/*_b.toml` with limits of its own), its constraint overlay and
-  `make views` rules for both revisions; `make signoff` runs it after the
-  base.
-- Make decides every flow stage by the content of its inputs
-  (`scripts/stage_stamp.py`), not their dates.
-- CI runs in three lanes side by side: 12 minutes in a clean clone of
-  f495fd9 on this machine with an empty HOME (18 minutes at 2ff806e under
-  load from other runs).
+  394fb9a.
+- Both partitions sign off in stepping A, and the transform in stepping B.
+- The engine's twiddle products take three register stages, with its die
+  widened from the column channels (9.45 um now) so that it stays at 50%.
+- The slice's scan ports sit at the feet of the channels and strips beside
+  their partitions' scan pins, every top net over 60 um gets repeaters, and
+  the tree hook splits wide leaves and moves stray leaf buffers to their
+  registers.
+- The repair round sizes drivers before it buffers, puts strong buffers at
+  ports, keeps a 10% margin, swaps threshold flavours for the last transition
+  and setup misses after its route, and recovers SLVT cells with slack.
+- Stepping B has its own sign-off configuration per level, its constraint
+  overlay, the ECO targets and `make views` rules for both revisions.
+- CI (`make ci`) passed 8 of 8 steps in a clean clone of 2c68cc6 with an empty
+  HOME in 18 minutes, on a machine busy with other runs.
 
 Open (each stands in `signoff/pending` or in the run record):
 
-- The engine misses setup by 29.2 ps at SS on its split's 17 x 12 twiddle
-  product. The round's sizing reached -2.8 ps on the routed wires, and routing
-  the 496 nets it changed lost 26 ps. The engine keeps two-stage products
-  because its core has room for only about 0.1% more at floorplan. A third
-  stage in its split and pre-processing products, as the transform has, needs
-  a larger engine core, which the fixed outline allows only with narrower
-  channels. The engine is also 0.15% over its SLVT share.
-- The slice misses setup by 41.5 ps at SS on `scan_in[12]` to the engine's
-  scan input, a path with no register at the top, after its repair round put
-  `BUFx2` wire buffers on the scan nets that it timed on no wire; its scan
-  outputs stay at up to 291 ps against 120 ps. Both want the long top nets
-  buffered by length before the tree.
-- The slice's pclk tree reaches 77.9 ps at TT on 8 pins against sign-off's
-  60 ps bar there (the main tree passes at every corner).
-- The slice's levels item stays open while the engine is open.
-- Flat timing misses setup by 43.2 ps at SS in the functional mode, on the
-  same scan path and the engines' split products; hold passes flat at every
-  corner (+6.6 ps at FF, where the third pass missed by 7.7 ps).
-- Stepping B's ECO, its sign-off runs and both revisions' views were not run
-  on the new databases, so no release is made.
+- Stepping B of the engine is open on 6 pins at FF up to 92.6 ps against
+  90 ps, all loads of one `BUFx16f` net of 27 loads over 34 um, which the
+  round read under its 81 ps target before the route of its changed nets.
+  Splitting that net needs another round with its own route.
+- Stepping B of the slice is open on 8 pins at SS up to 146.4 ps against
+  90 ps: `scan_in[21]` and `scan_out[21]` sit at the east strip's foot while
+  the pclk chain's first and last flops are the APB port registers at the
+  middle channel's foot, so both nets run 172 um under `u_engine_3`, where
+  the top has no rows. They pass 120 ps in stepping A. The fix moves chain
+  21's ports beside the APB pins, which needs a new stepping A. Its levels
+  item stays open while the engine's stepping B is open.
+- The own clock-tree check finds one pin of the slice's tree over 80 ps
+  (`clkbuf_tree_clk_regs_47/A`, 95.7 ps at SS): a repeater of the tree hook
+  whose planned place fell inside `u_engine_2` was moved to the engine's
+  nearest edge, off its leg. Every register's clock pin passes.
+- No single `make signoff` run from a clean checkout was made. The
+  transform's database is the closure pass's, whose repair round predates
+  this pass's, and the engine's and the slice's rounds are a few commits
+  older than the final one (run record *Second closure pass*).
+- Stepping B was not timed flat, and its clock-tree and IR split scripts were
+  not run. The hand-off views of either revision were not built, and no
+  release is made, since stepping B does not sign off at every level.
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32.
 
