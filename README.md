@@ -80,8 +80,8 @@ Closed:
   and setup misses after its route, and recovers SLVT cells with slack.
 - Stepping B has its own sign-off configuration per level, its constraint
   overlay, the ECO targets and `make views` rules for both revisions.
-- CI (`make ci`) passed 8 of 8 steps in a clean clone of 2c68cc6 with an empty
-  HOME in 18 minutes, on a machine busy with other runs.
+- CI (`make ci`) passed 8 of 8 steps in a clean clone of 9667123 with an
+  empty HOME in 11 minutes on this machine.
 
 Open (each stands in `signoff/pending` or in the run record):
 
