@@ -73,8 +73,13 @@ svr_slice-repair: svr_slice-route
 	  $(MAKE) --no-print-directory svr_slice-repair-round; \
 	else echo "svr_slice: repair round is up to date"; fi
 
+# Written through eval, as the partitions' rule is, so that the round's shell
+# lines are expanded the same number of times.
+define top_repair_round_rule
 svr_slice-repair-round:
 	$(call repair_round,svr_slice,$(top_results),$(top_orfs),constraints/svr_slice.sdc,5_route,)
+endef
+$(eval $(top_repair_round_rule))
 
 svr_slice-final: svr_slice-repair
 	$(call top_stamp,final)
@@ -95,27 +100,88 @@ route-images:
 	done
 
 # SIGN-OFF
-# Every level is built to GDS, partitions first, then judged whole by the
-# sign-off command. The own checks follow, on sign-off's outputs. Every step
-# runs even when an earlier one fails, and the summary lists every failure.
-.PHONY: signoff signoff-partitions signoff-top signoff-own
+# Every level is built to GDS and judged whole by the sign-off command, then
+# stepping B's ECO starts from each base's final database and is judged the same
+# way; the own checks follow each revision's runs. The steps form a graph that
+# make runs SIGNOFF_JOBS at a time (the partitions side by side, then the top's
+# build beside the partitions' runs and ECOs), each step's sub-make serially.
+# A step that fails stops only the steps that need its results, and the summary
+# lists every step with its result. Each step's log is in build/signoff-steps.
+SIGNOFF_JOBS ?= 3
+STEP_LOG := $(PARTITION_BUILD)/signoff-steps
+step_make = $(MAKE) -j1 --no-print-directory
+# Arguments: step name, command. The command's output goes to the step's log,
+# and its exit status decides the step.
+define run_step
+	@echo "signoff: $(1) started $$(date +%H:%M:%S)"
+	@mkdir -p $(STEP_LOG); rm -f $(STEP_LOG)/$(1).passed $(STEP_LOG)/$(1).failed
+	@if ( $(2) ) > $(STEP_LOG)/$(1).log 2>&1; then \
+	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
+	else touch $(STEP_LOG)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S), log $(STEP_LOG)/$(1).log"; exit 1; fi
+endef
+# A sign-off run is judged in the summary; the steps after it need only its reports.
+define run_judged
+	@echo "signoff: $(1) started $$(date +%H:%M:%S)"
+	@mkdir -p $(STEP_LOG); rm -f $(STEP_LOG)/$(1).passed $(STEP_LOG)/$(1).failed
+	@if ( $(2) ) > $(STEP_LOG)/$(1).log 2>&1; then \
+	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
+	else touch $(STEP_LOG)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S), log $(STEP_LOG)/$(1).log"; fi
+	@grep -h "^SIGNOFF" $(STEP_LOG)/$(1).log || true
+endef
+
+SIGNOFF_STEPS := build-svr_bin_engine build-svr_transform build-svr_slice \
+  run-svr_bin_engine run-svr_transform run-svr_slice own-a \
+  eco-svr_bin_engine eco-svr_transform eco-svr_slice \
+  run-svr_bin_engine_b run-svr_transform_b run-svr_slice_b own-b
+
+.PHONY: signoff signoff-graph $(SIGNOFF_STEPS)
 
 signoff:
-	@failed=""; \
-	for step in signoff-partitions signoff-top signoff-own signoff-eco; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@rm -rf $(STEP_LOG); mkdir -p $(STEP_LOG); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-graph; \
+	failed=""; for step in $(SIGNOFF_STEPS); do \
+	  if [ -e $(STEP_LOG)/$$step.passed ]; then result=passed; \
+	  elif [ -e $(STEP_LOG)/$$step.failed ]; then result=FAILED; failed="$$failed $$step"; \
+	  else result="not run (an earlier step failed)"; failed="$$failed $$step"; fi; \
+	  printf "signoff: %-24s %s\n" $$step "$$result"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-partitions: svr_bin_engine-final svr_transform-final svr_bin_engine-views svr_transform-views
-	@status=0; \
-	signoff run signoff/svr_bin_engine.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/svr_transform.toml -j $(NUM_CORES) || status=1; \
-	exit $$status
+signoff-graph: own-a own-b
 
-signoff-top: svr_slice-final
-	signoff run signoff/svr_slice.toml -j $(NUM_CORES)
+$(addprefix build-,$(PARTITIONS)): build-%:
+	$(call run_step,build-$*,$(step_make) $*-final && $(step_make) $*-views)
+
+build-svr_slice: build-svr_bin_engine build-svr_transform
+	$(call run_step,build-svr_slice,$(step_make) svr_slice-final)
+
+$(addprefix run-,$(PARTITIONS)): run-%: build-%
+	$(call run_judged,run-$*,signoff run signoff/$*.toml -j $(NUM_CORES))
+
+# The top's levels check reads the partitions' runs.
+run-svr_slice: build-svr_slice run-svr_bin_engine run-svr_transform
+	$(call run_judged,run-svr_slice,signoff run signoff/svr_slice.toml -j $(NUM_CORES))
+
+own-a: run-svr_slice
+	$(call run_step,own-a,$(step_make) signoff-own)
+
+# Stepping B starts from each base's final database.
+$(addprefix eco-,$(PARTITIONS)): eco-%: build-%
+	$(call run_step,eco-$*,$(step_make) $*-eco && $(step_make) $*-eco-views)
+
+eco-svr_slice: build-svr_slice eco-svr_bin_engine eco-svr_transform
+	$(call run_step,eco-svr_slice,$(step_make) svr_slice-eco)
+
+$(addprefix run-,$(addsuffix _b,$(PARTITIONS))): run-%_b: eco-%
+	$(call run_judged,run-$*_b,signoff run signoff/$*_b.toml -j $(NUM_CORES))
+
+run-svr_slice_b: eco-svr_slice run-svr_bin_engine_b run-svr_transform_b
+	$(call run_judged,run-svr_slice_b,signoff run signoff/svr_slice_b.toml -j $(NUM_CORES))
+
+own-b: run-svr_slice_b
+	$(call run_step,own-b,$(step_make) signoff-own-b)
 
 # OWN CHECKS
 # What the sign-off command does not measure: the scan flush of every chain, the

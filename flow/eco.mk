@@ -38,6 +38,7 @@ $(1)-eco:
 	$(call repair_round,$(1),$(call eco_results,$(2)),$(3) FLOW_VARIANT=$(ECO_VARIANT),$(4),6_0_routed,$(ECO_SETTINGS))
 	$(3) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	@cat $(subst /results/,/reports/,$(call eco_results,$(2)))/5_4_repaired.rpt
+	@! [ -e $(call eco_results,$(2))/5_8_repaired.odb ] || cat $(subst /results/,/reports/,$(call eco_results,$(2)))/5_8_repaired.rpt
 
 $(1)-eco-clean:
 	rm -rf $(foreach kind,results logs reports objects,$(subst /results/,/$(kind)/,$(call eco_results,$(2))))
@@ -71,18 +72,3 @@ $(1)-eco-views:
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call eco_view_rules,$(partition))))
-
-# STEPPING B SIGN-OFF
-# Each partition's ECO, its views and its own run come first, because the slice's
-# round and its levels check read them. Every step runs even when an earlier one fails.
-.PHONY: signoff-eco
-
-signoff-eco:
-	@status=0; \
-	for partition in $(PARTITIONS); do \
-	  $(MAKE) --no-print-directory $$partition-eco $$partition-eco-views || status=1; \
-	  signoff run signoff/$${partition}_b.toml -j $(NUM_CORES) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory svr_slice-eco || status=1; \
-	signoff run signoff/svr_slice_b.toml -j $(NUM_CORES) || status=1; \
-	exit $$status

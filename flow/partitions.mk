@@ -72,14 +72,32 @@ REROUTE_CORES ?= 7
 REPAIR_SETTINGS = ECO_CHANGE_LIMIT=0.06 REPAIR_OUTPUT=5_4_repaired SETUP_SLACK_MARGIN=5 \
   REPAIR_TIMING_ARGS=-skip_buffer_removal
 
+# A wire that the round routes anew can pass the limit where its estimate did
+# not: stepping B's first ECO of the engine left one BUFx16f net of 27 loads at
+# 92.6 ps at FF, with 82 ps of it from the wire, which no driver size mends. If
+# the threshold swaps leave a transition miss, the round runs once more on its
+# own routed result, whose extracted wires then show the miss to repair_design.
 # Arguments: level, results, ORFS call, SDC, input stem, extra settings.
 define repair_round
+	rm -f $(2)/5_6_transition_misses $(2)/5_8_repaired.odb
 	$(3) NUM_CORES=$(REPAIR_CORES) $(REPAIR_SETTINGS) $(6) REPAIR_SDC=$(abspath $(4)) REPAIR_INPUT=$(5) \
 	  RUN_SCRIPT=$(abspath flow/common/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair run
 	$(3) NUM_CORES=$(REROUTE_CORES) $(REPAIR_SETTINGS) $(6) \
 	  RUN_SCRIPT=$(abspath flow/common/route_reroute.tcl) RUN_LOG_NAME_STEM=5_5_reroute run
 	$(3) NUM_CORES=$(REPAIR_CORES) $(6) \
 	  RUN_SCRIPT=$(abspath flow/common/route_vt_swap.tcl) RUN_LOG_NAME_STEM=5_6_vt_swap run
+	@misses=$$$$(cat $(2)/5_6_transition_misses 2>/dev/null); \
+	if ! [ "$$$$misses" -ge 0 ] 2>/dev/null; then echo "$(1): the threshold swaps wrote no transition count"; exit 1; fi; \
+	if [ "$$$$misses" -eq 0 ]; then echo "$(1): no transition miss after the round"; exit 0; fi; \
+	echo "$(1): $$$$misses transition misses after the round, which runs once more"; \
+	cp $(2)/6_1_fill.odb $(2)/5_7_rerouted.odb && cp $(2)/6_1_fill.sdc $(2)/5_7_rerouted.sdc && \
+	cp $(subst /results/,/reports/,$(2))/5_6_vt_swap.rpt $(subst /results/,/reports/,$(2))/5_6_vt_swap_round1.rpt && \
+	$(3) NUM_CORES=$(REPAIR_CORES) $(REPAIR_SETTINGS) REPAIR_OUTPUT=5_8_repaired $(6) REPAIR_SDC=$(abspath $(4)) \
+	  REPAIR_INPUT=5_7_rerouted RUN_SCRIPT=$(abspath flow/common/route_repair.tcl) RUN_LOG_NAME_STEM=5_8_repair run && \
+	$(3) NUM_CORES=$(REROUTE_CORES) $(REPAIR_SETTINGS) REPAIR_OUTPUT=5_8_repaired $(6) \
+	  RUN_SCRIPT=$(abspath flow/common/route_reroute.tcl) RUN_LOG_NAME_STEM=5_9_reroute run && \
+	$(3) NUM_CORES=$(REPAIR_CORES) $(6) \
+	  RUN_SCRIPT=$(abspath flow/common/route_vt_swap.tcl) RUN_LOG_NAME_STEM=5_10_vt_swap run
 	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
 endef
 

@@ -187,6 +187,11 @@ dict for {name master} $swapped {
   puts $report "$name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $report
+# The transition misses left here decide whether the round runs once more (flow/partitions.mk).
+set misses [open $results/5_6_transition_misses w]
+puts $misses [sta::max_slew_violation_count]
+close $misses
+puts "vt_swap: [sta::max_slew_violation_count] pins over their transition limit"
 puts [format "vt_swap: setup %.2f -> %.2f ps, %d cells swapped" $before [worst_slack -max] [dict size $swapped]]
 report_worst_slack -max
 report_worst_slack -min

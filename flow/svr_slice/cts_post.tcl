@@ -215,8 +215,12 @@ proc longest_legs {node level legs_var} {
   }
 }
 
-# A buffer that would land on a partition goes to the partition's nearest edge.
-proc free_spot {x y} {
+# A point inside a partition moves out past its nearest edge. A repeater on a
+# leg from (px, py) to (cx, cy) moves to the nearest edge that keeps it inside
+# the leg's bounding box, so that the leg gets no longer: the nearest edge of
+# an engine had put one 28 um off its leg, and its next stage drove 86 um to
+# 95.7 ps at SS (run record Second closure pass).
+proc free_spot {x y {leg {}}} {
   set margin [expr {1.5 * $::dbu}]
   foreach box $::clock_tree_blocks {
     lassign $box x0 y0 x1 y1
@@ -228,13 +232,26 @@ proc free_spot {x y} {
       [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
       [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
       [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+    if {[llength $leg]} {
+      # Each move is ranked by the detour that it adds to the leg, then by its length.
+      lassign $leg px py cx cy
+      set ranked {}
+      foreach move $moves {
+        lassign $move distance mx my
+        set detour [expr {abs($mx - $px) + abs($my - $py) + abs($cx - $mx) + abs($cy - $my)
+          - abs($cx - $px) - abs($cy - $py)}]
+        lappend ranked [list $detour {*}$move]
+      }
+      set ranked [lsort -real -index 0 [lsort -real -index 1 $ranked]]
+      set moves [list [lrange [lindex $ranked 0] 1 end]]
+    }
     lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
   }
   return [list $x $y]
 }
 
-proc new_buffer {tag x y input_net} {
-  lassign [free_spot $x $y] x y
+proc new_buffer {tag x y input_net {leg {}}} {
+  lassign [free_spot $x $y $leg] x y
   set name clkbuf_tree_${tag}_$::clock_tree_count
   set net [odb::dbNet_create $::block clknet_tree_${tag}_$::clock_tree_count]
   incr ::clock_tree_count
@@ -256,7 +273,7 @@ proc build_node {tag node level input_net px py repeats_var} {
   set count [expr {[info exists repeats($level)] ? $repeats($level) : 0}]
   for {set i 1} {$i <= $count} {incr i} {
     set input_net [new_buffer $tag [expr {$px + ($x - $px) * $i / ($count + 1)}] \
-      [expr {$py + ($y - $py) * $i / ($count + 1)}] $input_net]
+      [expr {$py + ($y - $py) * $i / ($count + 1)}] $input_net [list $px $py $x $y]]
   }
   set feed $input_net
   set net [new_buffer $tag $x $y $input_net]

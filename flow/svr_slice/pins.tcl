@@ -81,7 +81,10 @@ place_edge_pins [ports_matching {rst_n prdata* pready pslverr}] south \
 # west engines' at the middle channel west of clk, and the east engines' with the
 # top's own chains at the east strip. The test controls sit east of clk, beside
 # the reset logic that test_mode drives, since a net between the feet of two
-# channels runs unbuffered under a partition.
+# channels runs unbuffered under a partition. The pclk chain begins and ends on
+# the APB port registers beside the APB pins, so its ports join the west
+# engines' at the middle channel: at the east strip its nets ran 172 um under
+# an engine and passed 146 ps at SS (run record Second closure pass).
 set transform_chains {}
 set west_chains {}
 set east_chains {}
@@ -100,11 +103,12 @@ foreach engine {0 2 1 3} {
 set foot_margin 0.6
 place_edge_pins [ports_matching $transform_chains] south \
   [expr {$transform_ux + $foot_margin}] [expr {$west_lx - $foot_margin}]
+lappend west_chains {scan_in\[21\]} {scan_out\[21\]}
 place_edge_pins [ports_matching $west_chains] south \
   [expr {$west_ux + $foot_margin}] [expr {$clock_x - $foot_margin}]
 place_edge_pins [ports_matching {scan_en test_mode}] south \
   [expr {$clock_x + 1.5}] [expr {$clock_x + 3.5}]
-place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]} {scan_in\[21\]} {scan_out\[21\]}]] \
+place_edge_pins [ports_matching [list {*}$east_chains {scan_in\[20\]} {scan_out\[20\]}]] \
   south [expr {$east_ux + $foot_margin}] [expr {$die_ux - $foot_margin}]
 
 # Every port must have a place in the lists above.
