@@ -119,20 +119,23 @@ define run_step
 	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
 	else touch $(STEP_LOG)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S), log $(STEP_LOG)/$(1).log"; exit 1; fi
 endef
-# A sign-off run is judged in the summary; the steps after it need only its reports.
+# A sign-off run passes only with SIGNOFF PASS, since an open run exits 0 too.
+# The steps after it need only its reports, so it never stops them.
 define run_judged
 	@echo "signoff: $(1) started $$(date +%H:%M:%S)"
 	@mkdir -p $(STEP_LOG); rm -f $(STEP_LOG)/$(1).passed $(STEP_LOG)/$(1).failed
-	@if ( $(2) ) > $(STEP_LOG)/$(1).log 2>&1; then \
-	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
-	else touch $(STEP_LOG)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S), log $(STEP_LOG)/$(1).log"; fi
-	@grep -h "^SIGNOFF" $(STEP_LOG)/$(1).log || true
+	@( $(2) ) > $(STEP_LOG)/$(1).log 2>&1; \
+	verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)" $(STEP_LOG)/$(1).log | tail -n 1); \
+	if [ "$${verdict%% *}" = SIGNOFF ] && [ "$$(echo $$verdict | cut -d ' ' -f 2)" = PASS ]; then \
+	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S): $$verdict"; \
+	else touch $(STEP_LOG)/$(1).failed; \
+	  echo "signoff: $(1) FAILED $$(date +%H:%M:%S): $${verdict:-no verdict}, log $(STEP_LOG)/$(1).log"; fi
 endef
 
 SIGNOFF_STEPS := build-svr_bin_engine build-svr_transform build-svr_slice \
   run-svr_bin_engine run-svr_transform run-svr_slice own-a \
   eco-svr_bin_engine eco-svr_transform eco-svr_slice \
-  run-svr_bin_engine_b run-svr_transform_b run-svr_slice_b own-b
+  run-svr_bin_engine_b run-svr_transform_b run-svr_slice_b own-b handoff-a handoff-b
 
 .PHONY: signoff signoff-graph $(SIGNOFF_STEPS)
 
@@ -149,7 +152,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-graph: own-a own-b
+signoff-graph: own-a own-b handoff-a handoff-b
 
 $(addprefix build-,$(PARTITIONS)): build-%:
 	$(call run_step,build-$*,$(step_make) $*-final && $(step_make) $*-views)
@@ -182,6 +185,13 @@ run-svr_slice_b: eco-svr_slice run-svr_bin_engine_b run-svr_transform_b
 
 own-b: run-svr_slice_b
 	$(call run_step,own-b,$(step_make) signoff-own-b)
+
+# The hand-off views copy each run's parasitics and constraints.
+handoff-a: run-svr_slice
+	$(call run_step,handoff-a,$(step_make) views-a)
+
+handoff-b: run-svr_slice_b
+	$(call run_step,handoff-b,$(step_make) views-b)
 
 # OWN CHECKS
 # What the sign-off command does not measure: the scan flush of every chain, the
