@@ -1,21 +1,20 @@
 #!/bin/bash
 set -u
-usage="usage: scripts/clock_tree.sh [--level svr_slice|svr_transform|svr_bin_engine]
+usage="usage: scripts/clock_tree.sh [--revision a|b] [--level svr_slice|svr_transform|svr_bin_engine]
   [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR] [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]...
   [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--unannotated N] [--timeout SECONDS]
-A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs."
+A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
+of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b), and revision b reads
+constraints/stepping_b.sdc after the level's own SDC."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+revision=a
 level=svr_slice
 modes=()
 corners=()
 out=""
 declare -A netlist spef
-for name in svr_slice svr_transform svr_bin_engine; do
-  netlist[$name]=build/signoff/$name/layout/final.v
-  spef[$name]=build/signoff/$name/parasitics/%c.spef
-done
 insertion=""
 skew=""
 slew=80
@@ -28,6 +27,7 @@ while [ $# -gt 0 ]; do
     exit 2
   fi
   case $1 in
+    --revision) revision=$2 ;;
     --level) level=$2 ;;
     --mode) modes+=("$2") ;;
     --corner) corners+=("$2") ;;
@@ -45,7 +45,15 @@ while [ $# -gt 0 ]; do
 done
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(SS TT FF)
-[ -n "$out" ] || out=build/sta/clock_tree/$level
+
+# REVISION
+# Stepping B keeps the base's tree limits, and its overlay leaves the 80 ps on clock paths.
+case $revision in
+  a) suffix="" overlay="" label="" ;;
+  b) suffix=_b overlay=constraints/stepping_b.sdc label=" (stepping B)" ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+[ -n "$out" ] || out=build/sta$suffix/clock_tree/$level
 
 # LIMITS
 # The slice is held to the specification's insertion and skew. A partition alone
@@ -62,9 +70,11 @@ case $level in
 esac
 inputs=""
 for name in $levels; do
+  [ -n "${netlist[$name]:-}" ] || netlist[$name]=build/signoff/$name$suffix/layout/final.v
+  [ -n "${spef[$name]:-}" ] || spef[$name]=build/signoff/$name$suffix/parasitics/%c.spef
   inputs+="$name ${netlist[$name]} ${spef[$name]} "
 done
-export STA_ROOT=$root STA_LEVEL=$level STA_INPUTS=$inputs
+export STA_ROOT=$root STA_LEVEL=$level STA_INPUTS=$inputs STA_SDC_OVERLAY=$overlay
 export STA_MAX_INSERTION=$insertion STA_MAX_SKEW=$skew STA_MAX_SLEW=$slew
 
 # One corner and mode per session
@@ -75,7 +85,7 @@ for mode in "${modes[@]}"; do
     run=$out/${mode}_$corner
     rm -rf "$run"
     mkdir -p "$run"
-    echo "clock_tree: $level $mode $corner, log in $run/sta.log"
+    echo "clock_tree: $level $mode $corner$label, log in $run/sta.log"
     STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run \
       timeout "$timeout" sta -no_splash -threads 2 -exit scripts/clock_tree.tcl >"$run/sta.log" 2>&1
     code=$?
@@ -99,7 +109,7 @@ for mode in "${modes[@]}"; do
 done
 
 {
-  echo "$level: insertion at most $insertion ps, skew $skew ps, clock-tree slew $slew ps"
+  echo "$level$label: insertion at most $insertion ps, skew $skew ps, clock-tree slew $slew ps"
   printf "%-6s %-3s %-14s %-10s %-14s %s\n" mode cor "insertion ps" "skew ps" "worst slew ps" result
   printf "%s\n" "${table[@]}"
 } | tee "$out/summary.txt"

@@ -1,20 +1,19 @@
 #!/bin/bash
 set -u
-usage="usage: scripts/flat_timing.sh [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR]
+usage="usage: scripts/flat_timing.sh [--revision a|b] [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR]
   [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]... [--setup-margin PS] [--hold-margin PS]
   [--unannotated N] [--timeout SECONDS]
-A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs."
+A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
+of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b), and revision b reads
+constraints/stepping_b.sdc after the slice's own SDC."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+revision=a
 modes=()
 corners=()
-out=build/sta/flat_timing
+out=""
 declare -A netlist spef
-for level in svr_slice svr_transform svr_bin_engine; do
-  netlist[$level]=build/signoff/$level/layout/final.v
-  spef[$level]=build/signoff/$level/parasitics/%c.spef
-done
 export STA_SETUP_MARGIN=0 STA_HOLD_MARGIN=0 STA_UNANNOTATED=0
 timeout=3600
 
@@ -24,6 +23,7 @@ while [ $# -gt 0 ]; do
     exit 2
   fi
   case $1 in
+    --revision) revision=$2 ;;
     --mode) modes+=("$2") ;;
     --corner) corners+=("$2") ;;
     --out) out=$2 ;;
@@ -40,11 +40,21 @@ done
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(SS TT FF)
 
+# REVISION
+case $revision in
+  a) suffix="" overlay="" label="" ;;
+  b) suffix=_b overlay=constraints/stepping_b.sdc label=" (stepping B)" ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+[ -n "$out" ] || out=build/sta$suffix/flat_timing
+
 inputs=""
 for level in svr_slice svr_transform svr_bin_engine; do
+  [ -n "${netlist[$level]:-}" ] || netlist[$level]=build/signoff/$level$suffix/layout/final.v
+  [ -n "${spef[$level]:-}" ] || spef[$level]=build/signoff/$level$suffix/parasitics/%c.spef
   inputs+="$level ${netlist[$level]} ${spef[$level]} "
 done
-export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs
+export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs STA_SDC_OVERLAY=$overlay
 
 # One corner and mode per session, as at sign-off
 status=0
@@ -54,7 +64,7 @@ for mode in "${modes[@]}"; do
     run=$out/${mode}_$corner
     rm -rf "$run"
     mkdir -p "$run"
-    echo "flat_timing: $mode $corner, log in $run/sta.log"
+    echo "flat_timing: $mode $corner$label, log in $run/sta.log"
     STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run \
       timeout "$timeout" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$run/sta.log" 2>&1
     code=$?
@@ -78,6 +88,7 @@ for mode in "${modes[@]}"; do
 done
 
 {
+  [ -z "$label" ] || echo "stepping B: ${netlist[svr_slice]} and its partitions, $overlay over the slice's SDC"
   printf "%-6s %-3s %-12s %-14s %-12s %s\n" mode cor "setup WNS" "setup TNS" "hold worst" result
   printf "%s\n" "${table[@]}"
 } | tee "$out/summary.txt"

@@ -63,11 +63,16 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each level against its share of the budget.")
     parser.add_argument("level", choices=["svr_bin_engine", "svr_transform", "svr_slice"])
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--revision", choices=["a", "b"], default="a",
+                        help="stepping whose runs are read, b from the folders named LEVEL_b")
     parser.add_argument("--partition-limit", type=float, default=1.0, help="share inside a partition, %%")
     parser.add_argument("--top-limit", type=float, default=2.0, help="share in the top, %%")
     parser.add_argument("--total-limit", type=float, default=3.0, help="specification's limit, %%")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.signoff)
+    suffix = "_b" if arguments.revision == "b" else ""
+    if suffix:
+        print(f"stepping B: the sign-off runs in {root}/LEVEL_b")
     failures = 0
 
     def judge(label, value, limit, where):
@@ -84,7 +89,7 @@ def main():
         partitions = [arguments.level]
     inside = {}
     for partition in partitions:
-        folder = root / partition
+        folder = root / (partition + suffix)
         supply = supply_volts(folder)
         for rail in RAILS:
             instance, worst = max(drops(folder, rail, supply).items(), key=lambda entry: entry[1])
@@ -95,7 +100,7 @@ def main():
     # The top's drop is read at each partition's supply connection, and the
     # partition's worst drop adds to it.
     if arguments.level == "svr_slice":
-        folder = root / "svr_slice"
+        folder = root / ("svr_slice" + suffix)
         supply = supply_volts(folder)
         for rail in RAILS:
             top = drops(folder, rail, supply)

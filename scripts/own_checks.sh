@@ -1,25 +1,51 @@
 #!/bin/sh
 
+revision=a
+if [ "${1:-}" = --revision ]; then
+  revision=${2:-}
+  shift 2
+fi
 level=${1:-}
+usage="usage: scripts/own_checks.sh [--revision a|b] svr_bin_engine|svr_transform|svr_slice"
 case "$level" in
   svr_bin_engine|svr_transform)
     checks="slvt_share utilization hold_buffers ir_split" ;;
   svr_slice)
     checks="slvt_share channel_width hold_buffers ir_split" ;;
   *)
-    echo "usage: scripts/own_checks.sh svr_bin_engine|svr_transform|svr_slice" >&2
+    echo "$usage" >&2
     exit 2 ;;
 esac
 
 cd "$(dirname "$0")/.." || exit 2
-out=build/phys/$level
+
+# STEPPING B
+# The ECO's final databases stand in for the base's. Utilization is still judged
+# on the base floorplan, which the ECO keeps, and its routed figure is the ECO's.
+case "$revision" in
+  a)
+    out=build/phys/$level ;;
+  b)
+    out=build/phys_b/$level
+    eco_database() {
+      echo "build/$1/results/asap7/$1/eco/6_final.odb"
+    }
+    export DATABASE="${DATABASE:-$(eco_database "$level")}"
+    export ROUTED_DATABASE="${ROUTED_DATABASE:-$(eco_database "$level")}"
+    export ENGINE_DATABASE="${ENGINE_DATABASE:-$(eco_database svr_bin_engine)}"
+    export TRANSFORM_DATABASE="${TRANSFORM_DATABASE:-$(eco_database svr_transform)}"
+    echo "stepping B: $DATABASE" ;;
+  *)
+    echo "$usage" >&2
+    exit 2 ;;
+esac
 mkdir -p "$out" || exit 2
 
 # DATABASE and the limits reach the scripts from the environment.
 failed=""
 for check in $checks; do
   if [ "$check" = ir_split ]; then
-    "${PYTHON_EXE:-python3}" scripts/ir_split.py "$level" > "$out/$check.log" 2>&1
+    "${PYTHON_EXE:-python3}" scripts/ir_split.py --revision "$revision" "$level" > "$out/$check.log" 2>&1
   else
     LEVEL=$level openroad -exit -no_init -no_splash "scripts/$check.tcl" > "$out/$check.log" 2>&1
   fi

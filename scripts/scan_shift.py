@@ -36,8 +36,8 @@ class ScanError(Exception):
     pass
 
 
-def results_dir(flow_build, level):
-    return flow_build / level / "results/asap7" / level / "base"
+def results_dir(flow_build, level, variant="base"):
+    return flow_build / level / "results/asap7" / level / variant
 
 
 def count(value):
@@ -405,9 +405,12 @@ def compare(record, chains, bits, cycles):
 
 
 # LEVELS
+# Stepping B's netlist is the ECO's. The ECO keeps every flop and chain, so the
+# chain lists are the base's, and a chain that it broke fails the flush.
 def gather(arguments, work):
     level = arguments.level
-    netlist_path = arguments.netlist or results_dir(arguments.flow_build, level) / "6_final.v"
+    variant = "eco" if arguments.revision == "b" else "base"
+    netlist_path = arguments.netlist or results_dir(arguments.flow_build, level, variant) / "6_final.v"
     chains_path = arguments.chains or results_dir(arguments.flow_build, level) / "scan_chains.csv"
     top = load_netlist(netlist_path, level, work, arguments.timeout)
     top_chains = read_chains(chains_path)
@@ -426,7 +429,8 @@ def gather(arguments, work):
     for partition in PARTITIONS:
         name = partition.split("_")[-1]
         results = results_dir(arguments.flow_build, partition)
-        partition_netlist = getattr(arguments, name + "_netlist") or results / "6_final.v"
+        partition_netlist = (getattr(arguments, name + "_netlist")
+                             or results_dir(arguments.flow_build, partition, variant) / "6_final.v")
         partition_chains_path = getattr(arguments, name + "_chains") or results / "scan_chains.csv"
         netlist = load_netlist(partition_netlist, partition, work, arguments.timeout)
         partition_chains = read_chains(partition_chains_path)
@@ -450,6 +454,8 @@ def main():
         description="Shift a random pattern through every scan chain of a level's netlist in Verilator "
                     "and compare each scan output with its chain list.")
     parser.add_argument("level", choices=LEVELS)
+    parser.add_argument("--revision", choices=["a", "b"], default="a",
+                        help="stepping whose netlists are shifted, b from the ECO results")
     parser.add_argument("--flow-build", type=Path, default=ROOT / "build",
                         help="folder that holds each level's flow results, by default build")
     parser.add_argument("--netlist", type=Path, help="netlist (.v) or database (.odb) of the level, "
@@ -459,13 +465,15 @@ def main():
     parser.add_argument("--transform-chains", type=Path, help="svr_transform's scan_chains.csv (slice only)")
     parser.add_argument("--engine-netlist", type=Path, help="svr_bin_engine's netlist or database (slice only)")
     parser.add_argument("--engine-chains", type=Path, help="svr_bin_engine's scan_chains.csv (slice only)")
-    parser.add_argument("--work", type=Path, help="build folder, by default build/scan/<level>")
+    parser.add_argument("--work", type=Path, help="build folder, by default build/scan/<level> "
+                        "or build/scan_b/<level>")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     arguments = parser.parse_args()
 
-    work = (arguments.work or ROOT / "build/scan" / arguments.level).resolve()
+    scan_build = "build/scan_b" if arguments.revision == "b" else "build/scan"
+    work = (arguments.work or ROOT / scan_build / arguments.level).resolve()
     work.mkdir(parents=True, exist_ok=True)
     started = time.time()
     try:
@@ -490,7 +498,9 @@ def main():
         print(f"scan_shift {arguments.level}: FAIL, {error}")
         return 1
 
-    print(f"scan_shift {arguments.level}: {len(chains)} chains, {count(cycles)} shift cycles, seed {arguments.seed}")
+    stepping = " (stepping B)" if arguments.revision == "b" else ""
+    print(f"scan_shift {arguments.level}{stepping}: {len(chains)} chains, {count(cycles)} shift cycles, "
+          f"seed {arguments.seed}")
     for netlist in netlists:
         print(f"  netlist {netlist.path}")
     print(f"  {'chain':>5}  {'flops':>6}  {'inverted':>8}  {'source':<22}  {'bits checked':>12}  result")

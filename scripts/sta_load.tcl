@@ -225,6 +225,13 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 set sdc [readable constraints/$level.sdc]
 source $sdc
+
+# Stepping B's rules are read over the level's own, as in its sign-off modes.
+if {[info exists ::env(STA_SDC_OVERLAY)]} {
+  foreach overlay $::env(STA_SDC_OVERLAY) {
+    source [readable $overlay]
+  }
+}
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }

@@ -118,6 +118,7 @@ Open (each stands in `signoff/pending` or in the run record):
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
 | `make signoff` | every level to GDS, `signoff run` on each level, the own checks, then stepping B's ECO, views and sign-off (hours; outside CI) |
 | `make flat-timing`, `make clock-tree`, `make scan-shift`, `make reset-x`, `make own-physical`, `make unit-benches`, `make model-tests` | the own checks, one at a time, on sign-off's outputs |
+| `make signoff-own-b` | the own checks on stepping B's ECO databases and sign-off outputs with its constraint overlay (`flat-timing-b`, `clock-tree-b`, `scan-shift-b`, `own-physical-b`), results under `build/sta_b`, `build/phys_b` and `build/scan_b` |
 | `make <level>-repair` | the repair round on a level's routed database, which `make <level>-final` runs before the final report |
 | `make <level>-eco` | stepping B's ECO on a level's final database, in the flow variant `eco` |
 | `make views` | hand-off views of both revisions (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/views` |
