@@ -77,20 +77,25 @@ order.
      - from 44 um to 5 um west of ``clk``, ``pclk`` nearest to it
    * - south
      - ``rst_n``, ``prdata[0..31]``, ``pready``, ``pslverr``
-     - from 2 um to 30 um east of ``clk``, ``rst_n`` nearest to it
+     - from 5 um to 33 um east of ``clk``, ``rst_n`` nearest to it
    * - south
      - ``scan_in[i]``, ``scan_out[i]`` for chains 0 to 3
      - across the foot of the channel between the transform and the west
        engines, 0.6 um in from its sides
    * - south
-     - ``scan_in[i]``, ``scan_out[i]`` for chains 4 to 7 and 12 to 15
+     - ``scan_in[i]``, ``scan_out[i]`` for chains 4 to 7, 12 to 15 and 21
      - across the foot of the middle channel, from 0.6 um east of the west
        engines to 0.6 um west of ``clk``
    * - south
-     - ``scan_in[i]``, ``scan_out[i]`` for chains 8 to 11, 16 to 21, then
-       ``scan_en``, ``test_mode``
+     - ``scan_en``, ``test_mode``
+     - from 1.5 um to 3.5 um east of ``clk``
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]`` for chains 8 to 11, 16 to 20
      - across the foot of the east strip, 0.6 um in from the east engines
        and from the die's edge
+
+Chain 21 is the top's ``pclk`` chain, which begins and ends on the APB port
+registers, so its pins sit beside the APB pins.
 
 The pins of a scan chain alternate ``scan_in[i]``, ``scan_out[i]``.
 

@@ -5,16 +5,19 @@
 # therefore built again by bisection, from each clock pin and again below the
 # register-tree root and the clock gate. Every leaf ends at the same depth, a
 # level gets repeaters on each leg once its longest leg passes clock_tree_leg,
+# or once a buffer of the level drives more than clock_tree_wire into the legs
+# of its children (a BUFx24 driving legs of 71 and 54 um passed 80.9 ps at SS),
 # and a buffer stands beside each clock pin. The builder's delay chains are then
 # sized again so that the partitions' sinks, at the latency of their views, and
 # the top's registers arrive together.
 # ORFS sources this hook inside a procedure, and the procedures below share these.
-global block dbu clock_tree_fanout clock_tree_extent clock_tree_leg clock_tree_regroup \
+global block dbu clock_tree_fanout clock_tree_extent clock_tree_leg clock_tree_wire clock_tree_regroup \
   clock_tree_master clock_tree_count clock_tree_blocks clock_tree_leaf_extent \
   clock_tree_leaf_reach
 set clock_tree_fanout 10         ;# leaves of one bottom buffer
 set clock_tree_extent 70         ;# um, half perimeter of a bottom group
 set clock_tree_leg 80            ;# um
+set clock_tree_wire 100          ;# um, most wire that one tree buffer drives
 set clock_tree_regroup 25        ;# um, a register farther from its leaf buffer moves
 set clock_tree_leaf_extent 30    ;# um, half perimeter of a leaf buffer's registers
 set clock_tree_leaf_reach 10     ;# um, farthest a leaf buffer may stand from their middle
@@ -200,18 +203,25 @@ proc place_node {node px py} {
   return [list $kind $x $y $placed]
 }
 
-proc longest_legs {node level legs_var} {
-  upvar $legs_var legs
+# The longest leg of each level, and the most wire that one buffer drives into
+# the legs of its children
+proc longest_legs {node level legs_var wires_var} {
+  upvar $legs_var legs $wires_var wires
   lassign $node kind x y children
   if {$kind eq "bottom"} {
     return
   }
+  set wire 0
   foreach child $children {
     set length [expr {abs([lindex $child 1] - $x) + abs([lindex $child 2] - $y)}]
+    set wire [expr {$wire + $length}]
     if {![info exists legs($level)] || $legs($level) < $length} {
       set legs($level) $length
     }
-    longest_legs $child [expr {$level + 1}] legs
+    longest_legs $child [expr {$level + 1}] legs wires
+  }
+  if {![info exists wires($level)] || $wires($level) < $wire} {
+    set wires($level) $wire
   }
 }
 
@@ -329,19 +339,22 @@ proc rebuild_tree {root_net tag} {
   set depth [needed_depth $points]
   set plan [place_node [plan_node $points 0 $depth] $px $py]
   array set legs [list 0 [expr {abs([lindex $plan 1] - $px) + abs([lindex $plan 2] - $py)}]]
-  longest_legs $plan 1 legs
+  array set wires [list 0 $legs(0)]
+  longest_legs $plan 1 legs wires
   array set repeats {}
   foreach level [array names legs] {
-    set repeats($level) [expr {max(0, int(ceil(double($legs($level)) / ($::clock_tree_leg * $::dbu))) - 1)}]
+    set repeats($level) [expr {max(0, int(ceil(double($legs($level)) / ($::clock_tree_leg * $::dbu))) - 1,
+      int(ceil(double($wires($level)) / ($::clock_tree_wire * $::dbu))) - 1)}]
   }
   set feed [build_node $tag $plan 0 $input_net $px $py repeats]
   foreach iterm $starts {
     $iterm connect $feed
   }
   set levels [lsort -integer [array names legs]]
-  puts [format "clock_tree: %s, %d leaves and %d tree starts, %d buffers removed, depth %d, longest legs %s um, repeaters %s" \
+  puts [format "clock_tree: %s, %d leaves and %d tree starts, %d buffers removed, depth %d, longest legs %s um, most wire %s um, repeaters %s" \
     $tag [llength $points] [llength $starts] [llength $inner] $depth \
     [lmap level $levels {format %.0f [expr {$legs($level) / $::dbu}]}] \
+    [lmap level $levels {format %.0f [expr {$wires($level) / $::dbu}]}] \
     [lmap level $levels {set repeats($level)}]]
   return $feed
 }
