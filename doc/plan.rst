@@ -1059,7 +1059,9 @@ H-tree where a level-2 buffer drove eight to ten leaf buffers over 100 to
 builder's leaf buffers and rebuilds every level above them: a buffer beside
 each clock pin, groups halved until one holds at most 10 leaves within 70 um,
 every leaf at the same depth, and the same number of repeaters on every leg
-of a level whose longest leg passes 80 um. Delay chains in front of the
+of a level whose longest leg passes 80 um or one of whose buffers drives more
+than 100 um of legs. A repeater that would fall on a partition moves to the
+partition's edge that lengthens its leg least. Delay chains in front of the
 register tree, the clock gate and each partition pin then match each
 partition pin plus its view's mean latency to the mean arrival of the top's
 registers (run record *Top clock tree*). Before that, a builder's leaf whose

@@ -463,9 +463,14 @@ proc chain_arrival {chain} {
 }
 
 # Registers far from their leaf buffer move to the nearest leaf buffer of the same tree.
+# Only the sinks move, and never onto a net that their own cell drives: a clock
+# gate's net is a place too, and its loads are tree buffers, one of which was
+# once moved onto its own output and left 21 registers unclocked.
 proc regroup_sinks {root_net} {
   set places {}
+  set sinks {}
   foreach sink [tree_sinks $root_net] {
+    dict set sinks $sink 1
     set net [$sink getNet]
     if {[lsearch -exact -index 2 $places $net] < 0} {
       lappend places [concat [net_source $net] [list $net]]
@@ -475,7 +480,8 @@ proc regroup_sinks {root_net} {
   foreach place $places {
     lassign $place bx by net
     foreach iterm [net_loads $net] {
-      if {[is_dummy [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      if {![dict exists $sinks $iterm] || [is_dummy $inst]} {
         continue
       }
       lassign [pin_xy $iterm] x y
@@ -484,10 +490,11 @@ proc regroup_sinks {root_net} {
         continue
       }
       set best ""
+      set own_net [expr {[output_iterm $inst] eq "NULL" ? "NULL" : [[output_iterm $inst] getNet]}]
       foreach other $places {
         lassign $other ox oy other_net
         set d [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$d < $distance} {
+        if {$d < $distance && $other_net ne $own_net} {
           set distance $d
           set best $other_net
         }
@@ -693,6 +700,45 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# TREE CONNECTIVITY
+# Every clock pin of a register, an array or a partition must be reached from a
+# clock port through the tree's buffers and gates.
+set reached {}
+set nets {}
+foreach port {clk pclk} {
+  lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [net_loads $net] {
+    if {[dict exists $reached $iterm]} {
+      continue
+    }
+    dict set reached $iterm 1
+    set inst [$iterm getInst]
+    set output [output_iterm $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [$output getNet] ne $net
+        && ([is_buffer $inst] || [string match ICG* [[$inst getMaster] getName]])} {
+      lappend nets [$output getNet]
+    }
+  }
+}
+set unreached 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk}} {
+      if {[$iterm getNet] ne "NULL" && ![dict exists $reached $iterm] && ![is_buffer $inst]} {
+        puts "clock_tree: [$inst getName]/[[$iterm getMTerm] getName] is not reached from a clock port"
+        incr unreached
+      }
+    }
+  }
+}
+if {$unreached} {
+  error "clock_tree: $unreached clock pins are not reached from a clock port"
+}
+puts "clock_tree: [dict size $reached] tree loads reached from clk and pclk"
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets now count from the mean register arrival, so the SDC is read again.

@@ -116,7 +116,7 @@ Open (each stands in `signoff/pending` or in the run record):
 |---|---|
 | `make ci` | the test command: bench with mutants and coverage of every level; the bin engine through global placement with its flow gate and the floorplan check; the transform's and the top's synthesis and early sign-off of every level, in three lanes |
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
-| `make signoff` | every level to GDS, `signoff run` on each level, the own checks, then stepping B's ECO, views and sign-off (hours; outside CI) |
+| `make signoff NUM_CORES=7 SIGNOFF_JOBS=3` | both steppings of every level from RTL to GDS, a `signoff run` of each, the own checks of both and the hand-off views, as a graph of steps that runs three at a time; each step's log is in `build/signoff-steps` and the summary lists every step (hours; outside CI) |
 | `make flat-timing`, `make clock-tree`, `make scan-shift`, `make reset-x`, `make own-physical`, `make unit-benches`, `make model-tests` | the own checks, one at a time, on sign-off's outputs |
 | `make signoff-own-b` | the own checks on stepping B's ECO databases and sign-off outputs with its constraint overlay (`flat-timing-b`, `clock-tree-b`, `scan-shift-b`, `own-physical-b`), results under `build/sta_b`, `build/phys_b` and `build/scan_b` |
 | `make <level>-repair` | the repair round on a level's routed database, which `make <level>-final` runs before the final report |
