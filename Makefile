@@ -193,6 +193,27 @@ handoff-a: run-svr_slice
 handoff-b: run-svr_slice_b
 	$(call run_step,handoff-b,$(step_make) views-b)
 
+# RELEASE
+# After make signoff, each configuration is run again with the release bars,
+# under which nothing may stay open, and its figures go to runs/signoff.csv.
+# The top's runs come last, since their levels check reads the partitions'.
+RELEASE_CONFIGS := svr_bin_engine svr_transform svr_bin_engine_b svr_transform_b svr_slice svr_slice_b
+
+.PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
+
+release:
+	@failed=""; \
+	for config in $(RELEASE_CONFIGS); do \
+	  $(MAKE) --no-print-directory release-$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
+	echo "release: every configuration passed the release bars"
+
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	signoff run signoff/$*.toml --release --record -j $(NUM_CORES) --out $(PARTITION_BUILD)/signoff-release/$* \
+	  | tee $(PARTITION_BUILD)/signoff-release-$*.log
+	@grep -q "^SIGNOFF PASS" $(PARTITION_BUILD)/signoff-release-$*.log
+
 # OWN CHECKS
 # What the sign-off command does not measure: the scan flush of every chain, the
 # four-state reset simulation, flat timing, the clock tree's insertion, skew and
