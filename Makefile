@@ -119,7 +119,9 @@ define run_step
 	  touch $(STEP_LOG)/$(1).passed; echo "signoff: $(1) passed $$(date +%H:%M:%S)"; \
 	else touch $(STEP_LOG)/$(1).failed; echo "signoff: $(1) FAILED $$(date +%H:%M:%S), log $(STEP_LOG)/$(1).log"; exit 1; fi
 endef
-# A sign-off run passes only with SIGNOFF PASS, since an open run exits 0 too.
+# Each run writes its figures to runs/signoff.csv, which CI's early runs and the
+# release compare with. A run passes only with SIGNOFF PASS, since an open run
+# exits 0 too.
 # The steps after it need only its reports, so it never stops them.
 define run_judged
 	@echo "signoff: $(1) started $$(date +%H:%M:%S)"
@@ -161,11 +163,11 @@ build-svr_slice: build-svr_bin_engine build-svr_transform
 	$(call run_step,build-svr_slice,$(step_make) svr_slice-final)
 
 $(addprefix run-,$(PARTITIONS)): run-%: build-%
-	$(call run_judged,run-$*,signoff run signoff/$*.toml -j $(NUM_CORES))
+	$(call run_judged,run-$*,signoff run signoff/$*.toml --record -j $(NUM_CORES))
 
 # The top's levels check reads the partitions' runs.
 run-svr_slice: build-svr_slice run-svr_bin_engine run-svr_transform
-	$(call run_judged,run-svr_slice,signoff run signoff/svr_slice.toml -j $(NUM_CORES))
+	$(call run_judged,run-svr_slice,signoff run signoff/svr_slice.toml --record -j $(NUM_CORES))
 
 own-a: run-svr_slice
 	$(call run_step,own-a,$(step_make) signoff-own)
@@ -178,10 +180,10 @@ eco-svr_slice: build-svr_slice eco-svr_bin_engine eco-svr_transform
 	$(call run_step,eco-svr_slice,$(step_make) svr_slice-eco)
 
 $(addprefix run-,$(addsuffix _b,$(PARTITIONS))): run-%_b: eco-%
-	$(call run_judged,run-$*_b,signoff run signoff/$*_b.toml -j $(NUM_CORES))
+	$(call run_judged,run-$*_b,signoff run signoff/$*_b.toml --record -j $(NUM_CORES))
 
 run-svr_slice_b: eco-svr_slice run-svr_bin_engine_b run-svr_transform_b
-	$(call run_judged,run-svr_slice_b,signoff run signoff/svr_slice_b.toml -j $(NUM_CORES))
+	$(call run_judged,run-svr_slice_b,signoff run signoff/svr_slice_b.toml --record -j $(NUM_CORES))
 
 own-b: run-svr_slice_b
 	$(call run_step,own-b,$(step_make) signoff-own-b)
