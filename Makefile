@@ -197,7 +197,8 @@ handoff-b: run-svr_slice_b
 
 # RELEASE
 # After make signoff, each configuration is run again with the release bars,
-# under which nothing may stay open, and its figures go to runs/signoff.csv.
+# under which nothing may stay open, and its figures are compared with the
+# record that make signoff wrote to runs/signoff.csv.
 # The top's runs come last, since their levels check reads the partitions'.
 RELEASE_CONFIGS := svr_bin_engine svr_transform svr_bin_engine_b svr_transform_b svr_slice svr_slice_b
 
@@ -212,7 +213,7 @@ release:
 	echo "release: every configuration passed the release bars"
 
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
-	signoff run signoff/$*.toml --release --record -j $(NUM_CORES) --out $(PARTITION_BUILD)/signoff-release/$* \
+	signoff run signoff/$*.toml --release -j $(NUM_CORES) --out $(PARTITION_BUILD)/signoff-release/$* \
 	  | tee $(PARTITION_BUILD)/signoff-release-$*.log
 	@grep -q "^SIGNOFF PASS" $(PARTITION_BUILD)/signoff-release-$*.log
 
