@@ -258,6 +258,11 @@ for {set round 0} {$round < 3} {incr round} {
           set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
       }
+      # An output port counts as a load, since the slice's prdata[18] passed
+      # 120.45 ps at FF through an unbuffered wire under an engine.
+      foreach bterm [$net getBTerms] {
+        set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
+      }
       if {$worst <= $drive_target} {
         continue
       }

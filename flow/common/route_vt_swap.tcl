@@ -53,6 +53,11 @@ for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass}
           }
         }
       }
+      foreach bterm [$net getBTerms] {
+        if {[get_property [get_ports [$bterm getName]] slew_max] > $signal_limit} {
+          set over 1
+        }
+      }
       set faster [$db findMaster $stem[dict get $next_flavour $flavour]]
       if {$over && $faster ne "NULL" && [$faster getWidth] == [[$inst getMaster] getWidth]} {
         $inst swapMaster $faster
