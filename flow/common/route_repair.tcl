@@ -259,9 +259,11 @@ for {set round 0} {$round < 3} {incr round} {
         }
       }
       # An output port counts as a load, since the slice's prdata[18] passed
-      # 120.45 ps at FF through an unbuffered wire under an engine.
+      # 120.45 ps through an unbuffered wire under an engine. A port's slew_max
+      # is its falling slew only, so both edges are read.
       foreach bterm [$net getBTerms] {
-        set worst [expr {max($worst, [get_property [get_ports [$bterm getName]] slew_max])}]
+        set port [get_ports [$bterm getName]]
+        set worst [expr {max($worst, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
       }
       if {$worst <= $drive_target} {
         continue

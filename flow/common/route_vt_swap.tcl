@@ -54,7 +54,8 @@ for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass}
         }
       }
       foreach bterm [$net getBTerms] {
-        if {[get_property [get_ports [$bterm getName]] slew_max] > $signal_limit} {
+        set port [get_ports [$bterm getName]]
+        if {max([get_property $port slew_max_rise], [get_property $port slew_max_fall]) > $signal_limit} {
           set over 1
         }
       }
