@@ -12,10 +12,9 @@ notes give what the chip needs to place, connect, clock, power and start a
 slice. The port behaviour is in the slice interface specification, and the
 budgets behind the figures here are derived in the slice plan.
 
-Every level has been routed and judged by a whole sign-off run once (the
-third pass, run record *Repair round and slice grid*), and none is signed
-off. The databases are being built again, so the measured figures below are
-those of that pass and name it. They will change with the new databases.
+Both steppings of every level sign off. The measured figures below come
+from one ``make signoff`` on an empty build, finished at f1dcf51 (run record
+*Sign-off from an empty build*).
 
 Rotation
 --------
@@ -146,28 +145,27 @@ Clocks
 
 ``clk`` (941 ps) enters at the south pin under the middle channel. Insertion
 from that pin to every flop and array of the slice is at most 595 ps at every
-corner, with a skew of at most 100 ps over all of them. The third pass read
-442 ps and 98.2 ps at SS over the flat slice (``make clock-tree``).
+corner, with a skew of at most 100 ps over all of them. The flat slice
+reads 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, and 347.4 ps
+and 76.9 ps at FF (``make clock-tree``).
 
 The pin budgets count from the mean arrival at the slice's registers, so that
 is the insertion that the chip's tree must give the distributor's and the
 merge's registers beyond the point where it reaches the slice's ``clk`` pin.
-The slice's sign-off run of the third pass measured it (figures
-``clock_arrival_clk`` and ``clock_arrival_pclk``):
+The slice's sign-off runs measured it (figures ``clock_arrival_clk`` and
+``clock_arrival_pclk``):
 
-======  ==================  ===================
-Corner  ``clk`` arrival     ``pclk`` arrival
-======  ==================  ===================
-SS      380.6 ps            112.5 ps
-TT      302.8 ps            89.4 ps
-FF      258.7 ps            76.6 ps
-======  ==================  ===================
+======  ==================  ===================  ==================  ===================
+Corner  ``clk``, A          ``pclk``, A          ``clk``, B          ``pclk``, B
+======  ==================  ===================  ==================  ===================
+SS      448.8 ps            211.1 ps             448.9 ps            211.2 ps
+TT      348.7 ps            165.2 ps             348.8 ps            165.2 ps
+FF      291.5 ps            139.0 ps             291.6 ps            139.1 ps
+======  ==================  ===================  ==================  ===================
 
-The slice's port registers lay within 36.1 ps of that mean (``port_skew_ns``).
-Every slice has the same tree, so neighbouring slices balance when their
-``clk`` pins are driven together. The arrivals will be measured again on the
-new databases, and stepping B may move them by a few ps, since its ECO may
-resize clock buffers.
+The slice's port registers lie within 52.0 ps of that mean (``port_skew_ns``,
+51.8 ps in stepping B). Every slice has the same tree, so neighbouring slices
+balance when their ``clk`` pins are driven together.
 
 ``pclk`` (10 ns) is asynchronous to ``clk`` and clocks only the APB side.
 In scan shift both clocks run at 10 ns.
@@ -237,11 +235,12 @@ Power
 - Static IR drop is at most 3% per rail, counted from those bump sites: 2.0%
   in the top's grid and 1.0% inside a partition. Drop in the bumps and the
   package above the sites belongs to the chip's budget.
-- The third pass's sign-off runs gave 285.7 mW a slice on the testbench's
-  workload at TT (53.4 mW an engine, 69.5 mW in the transform, 2.7 mW in the
-  top).
-- The same runs read 2.54% (VDD) and 2.08% (VSS) of drop in the top and up to
-  1.37% inside an engine, over their shares. The grids are open items.
+- The sign-off runs give 291.4 mW a slice on the testbench's workload at TT
+  (54.3 mW an engine, 70.9 mW in the transform, 3.3 mW in the top), and the
+  same within 0.1 mW in stepping B.
+- The same runs read 1.77% of drop in the top at the partitions' pins, 0.66%
+  inside an engine and 0.63% inside the transform. Counted through each
+  partition, the worst sum is 2.38% (VSS through ``u_engine_2``).
 
 Views
 -----
@@ -296,10 +295,11 @@ The views are not committed.
 - For a flat run the chip reads every level's netlist, links the slice and
   reads each level's SPEF of the corner, a partition's with ``-path`` for
   each instance (``u_transform``, ``u_engine_0`` to ``u_engine_3``).
-- Flat timing of the third pass found 7.7 ps of hold missing at FF from the
+- An earlier build's flat timing found 7.7 ps of hold missing at FF from the
   top's input registers into the transform's port registers, which the
-  slice's run on the transform's views did not see. Chip timing should
-  therefore be checked flat at least once.
+  slice's run on the transform's views did not see (run record *Partition
+  views against flat hold*). Flat timing now passes in both steppings, and
+  chip timing should still be checked flat at least once.
 
 The scan chain order of each partition is written beside its database
 (``scan_chains.csv``: chain, position, instance and whether the flop's ``QN``
@@ -351,26 +351,26 @@ bar is 6% of a level's instances.
      - Share (bar 6%)
      - Run
    * - ``svr_bin_engine``
-     - 505
-     - 193
-     - 1,748
-     - 1.04% (698 of 67,353)
-     - ECO at fecc8a5, sign-off OPEN
+     - 522
+     - 192
+     - 1,763
+     - 1.06% (714 of 67,354)
+     - SIGNOFF PASS
    * - ``svr_transform``
-     - 586
-     - 250
-     - 2,042
-     - 1.16% (836 of 72,004)
-     - ECO at fecc8a5, SIGNOFF PASS
+     - 611
+     - 245
+     - 2,068
+     - 1.19% (856 of 72,006)
+     - SIGNOFF PASS
    * - ``svr_slice`` (top)
-     - 98
-     - 39
-     - 258
-     - 0.77% (137 of 17,696)
-     - ECO at 6eef783, sign-off OPEN
+     - 131
+     - 67
+     - 414
+     - 1.14% (198 of 17,399)
+     - SIGNOFF PASS
 
 The figures come from the frozen check of each level's whole stepping-B run
-(run record *Second closure pass*), which also counts the threshold swaps
+(run record *Sign-off from an empty build*), which also counts the threshold swaps
 after the route as resized cells. The instance counts are those of the ECO
 rounds' reports. Each partition
 counts once, although the engine is placed four times. The configuration does

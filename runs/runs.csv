@@ -41,3 +41,7 @@ svr_slice,repair round (pass 5),3.3,0.0,10.1,0,0,1417,17667,"third build of the 
 svr_transform,stepping B ECO (pass 5),1.4,0.0,1.3,0,0,9168,72004,"fecc8a5; 586 added, 250 resized (1.16%), 1,981 nets routed again; sign-off +1.7 ps, hold +1.4 ps with 10 ps uncertainty, SIGNOFF PASS"
 svr_bin_engine,stepping B ECO (pass 5),7.2,0.0,1.9,0,0,,67353,"fecc8a5; 505 added, 193 resized (1.04%), 1,673 nets routed again; sign-off OPEN on 6 pins at FF up to 92.6 ps against 90 ps"
 svr_slice,stepping B ECO (pass 5),13.9,0.0,9.3,0,0,,17696,"6eef783 on the partitions' ECO views; the round added 98 and resized 19 (frozen check 98 and 39, 0.77%), 244 nets routed again; sign-off +26.2 ps, hold +9.1 ps, OPEN on 8 pins up to 146.4 ps on the pclk chain's port nets under u_engine_3"
+svr_bin_engine,repair round (clean build),7.8,0.0,6.0,0,0,8510,67222,"make signoff from an empty build (8bd71a2), 7 threads; routed +16.2 ps, hold -4.4 ps mended, 289 nets routed again; no transition miss after the swaps; sign-off +7.9 ps, hold +6.1 ps, SIGNOFF PASS"
+svr_transform,repair round (clean build),2.3,0.0,5.6,0,0,9120,71918,"same run, built from synthesis (the second pass had kept the closure pass's database); routed +16.5 ps, the round's route of its changed nets cost 3.9 ps; sign-off +1.9 ps, hold +5.6 ps, SIGNOFF PASS"
+svr_bin_engine,stepping B ECO (clean build),6.8,0.0,2.3,0,0,8554,67354,"same run; 522 added, 192 resized (1.06%), 1,690 nets routed again, no second round needed; sign-off +7.2 ps, hold +2.1 ps, worst transition 79.9 ps at FF, SIGNOFF PASS"
+svr_transform,stepping B ECO (clean build),1.8,0.0,1.6,0,0,9171,72006,"same run; 611 added, 245 resized (1.19%), 2,000 nets routed again, the route's first attempt stopped at DRT-1231 and its second passed; sign-off +2.0 ps, hold +1.4 ps, SIGNOFF PASS"

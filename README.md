@@ -20,45 +20,45 @@ The RTL is frozen at commit 394fb9a (`M = 2`). The freeze moved from 96b7e4a
 because the engine missed setup by 29.2 ps at SS on its split's twiddle
 product, and every general twiddle product of both partitions now takes three
 register stages. The outline is 457.92 x 228.96 um, twice as wide as tall
-(plan, Floorplan). Layout figures come from the second closure pass (run
-record *Second closure pass*): the engine was built at 4412cd9, the slice at
-2cff54a on the engine's new views, and the transform's database is the
-closure pass's (flow of b44cb13). Stepping B's ECOs of the partitions ran at
-fecc8a5 and the slice's at 6eef783, with its GDS merged again at 98f7a00.
-Each level and revision was judged by a whole `signoff run` (figures in
+(plan, Floorplan).
+
+Every figure below comes from one `make signoff NUM_CORES=7 SIGNOFF_JOBS=3`
+from an empty `build/`, started at 8bd71a2 and finished at f1dcf51, the
+commit whose flow builds these databases (run record *Sign-off from an empty
+build*, which lists where the run was stopped and continued). Each level and
+stepping was judged by a whole `signoff run` (figures in
 `runs/signoff.csv`), and the own checks ran on the same databases. The arrays
 have a typical-only timing model, so every path through them is an estimate.
 
-Stepping A signs off at every level. Stepping B signs off for the transform
-only, so no release is made yet.
+Both steppings sign off at every level:
 
 | Level | Stepping A (base) | Stepping B (ECO) |
 |---|---|---|
-| `svr_bin_engine` | SIGNOFF PASS | SIGNOFF OPEN: 6 pins at FF up to 92.6 ps against 90 ps |
+| `svr_bin_engine` | SIGNOFF PASS | SIGNOFF PASS |
 | `svr_transform` | SIGNOFF PASS | SIGNOFF PASS |
-| `svr_slice` | SIGNOFF PASS | SIGNOFF OPEN: 8 pins up to 146.4 ps on the pclk chain's port nets; levels open while the engine is |
+| `svr_slice` | SIGNOFF PASS | SIGNOFF PASS |
 
 | Target | Specification | Stepping A | Stepping B | Source |
 |---|---|---|---|---|
-| Setup at SS | 941 ps, no negative slack | engine +8.0 ps, transform +5.1 ps, slice +3.3 ps on the views; flat +3.3 ps at SS, +242.6 ps at TT, +302.7 ps at FF (func), +43.3 ps at SS (shift) | engine +7.2 ps, transform +1.7 ps, slice +26.2 ps | sign-off, `make flat-timing` |
-| Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +5.8 ps, transform +5.6 ps, slice +8.0 ps; flat +5.3 ps at FF, passing at every corner in both modes | engine +1.9 ps, transform +1.4 ps, slice +9.1 ps | sign-off, `make flat-timing` |
-| Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | transform passes; engine 6 pins at FF up to 92.6 ps; slice 8 pins at SS up to 146.4 ps (`scan_in[21]` and `scan_out[21]` nets) | sign-off electrical |
-| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.3 ps and 36.0 ps (sign-off, SS); whole slice 485.3 ps and 63.3 ps at SS, 388.5 ps and 59.9 ps at TT (flat) | not run flat | sign-off clocks, `make clock-tree` |
-| Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every clock pin passes sign-off's 60 ps at TT; flat, one tree pin of the slice is over 80 ps (`clkbuf_tree_clk_regs_47/A`, 95.7 ps at SS) | clock pins pass at every level | sign-off clocks, `make clock-tree` |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.58% / 0.66%, transform 0.63% / 0.54% (VDD / VSS); slice 1.77% / 1.72% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | transform 0.72% / 0.54% | sign-off ir, `scripts/ir_split.py` |
+| Setup at SS | 941 ps, no negative slack | engine +7.9 ps, transform +1.9 ps, slice +11.4 ps on the views; flat +11.4 ps at SS, +246.6 ps at TT, +297.7 ps at FF (func), +11.4 ps at SS (shift) | engine +7.2 ps, transform +2.0 ps, slice +6.8 ps; flat +6.8 ps at SS, +247.6 ps at TT, +298.4 ps at FF (func), +13.6 ps at SS (shift) | sign-off, `make flat-timing`, `make flat-timing-b` |
+| Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +6.1 ps, transform +5.6 ps, slice +8.8 ps; flat +5.9 ps at FF, passing at every corner in both modes | engine +2.1 ps, transform +1.4 ps, slice +8.4 ps; flat +2.0 ps at FF, passing at every corner in both modes | sign-off, flat timing |
+| Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | every level passes | sign-off electrical |
+| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | whole slice: `make clock-tree-b` was still running when this was written | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
+| Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every clock pin passes sign-off; flat tree pins: `make clock-tree-b` still running | sign-off clocks, clock-tree scripts |
+| Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.66%, transform 0.63%, slice 1.77% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | engine 0.66%, transform 0.72%, slice 1.77%; at most 2.38% in all (VSS through `u_engine_2`) | sign-off ir, `scripts/ir_split.py` |
 | Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,508 logic cells, transform 63,422 | unchanged | sign-off size |
-| Utilization (floorplan) | engine 50%, transform 52% | 49.91% and 51.19% (51.87% and 52.78% routed) | | `scripts/own_checks.sh` |
-| SLVT share | at most 28% | engine 25.27%, transform 24.85%; slice top 14.37%, whole slice 24.84% | | `scripts/own_checks.sh` |
-| Hold-buffer area | under 10% of cell area | engine 1.33%, transform 1.58%, slice 4.93% | engine 1.75%, transform 2.03%, slice 5.33% | `scripts/own_checks.sh` |
-| ECO changes | at most 6% of each level's instances | | engine 505 added and 193 resized of 67,353 (1.04%), transform 586 and 250 of 72,004 (1.16%), slice 98 and 39 of 17,696 (0.77%) | sign-off frozen |
-| Channels | at most 12 um | 9.456 to 11.61 um | unchanged | `scripts/own_checks.sh` |
+| Utilization (floorplan) | engine 50%, transform 52% | 49.91% and 51.19% (51.87% and 52.78% routed) | floorplan unchanged | own checks |
+| SLVT share | at most 28% | engine 25.27%, transform 24.85%; slice top 14.18%, whole slice 24.84% | engine 25.07%, transform 24.64%; slice top 14.17%, whole slice 24.65% | own checks |
+| Hold-buffer area | under 10% of cell area | engine 1.33%, transform 1.58%, slice 3.82% | engine 1.75%, transform 2.03%, slice 4.41% | own checks |
+| ECO changes | at most 6% of each level's instances | | engine 522 added and 192 resized of 67,354 (1.06%), transform 611 and 245 of 72,006 (1.19%), slice 131 and 67 of 17,399 (1.14%) | sign-off frozen |
+| Channels | at most 12 um | 9.456 to 11.61 um | unchanged | own checks |
 | Router DRC, DRC deck, LVS | none | clean at every level | clean at every level | sign-off routing, drc, lvs |
 | Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | | bench run `workload` |
-| Testbench | every run passes, bit-exact to the model | 11 of 11 runs | | sign-off bench |
-| Coverage | 90% of lines and branches | engine and transform 100%, slice 99.4% / 98.6% | | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | slice 26 of 30 and 16 of 20 (at the bar; the survivors change no pin, or only idle `out_data`), engine 29 of 30 and 18 of 20, transform 28 and 18 | | sign-off mutants |
-| Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level (30,969 flops in the slice) | | `scripts/scan_shift.py` |
-| Reset, four-state | no control output unknown after reset | passes | | `scripts/reset_x.sh` |
+| Testbench | every run passes, bit-exact to the model | every run passes | | sign-off bench |
+| Coverage | 90% of lines and branches | engine and transform 100%, slice 99.4% and 98.6% | | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | engine 96.7% and 90.0%, transform 93.3% and 90.0%, slice 86.7% (26 of 30) and 80.0% (16 of 20), at the bar | | sign-off mutants |
+| Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level | 22 chains pass on the ECO netlists of every level | `scripts/scan_shift.py` |
+| Reset, four-state | no control output unknown after reset | passes | RTL unchanged | `scripts/reset_x.sh` |
 
 ## What is closed and what is open
 
@@ -68,45 +68,26 @@ Closed:
   orders of both neighbours (`doc/pins/`), the review record, the bit-true
   model and its cases, and the full RTL of all three levels, frozen at
   394fb9a.
-- Both partitions sign off in stepping A, and the transform in stepping B.
-- The engine's twiddle products take three register stages, with its die
-  widened from the column channels (9.45 um now) so that it stays at 50%.
-- The slice's scan ports sit at the feet of the channels and strips beside
-  their partitions' scan pins, every top net over 60 um gets repeaters, and
-  the tree hook splits wide leaves and moves stray leaf buffers to their
-  registers.
-- The repair round sizes drivers before it buffers, puts strong buffers at
-  ports, keeps a 10% margin, swaps threshold flavours for the last transition
-  and setup misses after its route, and recovers SLVT cells with slack.
+- Both steppings of every level sign off from one `make signoff` on an empty
+  `build/`, and the own checks of both pass.
+- The repair round sizes drivers before it buffers (output ports counted),
+  puts strong buffers at ports, keeps a 10% margin, swaps threshold flavours
+  for the last transition and setup misses after its route, recovers SLVT
+  cells with slack, and runs once more if a transition miss is left.
+- The slice's tree moves a repeater off a partition to the edge on its leg,
+  adds repeaters where one buffer would drive more than 100 um of legs, and
+  stops when a clock pin is not reached from a clock port.
+- The pclk scan chain's ports sit beside the APB pins.
 - Stepping B has its own sign-off configuration per level, its constraint
-  overlay, the ECO targets and `make views` rules for both revisions.
-- CI (`make ci`) passed 8 of 8 steps in a clean clone of 9667123 with an
-  empty HOME in 11 minutes on this machine.
+  overlay, the ECO targets, its own checks and hand-off views.
+- CI (`make ci`) passed 8 of 8 steps in a clean clone of f1dcf51 with an
+  empty HOME in 17 minutes at four threads, beside the sign-off runs.
 
-Open (each stands in `signoff/pending` or in the run record):
+Open:
 
-- Stepping B of the engine is open on 6 pins at FF up to 92.6 ps against
-  90 ps, all loads of one `BUFx16f` net of 27 loads over 34 um, which the
-  round read under its 81 ps target before the route of its changed nets.
-  Splitting that net needs another round with its own route.
-- Stepping B of the slice is open on 8 pins at SS up to 146.4 ps against
-  90 ps: `scan_in[21]` and `scan_out[21]` sit at the east strip's foot while
-  the pclk chain's first and last flops are the APB port registers at the
-  middle channel's foot, so both nets run 172 um under `u_engine_3`, where
-  the top has no rows. They pass 120 ps in stepping A. The fix moves chain
-  21's ports beside the APB pins, which needs a new stepping A. Its levels
-  item stays open while the engine's stepping B is open.
-- The own clock-tree check finds one pin of the slice's tree over 80 ps
-  (`clkbuf_tree_clk_regs_47/A`, 95.7 ps at SS): a repeater of the tree hook
-  whose planned place fell inside `u_engine_2` was moved to the engine's
-  nearest edge, off its leg. Every register's clock pin passes.
-- No single `make signoff` run from a clean checkout was made. The
-  transform's database is the closure pass's, whose repair round predates
-  this pass's, and the engine's and the slice's rounds are a few commits
-  older than the final one (run record *Second closure pass*).
-- Stepping B was not timed flat, and its clock-tree and IR split scripts were
-  not run. The hand-off views of either revision were not built, and no
-  release is made, since stepping B does not sign off at every level.
+- The own clock-tree check of stepping B (`make clock-tree-b`), the partitions'
+  clock-tree checks of stepping A and the release runs of the slice's two
+  steppings had not finished when these figures were written.
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32.
 
@@ -118,6 +99,7 @@ Open (each stands in `signoff/pending` or in the run record):
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
 | `make signoff NUM_CORES=7 SIGNOFF_JOBS=3` | both steppings of every level from RTL to GDS, a `signoff run` of each, the own checks of both and the hand-off views, as a graph of steps that runs three at a time; each step's log is in `build/signoff-steps` and the summary lists every step (hours; outside CI) |
 | `make flat-timing`, `make clock-tree`, `make scan-shift`, `make reset-x`, `make own-physical`, `make unit-benches`, `make model-tests` | the own checks, one at a time, on sign-off's outputs |
+| `make release` | every configuration again with the release bars, against the record that `make signoff` wrote |
 | `make signoff-own-b` | the own checks on stepping B's ECO databases and sign-off outputs with its constraint overlay (`flat-timing-b`, `clock-tree-b`, `scan-shift-b`, `own-physical-b`), results under `build/sta_b`, `build/phys_b` and `build/scan_b` |
 | `make <level>-repair` | the repair round on a level's routed database, which `make <level>-final` runs before the final report |
 | `make <level>-eco` | stepping B's ECO on a level's final database, in the flow variant `eco` |
