@@ -69,7 +69,7 @@ Closed:
   model and its cases, and the full RTL of all three levels, frozen at
   394fb9a.
 - Both steppings of every level sign off from one `make signoff` on an empty
-  `build/`, and the own checks of both pass.
+  `build/`, and every own check that has finished passes.
 - The repair round sizes drivers before it buffers (output ports counted),
   puts strong buffers at ports, keeps a 10% margin, swaps threshold flavours
   for the last transition and setup misses after its route, recovers SLVT
