@@ -59,6 +59,12 @@ round's port readings, which came after the partitions' rounds had run: no
 port of either partition was over its limit, so the partitions' databases are
 those that the final commit builds.
 
+Every one of the graph's 16 steps passed in the end (``build-``, ``run-``
+and ``eco-`` of each level, ``own-a``, ``own-b``, ``handoff-a`` and
+``handoff-b``), the hand-off views of both steppings were written under
+``build/views``, and ``make pin-orders`` and ``make route-images`` ran on the
+final databases.
+
 Partitions
 ----------
 
@@ -168,10 +174,12 @@ Check                                   Stepping A                    Stepping B
 flat setup, func, SS / TT / FF          +11.4 / +246.6 / +297.7 ps    +6.8 / +247.6 / +298.4 ps
 flat setup, shift, SS / TT / FF         +11.4 / +277.0 / +421.5 ps    +13.6 / +277.7 / +422.0 ps
 flat hold, worst corner (FF)            +5.9 ps                       +2.0 ps (10 ps uncertainty)
-flat insertion and skew, SS             504.8 ps and 75.2 ps          see below
-flat insertion and skew, TT / FF        403.1 / 347.4 ps, 75.2 /      see below
-                                        76.9 ps
-clock-tree transition (80 ps)           74.4 ps worst (SS), passes    see below
+flat insertion and skew, SS             504.8 ps and 75.2 ps          504.5 ps and 74.0 ps
+flat insertion and skew, TT / FF        403.1 / 347.4 ps, 75.2 /      403.3 / 347.5 ps, 74.7 /
+                                        76.9 ps                       76.4 ps
+clock-tree transition (80 ps)           74.4 ps worst (SS), passes    74.3 ps worst (SS), passes
+engine tree alone, SS                   226.5 ps and 33.6 ps          226.4 ps and 33.5 ps
+transform tree alone, SS                222.2 ps and 39.0 ps          222.5 ps and 39.3 ps
 IR split, worst sum                     2.38% VSS through             2.38% VSS through
                                         ``u_engine_2``                ``u_engine_2``
 SLVT share, engine / transform          25.27% / 24.85%               25.07% / 24.64%
@@ -184,7 +192,9 @@ scan flush                              every chain of every level    every chai
 four-state reset                        passes                        RTL unchanged
 ======================================  ============================  ============================
 
-The clock tree of the second pass's open pin is gone: the worst tree pin of
+The transform's own tree spreads 39.0 ps (39.3 ps in stepping B) against
+its 40 ps share, the closest of these figures to its bar. The clock tree of
+the second pass's open pin is gone: the worst tree pin of
 the slice is 74.4 ps at SS (``clkbuf_tree_pclk_29/A``), and the worst of
 ``clk`` 74.1 ps inside an engine.
 

@@ -43,8 +43,8 @@ Both steppings sign off at every level:
 | Setup at SS | 941 ps, no negative slack | engine +7.9 ps, transform +1.9 ps, slice +11.4 ps on the views; flat +11.4 ps at SS, +246.6 ps at TT, +297.7 ps at FF (func), +11.4 ps at SS (shift) | engine +7.2 ps, transform +2.0 ps, slice +6.8 ps; flat +6.8 ps at SS, +247.6 ps at TT, +298.4 ps at FF (func), +13.6 ps at SS (shift) | sign-off, `make flat-timing`, `make flat-timing-b` |
 | Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +6.1 ps, transform +5.6 ps, slice +8.8 ps; flat +5.9 ps at FF, passing at every corner in both modes | engine +2.1 ps, transform +1.4 ps, slice +8.4 ps; flat +2.0 ps at FF, passing at every corner in both modes | sign-off, flat timing |
 | Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | every level passes | sign-off electrical |
-| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | whole slice: `make clock-tree-b` was still running when this was written | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
-| Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every clock pin passes sign-off; flat tree pins: `make clock-tree-b` still running | sign-off clocks, clock-tree scripts |
+| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | engine and transform as in A within 0.1 ps (sign-off); whole slice 504.5 ps and 74.0 ps at SS, 403.3 ps and 74.7 ps at TT, 347.5 ps and 76.4 ps at FF (flat) | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
+| Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every tree pin of the flat slice at most 74.3 ps (SS), 72.8 ps (TT), 74.0 ps (FF) | sign-off clocks, clock-tree scripts |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.66%, transform 0.63%, slice 1.77% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | engine 0.66%, transform 0.72%, slice 1.77%; at most 2.38% in all (VSS through `u_engine_2`) | sign-off ir, `scripts/ir_split.py` |
 | Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,508 logic cells, transform 63,422 | unchanged | sign-off size |
 | Utilization (floorplan) | engine 50%, transform 52% | 49.91% and 51.19% (51.87% and 52.78% routed) | floorplan unchanged | own checks |
@@ -69,7 +69,7 @@ Closed:
   model and its cases, and the full RTL of all three levels, frozen at
   394fb9a.
 - Both steppings of every level sign off from one `make signoff` on an empty
-  `build/`, and every own check that has finished passes.
+  `build/`, and every own check of both passes.
 - The repair round sizes drivers before it buffers (output ports counted),
   puts strong buffers at ports, keeps a 10% margin, swaps threshold flavours
   for the last transition and setup misses after its route, recovers SLVT
@@ -85,9 +85,10 @@ Closed:
 
 Open:
 
-- The own clock-tree check of stepping B (`make clock-tree-b`), the partitions'
-  clock-tree checks of stepping A and the release runs of the slice's two
-  steppings had not finished when these figures were written.
+- The release runs of the slice's two steppings had not finished when these
+  figures were written.
+- The transform has the least room: 1.9 ps of setup at SS (2.0 ps in stepping
+  B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32.
 
