@@ -45,19 +45,27 @@ The run
 ``make signoff NUM_CORES=7 SIGNOFF_JOBS=3`` started from an empty ``build/``
 at 8bd71a2. Flow stages ran at seven threads (the top at three), the repair
 round at four and its route at seven, and sign-off runs at seven. The run was
-stopped and continued three times, each time with the steps that had passed
-kept (make's ``-o``) and the checkout brought forward:
+not one uninterrupted make. Its checkout was brought forward, and it was
+stopped and continued with the steps that had passed kept (make's ``-o``):
 
-- at c1724ff and 1d36c0e, before and after the slice's first build, for the
-  slice's tree hook (the loop above);
-- at bf80e4f, so that every run writes the record;
-- at f1dcf51, for the round's port readings; the slice was built again from
-  its repair round, and its runs and everything after them ran again.
+- c1724ff, while the partitions were building and before the slice's build
+  started: the slice tree's wire rule;
+- 1d36c0e, stopped after the slice's first build (the loop above) and
+  continued, which built the slice again from its tree stage;
+- bf80e4f, stopped and continued so that every run writes the record; the
+  partitions' runs ran again with ``--record``;
+- 41882ae, the pending rows of stepping B removed; the engine's stepping-B
+  run was repeated by itself (``make run-svr_bin_engine_b``, its ECO kept);
+- f1dcf51, the round's port readings: the slice's round ran again on a copy
+  of its work folder from the second build's routed database, the copy
+  replaced the folder, and the graph continued with the slice's runs, ECO,
+  own checks and views.
 
-No input of the partitions' stages changed between those commits except the
-round's port readings, which came after the partitions' rounds had run: no
-port of either partition was over its limit, so the partitions' databases are
-those that the final commit builds.
+The commits in between (5fcfdb0, 96e4da1) change only ``make release``. The
+partitions' rounds ran before the port readings changed. Whether the final
+commit's round would size a partition's output driver was not checked, so a
+rebuild at f1dcf51 may differ from these partition databases where a port's
+rising slew lies between the round's target and its limit.
 
 Every one of the graph's 16 steps passed in the end (``build-``, ``run-``
 and ``eco-`` of each level, ``own-a``, ``own-b``, ``handoff-a`` and
@@ -68,8 +76,8 @@ final databases.
 Partitions
 ----------
 
-Both partitions were built from synthesis. The engine's database is the same
-as the second pass's, figure for figure. The transform's is new: the second
+Both partitions were built from synthesis. The engine's figures are within
+0.3 ps of the second pass's. The transform's is new: the second
 pass had kept the closure pass's.
 
 ==========================  ==================  ==================
@@ -124,9 +132,10 @@ sign-off                               stopped at the start  electrical fails   
 =====================================  ====================  ====================  ====================
 
 The second build's run failed on ``prdata[18]`` at 120.5 ps (SS, both
-modes) and was stopped before its drc, lvs, levels and record items; ``output143`` (``BUFx3``) drives that output 59 um from the
-middle channel to its pin under ``u_engine_3``. Its round had read the port at
-101.9 ps and run a second time without mending it. With both edges read, the
+modes) and was stopped before its mutants, drc, lvs, levels and record items.
+``output143`` (``BUFx3``) drives that output 59 um from the middle channel to
+its pin under ``u_engine_3``. The round had read the port at 101.9 ps and run
+a second time without mending it. With both edges read, the
 third build's round sized it up with four other drivers, and no transition
 miss was left. The third build started from the second's routed database,
 since only the round's inputs had changed.
@@ -210,7 +219,13 @@ partition configurations passed::
   SIGNOFF PASS svr_transform_b: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
   SIGNOFF PASS svr_bin_engine_b: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
 
-The slice's two release runs were still running when this was written.
+and then the slice's two::
+
+  SIGNOFF PASS svr_slice: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS svr_slice_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release runs checked every DRC window of the slice (212), and their
+record items passed against the figures of the runs above.
 
 What was not run or stays weak
 ------------------------------

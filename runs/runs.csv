@@ -45,3 +45,5 @@ svr_bin_engine,repair round (clean build),7.8,0.0,6.0,0,0,8510,67222,"make signo
 svr_transform,repair round (clean build),2.3,0.0,5.6,0,0,9120,71918,"same run, built from synthesis (the second pass had kept the closure pass's database); routed +16.5 ps, the round's route of its changed nets cost 3.9 ps; sign-off +1.9 ps, hold +5.6 ps, SIGNOFF PASS"
 svr_bin_engine,stepping B ECO (clean build),6.8,0.0,2.3,0,0,8554,67354,"same run; 522 added, 192 resized (1.06%), 1,690 nets routed again, no second round needed; sign-off +7.2 ps, hold +2.1 ps, worst transition 79.9 ps at FF, SIGNOFF PASS"
 svr_transform,stepping B ECO (clean build),1.8,0.0,1.6,0,0,9171,72006,"same run; 611 added, 245 resized (1.19%), 2,000 nets routed again, the route's first attempt stopped at DRT-1231 and its second passed; sign-off +2.0 ps, hold +1.4 ps, SIGNOFF PASS"
+svr_slice,repair round (clean build),11.4,0.0,8.9,0,0,1402,17312,"same run, third slice build (f1dcf51) on this run's partition views: pclk chain ports beside the APB pins, leg-aware repeaters, 100 um wire rule; routed -3.0 ps, round +11.3 ps, 182 nets routed again, no transition miss left; sign-off +11.4 ps, hold +8.8 ps, SIGNOFF PASS"
+svr_slice,stepping B ECO (clean build),6.8,0.0,10.0,0,0,1413,17399,"same run on the partitions' stepping-B views; 131 added, 67 resized (1.14%), 414 nets routed again, route of the changed nets -18.5 ps and 12 threshold swaps back to +6.8 ps; sign-off +6.8 ps, hold +8.4 ps, SIGNOFF PASS"

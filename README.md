@@ -14,6 +14,13 @@ is built in ASAP7 at 1.0625 GHz (941 ps) in three levels: the top
 The routed slice, drawn by the flow's final report. The partitions' routed
 pictures are beside it in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is both steppings of every level as `make signoff` builds them
+at f1dcf51, with every configuration at SIGNOFF PASS under the release bars.
+The hand-off views of both steppings (`make views`) and the pin orders in
+`doc/pins/` come from the same databases.
+
 ## Targets and results
 
 The RTL is frozen at commit 394fb9a (`M = 2`). The freeze moved from 96b7e4a
@@ -30,7 +37,8 @@ stepping was judged by a whole `signoff run` (figures in
 `runs/signoff.csv`), and the own checks ran on the same databases. The arrays
 have a typical-only timing model, so every path through them is an estimate.
 
-Both steppings sign off at every level:
+Both steppings sign off at every level, and every configuration passed
+`signoff run --release` (`make release`) on the same databases:
 
 | Level | Stepping A (base) | Stepping B (ECO) |
 |---|---|---|
@@ -85,8 +93,6 @@ Closed:
 
 Open:
 
-- The release runs of the slice's two steppings had not finished when these
-  figures were written.
 - The transform has the least room: 1.9 ps of setup at SS (2.0 ps in stepping
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
