@@ -29,10 +29,10 @@ product, and every general twiddle product of both partitions now takes three
 register stages. The outline is 457.92 x 228.96 um, twice as wide as tall
 (plan, Floorplan).
 
-Every figure below comes from one `make signoff NUM_CORES=7 SIGNOFF_JOBS=3`
-from an empty `build/`, started at 8bd71a2 and finished at f1dcf51, the
-commit whose flow builds these databases (run record *Sign-off from an empty
-build*, which lists where the run was stopped and continued). Each level and
+Every figure below comes from the `make signoff NUM_CORES=7 SIGNOFF_JOBS=3`
+that started from an empty `build/` at 8bd71a2 and was continued, with the
+steps that had passed kept, up to f1dcf51, the commit whose flow builds these
+databases (run record *Sign-off from an empty build* lists each stop). Each level and
 stepping was judged by a whole `signoff run` (figures in
 `runs/signoff.csv`), and the own checks ran on the same databases. The arrays
 have a typical-only timing model, so every path through them is an estimate.
@@ -51,7 +51,7 @@ Both steppings sign off at every level, and every configuration passed
 | Setup at SS | 941 ps, no negative slack | engine +7.9 ps, transform +1.9 ps, slice +11.4 ps on the views; flat +11.4 ps at SS, +246.6 ps at TT, +297.7 ps at FF (func), +11.4 ps at SS (shift) | engine +7.2 ps, transform +2.0 ps, slice +6.8 ps; flat +6.8 ps at SS, +247.6 ps at TT, +298.4 ps at FF (func), +13.6 ps at SS (shift) | sign-off, `make flat-timing`, `make flat-timing-b` |
 | Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +6.1 ps, transform +5.6 ps, slice +8.8 ps; flat +5.9 ps at FF, passing at every corner in both modes | engine +2.1 ps, transform +1.4 ps, slice +8.4 ps; flat +2.0 ps at FF, passing at every corner in both modes | sign-off, flat timing |
 | Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | every level passes | sign-off electrical |
-| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | engine and transform as in A within 0.1 ps (sign-off); whole slice 504.5 ps and 74.0 ps at SS, 403.3 ps and 74.7 ps at TT, 347.5 ps and 76.4 ps at FF (flat) | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
+| Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | engine and transform as in A within 0.2 ps (sign-off); whole slice 504.5 ps and 74.0 ps at SS, 403.3 ps and 74.7 ps at TT, 347.5 ps and 76.4 ps at FF (flat) | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
 | Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every tree pin of the flat slice at most 74.3 ps (SS), 72.8 ps (TT), 74.0 ps (FF) | sign-off clocks, clock-tree scripts |
 | Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.66%, transform 0.63%, slice 1.77% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | engine 0.66%, transform 0.72%, slice 1.77%; at most 2.38% in all (VSS through `u_engine_2`) | sign-off ir, `scripts/ir_split.py` |
 | Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,508 logic cells, transform 63,422 | unchanged | sign-off size |
