@@ -88,8 +88,9 @@ Closed:
 - The pclk scan chain's ports sit beside the APB pins.
 - Stepping B has its own sign-off configuration per level, its constraint
   overlay, the ECO targets, its own checks and hand-off views.
-- CI (`make ci`) passed 8 of 8 steps in a clean clone of f1dcf51 with an
-  empty HOME in 17 minutes at four threads, beside the sign-off runs.
+- CI (`make ci`) passed 8 of 8 steps in a clean clone of d84e74c with an
+  empty HOME in 12 minutes at eight threads (and of f1dcf51 in 17 minutes at
+  four, beside the sign-off runs). The later commits change only the README.
 
 Open:
 
