@@ -139,9 +139,17 @@ SIGNOFF_STEPS := build-svr_bin_engine build-svr_transform build-svr_slice \
   eco-svr_bin_engine eco-svr_transform eco-svr_slice \
   run-svr_bin_engine_b run-svr_transform_b run-svr_slice_b own-b handoff-a handoff-b
 
+# TOOLS
+# Both long runs look for every tool they use before their first step, so that a
+# missing one stops them in the first minute rather than hours in.
+.PHONY: check-tools
+
+check-tools:
+	@PYTHON=$(PYTHON) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) bash scripts/check_tools.sh
+
 .PHONY: signoff signoff-graph $(SIGNOFF_STEPS)
 
-signoff:
+signoff: check-tools
 	@rm -rf $(STEP_LOG); mkdir -p $(STEP_LOG); start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-graph; \
 	failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -204,7 +212,7 @@ RELEASE_CONFIGS := svr_bin_engine svr_transform svr_bin_engine_b svr_transform_b
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 
-release:
+release: check-tools
 	@failed=""; \
 	for config in $(RELEASE_CONFIGS); do \
 	  $(MAKE) --no-print-directory release-$$config || failed="$$failed $$config"; \
