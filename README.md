@@ -124,6 +124,21 @@ ImageMagick (route pictures), Python 3 with NumPy and pytest, and the
 signs a level off, and the items it has not passed yet stand in
 `signoff/pending`. `build/` holds every generated file and is not committed.
 
+### Setup
+
+The model's tests and the word-length study import pytest and NumPy, which are
+installed with:
+
+```
+python3 -m pip install pytest numpy
+```
+
+`make signoff` and `make release` first run `scripts/check_tools.sh`
+(`make check-tools` runs it alone). It looks for every tool above, Icarus
+Verilog 13 first on the path, pytest and NumPy in `$PYTHON` and the `klayout`
+module in `$PYTHON_EXE`, and stops before the first step with the name of each
+one that is missing.
+
 ## Documents
 
 In `doc/`: the Chinquapin-SVR slice plan (the specification, with floorplan
