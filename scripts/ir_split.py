@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
 import json
 import pathlib
 import sys
@@ -19,12 +20,46 @@ class CannotJudge(Exception):
     pass
 
 
-def supply_volts(folder):
-    """The supply that the level's ir check measured against, from its figures."""
+def final_database(level, revision):
+    variant = "eco" if revision == "b" else "base"
+    return pathlib.Path("build", level, "results", "asap7", level, variant, "6_final.odb")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def read_report(folder, level, database):
+    """The level's sign-off report, once it is known to judge database as it is now."""
     path = folder / "report.json"
     if not path.is_file():
         raise CannotJudge(f"no {path}")
     report = json.loads(path.read_text())
+
+    # A run records the sha256 of every file it read. The report is stale when
+    # the database has been rebuilt since, or when it judged another one.
+    if not database.is_file():
+        raise CannotJudge(f"{level}: no database {database}")
+    named = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")}
+    recorded = next(((name, digest) for name, digest in named.items()
+                     if pathlib.Path(name).resolve() == database.resolve()), None)
+    if recorded is None:
+        raise CannotJudge(f"{level}: {path} was made on {', '.join(named) or 'no database'}, not on {database}")
+    name, digest = recorded
+    current = sha256(database)
+    if digest != current:
+        raise CannotJudge(f"{level}: {path} was made on {name} with sha256 {digest}, "
+                          f"but {database} now has sha256 {current}")
+    print(f"{level}: {path} was made on {database} as it is now (sha256 {current[:16]})")
+    return report
+
+
+def supply_volts(report, path):
+    """The supply that the level's ir check measured against, from its figures."""
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CannotJudge(f"{path} has no ir check (a run with --only or --early?)")
@@ -65,6 +100,8 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--revision", choices=["a", "b"], default="a",
                         help="stepping whose runs are read, b from the folders named LEVEL_b")
+    parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB",
+                        help="database that LEVEL's report must have judged, by default its final one")
     parser.add_argument("--partition-limit", type=float, default=1.0, help="share inside a partition, %%")
     parser.add_argument("--top-limit", type=float, default=2.0, help="share in the top, %%")
     parser.add_argument("--total-limit", type=float, default=3.0, help="specification's limit, %%")
@@ -73,6 +110,12 @@ def main():
     suffix = "_b" if arguments.revision == "b" else ""
     if suffix:
         print(f"stepping B: the sign-off runs in {root}/LEVEL_b")
+    databases = {level: final_database(level, arguments.revision) for level in set(PARTITIONS.values()) | {"svr_slice"}}
+    for entry in arguments.database:
+        level, _, database = entry.partition("=")
+        if level not in databases or not database:
+            parser.error(f"--database {entry} is not LEVEL=ODB")
+        databases[level] = pathlib.Path(database)
     failures = 0
 
     def judge(label, value, limit, where):
@@ -90,7 +133,7 @@ def main():
     inside = {}
     for partition in partitions:
         folder = root / (partition + suffix)
-        supply = supply_volts(folder)
+        supply = supply_volts(read_report(folder, partition, databases[partition]), folder / "report.json")
         for rail in RAILS:
             instance, worst = max(drops(folder, rail, supply).items(), key=lambda entry: entry[1])
             inside[partition, rail] = worst
@@ -101,7 +144,7 @@ def main():
     # partition's worst drop adds to it.
     if arguments.level == "svr_slice":
         folder = root / ("svr_slice" + suffix)
-        supply = supply_volts(folder)
+        supply = supply_volts(read_report(folder, "svr_slice", databases["svr_slice"]), folder / "report.json")
         for rail in RAILS:
             top = drops(folder, rail, supply)
             for instance, partition in PARTITIONS.items():
