@@ -22,6 +22,8 @@ cd "$(dirname "$0")/.." || exit 2
 # STEPPING B
 # The ECO's final databases stand in for the base's. Utilization is still judged
 # on the base floorplan, which the ECO keeps, and its routed figure is the ECO's.
+# The sign-off [frozen] table leaves placement out, so the arrays and partitions
+# are held to the base's placement here.
 case "$revision" in
   a)
     out=build/phys/$level ;;
@@ -34,6 +36,7 @@ case "$revision" in
     export ROUTED_DATABASE="${ROUTED_DATABASE:-$(eco_database "$level")}"
     export ENGINE_DATABASE="${ENGINE_DATABASE:-$(eco_database svr_bin_engine)}"
     export TRANSFORM_DATABASE="${TRANSFORM_DATABASE:-$(eco_database svr_transform)}"
+    checks="$checks frozen_macros"
     echo "stepping B: $DATABASE" ;;
   *)
     echo "$usage" >&2
