@@ -48,7 +48,12 @@ mkdir -p "$out" || exit 2
 failed=""
 for check in $checks; do
   if [ "$check" = ir_split ]; then
-    "${PYTHON_EXE:-python3}" scripts/ir_split.py --revision "$revision" "$level" > "$out/$check.log" 2>&1
+    # The sign-off reports must have judged the databases that the other checks read.
+    set --
+    [ -z "${ENGINE_DATABASE:-}" ] || set -- "$@" --database "svr_bin_engine=$ENGINE_DATABASE"
+    [ -z "${TRANSFORM_DATABASE:-}" ] || set -- "$@" --database "svr_transform=$TRANSFORM_DATABASE"
+    [ -z "${DATABASE:-}" ] || set -- "$@" --database "$level=$DATABASE"
+    "${PYTHON_EXE:-python3}" scripts/ir_split.py --revision "$revision" "$@" "$level" > "$out/$check.log" 2>&1
   else
     LEVEL=$level openroad -exit -no_init -no_splash "scripts/$check.tcl" > "$out/$check.log" 2>&1
   fi
