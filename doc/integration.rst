@@ -324,8 +324,9 @@ sign-off configuration in signoff/    ``LEVEL.toml``       ``LEVEL_b.toml``
 
 - Outlines, pins, pin order, arrays, logic and the clock tree's topology are
   the same. The sign-off configuration of stepping B compares each level
-  with stepping A's final database (``[frozen]``), so the chip floorplan and
-  the slice's LEF serve both.
+  with stepping A's final database (``[frozen]``), and stepping B's own
+  checks hold every array and partition to stepping A's location and
+  orientation, so the chip floorplan and the slice's LEF serve both.
 - Stepping B resizes and adds cells, at most 6% of each partition's
   instances, keeps hold buffers under 10% of cell area and may only resize
   clock buffers. Its GDS, netlist, SPEF and timing views differ from stepping

@@ -1341,7 +1341,8 @@ each been seen failing on a bad input:
 - insertion, skew and clock-tree transition over every flop and array clock
   pin of the flat slice (``scripts/clock_tree.sh``);
 - SLVT share, utilization, channel widths, hold-buffer area and the IR split
-  (``scripts/own_checks.sh``).
+  (``scripts/own_checks.sh``), and in stepping B the location and orientation
+  of every array and partition against the base (``scripts/frozen_macros.tcl``).
 
 Each level ends with a repair round on its routed database
 (``flow/common/route_repair.tcl`` and ``route_reroute.tcl``), which ORFS's
