@@ -235,12 +235,125 @@ Power
 - Static IR drop is at most 3% per rail, counted from those bump sites: 2.0%
   in the top's grid and 1.0% inside a partition. Drop in the bumps and the
   package above the sites belongs to the chip's budget.
-- The sign-off runs give 291.4 mW a slice on the testbench's workload at TT
-  (54.3 mW an engine, 70.9 mW in the transform, 3.3 mW in the top), and the
-  same within 0.1 mW in stepping B.
-- The same runs read 1.77% of drop in the top at the partitions' pins, 0.66%
-  inside an engine and 0.63% inside the transform. Counted through each
-  partition, the worst sum is 2.38% (VSS through ``u_engine_2``).
+- The sign-off runs of stepping A read 1.77% of drop in the top at the
+  partitions' pins, 0.66% inside an engine and 0.63% inside the transform.
+  Counted through each partition, the worst sum is 2.38% (VSS through
+  ``u_engine_2``). These drops rest on the power below, arrays included.
+
+Each level's sign-off run measures the power of its final netlist with the
+extracted parasitics at corner TT in mode ``func``, with the activity of the
+testbench's ``workload`` run (87.6 us at 941 ps, every pin annotated). The
+activity comes from a simulation without cell delays, so glitch power is left
+out. The engine's activity is that of ``u_engine_0`` in the slice testbench,
+and the slice's run counts each of its four engines at the engine run's total
+and the transform at its own. Every figure that includes the arrays is an
+estimate, because the kit gives them only a model.
+
+The figures below are in mW, from the sign-off runs named in the first column,
+all of the release build at f1dcf51 (run record *Sign-off from an empty
+build*). The whole-slice rows add up the level rows, with the engine taken
+four times. Figures are rounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Run
+     - Arrays at model power
+     - Arrays, specification's power
+     - Clock network
+     - Other logic
+     - Total
+     - Leakage, included
+   * - ``svr_bin_engine`` (4 arrays)
+     - 23.40
+     - 10.00
+     - 8.04
+     - 12.85
+     - 54.30
+     - 0.78
+   * - ``svr_bin_engine_b``
+     - 23.40
+     - 10.00
+     - 8.04
+     - 12.88
+     - 54.32
+     - 0.78
+   * - ``svr_transform`` (5 arrays)
+     - 29.25
+     - 20.00
+     - 8.21
+     - 13.48
+     - 70.94
+     - 0.93
+   * - ``svr_transform_b``
+     - 29.25
+     - 20.00
+     - 8.21
+     - 13.51
+     - 70.97
+     - 0.93
+   * - ``svr_slice``, top cells
+     -
+     -
+     - 2.05
+     - 1.20
+     - 3.25
+     - 0.03
+   * - ``svr_slice_b``, top cells
+     -
+     -
+     - 2.05
+     - 1.20
+     - 3.26
+     - 0.03
+   * - Slice, stepping A (21 arrays)
+     - 122.9
+     - 60.0
+     - 42.4
+     - 66.1
+     - 291.4
+     - 4.1
+   * - Slice, stepping B
+     - 122.9
+     - 60.0
+     - 42.4
+     - 66.2
+     - 291.5
+     - 4.1
+
+Each report gives the total and splits it two ways, by kind (internal,
+switching and leakage) and by group of cells (clock, sequential,
+combinational and macro). The table uses the groups, which add up to the
+total. Leakage is part of every group and is shown only for reference. What
+the reports do not split is derived as follows:
+
+- Clock network is the report's clock group, every cell that drives a clock
+  net (tree buffers and inverters, clock gates). The clock pins of registers
+  count with the registers, those of the arrays with the arrays, and a net
+  with the cell that drives it.
+- Other logic is the sum of the sequential and the combinational groups.
+- The report's macro group holds the arrays as one figure. Sign-off adds the
+  specification's 2 mW (32x46) or 4 mW (64x64 and 128x64) to each array's
+  model power, from the level's limits. The model's share is the sum of the
+  arrays' rows in the run's instance table: 5.847 mW for each 32x46 array,
+  5.862 mW for the engine's 64x64 buffer and 5.847 to 5.852 mW for each array
+  of the transform. The specification's share is the count times 2 or 4 mW.
+- An array's model power is not split by pin. The model's Liberty gives
+  1.345 pJ for each edge of the read clock and of the write clock, which is
+  5.72 mW at 941 ps whatever the access rate. Leakage adds 0.13 mW, and the
+  data, address and enable pins at most 0.02 mW.
+- The slice's own run counts each partition as one macro at its run's total
+  (288.15 mW in stepping A, 288.25 mW in B), so the slice's composition comes
+  from the partitions' runs and the top's groups.
+
+To put the chip's own memories in place of the model, take off each array's
+model power and the specification's figure, about 7.85 mW for a 32x46 array
+and 9.85 mW for a 64x64 or 128x64 array (33.40 mW an engine, 49.25 mW in the
+transform, 182.9 mW a slice), and add each memory's power at the accesses
+that the slice plan lists (Accesses per frame). What remains, 108.5 mW a
+slice in stepping A, is the logic's (42.4 mW of clock network and 66.1 mW of
+other logic). The drop figures above would move with it.
 
 Views
 -----

@@ -68,6 +68,21 @@ Both steppings sign off at every level, and every configuration passed
 | Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level | 22 chains pass on the ECO netlists of every level | `scripts/scan_shift.py` |
 | Reset, four-state | no control output unknown after reset | passes | RTL unchanged | `scripts/reset_x.sh` |
 
+Power on the testbench's workload at TT comes from the sign-off runs
+`svr_slice` and `svr_slice_b` at f1dcf51, with each partition at the power of
+its own run. Each of the 21 arrays counts at its model's power, nearly all on
+its clock pins, plus the 2 or 4 mW that the specification assumes. The
+integration notes split it by level and say how to put a memory's own power
+in place of the model's.
+
+| Slice power (mW) | Stepping A | Stepping B |
+|---|---|---|
+| Arrays at the model's power | 122.9 | 122.9 |
+| Arrays, the specification's 2 or 4 mW each | 60.0 | 60.0 |
+| Clock network | 42.4 | 42.4 |
+| Other logic | 66.1 | 66.2 |
+| Total, leakage (4.1) included | 291.4 | 291.5 |
+
 ## What is closed and what is open
 
 Closed:
