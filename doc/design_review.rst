@@ -8,8 +8,14 @@ up later, while the plan and the interface were completed, and were handled
 the same way. S3 and S4 are later RTL changes. S3 was read against both
 schedules before it was made, and that reading already covered the engine
 with all four of its twiddle products at three stages, which is the change
-of S4. The last column names the run or check that covers a finding, and
-says so where it is not built or not run yet.
+of S4. The last column names the runs and checks that cover a finding. Its
+figures come from the release build, the ``make signoff`` from an empty
+build that finished at f1dcf51 on the RTL of 394fb9a (run record *Sign-off
+from an empty build*), unless the column names another commit. There, the
+own checks are the project's scripts, gate level is the sign-off run's
+simulation of the synthesized and final netlists, and a figure in
+parentheses is stepping B's. Where a finding is covered only in part, the
+column says what is missing.
 
 Findings
 --------
@@ -32,8 +38,13 @@ Findings
      - The forward transforms take two frames (F0, F1) and the broadcast
        moves to F2. Spectrum arrays keep a block for eight frames. Output
        latency grows by one frame, and the weight loop does not change.
-     - Run ``workload``, bit-exact against the model. The transform's unit
-       bench checks every broadcast word at both ``M``.
+     - Run ``workload``, bit-exact against the model, passes in the bench
+       of every sign-off run and at gate level (1,280 outputs checked). It
+       gives 96 cycles a block with two multipliers, 192 multiplier-cycles
+       against the bar of 192. The transform's unit bench checks every
+       broadcast word at both ``M`` and passes in the own checks. Partly
+       covered at ``M = 3``, the case of the finding: the slice runs there
+       last passed on 8bae599, before the freeze.
    * - R2
      - Five blocks back to back, then a block with a missing sample, so one
        frame is idle. A model that counts blocks applies updates one block
@@ -42,8 +53,10 @@ Findings
      - The update rule is stated in frames: the update of the block whose
        F2 is in frame f is used from frame f + 5. The model tracks each
        block's frame. Full-rate traffic still gives the fifth block.
-     - Run ``gaps`` (gaps inside blocks and idle frames), bit-exact. The
-       model's test of the rule with an idle frame.
+     - Run ``gaps`` (gaps inside blocks and idle frames), bit-exact, passes
+       in every sign-off bench and at gate level (704 outputs checked). The
+       model's test of the rule with an idle frame passes among its 25
+       tests in the own checks.
    * - R3
      - The update of bin 31 reads at edge 61 and cannot write before edge 64,
        one cycle past the frame, so the weight loop grows to 320 cycles or
@@ -54,8 +67,10 @@ Findings
        apply still sees the old weight. At ``M = 2`` the loop is 480 cycles,
        five 96-cycle frames.
      - Assertions in the engine on the read and write cycles of every
-       weight array and on the loop bound of five frames, which pass in the
-       engine's unit bench at both ``M`` and in every testbench run. With
+       weight array and on the loop bound of five frames. Verilator
+       evaluates them in every RTL run of the sign-off benches, which all
+       pass. The engine's unit bench passes at ``M = 2`` in the own checks
+       and passed at ``M = 3`` on 394fb9a outside the release build. With
        the bound one cycle tighter the unit bench fails at ``M = 2``.
    * - R4
      - A ``clk`` reset during a pending APB access either hangs the bus for
@@ -69,7 +84,9 @@ Findings
        Holding registers have no reset.
      - Run ``reset_in_transfer`` (``rst_n`` asserted in each cycle of an
        APB transfer, at its minimum length, with an access in the first
-       cycle after it ends). The top's unit bench of the crossing, seen
+       cycle after it ends) passes in every sign-off bench and at gate
+       level (829 control operations checked). The top's unit bench of the
+       crossing passes in the own checks (1,099 checks), and was seen
        failing without the seen-low arming and without the abort when the
        flag falls.
    * - R5
@@ -80,8 +97,9 @@ Findings
      - Run and stop act at frame starts, blocks are dropped at ``in_start``
        while stopped, ``STOPPED`` rises after the last F6 write and gates
        weight access, and a restart empties the block buffer.
-     - Run ``stop_restart`` (stop, load, read back and restart in
-       mid-traffic) and run ``weight_access``.
+     - Runs ``stop_restart`` (stop, load, read back and restart in
+       mid-traffic) and ``weight_access`` pass in every sign-off bench and
+       at gate level (608 and 256 outputs checked).
    * - R6
      - At M = 2 a bin's three cycles carry delayed, current and delayed
        spectra, so the apply multiplies by the wrong spectrum. The sizing
@@ -90,18 +108,25 @@ Findings
      - Each bin has a slot of 6/M cycles with the current spectrum and the
        delayed one at fixed offsets in it. M is chosen between 2 and 3.
      - The run record *Multiplier count*: the choice of ``M = 2`` after the
-       first synthesis, and all eleven testbench runs at ``M = 2`` and at
-       ``M = 3``. The engine and transform unit benches at both values.
+       first synthesis. The release build runs the eleven testbench runs at
+       ``M = 2`` and the transform's unit bench at ``M = 3`` and ``M = 2``
+       (nine cases each), and all pass. Partly covered at ``M = 3``: the
+       eleven runs last passed there on 8bae599, before the freeze, and the
+       engine's unit bench on 394fb9a, outside the release build.
    * - R7
      - A monitor that is switched off has its clock gate closed during
        ``rst_n``, so its flops miss the synchronous reset. Four-state
        simulation hides it, because an unknown enable gives an unknown edge.
      - medium
      - The clock-gate wrapper ORs the local reset into the enable.
-     - Run ``monitor`` and the monitor's unit bench (reset with the gate
-       closed, seen failing with a wrapper that stays closed in reset). The
-       reset runs. Gate-level simulation from random starts at sign-off,
-       not run yet because no level has a final netlist.
+     - Run ``monitor`` (3,008 outputs checked) and the runs ``reset_clk``,
+       ``reset_apb``, ``reset_both`` and ``reset_in_transfer`` pass in
+       every sign-off bench. Gate-level simulation from random starts:
+       every run passes on the synthesized and the final netlist of each
+       level, from three random starts and from all ones, and the monitors
+       are in the top's netlist. The monitor's unit bench passes in the own
+       checks (2,504 checks) and was seen failing with a wrapper that stays
+       closed in reset. The four-state reset simulation passes.
    * - R8
      - Every sink is balanced to about 550 ps of insertion, so an output
        register's data leaves at about 664 ps against a required 538 ps if
@@ -110,11 +135,14 @@ Findings
      - Slice port budgets count from the mean clock arrival at the
        registers, because the distributor, the merge and the neighbouring
        slices are balanced to the same insertion.
-     - Sign-off timing of the top in both modes, not run yet because no
-       level is routed. The top's placement on the views of the placed
-       partitions meets setup with these budgets (+5.5 ps at the slow
-       corner, an estimate). The flat timing run,
-       not built yet.
+     - Sign-off timing of the top on the partitions' views in both modes at
+       SS, TT and FF: setup +11.4 ps at SS (+6.8 ps in stepping B) and hold
+       +8.8 ps at FF (+8.4 ps). With the budgets counted from the mean
+       arrival the worst output keeps +357.4 ps at SS (``out_data[22]``),
+       and the port registers lie within 19.6 ps of the mean ``clk``
+       arrival against 47.05 ps. The flat timing run passes at every corner
+       in both modes, with +11.4 ps of setup at SS and +5.9 ps of hold at
+       FF (+6.8 ps and +2.0 ps).
    * - R9
      - A transform output register at its pin is clocked at about 336 ps,
        so an ideal-edge partition budget fails every registered output by
@@ -123,9 +151,17 @@ Findings
      - Partition budgets also count from the partition's own mean register
        arrival, and the top's timing views include the internal latency
        that the top tree balances.
-     - Each partition's sign-off timing, not run yet because no partition
-       is routed. The placement runs time every partition port with these
-       budgets. The flat timing run, not built yet.
+     - Each partition's sign-off timing in both modes at SS, TT and FF. The
+       engine's worst setup is an input, +7.9 ps at SS (``wacc_wdata[1]``),
+       its outputs keep +16.1 ps, and its port registers lie within 10.5 ps
+       of its mean arrival. The transform's worst is an input too, +1.9 ps
+       (``scan_in[0]``), with +22.7 ps on its outputs and 13.7 ps at its
+       port registers. In stepping B they read +7.2 ps and +2.0 ps, the
+       transform's on the output ``spec_data[13]``. The flat timing run
+       passes as in R8. Partly covered: the flat run and the partitions'
+       runs both pass, but their port paths were not compared one by one.
+       An earlier build's flat run found 7.7 ps of hold missing that the
+       views did not show (run record *Partition views against flat hold*).
    * - R10
      - Two registers that share 80 ps of clock path pick up 47 ps of derate
        on the other 940 ps, so the skew read from the derated timer
@@ -134,8 +170,14 @@ Findings
      - Skew is the spread of propagated arrivals at one corner and mode
        without the derate, which acts in the slack checks. The top tree
        keeps a common trunk and branches late.
-     - The project's insertion and skew script at every corner and mode,
-       not built yet.
+     - The project's insertion and skew script at every corner and mode of
+       the flat slice: 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at
+       TT, 347.4 ps and 76.9 ps at FF, the same in both modes (504.5 and
+       74.0 ps, 403.3 and 74.7 ps, 347.5 and 76.4 ps in stepping B). Each
+       partition's tree alone at SS reads 226.5 ps and 33.6 ps (engine) and
+       222.2 ps and 39.0 ps (transform) against 320 ps and 40 ps (226.4 and
+       33.5 ps, 222.5 and 39.3 ps). The definition is in the slice plan,
+       Clocks.
    * - R11
      - The transform's 716 driven array inputs need about five hold buffers
        each, 9.4% of its cell area, and chains that end in a delay cell
@@ -145,10 +187,17 @@ Findings
      - Write masks are tied high where words are written whole. Hold chains
        on array inputs end in an ordinary buffer. Hold-buffer area is
        counted from the base revision.
-     - The project's hold-buffer area script at each level and the ECO
-       cell count per partition, neither built yet. A first clock tree of
-       the transform on earlier RTL, with estimated parasitics, added 2,722
-       hold buffers (1.9% of its area).
+     - The project's hold-buffer area script at each level: 1.33% of the
+       cell area in the engine, 1.58% in the transform and 3.82% in the top
+       (1.75%, 2.03% and 4.41% in stepping B) against 10%. Every hold
+       buffer is a plain buffer (``BUFx2``, one ``BUFx3`` in the top). In
+       stepping A 252 of the engine's and 356 of the transform's drive an
+       array or partition input. Stepping B's frozen check counts 522 added
+       and 192 resized cells of 67,354 in the engine (1.06%), 611 and 245
+       of 72,006 in the transform (1.19%) and 131 and 67 of 17,399 in the
+       top (1.14%) against 6%. Every data pin of stepping B stays under 90
+       ps (worst at SS 83.3 ps in the engine, 88.4 ps in the transform,
+       85.6 ps in the top).
    * - S1
      - The base trees are built to the 120 ps transition limit. A clock net
        at 112 ps in the base passes, but stepping B needs 90 ps and may
@@ -158,8 +207,12 @@ Findings
      - Every base clock tree is built to at most 80 ps at the slow corner,
        and every clock-tree pin is checked against it before the base
        database is frozen.
-     - Not built yet: the clock-tree slew script at every corner and mode,
-       run on the routed base databases.
+     - The project's clock-tree slew script on the routed base databases at
+       every corner and mode: the worst tree pin reads 74.4 ps in the top
+       (``pclk`` tree, SS), 74.1 ps in the engine and 71.1 ps in the
+       transform, and 74.3 ps in stepping B, against 80 ps. Sign-off reads
+       every clock pin at TT at most 19.6 ps in the top and the engine and
+       32.7 ps in the transform, against 60 ps.
    * - S2
      - A weight write reaches the array, then ``rst_n`` falls before the
        acknowledge crosses to ``pclk``. The access ends with ``pslverr``,
@@ -169,7 +222,8 @@ Findings
        or its new value and must be written again. An access that starts
        during reset still has no effect.
      - Run ``reset_in_transfer``: weight writes cut by ``rst_n`` in each
-       cycle, read back as either value.
+       cycle, read back as either value. It passes in every sign-off bench
+       and at gate level.
    * - S3
      - After routing, the transform misses setup by 27 ps at SS on twiddle
        products (worst in ``u_fft_a`` stage 0, then the split), with a
@@ -191,12 +245,15 @@ Findings
        margin at ``M = 3`` (two today), and a later change that cost two
        more cycles before its inverse transform would need a new
        ``OUT_LATENCY``.
-     - The numerics bench, also run on a copy whose default is three
-       stages, where an unsigned low operand fails it. The transform's and
-       the engine's unit benches at both ``M``, the eleven testbench runs,
-       the store and split assertions on every block, mutants and coverage
-       (commit 96b7e4a). The transform's unit bench fails if the old latencies
-       are kept.
+     - The numerics bench at two and at three product stages and the
+       transform's unit bench at both ``M`` pass in the own checks. The
+       eleven testbench runs, with the store and split assertions on every
+       block, pass in every sign-off bench, the transform's coverage reads
+       100% of lines and branches, and its mutants 28 of 30 and 18 of 20.
+       The transform signs off with +1.9 ps at SS (+2.0 ps in stepping B).
+       On commit 96b7e4a the numerics bench also ran on a copy whose
+       default is three stages, where an unsigned low operand fails it, and
+       the transform's unit bench fails if the old latencies are kept.
    * - S4
      - After routing in the closure pass, on the RTL of S3, the engine
        misses setup by 29.2 ps at SS on its split's two-stage 17 x 12
@@ -221,11 +278,15 @@ Findings
        abort in the synthesis of the split call decoder. The abort depends
        on net order, so a later engine change must be synthesized before it
        lands.
-     - The numerics bench at two and at three product stages, and the
-       engine's unit bench at ``M = 2`` and ``M = 3``, both on commit
-       394fb9a. The unit bench fails on a scratch copy with the old
-       latencies, or with the transform's latency at 43, and on a corrupted
-       expected sample. ``SCHEDULE_OK`` and the latency assertions on every
-       block. The eleven testbench runs, mutants, coverage and the engine's
-       whole sign-off run on its layout of 394fb9a, which passes (setup
-       +8.0 ps at SS; run record *Second closure pass*).
+     - The numerics bench at two and at three product stages passes in the
+       own checks. The engine's unit bench passes there at ``M = 2``, and
+       passed at ``M = 3`` on 394fb9a outside the release build, where it
+       failed on scratch copies with the old latencies, with the
+       transform's latency at 43 and with a corrupted expected sample.
+       ``SCHEDULE_OK`` and the latency assertions hold on every block of
+       every sign-off bench run. The engine's coverage reads 100% of lines
+       and branches (98.9% and 98.5% by the slice bench alone) and its
+       mutants 29 of 30 and 18 of 20. The engine signs off with +7.9 ps at
+       SS (+7.2 ps in stepping B) at 49.91% utilization at floorplan. An
+       earlier layout of the same RTL signed off with +8.0 ps (run record
+       *Second closure pass*).
