@@ -1288,49 +1288,199 @@ framing rules, the five-frame rule with an idle frame and the ``pslverr``
 cases. The engine and the transform assert their array schedules (see
 Memories), which covers R3.
 
-The latest results on the slice are:
+The release build (``make signoff`` from an empty build, finished at f1dcf51,
+run record *Sign-off from an empty build*) ran the bench, coverage and
+mutants in the sign-off run of every level and stepping, on the RTL of the
+freeze commit 394fb9a, which no later commit changes. ``make release`` ran
+them again with the release bars. Every level is checked through the slice
+testbench, a partition in its place in the slice (``u_engine_0`` to
+``u_engine_3``, ``u_transform``). Each of the eleven runs passed in all six
+sign-off runs on the RTL, with the RTL's assertions evaluated, and at gate
+level on the synthesized and the final netlist of each level, from three
+random starts and from all ones. Every run checked the same outputs and APB
+operations in each of these simulations:
 
-==================================  ==================  ======  ==========
-Check                               Result              Bar     Commit
-==================================  ==================  ======  ==========
-testbench, eleven runs, ``M = 2``   all pass            all     96b7e4a
-testbench, eleven runs, ``M = 3``   all pass            all     8bae599
-line coverage                       96.4%               90%     0897b06
-branch coverage                     92.9%               90%     0897b06
-mutants, all drawn                  26 of 30 caught     26      96b7e4a
-mutants, control logic              16 of 20 caught     14      96b7e4a
-==================================  ==================  ======  ==========
+=====================  ===============  ==================
+Run                    Soft outputs     Control operations
+=====================  ===============  ==================
+``workload``           1,280            802
+``gaps``               704              773
+``framing``            544              784
+``saturation``         256              869
+``stop_restart``       608              824
+``weight_access``      256              837
+``reset_clk``          385              787
+``reset_apb``          768              788
+``reset_both``         353              786
+``reset_in_transfer``  96               829
+``monitor``            3,008            808
+=====================  ===============  ==================
 
-None of these has been run on commit 394fb9a yet, and neither have the
-partitions' coverage and mutants. On that commit the numerics bench passes at
-two and at three product stages, and the engine's unit bench at both ``M``.
+The workload takes 96 cycles a block with two multipliers, 192
+multiplier-cycles against the slice's bar of 192. All of these runs are at
+``M = 2``. The eleven runs last passed at ``M = 3`` on 8bae599, before the
+freeze, on a copy with only ``M`` changed and the cases regenerated, and
+coverage and mutants have not run at ``M = 3``.
 
-The ``M = 3`` runs were made on a copy with only ``M`` changed and the cases
-regenerated. No case can catch the eight survivors (four of the first draw and
-four of the control draw), and the bar for all drawn mutants has no margin.
-Each mutated design was simulated beside the unmutated RTL, and every slice
-pin was compared in every ``clk`` and ``pclk`` cycle of the eleven runs and of
-three more runs with 18 ``rst_n`` pulses spread over the frame in mid-traffic
-(a scratch comparison, not kept in the repository). Six survivors (10, 15, 24,
-100, 107 and 108 in the sign-off run's numbering) changed no pin in any cycle.
-Two (23 and 105) changed only ``out_data`` while ``out_valid`` was low, in the
-idle frames after a reset, where the interface specification leaves it
-undefined. A mutant that the bench does catch (29) showed a difference in
-valid data in the same comparison. Idle ``out_data`` after a reset in
-mid-traffic also differs between the RTL and sign-off's own reading of it,
-because idle frames read array words that no block has written since power-up.
-The control count varies by one with the load of the machine, because the
-equivalence proofs stop after a time limit.
+Coverage of the same runs, with the bar of 90% for lines and for branches:
 
-Both partitions now reach 100% of lines and branches, and the slice 99.4%
-and 98.6%. A second bench of the bin engine drives full-scale weights and
-spectra into it and saturates the stage 2 twiddle products, bit-exact against
-the model. The arms that no input can reach (the saturation of the split, the
-inverse pre-processing and the stage 0 and 1 twiddle products, and 24 twiddle
-table entries) are excluded, each with its bound, and
-``tests/coverage/saturation_bounds.py`` proves every exclusion before CI reads
-the coverage. The split's bound is exact: its lowest result is -512, the clamp
-value, so any change to its rounding or shift will break the proof.
+==========  ======================  ====================  ======================
+Level       Lines                   Branches              Release run
+==========  ======================  ====================  ======================
+engine      100% (754 of 754)       100% (271 of 271)     98.9% and 98.5%
+transform   100% (550 of 550)       100% (239 of 239)     100% and 100%
+slice       99.4% (1,497 of 1,506)  98.6% (573 of 581)    99.4% and 98.6%
+==========  ======================  ====================  ======================
+
+Stepping B's runs read the same, since their RTL and bench are stepping A's.
+The engine's 100% also counts a second bench of the bin engine, which drives
+full-scale weights and spectra into it and saturates the stage 2 twiddle
+products, bit-exact against the model. Sign-off does not count that bench at a
+release, so the engine's release run reads 98.9% (746 of 754 lines) and 98.5%
+(267 of 271 branches), and misses only those saturation arms. The slice misses
+them as well, and besides them the test-mode arm of the reset synchronizer,
+one arm of the APB side's wait for the acknowledge, the saturation of a
+monitor's sum and the default arm of the register decoder. The arms that no
+input can reach are excluded, each with its reason: saturation arms whose
+inputs are bounded inside the range, 24 twiddle table entries and one arm of
+the transform's frame timing, 42 of 427 points in the engine, 43 of 357 in the
+transform and 43 of 830 in the slice. ``tests/coverage/saturation_bounds.py``
+proves every saturation bound before CI reads the coverage. The split's bound
+is exact: its lowest result is -512, the clamp value, so any change to its
+rounding or shift will break the proof.
+
+Mutants, with the bars of 26 of 30 drawn over all modules and 14 of 20 in
+control logic. A mutant that a proof shows to change no output is replaced
+by another draw.
+
+==========  ==================  ==================  ==================
+Level       All drawn           Control logic       Proved equivalent
+==========  ==================  ==================  ==================
+engine      29 of 30 (96.7%)    18 of 20 (90.0%)    2 and 4
+transform   28 of 30 (93.3%)    18 of 20 (90.0%)    3 and 2
+slice       26 of 30 (86.7%)    16 of 20 (80.0%)    none
+==========  ==================  ==================  ==================
+
+The release runs and stepping B's runs read the same. The survivors, with the
+reports' lines shortened:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 22 38 22
+
+   * - Level
+     - Mutant
+     - Place
+     - Change
+     - In the logic of
+   * - engine
+     - 27, all
+     - ``svr_fft_stage.sv:126``
+     - ``u_xform.u_fft.g_stage[3].u_stage.group_end`` inverted as the
+       condition of ``if (group_end)``
+     - ``u_xform.u_fft.g_stage[3].u_stage.flush_inverse``
+   * - engine
+     - 99, control
+     - ``svr_fft_stage.sv:58``
+     - ``u_xform.u_fft.g_stage[2].u_stage.butterfly`` stuck at 1 in
+       ``butterfly && ((point & 5'(HALF - 1)) == 5'(HALF - 1))``
+     - ``u_xform.u_fft.g_stage[2].u_stage.group_end``
+   * - engine
+     - 113, control
+     - ``svr_engine_xform.sv:509``
+     - ``pair_valid[stage] <= 1'b0`` inverted
+     - ``u_xform.pair_valid``
+   * - transform
+     - 5, all
+     - ``svr_xform_split.sv:255``
+     - ``out_phase == 2'd2`` inverted
+     - ``u_split.second_bin``
+   * - transform
+     - 6, all
+     - ``svr_xform_frame.sv:70``
+     - ``u_frame.releasing`` stuck at 1
+     -
+   * - transform
+     - 99, control
+     - ``svr_fft_stage.sv:58``
+     - ``(point & 5'(HALF - 1)) == 5'(HALF - 1)`` stuck at 1
+     - ``u_fft_b.g_stage[2].u_stage.group_end``
+   * - transform
+     - 102, control
+     - ``svr_xform_split.sv:255``
+     - ``out_valid && out_phase == 2'd2`` stuck at 1
+     - ``u_split.second_bin``
+   * - slice
+     - 10, all
+     - ``svr_top_regs.sv:266``
+     - bit 0 of a constant inverted in ``if (!rst_n)``
+     - ``u_regs.wacc_input``
+   * - slice
+     - 15, all
+     - ``svr_xform_split.sv:44``
+     - ``u_transform.u_fft_a.g_stage[0].u_stage.rst_n`` stuck at 1 in
+       ``if (!rst_n)``
+     - ``u_transform.u_split.active``
+   * - slice
+     - 23, all
+     - ``svr_ifft_pre.sv:37``
+     - bit 0 of a constant inverted in ``valid_delay <= '0``
+     - ``u_engine_1.u_xform.u_pre.valid_delay``
+   * - slice
+     - 24, all
+     - ``svr_xform_feed.sv:85``
+     - ``u_transform.u_feed.read_valid[2]`` stuck at 1 in ``if (!rst_n)``
+     - ``u_transform.u_feed.fft_a_valid``
+   * - slice
+     - 100, control
+     - ``svr_xform_split.sv:78``
+     - ``u_transform.u_fft_a.g_stage[0].u_stage.rst_n`` stuck at 1 as the
+       condition of ``if (!rst_n)``
+     - ``u_transform.u_split.read_second``
+   * - slice
+     - 101, control
+     - ``svr_engine_xform.sv:509``
+     - ``u_engine_2.reset_n`` inverted in ``pair_valid[stage] <= 1'b0``
+     - ``u_engine_2.u_xform.pair_valid``
+   * - slice
+     - 107, control
+     - ``svr_xform_bcast.sv:122``
+     - ``u_transform.u_bcast.del_array`` stuck at 0 in ``del_array == 1'(a)``
+     - ``u_transform.u_bcast.g_array[0].rd_del``
+   * - slice
+     - 108, control
+     - ``svr_xform_feed.sv:41``
+     - ``count == 6'd63`` stuck at 0
+     - ``u_transform.u_feed.active``
+
+No test catches any of these survivors yet, and the slice's score for all
+drawn mutants is at its bar. On RTL older than 96b7e4a, before the transform's
+products took their third stage, the eight survivors of the slice's sign-off
+run were each simulated beside the unmutated RTL, comparing every slice pin in
+every ``clk`` and ``pclk`` cycle of the eleven runs and of three more runs
+with 18 ``rst_n`` pulses spread over the frame in mid-traffic (a scratch
+comparison, not kept in the repository). Six of them (10, 15, 24, 100, 107 and
+108 in that run's numbering) changed no pin in any cycle. Two (23 and 105)
+changed only ``out_data`` while ``out_valid`` was low, in the idle frames
+after a reset, where the interface specification leaves it undefined. A mutant
+that the bench does catch (29) showed a difference in valid data in the same
+comparison. The release build lists 101 where that run listed 105, and its
+survivors were not compared again. Whether its other seven numbers name the
+same mutations as before was not checked either, so that reading does not
+cover survivor 101 and stands for the others only as far as they are
+unchanged. Idle ``out_data`` after a reset in mid-traffic also differs between
+the RTL and sign-off's own reading of it, because idle frames read array words
+that no block has written since power-up. The control count varies by one with
+the load of the machine, because the equivalence proofs stop after a time
+limit.
+
+The release build's own checks also ran the unit benches and the model's
+tests on the same RTL, and all passed: the numerics bench at two and at three
+product stages, the transform's unit bench at ``M = 3`` and ``M = 2`` (random,
+full-rate and reset cases with three seeds each, and two four-state runs at
+``M = 3``), the engine's unit bench at ``M = 2`` (11 blocks), the APB crossing
+(1,099 checks), the monitors (2,504 checks) and the model's 25 tests. The
+engine's unit bench passed at ``M = 3`` on 394fb9a outside the release build.
 
 The own checks that the sign-off command does not make are built and have
 each been seen failing on a bad input:
