@@ -47,3 +47,5 @@ svr_bin_engine,stepping B ECO (clean build),6.8,0.0,2.3,0,0,8554,67354,"same run
 svr_transform,stepping B ECO (clean build),1.8,0.0,1.6,0,0,9171,72006,"same run; 611 added, 245 resized (1.19%), 2,000 nets routed again, the route's first attempt stopped at DRT-1231 and its second passed; sign-off +2.0 ps, hold +1.4 ps, SIGNOFF PASS"
 svr_slice,repair round (clean build),11.4,0.0,8.9,0,0,1402,17312,"same run, third slice build (f1dcf51) on this run's partition views: pclk chain ports beside the APB pins, leg-aware repeaters, 100 um wire rule; routed -3.0 ps, round +11.3 ps, 182 nets routed again, no transition miss left; sign-off +11.4 ps, hold +8.8 ps, SIGNOFF PASS"
 svr_slice,stepping B ECO (clean build),6.8,0.0,10.0,0,0,1413,17399,"same run on the partitions' stepping-B views; 131 added, 67 resized (1.14%), 414 nets routed again, route of the changed nets -18.5 ps and 12 threshold swaps back to +6.8 ps; sign-off +6.8 ps, hold +8.4 ps, SIGNOFF PASS"
+svr_bin_engine,FF Liberty replay (clean build),,,6.1,,,,,"release 1.0's 6_final.odb with sign-off's FF.spef, func at FF (scripts/ff_liberty.sh at caf0698): the flow's fast Liberty alone and sign-off's FF files are the same 17 files and agree at all 12,039 endpoints (+6.11 ps, spec_data[9]); the flow's two-corner session +5.91 ps with 28 STA-1111, 14 unconditional RVT XOR/XNOR/HA arcs dropped, up to 5.8 ps more slack on 682 register endpoints that have 42.5 ps or more; final report +1.46 ps from its single SPEF read"
+svr_transform,FF Liberty replay (clean build),,,5.6,,,,,"same run: both Liberty sets +5.63 ps (frame_start) and equal at all 13,593 endpoints; two-corner session +5.60 ps, up to 5.8 ps more slack on 665 register endpoints that have 38.3 ps or more; final report +2.48 ps from its single SPEF read, +5.60 ps with the SPEF read for each corner"
