@@ -1254,6 +1254,19 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at
 10 ns and the tester holds both resets high. The clock gates are open while
 ``scan_en`` is high. In ``func`` mode ``scan_en`` and ``test_mode`` are low.
 
+The flow leaves ``scan_en`` free so that shift paths get hold repair, and the
+slice's own SDC holds it at 1 in shift. Sign-off's shift mode and flat timing
+then read ``constraints/svr_slice_shift.sdc``, which takes that constant off
+and times ``scan_en`` from its pin as a port on both clocks with the slice's
+425 ps budget, up to the enables of every chain, the partitions' ``scan_en``
+pins and the top's clock gate. Each clock's enables are timed against that
+clock. The two pairs across the clocks are false paths to the enable pins
+only, because the tester holds ``scan_en`` for many cycles of both clocks
+around a switch. The sign-off command counts such pairs as crossings without
+a bound, so the slice's two configurations list that item in
+``signoff/pending``, and flat timing reports the enable's own worst setup and
+hold in shift.
+
 Verification
 ~~~~~~~~~~~~
 

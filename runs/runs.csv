@@ -49,3 +49,5 @@ svr_slice,repair round (clean build),11.4,0.0,8.9,0,0,1402,17312,"same run, thir
 svr_slice,stepping B ECO (clean build),6.8,0.0,10.0,0,0,1413,17399,"same run on the partitions' stepping-B views; 131 added, 67 resized (1.14%), 414 nets routed again, route of the changed nets -18.5 ps and 12 threshold swaps back to +6.8 ps; sign-off +6.8 ps, hold +8.4 ps, SIGNOFF PASS"
 svr_bin_engine,FF Liberty replay (clean build),,,6.1,,,,,"release 1.0's 6_final.odb with sign-off's FF.spef, func at FF (scripts/ff_liberty.sh at caf0698): the flow's fast Liberty alone and sign-off's FF files are the same 17 files and agree at all 12,039 endpoints (+6.11 ps, spec_data[9]); the flow's two-corner session +5.91 ps with 28 STA-1111, 14 unconditional RVT XOR/XNOR/HA arcs dropped, up to 5.8 ps more slack on 682 register endpoints that have 42.5 ps or more; final report +1.46 ps from its single SPEF read"
 svr_transform,FF Liberty replay (clean build),,,5.6,,,,,"same run: both Liberty sets +5.63 ps (frame_start) and equal at all 13,593 endpoints; two-corner session +5.60 ps, up to 5.8 ps more slack on 665 register endpoints that have 38.3 ps or more; final report +2.48 ps from its single SPEF read, +5.60 ps with the SPEF read for each corner"
+svr_slice,sign-off with scan_en timed in shift (1.0.1),11.4,0.0,8.8,0,0,1402,17312,"release 1.0 database; constraints/svr_slice_shift.sdc in shift; SIGNOFF OPEN on constrained crossings/shift (tool row), every other check passes; scan_en hold in shift +26.2 ps at FF flat"
+svr_slice,stepping B sign-off with scan_en timed in shift (1.0.1),6.8,0.0,4.3,0,0,1413,17399,"release 1.0 stepping B database; worst hold now scan_en to u_regs.hold_rdata[13] at FF in shift; SIGNOFF OPEN on constrained crossings/shift (tool row); scan_en hold +14.7 ps at FF flat"

@@ -32,8 +32,8 @@ svr_slice,bench_multipliers,2
 svr_slice,cell_area_um2,1402.44
 svr_slice,core_area_um2,103366
 svr_slice,die_area_um2,104845
-svr_slice,excepted_endpoints,552
-svr_slice,exceptions,12
+svr_slice,excepted_endpoints,3993
+svr_slice,exceptions,14
 svr_slice,hold_slack_ns,0.008761
 svr_slice,max_delays_ns,0.941
 svr_slice,multiplier_cycles_per_block,192
@@ -41,23 +41,23 @@ svr_slice,period_ns,0.941
 svr_slice,power_mw,291.406
 svr_slice,setup_slack_ns,0.011355
 svr_slice,synth_cells,7735
-svr_slice,timed_endpoints,5684
+svr_slice,timed_endpoints,6831
 svr_slice,wire_length_um,109385
 svr_slice_b,bench_block_cycles,96
 svr_slice_b,bench_multipliers,2
 svr_slice_b,cell_area_um2,1413.15
 svr_slice_b,core_area_um2,103366
 svr_slice_b,die_area_um2,104845
-svr_slice_b,excepted_endpoints,552
-svr_slice_b,exceptions,12
-svr_slice_b,hold_slack_ns,0.008363
+svr_slice_b,excepted_endpoints,3993
+svr_slice_b,exceptions,14
+svr_slice_b,hold_slack_ns,0.004297
 svr_slice_b,max_delays_ns,0.941
 svr_slice_b,multiplier_cycles_per_block,192
 svr_slice_b,period_ns,0.941
 svr_slice_b,power_mw,291.504
 svr_slice_b,setup_slack_ns,0.006829
 svr_slice_b,synth_cells,7735
-svr_slice_b,timed_endpoints,5684
+svr_slice_b,timed_endpoints,6831
 svr_slice_b,wire_length_um,109455
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2

@@ -4,8 +4,9 @@ usage="usage: scripts/flat_timing.sh [--revision a|b] [--mode func|shift]... [--
   [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]... [--setup-margin PS] [--hold-margin PS]
   [--unannotated N] [--timeout SECONDS]
 A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
-of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b), and revision b reads
-constraints/stepping_b.sdc after the slice's own SDC."
+of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b). Shift reads
+constraints/svr_slice_shift.sdc after the slice's own SDC, and revision b reads
+constraints/stepping_b.sdc after those."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -54,7 +55,7 @@ for level in svr_slice svr_transform svr_bin_engine; do
   [ -n "${spef[$level]:-}" ] || spef[$level]=build/signoff/$level$suffix/parasitics/%c.spef
   inputs+="$level ${netlist[$level]} ${spef[$level]} "
 done
-export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs STA_SDC_OVERLAY=$overlay
+export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs
 
 # One corner and mode per session, as at sign-off
 status=0
@@ -65,7 +66,10 @@ for mode in "${modes[@]}"; do
     rm -rf "$run"
     mkdir -p "$run"
     echo "flat_timing: $mode $corner$label, log in $run/sta.log"
-    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run \
+    # Shift times the scan enable from its pin, as the slice's shift mode does at sign-off.
+    overlays=$overlay
+    [ $mode != shift ] || overlays="constraints/svr_slice_shift.sdc $overlay"
+    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run STA_SDC_OVERLAY=$overlays \
       timeout "$timeout" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$run/sta.log" 2>&1
     code=$?
     grep -v "^Warning 1212" "$run/sta.log" | grep -E "^(read|linked|partition|parasitics|FAIL)" | sed 's/^/  /'

@@ -44,6 +44,33 @@ if {$endpoints == 0 || abs($setup_wns) >= 1e20 || abs($hold_worst) >= 1e20} {
 
 set verdict PASS
 set reasons {}
+
+# SCAN ENABLE
+# The slice's shift mode times scan_en from its pin against both clocks, which
+# its sign-off run cannot judge whole (signoff/pending), so it is reported here.
+set enable_lines {}
+if {$level eq "svr_slice" && $mode eq "shift"} {
+  report_checks -from [get_ports scan_en] -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out/scan_en_setup.rpt
+  report_checks -from [get_ports scan_en] -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $out/scan_en_hold.rpt
+  foreach side {max min} name {setup hold} {
+    set worst ""
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq ""} {
+      fail "no $name path starts at scan_en in shift"
+    }
+    set enable_$name $worst
+    lappend enable_lines [format "scan_en %-6s %.1f ps" $name $worst]
+  }
+  if {$enable_setup < $setup_margin || $enable_hold < $hold_margin} {
+    set verdict FAIL
+    lappend reasons "scan_en below its margins"
+  }
+}
 if {$setup_wns < $setup_margin} {
   set verdict FAIL
   lappend reasons "setup [format %.1f $setup_wns] ps below $setup_margin"
@@ -64,7 +91,7 @@ set lines [list \
   "setup failing  $setup_failing endpoints" \
   [format "hold worst     %.1f ps" $hold_worst] \
   [format "hold TNS       %.1f ps" $hold_tns] \
-  "hold failing   $hold_failing endpoints" \
+  "hold failing   $hold_failing endpoints" {*}$enable_lines \
   [string trim "result         $verdict [join $reasons {, }]"]]
 set summary [open $out/summary.txt w]
 puts $summary [join $lines "\n"]

@@ -51,7 +51,7 @@ sdc = ["constraints/svr_slice.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/svr_slice.sdc"]
+sdc = ["constraints/svr_slice.sdc", "constraints/svr_slice_shift.sdc"]
 
 # SCAN
 [[inserted]]

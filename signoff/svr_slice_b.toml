@@ -60,7 +60,7 @@ sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
+sdc = ["constraints/svr_slice.sdc", "constraints/svr_slice_shift.sdc", "constraints/stepping_b.sdc"]
 
 # SCAN
 [[inserted]]

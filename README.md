@@ -14,12 +14,37 @@ is built in ASAP7 at 1.0625 GHz (941 ps) in three levels: the top
 The routed slice, drawn by the flow's final report. The partitions' routed
 pictures are beside it in `runs/`.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is both steppings of every level as `make signoff` builds them
 at f1dcf51, with every configuration at SIGNOFF PASS under the release bars.
 The hand-off views of both steppings (`make views`) and the pin orders in
 `doc/pins/` come from the same databases.
+
+Release 1.0.1 (commit RELEASE_COMMIT) keeps every layout, view and pin order
+of release 1.0 and corrects its checks and documents:
+
+- The slice's `scan_en` is timed in shift, at sign-off and in flat timing,
+  as a port on both shift clocks with the slice's budgets
+  (`constraints/svr_slice_shift.sdc`, read only by the shift mode, so no
+  stage stamp changed). Its worst hold in shift is 4.3 ps at FF in stepping
+  B's sign-off run and 26.2 ps in flat timing (stepping A). The sign-off
+  command counts the enable's pairs across the two clocks as crossings
+  without a bound, so both slice configurations now end SIGNOFF OPEN on that
+  one item, a `tool:` row in `signoff/pending`, and `make release` fails on
+  them. Flat timing, which reports the enable's own worst setup and hold,
+  stands in (run record *Release 1.0.1: the scan enable timed in shift*).
+- `make signoff` and `make release` look for every tool they use before
+  their first step (`scripts/check_tools.sh`).
+- The IR split fails when a level's sign-off report was made on another
+  database than the one it judges, and stepping B's own checks hold every
+  array and partition to stepping A's location and orientation.
+- The flow's fast corner and sign-off's FF load the same Liberty files, and
+  hold and slew agree on both partitions (run record *Flow and sign-off
+  Liberty at FF*).
+- Power is given per level with the arrays' share, below and in the
+  integration notes; the review record and the plan's verification section
+  name the release build's runs.
 
 ## Targets and results
 
@@ -34,22 +59,27 @@ that started from an empty `build/` at 8bd71a2 and was continued, with the
 steps that had passed kept, up to f1dcf51, the commit whose flow builds these
 databases (run record *Sign-off from an empty build* lists each stop). Each level and
 stepping was judged by a whole `signoff run` (figures in
-`runs/signoff.csv`), and the own checks ran on the same databases. The arrays
-have a typical-only timing model, so every path through them is an estimate.
+`runs/signoff.csv`), and the own checks ran on the same databases. The
+figures marked 1.0.1 come from the slice's two sign-off runs and flat timing
+with release 1.0.1's constraints (RELEASE_COMMIT) on the same databases. The
+arrays have a typical-only timing model, so every path through them is an
+estimate.
 
-Both steppings sign off at every level, and every configuration passed
-`signoff run --release` (`make release`) on the same databases:
+In release 1.0 both steppings signed off at every level, and every
+configuration passed `signoff run --release` (`make release`) on the same
+databases. Release 1.0.1's runs of the slice, on the same databases with the
+enable timed in shift, end SIGNOFF OPEN on the one `tool:` row:
 
 | Level | Stepping A (base) | Stepping B (ECO) |
 |---|---|---|
-| `svr_bin_engine` | SIGNOFF PASS | SIGNOFF PASS |
-| `svr_transform` | SIGNOFF PASS | SIGNOFF PASS |
-| `svr_slice` | SIGNOFF PASS | SIGNOFF PASS |
+| `svr_bin_engine` | SIGNOFF PASS (1.0) | SIGNOFF PASS (1.0) |
+| `svr_transform` | SIGNOFF PASS (1.0) | SIGNOFF PASS (1.0) |
+| `svr_slice` | SIGNOFF PASS (1.0); SIGNOFF OPEN (1.0.1), `constrained` crossings in shift | SIGNOFF PASS (1.0); SIGNOFF OPEN (1.0.1), the same item |
 
 | Target | Specification | Stepping A | Stepping B | Source |
 |---|---|---|---|---|
 | Setup at SS | 941 ps, no negative slack | engine +7.9 ps, transform +1.9 ps, slice +11.4 ps on the views; flat +11.4 ps at SS, +246.6 ps at TT, +297.7 ps at FF (func), +11.4 ps at SS (shift) | engine +7.2 ps, transform +2.0 ps, slice +6.8 ps; flat +6.8 ps at SS, +247.6 ps at TT, +298.4 ps at FF (func), +13.6 ps at SS (shift) | sign-off, `make flat-timing`, `make flat-timing-b` |
-| Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +6.1 ps, transform +5.6 ps, slice +8.8 ps; flat +5.9 ps at FF, passing at every corner in both modes | engine +2.1 ps, transform +1.4 ps, slice +8.4 ps; flat +2.0 ps at FF, passing at every corner in both modes | sign-off, flat timing |
+| Hold | 6 ps uncertainty (10 ps in stepping B), no negative slack | engine +6.1 ps, transform +5.6 ps, slice +8.8 ps; flat +5.9 ps at FF, passing at every corner in both modes; `scan_en` in shift (1.0.1) at least +26.2 ps flat | engine +2.1 ps, transform +1.4 ps, slice +8.4 ps (+4.3 ps in shift at FF from `scan_en`, 1.0.1); flat +2.0 ps at FF, passing at every corner in both modes; `scan_en` in shift at least +14.7 ps flat | sign-off, flat timing |
 | Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | every level passes | sign-off electrical |
 | Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | engine and transform as in A within 0.2 ps (sign-off); whole slice 504.5 ps and 74.0 ps at SS, 403.3 ps and 74.7 ps at TT, 347.5 ps and 76.4 ps at FF (flat) | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
 | Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every tree pin of the flat slice at most 74.3 ps (SS), 72.8 ps (TT), 74.0 ps (FF) | sign-off clocks, clock-tree scripts |
@@ -63,7 +93,7 @@ Both steppings sign off at every level, and every configuration passed
 | Router DRC, DRC deck, LVS | none | clean at every level | clean at every level | sign-off routing, drc, lvs |
 | Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 multipliers = 192 | | bench run `workload` |
 | Testbench | every run passes, bit-exact to the model | every run passes | | sign-off bench |
-| Coverage | 90% of lines and branches | engine and transform 100%, slice 99.4% and 98.6% | | sign-off coverage |
+| Coverage | 90% of lines and branches | engine and transform 100% (engine 98.9% and 98.5% under the release bars, which leave out its extra saturation bench), slice 99.4% and 98.6% | | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | engine 96.7% and 90.0%, transform 93.3% and 90.0%, slice 86.7% (26 of 30) and 80.0% (16 of 20), at the bar | | sign-off mutants |
 | Scan shift | every chain flushes | 22 chains pass on the routed netlists of every level | 22 chains pass on the ECO netlists of every level | `scripts/scan_shift.py` |
 | Reset, four-state | no control output unknown after reset | passes | RTL unchanged | `scripts/reset_x.sh` |
@@ -109,6 +139,11 @@ Closed:
 
 Open:
 
+- Both slice configurations end SIGNOFF OPEN on `constrained` crossings in
+  shift, a `tool:` row: the sign-off command wants a bound on the scan
+  enable's pairs across the two clocks, which carry no transfer, and no bound
+  of one clk period can be met from the enable's input delay. Flat timing
+  stands in, and `make release` fails on the two slice configurations.
 - The transform has the least room: 1.9 ps of setup at SS (2.0 ps in stepping
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
