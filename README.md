@@ -21,7 +21,7 @@ at f1dcf51, with every configuration at SIGNOFF PASS under the release bars.
 The hand-off views of both steppings (`make views`) and the pin orders in
 `doc/pins/` come from the same databases.
 
-Release 1.0.1 (commit RELEASE_COMMIT) keeps every layout, view and pin order
+Release 1.0.1 (commit 9b56825) keeps every layout, view and pin order
 of release 1.0 and corrects its checks and documents:
 
 - The slice's `scan_en` is timed in shift, at sign-off and in flat timing,
@@ -61,7 +61,7 @@ databases (run record *Sign-off from an empty build* lists each stop). Each leve
 stepping was judged by a whole `signoff run` (figures in
 `runs/signoff.csv`), and the own checks ran on the same databases. The
 figures marked 1.0.1 come from the slice's two sign-off runs and flat timing
-with release 1.0.1's constraints (RELEASE_COMMIT) on the same databases. The
+with release 1.0.1's constraints (9b56825) on the same databases. The
 arrays have a typical-only timing model, so every path through them is an
 estimate.
 
