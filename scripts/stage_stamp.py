@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--upto", required=True, help="last stage that the caller will build")
     parser.add_argument("--stage", nargs="+", action="append", required=True, metavar=("NAME", "INPUT"),
                         help="a stage and its inputs, in flow order")
+    parser.add_argument("--digest", action="store_true",
+                        help="print the digest of the stages up to --upto, and leave the work folder alone")
     arguments = parser.parse_args()
 
     level = Level(arguments.work, arguments.level)
@@ -148,6 +150,14 @@ def main():
         for name, digest, _ in entries:
             stage_hash.update(f"{digest}  {name}\n".encode())
         stage_digest = stage_hash.hexdigest()
+
+        # Each stage's digest holds the one before it, so the last one stands for them all.
+        if arguments.digest:
+            if index == last:
+                print(stage_digest)
+                return
+            chain = stage_digest
+            continue
 
         outputs = level.outputs(stage)
         complete = all(path.exists() for path in outputs)
