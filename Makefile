@@ -283,14 +283,14 @@ include flow/own_b.mk
 
 # CI
 # The steps run in three lanes side by side, which share NUM_CORES: the engine's
-# flow and floorplan check, the bench with coverage, and the other two levels'
-# synthesis with the early runs. The engine's early run waits in the last lane
-# until the first has placed the engine. Each step runs even when an earlier
-# one fails, its output is printed whole when it ends, and the summary lists
-# every failed step.
+# flow and floorplan check, the bench with mutants and coverage, and the other
+# two levels' synthesis with the early runs. The engine's early run waits in the
+# last lane until the first has placed the engine. Each step runs even when an
+# earlier one fails, its output is printed whole when it ends, and the summary
+# lists every failed and every skipped step.
 CI_OUT := build/signoff-ci
 CI_FLOW_STEPS := ci-flow ci-floorplan
-CI_BENCH_STEPS := ci-bench ci-coverage
+CI_BENCH_STEPS := ci-bench ci-mutants ci-coverage
 CI_SYNTH_STEPS := ci-synth ci-early-svr_transform ci-early-svr_slice ci-early-svr_bin_engine
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS) $(CI_SYNTH_STEPS)
 # Of NUM_CORES, the flow gets three eighths, synthesis one and the bench the rest.
@@ -302,14 +302,21 @@ CI_BENCH_CORES = $(shell cores=$$(( $(NUM_CORES) - $(CI_FLOW_CORES) - $(CI_SYNTH
 
 ci:
 	@steps=$(CI_OUT)/steps; rm -rf $$steps; mkdir -p $$steps; \
+	$(MAKE) --no-print-directory ci-gates CI_GATE_DIR=$$steps; \
 	lane() { \
 	  cores=$$1; shift; \
 	  for step in "$$@"; do \
 	    if [ $$step = ci-early-svr_bin_engine ] && [ -n "$(filter ci-flow,$(CI_FLOW_STEPS))" ]; then \
 	      until [ -e $$steps/ci-flow.done ]; do sleep 10; done; \
 	    fi; \
+	    if [ -e $$steps/$$step.skip ]; then \
+	      touch $$steps/$$step.done; \
+	      echo "=== $$step $$(cat $$steps/$$step.skip)" | flock $$steps/.print cat; \
+	      continue; \
+	    fi; \
 	    start=$$(date +%s); result=passed; \
-	    $(MAKE) --no-print-directory NUM_CORES=$$cores $$step > $$steps/$$step.log 2>&1 || { result=FAILED; touch $$steps/$$step.failed; }; \
+	    if $(MAKE) --no-print-directory NUM_CORES=$$cores $$step > $$steps/$$step.log 2>&1; then touch $$steps/$$step.passed; \
+	    else result=FAILED; touch $$steps/$$step.failed; fi; \
 	    touch $$steps/$$step.done; \
 	    { echo "=== $$step"; cat $$steps/$$step.log; echo "=== $$step $$result after $$(( $$(date +%s) - start )) s"; } \
 	      | flock $$steps/.print cat; \
@@ -319,14 +326,22 @@ ci:
 	lane $(CI_BENCH_CORES) $(CI_BENCH_STEPS) & \
 	lane $(CI_SYNTH_CORES) $(CI_SYNTH_STEPS) & \
 	wait; \
-	failures=""; for step in $(CI_STEPS); do [ ! -e $$steps/$$step.failed ] || failures="$$failures $$step"; done; \
-	failed=$$(echo $$failures | wc -w); \
-	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
-	echo "ci: $$(( $(words $(CI_STEPS)) - failed )) passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	passed=0; failures=""; skips=""; \
+	for step in $(CI_STEPS); do \
+	  if [ -e $$steps/$$step.skip ]; then skips="$$skips $$step"; \
+	  elif [ -e $$steps/$$step.passed ]; then passed=$$(( passed + 1 )); \
+	  else failures="$$failures $$step"; fi; \
+	done; \
+	for step in $$skips; do echo "ci: $$step $$(cat $$steps/$$step.skip)"; done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$(echo $$failures | wc -w) failed, $$(echo $$skips | wc -w) skipped"; \
+	[ -z "$$failures" ]
 
 ci-bench:
-	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/bench
+	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --only lock,design,bench --out $(CI_OUT)/bench
+
+ci-mutants:
+	signoff run signoff/svr_slice.toml -j $(NUM_CORES) --only mutants --out $(CI_OUT)/mutants
 
 # Coverage of every level; the bounds script proves each exclusion first.
 ci-coverage:
@@ -367,3 +382,77 @@ ci-floorplan: svr_bin_engine-place
 ci-unit: unit-benches
 ci-reset: reset-x
 ci-model: model-tests
+
+# CI GATES
+# Release 1.0's lock, design and bench run at every landing. Its other steps
+# fall in three gates, and a gate's steps are skipped when the content of every
+# input that they read equals that of the gate's pass in .ci/recorded_inputs.
+# The engine's early run reads the placement that the flow gate builds, so it
+# goes with that gate. CI cannot commit, so after a change of an input the
+# gate's steps run at every landing until make ci-record is run and its record
+# committed.
+CI_RECORD := .ci/recorded_inputs
+CI_GATE_DIR := $(CI_OUT)/steps
+CI_GATES := flow coverage synthesis
+CI_GATE_flow := ci-flow ci-floorplan ci-early-svr_bin_engine
+CI_GATE_coverage := ci-mutants ci-coverage
+CI_GATE_synthesis := ci-synth ci-early-svr_transform ci-early-svr_slice
+
+# Inputs besides the stage stamps
+# Each sign-off configuration is hashed with its includes, its design file and
+# every project file that they name. The partitions' synthesis reads
+# flow/common/synth_arrays.tcl, which their synthesis stamps do not hash. The
+# make files hold the steps' commands.
+CI_TOOLS := --tool 'signoff --version' --tool 'yosys -V' --tool 'openroad -version' --tool 'sta -version' \
+  --tool 'verilator --version'
+CI_MAKE_FILES := Makefile flow/partitions.mk
+ci_configs = --config $(foreach level,$(1),signoff/$(level).toml)
+ci_stage_digest = $(PYTHON) scripts/stage_stamp.py $(1) $(2) --digest --upto $(3) $(4)
+ci_gate = $(PYTHON) scripts/ci_gate.py check $(1) --record $(CI_RECORD) --save $(CI_GATE_DIR)/$(1).digest \
+  $(if $(CI_FORCE),--force) $(CI_TOOLS)
+
+.PHONY: ci-gates ci-record $(addprefix ci-gate-,$(CI_GATES))
+
+# The engine through detailed placement, which the floorplan check reads.
+ci-gate-flow:
+	@engine=$$($(call ci_stage_digest,$(call partition_work,svr_bin_engine),svr_bin_engine,detail_place,\
+	  $(call partition_stages,svr_bin_engine))); \
+	$(call ci_gate,flow) --pending 'early/svr_bin_engine:*' --inputs svr_bin_engine/detail_place=$$engine \
+	  flow/common/synth_arrays.tcl scripts/flow_gate.tcl scripts/check_floorplan.tcl \
+	  $(CI_MAKE_FILES) $(call ci_configs,svr_bin_engine)
+
+# The bounds script reads the model's numerics beside the RTL.
+ci-gate-coverage:
+	@$(call ci_gate,coverage) --pending svr_slice:mutants $(addsuffix :coverage,$(LEVELS)) \
+	  --inputs rtl tb tests/cases tests/coverage model/svr_numerics.py $(CI_MAKE_FILES) $(call ci_configs,$(LEVELS))
+
+ci-gate-synthesis:
+	@transform=$$($(call ci_stage_digest,$(call partition_work,svr_transform),svr_transform,synth,\
+	  $(call partition_stages,svr_transform))); \
+	slice=$$($(call ci_stage_digest,$(top_work),svr_slice,synth,$(TOP_STAGES))); \
+	$(call ci_gate,synthesis) --pending 'early/svr_transform:*' 'early/svr_slice:*' --inputs \
+	  svr_transform/synth=$$transform svr_slice/synth=$$slice flow/common/synth_arrays.tcl \
+	  $(CI_MAKE_FILES) $(call ci_configs,svr_transform svr_slice)
+
+# Each gate's line is printed, and its steps get a skip file when it may be skipped.
+ci-gates:
+	@mkdir -p $(CI_GATE_DIR); rm -f $(CI_GATE_DIR)/*.skip
+	@$(foreach gate,$(CI_GATES),\
+	  if $(MAKE) --no-print-directory -s ci-gate-$(gate) > $(CI_GATE_DIR)/$(gate).gate 2>&1; then \
+	    for step in $(CI_GATE_$(gate)); do \
+	      sed 's/^$(gate) gate: skipped, /skipped by the $(gate) gate, /' $(CI_GATE_DIR)/$(gate).gate > $(CI_GATE_DIR)/$$step.skip; \
+	    done; \
+	  fi; \
+	  grep -v '^make.*: \*\*\* .*ci-gate-$(gate)\]' $(CI_GATE_DIR)/$(gate).gate | sed 's/^/ci: /';)
+
+# Every step runs, and each gate's digest is written only when every step has
+# passed and the inputs hash as they did before the run.
+ci-record:
+	@if git status --porcelain | grep -v " $(CI_RECORD)$$" | grep -q .; then \
+	  echo "ci-record: the checkout has changes that are not committed, so no commit would name the pass"; exit 1; fi
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	$(MAKE) --no-print-directory ci CI_FORCE=1 || { echo "ci-record: a step failed, so nothing is recorded"; exit 1; }; \
+	if [ "$$(git rev-parse HEAD)" != $$commit ]; then echo "ci-record: HEAD moved during the run, so nothing is recorded"; exit 1; fi; \
+	$(MAKE) --no-print-directory ci-gates CI_FORCE=1 CI_GATE_DIR=$(CI_OUT)/recheck; \
+	$(PYTHON) scripts/ci_gate.py record $(CI_RECORD) --commit $$commit --before $(CI_OUT)/steps \
+	  --after $(CI_OUT)/recheck $(CI_GATES)
