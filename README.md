@@ -118,7 +118,9 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench with mutants and coverage of every level; the bin engine through global placement with its flow gate and the floorplan check; the transform's and the top's synthesis and early sign-off of every level, in three lanes |
+| `make ci` | the test command, in three lanes. The slice's lock, design and bench checks run every time. Release 1.0's other steps form three gates (the bin engine's flow with its flow gate, floorplan check and early sign-off; the slice's mutants with coverage of every level; the transform's and the top's synthesis with their early sign-off), and a gate is skipped, with a line that names its recorded pass, when every input that it reads has the content recorded in `.ci/recorded_inputs` |
+| `make ci-gates` | each gate's decision alone, with the hashed inputs listed in `build/signoff-ci/steps/<gate>.digest` |
+| `make ci-record` | every CI step on a committed checkout, then the gates' digests written to `.ci/recorded_inputs` if all passed; commit the file to let CI skip those gates |
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
 | `make signoff NUM_CORES=7 SIGNOFF_JOBS=3` | both steppings of every level from RTL to GDS, a `signoff run` of each, the own checks of both and the hand-off views, as a graph of steps that runs three at a time; each step's log is in `build/signoff-steps` and the summary lists every step (hours; outside CI) |
 | `make flat-timing`, `make clock-tree`, `make scan-shift`, `make reset-x`, `make own-physical`, `make unit-benches`, `make model-tests` | the own checks, one at a time, on sign-off's outputs |
