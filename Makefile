@@ -401,15 +401,18 @@ CI_GATE_synthesis := ci-synth ci-early-svr_transform ci-early-svr_slice
 # Inputs besides the stage stamps
 # Each sign-off configuration is hashed with its includes, its design file and
 # every project file that they name. The partitions' synthesis reads
-# flow/common/synth_arrays.tcl, which their synthesis stamps do not hash. The
-# make files hold the steps' commands.
+# flow/common/synth_arrays.tcl, which their synthesis stamps do not hash. Of
+# the make files, only the commands that the gate's steps would run count, as
+# make -n prints them, so that other rules may change without a rerun.
 CI_TOOLS := --tool 'signoff --version' --tool 'yosys -V' --tool 'openroad -version' --tool 'sta -version' \
   --tool 'verilator --version'
-CI_MAKE_FILES := Makefile flow/partitions.mk
 ci_configs = --config $(foreach level,$(1),signoff/$(level).toml)
+ci_comma := ,
+ci_space := $(subst ,, )
+ci_gate_steps = $(foreach gate,$(CI_GATES),$(gate)=$(subst $(ci_space),$(ci_comma),$(CI_GATE_$(gate))))
 ci_stage_digest = $(PYTHON) scripts/stage_stamp.py $(1) $(2) --digest --upto $(3) $(4)
 ci_gate = $(PYTHON) scripts/ci_gate.py check $(1) --record $(CI_RECORD) --save $(CI_GATE_DIR)/$(1).digest \
-  $(if $(CI_FORCE),--force) $(CI_TOOLS)
+  $(if $(CI_FORCE),--force) --commands $(CI_GATE_$(1)) $(CI_TOOLS)
 
 .PHONY: ci-gates ci-record $(addprefix ci-gate-,$(CI_GATES))
 
@@ -419,12 +422,12 @@ ci-gate-flow:
 	  $(call partition_stages,svr_bin_engine))); \
 	$(call ci_gate,flow) --pending 'early/svr_bin_engine:*' --inputs svr_bin_engine/detail_place=$$engine \
 	  flow/common/synth_arrays.tcl scripts/flow_gate.tcl scripts/check_floorplan.tcl \
-	  $(CI_MAKE_FILES) $(call ci_configs,svr_bin_engine)
+	  $(call ci_configs,svr_bin_engine)
 
 # The bounds script reads the model's numerics beside the RTL.
 ci-gate-coverage:
 	@$(call ci_gate,coverage) --pending svr_slice:mutants $(addsuffix :coverage,$(LEVELS)) \
-	  --inputs rtl tb tests/cases tests/coverage model/svr_numerics.py $(CI_MAKE_FILES) $(call ci_configs,$(LEVELS))
+	  --inputs rtl tb tests/cases tests/coverage model/svr_numerics.py $(call ci_configs,$(LEVELS))
 
 ci-gate-synthesis:
 	@transform=$$($(call ci_stage_digest,$(call partition_work,svr_transform),svr_transform,synth,\
@@ -432,7 +435,7 @@ ci-gate-synthesis:
 	slice=$$($(call ci_stage_digest,$(top_work),svr_slice,synth,$(TOP_STAGES))); \
 	$(call ci_gate,synthesis) --pending 'early/svr_transform:*' 'early/svr_slice:*' --inputs \
 	  svr_transform/synth=$$transform svr_slice/synth=$$slice flow/common/synth_arrays.tcl \
-	  $(CI_MAKE_FILES) $(call ci_configs,svr_transform svr_slice)
+	  $(call ci_configs,svr_transform svr_slice)
 
 # Each gate's line is printed, and its steps get a skip file when it may be skipped.
 ci-gates:
@@ -455,4 +458,4 @@ ci-record:
 	if [ "$$(git rev-parse HEAD)" != $$commit ]; then echo "ci-record: HEAD moved during the run, so nothing is recorded"; exit 1; fi; \
 	$(MAKE) --no-print-directory ci-gates CI_FORCE=1 CI_GATE_DIR=$(CI_OUT)/recheck; \
 	$(PYTHON) scripts/ci_gate.py record $(CI_RECORD) --commit $$commit --before $(CI_OUT)/steps \
-	  --after $(CI_OUT)/recheck $(CI_GATES)
+	  --after $(CI_OUT)/recheck $(ci_gate_steps)

@@ -4,6 +4,7 @@ import fnmatch
 import glob
 import hashlib
 import json
+import os
 import re
 import subprocess
 import sys
@@ -84,6 +85,23 @@ def configuration_files(config):
     return files
 
 
+def step_commands(steps):
+    # The commands are those that make would run for the steps, with the
+    # checkout's own path taken out and the cores fixed, so that a clone
+    # elsewhere and any thread count hash alike. The recursive calls are
+    # printed, not run.
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    try:
+        result = subprocess.run(["make", "-n", "--no-print-directory", "MAKE=true", "NUM_CORES=1", *steps],
+                                capture_output=True, text=True, env=environment, timeout=300)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise GateError(f"make -n did not run: {error}")
+    if result.returncode != 0 or not result.stdout.strip():
+        raise GateError(f"make -n {' '.join(steps)} failed: {result.stderr.strip()[-300:]}")
+    return result.stdout.replace(os.getcwd(), ".")
+
+
 def tool_version(command):
     try:
         result = subprocess.run(command.split(), capture_output=True, text=True, timeout=120)
@@ -116,6 +134,12 @@ def gate_entries(arguments):
             raise GateError("a pending key lacks its check (NAME:CHECK)")
         text = "\n".join(pending_rows(arguments.pending))
         entries.append((f"pending rows of {' '.join(arguments.pending)}", hashlib.sha256(text.encode()).hexdigest()))
+    if arguments.commands:
+        text = step_commands(arguments.commands)
+        if arguments.save:
+            arguments.save.parent.mkdir(parents=True, exist_ok=True)
+            arguments.save.with_suffix(".commands").write_text(text)
+        entries.append((f"commands of {' '.join(arguments.commands)}", hashlib.sha256(text.encode()).hexdigest()))
     for command in arguments.tool:
         entries.append((f"tool {command}", hashlib.sha256(tool_version(command).encode()).hexdigest()))
     return list(dict(entries).items())
@@ -190,13 +214,21 @@ def saved_digest(path, gate):
 
 def record(arguments):
     # Each gate's inputs are hashed before its steps run and again after, and
-    # the record is written only when both agree.
+    # the record is written only when both agree and every step of the gate
+    # left its pass mark beside the first digests.
     if not re.fullmatch(r"[0-9a-f]{40}", arguments.commit):
         sys.exit(f"ci_gate: {arguments.commit} is not a commit")
     lines = [HEADER, "# gate  digest  commit"]
-    for gate in arguments.gates:
-        before = saved_digest(arguments.before / f"{gate}.digest", gate)
-        after = saved_digest(arguments.after / f"{gate}.digest", gate)
+    for argument in arguments.gates:
+        gate, _, steps = argument.partition("=")
+        missing = [step for step in steps.split(",") if not (arguments.before / f"{step}.passed").exists()]
+        if not steps or missing:
+            sys.exit(f"ci_gate: {gate} has steps that did not pass ({', '.join(missing) or 'none named'}), so nothing is recorded")
+        try:
+            before = saved_digest(arguments.before / f"{gate}.digest", gate)
+            after = saved_digest(arguments.after / f"{gate}.digest", gate)
+        except GateError as error:
+            sys.exit(f"ci_gate: {error}, so nothing is recorded")
         if before != after:
             sys.exit(f"ci_gate: the inputs of {gate} changed while its steps ran, so nothing is recorded")
         lines.append(f"{gate}  {before}  {arguments.commit}")
@@ -217,6 +249,8 @@ def main():
     checker.add_argument("--force", action="store_true", help="run whatever the record says")
     checker.add_argument("--pending", nargs="+", default=[], metavar="NAME:CHECK",
                          help="checks whose pending rows count (CHECK may be *)")
+    checker.add_argument("--commands", nargs="+", default=[], metavar="STEP",
+                         help="make targets whose commands are hashed")
     checker.add_argument("--tool", action="append", default=[], metavar="COMMAND",
                          help="a command that prints a tool's version")
     checker.add_argument("--config", nargs="+", default=[], metavar="TOML",
@@ -228,7 +262,7 @@ def main():
     recorder.add_argument("--commit", required=True)
     recorder.add_argument("--before", type=Path, required=True, help="folder of the digests saved before the steps ran")
     recorder.add_argument("--after", type=Path, required=True, help="folder of the digests saved after they passed")
-    recorder.add_argument("gates", nargs="+")
+    recorder.add_argument("gates", nargs="+", metavar="GATE=STEP,STEP", help="each gate with the steps that it skips")
 
     arguments = parser.parse_args()
     if arguments.command == "check":
