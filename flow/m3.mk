@@ -1,0 +1,13 @@
+# DERIVATIVE AT M = 3
+# The derivative builds release 1.0's frozen RTL with the package's M set to 3.
+# Its package is generated into its own build folder, so that rtl/ and every
+# stage stamp of release 1.0 stay as they are.
+M3_BUILD ?= $(PARTITION_BUILD)/m3
+M3_PACKAGE := $(M3_BUILD)/rtl/svr_pkg.sv
+
+.PHONY: m3-package
+
+# Written again on every call (the file keeps its date when the content is the
+# same), so a change of rtl/svr_pkg.sv can never leave a stale copy.
+m3-package:
+	@$(PYTHON) scripts/derive_package.py rtl/svr_pkg.sv $(M3_PACKAGE) --set M=3
