@@ -34,3 +34,175 @@ endef
 
 $(foreach level,$(M3_LEVELS),$(eval $(call m3_sdc_rule,$(level))))
 
+# FLOW
+# Each level runs ORFS on its own configuration in flow/<level>_m3, which
+# includes release 1.0's and overrides it, in build/m3/<level>. Module, port,
+# clock and mode names are release 1.0's, so ORFS's results keep its paths.
+m3_work = $(abspath $(M3_BUILD)/$(1))
+m3_results = $(call m3_work,$(1))/results/asap7/$(1)/base
+m3_orfs = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/$(1)_m3/config.mk) \
+  WORK_HOME=$(call m3_work,$(1)) \
+  M3_BUILD=$(abspath $(M3_BUILD)) \
+  DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES)
+m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(TOP_CORES)
+
+# Stepping B's hold uncertainty and transition limit, which the repair round
+# reads as the ECO does. The round keeps the base round's pin swaps, because
+# the derivative is built whole rather than changed.
+M3_RULES = $(filter ECO_HOLD_UNCERTAINTY=% ECO_MAX_TRANSITION=%,$(ECO_SETTINGS))
+
+# STAGE STAMPS
+# Release 1.0's hooks and stage order, with synthesis on the derivative's
+# configurations, combined constraints and generated package, and the round on
+# stepping B's rules.
+m3_synth_inputs = flow/$(1)_m3/config.mk flow/$(1)/config.mk $(call m3_sdc,$(1)) $(M3_PACKAGE) $(SYNTH_INPUTS)
+M3_REPAIR_INPUTS = $(REPAIR_INPUTS) 'M3_RULES=$(M3_RULES)'
+
+m3_partition_stages = \
+  --stage synth $(call m3_synth_inputs,$(1)) \
+  --stage floorplan $(FLOORPLAN_HOOKS) \
+  --stage global_place $(PLACE_HOOKS) \
+  --stage resize $(RESIZE_HOOKS) \
+  --stage detail_place $(DETAIL_PLACE_HOOKS) \
+  --stage cts $(CTS_HOOKS) \
+  --stage route $(ROUTE_HOOKS) \
+  --stage repair $(M3_REPAIR_INPUTS) \
+  --stage final
+
+M3_VIEW_FILES := $(foreach level,$(PARTITIONS),\
+  $(M3_BUILD)/$(level)/views/$(level).lef \
+  $(M3_BUILD)/$(level)/views/$(level).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(M3_BUILD)/$(level)/views/$(level)_$(corner).lib))
+
+M3_TOP_STAGES = \
+  --stage synth $(call m3_synth_inputs,svr_slice) flow/svr_slice/synth_blackbox.tcl \
+  --stage floorplan $(TOP_FLOORPLAN_HOOKS) $(M3_VIEW_FILES) \
+  --stage global_place flow/svr_slice/scan_stitch.tcl \
+  --stage resize flow/svr_slice/resize_post.tcl \
+  --stage detail_place \
+  --stage cts $(TOP_CTS_HOOKS) \
+  --stage route \
+  --stage repair $(M3_REPAIR_INPUTS) \
+  --stage final flow/svr_slice/final_pre.tcl
+
+m3_stages = $(if $(filter svr_slice,$(1)),$(M3_TOP_STAGES),$(call m3_partition_stages,$(1)))
+m3_stamp = $(call stage_stamp,$(call m3_work,$(1)),$(1),$(2),$(call m3_stages,$(1)))
+
+# LEVEL RULES
+# Arguments: level, ORFS call. A rule for each stage, as release 1.0's, each
+# writing the generated inputs first, since the stamps hash them.
+define m3_rules
+.PHONY: m3-$(1)-inputs m3-$(1)-synth m3-$(1)-floorplan m3-$(1)-gplace m3-$(1)-place m3-$(1)-cts \
+  m3-$(1)-route m3-$(1)-repair m3-$(1)-repair-round m3-$(1)-final m3-$(1)-clean
+
+m3-$(1)-inputs: m3-package m3-$(1)-sdc
+
+m3-$(1)-synth: m3-$(1)-inputs
+	$(call m3_stamp,$(1),synth)
+	$(2) $(call m3_results,$(1))/1_2_yosys.v
+
+m3-$(1)-floorplan: m3-$(1)-inputs
+	$(call m3_stamp,$(1),floorplan)
+	$(2) floorplan
+
+m3-$(1)-gplace: m3-$(1)-floorplan
+	$(call m3_stamp,$(1),global_place)
+	$(2) $(call m3_results,$(1))/3_3_place_gp.odb
+
+m3-$(1)-place: m3-$(1)-gplace
+	$(call m3_stamp,$(1),detail_place)
+	$(2) place
+
+m3-$(1)-cts: m3-$(1)-place
+	$(call m3_stamp,$(1),cts)
+	$(2) cts
+
+m3-$(1)-route: m3-$(1)-cts
+	$(call m3_stamp,$(1),route)
+	$(2) route
+
+m3-$(1)-repair: m3-$(1)-route
+	$(call m3_stamp,$(1),repair)
+	@if $(call repair_needed,$(call m3_results,$(1))); then \
+	  $(MAKE) --no-print-directory m3-$(1)-repair-round; \
+	else echo "$(1)_m3: repair round is up to date"; fi
+
+m3-$(1)-repair-round:
+	$(call repair_round,$(1)_m3,$(call m3_results,$(1)),$(2),$(call m3_sdc,$(1)),5_route,$(M3_RULES))
+
+m3-$(1)-final: m3-$(1)-repair
+	$(call m3_stamp,$(1),final)
+	$(2) finish
+
+m3-$(1)-clean:
+	rm -rf $(call m3_work,$(1))
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call m3_rules,$(level),$(call m3_partition_orfs,$(level)))))
+$(eval $(call m3_rules,svr_slice,$(m3_top_orfs)))
+
+# The top is placed on the derivative's partition views.
+.PHONY: m3-svr_slice-views-ready
+
+m3-svr_slice-floorplan: m3-svr_slice-views-ready
+
+m3-svr_slice-views-ready:
+	@missing=0; for view in $(M3_VIEW_FILES); do \
+	  if [ ! -s $$view ]; then echo "svr_slice_m3: partition view $$view is missing (make m3-<partition>-views)"; missing=1; fi; \
+	done; exit $$missing
+
+# PARTITION VIEWS AND FLOORPLAN CHECK
+# As release 1.0's, one corner to a session, and the partition's GDS names its
+# via cells after the partition. The floorplan check reads release 1.0's
+# configuration of the level for its routing layer, which the derivative keeps.
+define m3_partition_rules
+.PHONY: m3-$(1)-views m3-$(1)-check
+
+m3-$(1)-check:
+	CHECK_PLACED=$(call m3_results,$(1))/$(CHECK_STAGE).odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+m3-$(1)-views:
+	@for corner in $(VIEW_CORNERS); do \
+	  lef=0; if [ $$$$corner = $(firstword $(VIEW_CORNERS)) ]; then lef=1; fi; \
+	  $(call m3_partition_orfs,$(1)) CORNERS=$$$$corner VIEW_LEF=$$$$lef VIEW_DIR=$(call m3_work,$(1))/views \
+	    RUN_SCRIPT=$(abspath $(VIEW_SCRIPT)) RUN_LOG_NAME_STEM=views_$$$$corner run || exit 1; \
+	done
+	$(KLAYOUT_PYTHON) scripts/gds_unique_vias.py $(call m3_results,$(1))/6_final.gds \
+	  $(call m3_work,$(1))/views/$(1).gds --top $(1)
+	@grep -h "^views:" $(call m3_work,$(1))/logs/asap7/$(1)/base/views_*.log
+	@ls -l $(call m3_work,$(1))/views
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call m3_partition_rules,$(level))))
+
+# SLICE VIEWS
+# Written from the slice's combined constraints, which leave out the driving
+# cell when SDC_NO_DRIVING_CELL is set, as release 1.0's do.
+M3_PARTITION_VIEWS = $(foreach level,$(PARTITIONS),$(call m3_work,$(level))/views/$(level))
+
+.PHONY: m3-svr_slice-views
+
+m3-svr_slice-views: m3-svr_slice-inputs
+	@grep -q SDC_NO_DRIVING_CELL $(call m3_sdc,svr_slice) || { \
+	  echo "m3-svr_slice-views: $(call m3_sdc,svr_slice) sets its driving cell whatever SDC_NO_DRIVING_CELL says"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  lef=0; if [ $$corner = $(firstword $(VIEW_CORNERS)) ]; then lef=1; fi; \
+	  $(m3_top_orfs) CORNERS=$$corner VIEW_LEF=$$lef VIEW_DIR=$(call m3_work,svr_slice)/views \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(call slice_typical_libs,$(M3_PARTITION_VIEWS))' \
+	    RUN_SCRIPT=$(abspath $(VIEW_SCRIPT)) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	@ls -l $(call m3_work,svr_slice)/views
+
+# WHOLE BUILD
+# The partitions to GDS and views, then the top on their views, one level at a time.
+.PHONY: m3-build
+
+m3-build:
+	$(MAKE) --no-print-directory -j1 m3-svr_bin_engine-final
+	$(MAKE) --no-print-directory -j1 m3-svr_bin_engine-views
+	$(MAKE) --no-print-directory -j1 m3-svr_transform-final
+	$(MAKE) --no-print-directory -j1 m3-svr_transform-views
+	$(MAKE) --no-print-directory -j1 m3-svr_slice-final
+	$(MAKE) --no-print-directory -j1 m3-svr_slice-views
