@@ -1393,3 +1393,123 @@ signed-off database into a flow variant of its own and runs the base repair
 round on it with stepping B's rules: 10 ps of hold uncertainty, 90 ps on every
 data path while the clock paths keep 80 ps, and no pin swaps, so that every
 change is an added or a resized cell.
+
+Derivative at M = 3
+-------------------
+
+The derivative is release 1.0's frozen RTL at ``M = 3``, which takes one
+block every 64 cycles, so the chip needs 32 slices instead of 48. It is built
+beside release 1.0, whose flow, constraints, configurations and stage stamps
+stay as they are.
+
+- ``svr_pkg::M`` is a package localparam, which no define or parameter
+  reaches. ``make m3-package`` therefore writes a copy of ``rtl/svr_pkg.sv``
+  with only ``M`` changed to ``build/m3/rtl/svr_pkg.sv``
+  (``scripts/derive_package.py``), and the derivative reads it in place of
+  the package in ``rtl/``.
+- The derivative is built once, on stepping B's rules from the start: 10 ps
+  of hold uncertainty and 90 ps of transition, with the clock paths held to
+  80 ps. There is no ECO. Each level reads one SDC in ``build/m3/constraints``
+  that ``flow/m3.mk`` writes from the level's release 1.0 constraints with
+  ``constraints/stepping_b.sdc`` after them, as its sign-off reads them. So
+  synthesis, the placement stages, the tree hook, the views and the repair
+  round all see the same rules. The repair round also takes stepping B's
+  transition limit for its own driver sizing and threshold swaps, as the ECO
+  does, but keeps the base round's pin swaps.
+- ``flow/<level>_m3/config.mk`` includes release 1.0's configuration of the
+  level and overrides its sources, its SDC and its floorplan. Each level runs
+  in ``build/m3/<level>`` on release 1.0's hooks, module and port names, with
+  its own stage stamps, which also hash the generated package and SDC. The
+  targets are ``make m3-<level>-synth`` to ``m3-<level>-final`` and
+  ``m3-<level>-views``, and ``make m3-build`` builds all three levels to GDS
+  and views.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+Cells are counted as the sign-off size check counts them, over the
+synthesized netlist with its hierarchy expanded and with buffers, ties,
+arrays and the top's partitions left out. Counted that way, release 1.0's
+netlists of the clean build give exactly the figures of its sign-off runs.
+The derivative's figures come from ``make m3-<level>-synth`` at commit
+775fa60:
+
+=========  ==========  ============  ======  ==========  ============
+Level      Cells, 1.0  Cells, M = 3  Change  Flops, 1.0  Flops, M = 3
+=========  ==========  ============  ======  ==========  ============
+engine     59,508      62,386        +2,878  5,911       6,049
+transform  63,422      63,155        -267    6,624       6,621
+top        7,023       6,899         -124
+=========  ==========  ============  ======  ==========  ============
+
+The engine's third ``svr_engine_cmul`` has 4,031 cells, and its multiply
+stage (``svr_engine_mac``) grows by 4,129 in all, as planned. Its weight
+access is 352 cells smaller at ``M = 3`` and its transform control 891, both
+of which hold logic for the ``M = 2`` schedule that is not elaborated at
+``M = 3``. We have not traced these cells further. The engine therefore grows
+by about 2,900 cells rather than the 4,300 of one multiplier. The transform
+is not quite unchanged either. Its forward transforms are the same, while its
+split loses 242 cells, its broadcast 16 and its own logic 9.
+
+Partition shapes and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shapes are derived as release 1.0's were (see Floorplan): each core is
+the partition's area in its floorplan database over its utilization target,
+50% for the engine and 52% for the transform, and the outline is twice as
+wide as tall, with the engine rows, the spine and the transform binding its
+height and the columns binding its width. The topology, pin sides, array
+placement and the top's floorplan script are release 1.0's, so the channels
+stay at 9.45 um between columns and 11.61 um in the spine.
+
+The areas come from ``make m3-<level>-floorplan`` at commit 775fa60, on
+release 1.0's outlines, after the scan swap and the taps:
+
+=========  ===========  ===========  ========  ================  ===========
+Partition  Cells        Arrays       Taps      On 1.0's outline  Core needed
+=========  ===========  ===========  ========  ================  ===========
+engine     8,544.4 um2  540.5 um2    57.4 um2  52.07%            18,289 um2
+transform  8,768.2 um2  1,310.8 um2  83.6 um2  51.02%            19,540 um2
+=========  ===========  ===========  ========  ================  ===========
+
+The core needed counts the taps at their density on these outlines (0.33%
+of an engine's core, 0.42% of the transform's). As in release 1.0 the
+transform is one row shorter than both engine rows and the spine, and the
+outline is two rows taller than the transform and its margins, so for an
+engine ``h_E`` high:
+
+- ``h_T = 2h_E + 11.61 - 0.27`` um and ``H = h_T + 2 x 1.08 + 2 x 0.27`` um;
+- each core width is its needed area over its core height, rounded up to
+  whole sites;
+- ``W = 2H >= 2 x 5 + w_T + 2 x 9.45 + 2w_E``.
+
+Each row added to the engine adds 1.08 um to ``W`` and takes about 0.43 um
+from each engine and 0.22 um from the transform. The width first fits with
+strips of at least 5 um at ``h_E = 109.08`` um (404 rows, six more than
+release 1.0's), with 0.908 um to spare. As in release 1.0, the spare width
+goes to the cores, six sites to each engine and four to the transform,
+which leaves the strips at 5.022 um:
+
+==========================  =====================================================
+Figure                      Value
+==========================  =====================================================
+engine                      173.556 x 109.08 um die, core 171.396 x 106.92 um
+transform                   88.344 x 229.50 um die, core 86.184 x 227.34 um
+height needed, transform    229.50 + 2 x 1.08 + 2 x 0.27 = 232.20 um
+height needed, engines      2 x 109.08 + 11.61 + 2 x 1.08 = 231.93 um
+width needed, 5 um strips   2 x 5 + 88.344 + 2 x 9.45 + 2 x 173.556 = 464.356 um
+outline                     464.40 x 232.20 um (8,600 sites, 860 rows)
+strips                      5.022 um, west and east
+==========================  =====================================================
+
+The outline is 2.85% larger than release 1.0's 457.92 x 228.96 um. The
+engine's floorplan database at this shape reads 49.89% (8,544.4 um2 of cells,
+58.3 um2 of taps and 540.5 um2 of arrays over 18,325.7 um2 of core).
+
+The transform's release 1.0 shape (91.044 x 226.26 um) would hold its
+``M = 3`` netlist at 51.02%, but it is 3.24 um shorter than the derivative's
+engine rows and spine less a row. Keeping it would leave the engines at
+107.46 um and widen them to 175.878 um, and the outline would grow to about
+471.96 x 235.98 um, 3.3% more than the one above, with 9 um of its height
+unused beside the engines. The derivative therefore takes the new transform
+shape, whose netlist is rebuilt at ``M = 3`` in any case.

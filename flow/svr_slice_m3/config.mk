@@ -12,3 +12,11 @@ TOP_RTL := $(M3_BUILD)/rtl/svr_pkg.sv $(filter-out $(PROJECT_ROOT)/rtl/svr_pkg.s
 # that flow/m3.mk writes, so that synthesis, the tree hook, the views and the
 # repair round all read the same rules.
 export SDC_FILE = $(M3_BUILD)/constraints/svr_slice.sdc
+
+# FLOORPLAN
+# 464.40 x 232.20 um, twice as wide as tall, derived as release 1.0's outline
+# from the derivative's partitions (plan, Derivative at M = 3). The floorplan
+# script keeps release 1.0's channels (9.45 um columns, 11.61 um spine), and
+# the strips get 5.022 um.
+export DIE_AREA = 0 0 464.40 232.20
+export CORE_AREA = 1.08 1.08 463.32 231.12
