@@ -1502,9 +1502,10 @@ outline                     464.40 x 232.20 um (8,600 sites, 860 rows)
 strips                      5.022 um, west and east
 ==========================  =====================================================
 
-The outline is 2.85% larger than release 1.0's 457.92 x 228.96 um. The
-engine's floorplan database at this shape reads 49.89% (8,544.4 um2 of cells,
-58.3 um2 of taps and 540.5 um2 of arrays over 18,325.7 um2 of core).
+The outline is 2.85% larger than release 1.0's 457.92 x 228.96 um. At these
+shapes the floorplan databases (commit 55b46c6) read 49.89% for the engine
+(8,544.4 um2 of cells, 58.3 um2 of taps and 540.5 um2 of arrays over
+18,325.7 um2 of core) and 51.87% for the transform.
 
 The transform's release 1.0 shape (91.044 x 226.26 um) would hold its
 ``M = 3`` netlist at 51.02%, but it is 3.24 um shorter than the derivative's
@@ -1513,3 +1514,39 @@ engine rows and spine less a row. Keeping it would leave the engines at
 471.96 x 235.98 um, 3.3% more than the one above, with 9 um of its height
 unused beside the engines. The derivative therefore takes the new transform
 shape, whose netlist is rebuilt at ``M = 3`` in any case.
+
+First placement of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine was placed at its derived shape with ``make
+m3-svr_bin_engine-place`` at commit 55b46c6, and the floorplan check
+(``make m3-svr_bin_engine-check`` on the detailed placement) passes every
+item: 49.9% at floorplan, the arrays in their orientations with clear halos
+and hold-buffer strips, every pin on its edge and below M7, and all 5,983
+flops on the four chains. The flow's own figures at SS with ideal clocks,
+beside those of release 1.0's clean build:
+
+=========================  =================  ==================
+Figure                     Release 1.0        ``M = 3``
+=========================  =================  ==================
+global placement, setup    -98.5 ps           +10.8 ps
+after placement repair     +10.4 ps           +11.2 ps
+hold before the tree       -17.1 ps (6 ps)    -21.3 ps (10 ps)
+cells, cell area           63,120, 8,190 um2  67,630, 8,726 um2
+pins over the limit        173 (120 ps)       356 (90 ps)
+=========================  =================  ==================
+
+Hold is repaired after the tree, and the hold figures include each
+revision's uncertainty (in parentheses). Of the pins over the transition
+limit, 345 are inside the twiddle tables of the engine's forward transform
+(168 of the 173 in release 1.0), 7 in its stages at up to 127 ps and 4 on one
+general twiddle product at 90.2 ps. In release 1.0 the tree, the route and
+the repair round mend them all. At 90 ps twice as many pins are over the
+limit, so the derivative's routed engine has yet to show that the same steps
+still do.
+
+OpenSTA times every clock pin against the design's limit (90 ps here, 120 ps
+in release 1.0) rather than the 80 ps of ``-clock_path``, whichever order
+the two commands come in. As in release 1.0, the 80 ps on the clock paths is
+therefore held by the tree hooks and the repair round's clock limit, and
+judged by the clock-tree check.
