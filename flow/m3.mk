@@ -11,3 +11,16 @@ M3_PACKAGE := $(M3_BUILD)/rtl/svr_pkg.sv
 # same), so a change of rtl/svr_pkg.sv can never leave a stale copy.
 m3-package:
 	@$(PYTHON) scripts/derive_package.py rtl/svr_pkg.sv $(M3_PACKAGE) --set M=3
+
+# CASES AND MODEL TESTS
+# The derivative's bench cases come from the same model built for its package,
+# into their own folder, which the bench reaches through +case_dir.
+M3_CASES := tests/cases_m3
+
+.PHONY: m3-cases m3-model-tests
+
+m3-cases: m3-package
+	$(PYTHON) model/make_cases.py --package $(M3_PACKAGE) --out $(M3_CASES)
+
+m3-model-tests: m3-package
+	SVR_PACKAGE=$(M3_PACKAGE) SVR_CASES=$(M3_CASES) $(PYTHON) -m pytest -q tests/model

@@ -1,3 +1,4 @@
+import os
 import pathlib
 import random
 import sys
@@ -12,7 +13,12 @@ import make_cases  # noqa: E402
 import svr_model as sm  # noqa: E402
 from svr_model import Op, Sample  # noqa: E402
 
-PACKAGE = sm.read_package()
+# The derivative's package and cases are chosen by SVR_PACKAGE and SVR_CASES, both
+# relative to the root, as flow/m3.mk gives them.
+CASES = os.environ.get('SVR_CASES', 'tests/cases')
+if 'SVR_PACKAGE' in os.environ:
+    make_cases.use_package(os.environ['SVR_PACKAGE'], CASES)
+PACKAGE = sm.read_package(ROOT / os.environ.get('SVR_PACKAGE', sm.PACKAGE))
 FC = PACKAGE['FRAME_CYCLES']
 READY = PACKAGE['BLOCK_READY_CYCLE']
 
@@ -222,5 +228,5 @@ def test_committed_cases_are_current(tmp_path):
     for name, build in make_cases.BUILDERS.items():
         build().finish(tmp_path)
         for suffix in ('in', 'ctl', 'out'):
-            committed = ROOT / 'tests' / 'cases' / f'{name}.{suffix}.hex'
+            committed = ROOT / CASES / f'{name}.{suffix}.hex'
             assert (tmp_path / f'{name}.{suffix}.hex').read_text() == committed.read_text(), committed.name
