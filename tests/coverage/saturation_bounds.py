@@ -327,7 +327,9 @@ def check_exclusions(report, configs):
     print(f"twiddle table entries that no instance reaches: {sorted(set(range(64)) - reached)}")
     failures = 0
     for config in configs:
-        level = Path(config).name.split(".")[0]
+        # The derivative's files (NAME_m3) hold the same bounds, since only M differs and
+        # no bound depends on it.
+        level = Path(config).name.split(".")[0].removesuffix("_m3")
         if level not in LEVELS:
             raise SystemExit(f"{config}: not the coverage file of a level")
         with open(config, "rb") as handle:
