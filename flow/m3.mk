@@ -24,3 +24,19 @@ m3-cases: m3-package
 
 m3-model-tests: m3-package
 	SVR_PACKAGE=$(M3_PACKAGE) SVR_CASES=$(M3_CASES) $(PYTHON) -m pytest -q tests/model
+
+# BENCH, MUTANTS AND COVERAGE
+# The derivative's lanes, as release 1.0's ci-bench and ci-coverage run them.
+M3_CHECKS_OUT := build/signoff-ci/m3
+
+.PHONY: m3-bench m3-coverage
+
+m3-bench: m3-package
+	signoff run signoff/svr_slice_m3.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(M3_CHECKS_OUT)/bench
+
+m3-coverage: m3-package
+	$(PYTHON) tests/coverage/saturation_bounds.py signoff/svr_bin_engine_m3.coverage.toml \
+	  signoff/svr_transform_m3.coverage.toml signoff/svr_slice_m3.coverage.toml
+	signoff run signoff/svr_bin_engine_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_bin_engine
+	signoff run signoff/svr_transform_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_transform
+	signoff run signoff/svr_slice_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_slice

@@ -1,4 +1,4 @@
-include = ["signoff/svr_bin_engine_m3.limits.toml", "signoff/svr_bin_engine.coverage.toml"]
+include = ["signoff/svr_bin_engine_m3.limits.toml", "signoff/svr_bin_engine_m3.coverage.toml"]
 design = "designs/svr_bin_engine_m3.json"
 
 [vars]

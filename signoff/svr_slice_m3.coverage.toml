@@ -31,3 +31,19 @@ reason = "An apply result is three products of a 12-bit weight and a 10-bit spec
 module = "svr_twiddle_mult"
 text = ["round_re > MAX", "round_re < MIN", "round_im > MAX", "round_im < MIN"]
 reason = "The stage 0 and 1 products reach at most 727 in the forward and error transforms and 31464 in the inverse transform of apply results of at most 6145 in modulus. Between transforms the engine feeds zeros."
+
+# UNREACHED AT M = 3
+[[coverage.exclude]]
+module = "svr_engine_mac"
+text = ["product_phase(i) == product_phase(2)"]
+reason = "At M = 3 product_phase(i) is i / 3, zero for all three inputs, so every apply product is summed straight from its multiplier and the held arm is never taken."
+
+[[coverage.exclude]]
+module = "svr_engine_xform"
+text = ["else if (tag_z[READ_LATENCY-1])"]
+reason = "At M = 3 the error-spectrum reads fall on every odd frame cycle (from cycle 247 of the job, frame cycle 55) and their event fires in every frame, valid or not. The 16 pair reads of the inverse transform fall on odd frame cycles 7 to 37 (INV_START 74), so each is moved a cycle early into z_current and the even point never comes straight from the array."
+
+[[coverage.exclude]]
+module = "svr_xform_frame"
+text = ["busy[fill_slot] && !restart"]
+reason = "At M = 3 the block buffer never fills. A block takes at least 64 cycles to arrive and each complete block enters F0 in a frame of its own, so its slot is busy for at most 132 cycles, from its last sample to cycle 2 of the frame after F0. At most three of the four slots are busy when the next block starts."

@@ -30,3 +30,9 @@ reason = "The forward transforms take 8-bit samples, so any value at the stage 0
 module = "svr_twiddle_eighth"
 text = ["round_re > MAX", "round_re < MIN", "round_im > MAX", "round_im < MIN"]
 reason = "The forward transforms take 8-bit samples, so any value at the stage 2 products is at most 1456 in modulus, far inside the 16-bit range."
+
+# UNREACHED AT M = 3
+[[coverage.exclude]]
+module = "svr_xform_frame"
+text = ["busy[fill_slot] && !restart"]
+reason = "At M = 3 the block buffer never fills. A block takes at least 64 cycles to arrive and each complete block enters F0 in a frame of its own, so its slot is busy for at most 132 cycles, from its last sample to cycle 2 of the frame after F0. At most three of the four slots are busy when the next block starts."
