@@ -115,6 +115,7 @@ Open:
 | `make pin-orders` | the distributor's and the merge's pin orders from the slice's final database (`doc/pins/`) |
 | `make route-images` | the routed pictures for `runs/` from the flow's final reports |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
+| `make m3-cases`, `make m3-model-tests`, `make m3-bench`, `make m3-coverage` | the derivative at `M = 3`: its cases in `tests/cases_m3` (`model/make_cases.py --package build/m3/rtl/svr_pkg.sv --out tests/cases_m3`, from the package that `make m3-package` writes), the model's tests on that package, and its bench with mutants and the coverage of every level |
 
 Tools that the project needs, all installed on the `chip` machine kind:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator,
