@@ -63,16 +63,18 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each level against its share of the budget.")
     parser.add_argument("level", choices=["svr_bin_engine", "svr_transform", "svr_slice"])
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
-    parser.add_argument("--revision", choices=["a", "b"], default="a",
-                        help="stepping whose runs are read, b from the folders named LEVEL_b")
+    parser.add_argument("--revision", choices=["a", "b", "m3"], default="a",
+                        help="revision whose runs are read, b and m3 from the folders named LEVEL_b and LEVEL_m3")
     parser.add_argument("--partition-limit", type=float, default=1.0, help="share inside a partition, %%")
     parser.add_argument("--top-limit", type=float, default=2.0, help="share in the top, %%")
     parser.add_argument("--total-limit", type=float, default=3.0, help="specification's limit, %%")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.signoff)
-    suffix = "_b" if arguments.revision == "b" else ""
-    if suffix:
+    suffix = {"a": "", "b": "_b", "m3": "_m3"}[arguments.revision]
+    if arguments.revision == "b":
         print(f"stepping B: the sign-off runs in {root}/LEVEL_b")
+    elif arguments.revision == "m3":
+        print(f"derivative at M = 3: the sign-off runs in {root}/LEVEL_m3")
     failures = 0
 
     def judge(label, value, limit, where):

@@ -6,7 +6,7 @@ if [ "${1:-}" = --revision ]; then
   shift 2
 fi
 level=${1:-}
-usage="usage: scripts/own_checks.sh [--revision a|b] svr_bin_engine|svr_transform|svr_slice"
+usage="usage: scripts/own_checks.sh [--revision a|b|m3] svr_bin_engine|svr_transform|svr_slice"
 case "$level" in
   svr_bin_engine|svr_transform)
     checks="slvt_share utilization hold_buffers ir_split" ;;
@@ -35,6 +35,20 @@ case "$revision" in
     export ENGINE_DATABASE="${ENGINE_DATABASE:-$(eco_database svr_bin_engine)}"
     export TRANSFORM_DATABASE="${TRANSFORM_DATABASE:-$(eco_database svr_transform)}"
     echo "stepping B: $DATABASE" ;;
+
+  # DERIVATIVE AT M = 3
+  # Built once in build/m3, so floorplan and final databases are its own.
+  m3)
+    out=build/phys_m3/$level
+    m3_results() {
+      echo "build/m3/$1/results/asap7/$1/base"
+    }
+    export DATABASE="${DATABASE:-$(m3_results "$level")/6_final.odb}"
+    export FLOORPLAN_DATABASE="${FLOORPLAN_DATABASE:-$(m3_results "$level")/2_floorplan.odb}"
+    export ROUTED_DATABASE="${ROUTED_DATABASE:-$(m3_results "$level")/6_final.odb}"
+    export ENGINE_DATABASE="${ENGINE_DATABASE:-$(m3_results svr_bin_engine)/6_final.odb}"
+    export TRANSFORM_DATABASE="${TRANSFORM_DATABASE:-$(m3_results svr_transform)/6_final.odb}"
+    echo "derivative at M = 3: $DATABASE" ;;
   *)
     echo "$usage" >&2
     exit 2 ;;

@@ -2,19 +2,33 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${RESET_X_BUILD:-$root/build/resetx}
 cd "$root"
-mkdir -p "$build"
 
 fail() {
   echo "reset_x: FAIL: $1"
   exit 1
 }
 
+# REVISION
+# The derivative at M = 3 reads its own design description, which names the
+# package that the build generates in place of rtl/svr_pkg.sv.
+revision=a
+if [ "${1:-}" = --revision ]; then
+  [ $# -ge 2 ] || fail "--revision needs a or m3"
+  revision=$2
+  shift 2
+fi
+case $revision in
+  a) design=designs/svr_slice.json build=${RESET_X_BUILD:-$root/build/resetx} ;;
+  m3) design=designs/svr_slice_m3.json build=${RESET_X_BUILD:-$root/build/resetx_m3} ;;
+  *) fail "revision $revision is neither a nor m3" ;;
+esac
+mkdir -p "$build"
+
 # SOURCES
 # The RTL list is taken from the design description, in its order. A file given as an
 # argument takes the place of the RTL file of the same name.
-python3 - designs/svr_slice.json > "$build/sources.txt" <<'EOF' || fail "no RTL list from designs/svr_slice.json"
+python3 - "$design" > "$build/sources.txt" <<'EOF' || fail "no RTL list from $design"
 import glob
 import json
 import sys
@@ -29,6 +43,11 @@ for pattern in design["files"]:
 print("\n".join(sources))
 EOF
 mapfile -t rtl < "$build/sources.txt"
+if [ $revision = m3 ]; then
+  package=$(grep "/svr_pkg.sv$" "$build/sources.txt") || fail "$design names no svr_pkg.sv"
+  grep -q -E "^\s*localparam\s+int\s+M\s*=\s*3\s*;" "$package" || fail "$package does not set M = 3"
+  echo "reset_x: derivative at M = 3, RTL from $design with $package"
+fi
 
 for replacement in "$@"; do
   [ -f "$replacement" ] || fail "no file $replacement"

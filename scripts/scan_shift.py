@@ -406,7 +406,8 @@ def compare(record, chains, bits, cycles):
 
 # LEVELS
 # Stepping B's netlist is the ECO's. The ECO keeps every flop and chain, so the
-# chain lists are the base's, and a chain that it broke fails the flush.
+# chain lists are the base's, and a chain that it broke fails the flush. The
+# derivative at M = 3 is a build of its own, whose results are in build/m3.
 def gather(arguments, work):
     level = arguments.level
     variant = "eco" if arguments.revision == "b" else "base"
@@ -454,10 +455,10 @@ def main():
         description="Shift a random pattern through every scan chain of a level's netlist in Verilator "
                     "and compare each scan output with its chain list.")
     parser.add_argument("level", choices=LEVELS)
-    parser.add_argument("--revision", choices=["a", "b"], default="a",
-                        help="stepping whose netlists are shifted, b from the ECO results")
-    parser.add_argument("--flow-build", type=Path, default=ROOT / "build",
-                        help="folder that holds each level's flow results, by default build")
+    parser.add_argument("--revision", choices=["a", "b", "m3"], default="a",
+                        help="revision whose netlists are shifted, b from the ECO results, m3 from the derivative's")
+    parser.add_argument("--flow-build", type=Path,
+                        help="folder that holds each level's flow results, by default build (build/m3 for m3)")
     parser.add_argument("--netlist", type=Path, help="netlist (.v) or database (.odb) of the level, "
                         "by default its 6_final.v")
     parser.add_argument("--chains", type=Path, help="the level's scan_chains.csv")
@@ -465,14 +466,16 @@ def main():
     parser.add_argument("--transform-chains", type=Path, help="svr_transform's scan_chains.csv (slice only)")
     parser.add_argument("--engine-netlist", type=Path, help="svr_bin_engine's netlist or database (slice only)")
     parser.add_argument("--engine-chains", type=Path, help="svr_bin_engine's scan_chains.csv (slice only)")
-    parser.add_argument("--work", type=Path, help="build folder, by default build/scan/<level> "
-                        "or build/scan_b/<level>")
+    parser.add_argument("--work", type=Path, help="build folder, by default build/scan/<level>, "
+                        "build/scan_b/<level> or build/scan_m3/<level>")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
     arguments = parser.parse_args()
 
-    scan_build = "build/scan_b" if arguments.revision == "b" else "build/scan"
+    if arguments.flow_build is None:
+        arguments.flow_build = ROOT / ("build/m3" if arguments.revision == "m3" else "build")
+    scan_build = {"a": "build/scan", "b": "build/scan_b", "m3": "build/scan_m3"}[arguments.revision]
     work = (arguments.work or ROOT / scan_build / arguments.level).resolve()
     work.mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -498,7 +501,7 @@ def main():
         print(f"scan_shift {arguments.level}: FAIL, {error}")
         return 1
 
-    stepping = " (stepping B)" if arguments.revision == "b" else ""
+    stepping = {"a": "", "b": " (stepping B)", "m3": " (derivative at M = 3)"}[arguments.revision]
     print(f"scan_shift {arguments.level}{stepping}: {len(chains)} chains, {count(cycles)} shift cycles, "
           f"seed {arguments.seed}")
     for netlist in netlists:
