@@ -1,11 +1,12 @@
 #!/bin/bash
 set -u
-usage="usage: scripts/clock_tree.sh [--revision a|b] [--level svr_slice|svr_transform|svr_bin_engine]
+usage="usage: scripts/clock_tree.sh [--revision a|b|m3] [--level svr_slice|svr_transform|svr_bin_engine]
   [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR] [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]...
-  [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--unannotated N] [--timeout SECONDS]
+  [--shift-sdc FILE]... [--max-insertion PS] [--max-skew PS] [--max-slew PS] [--unannotated N] [--timeout SECONDS]
 A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
-of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b), and revision b reads
-constraints/stepping_b.sdc after the level's own SDC."
+of the revision (build/signoff/LEVEL, LEVEL_b or LEVEL_m3). The slice's shift mode reads
+each --shift-sdc file after the slice's own SDC, and revisions b and m3 read
+constraints/stepping_b.sdc after the level's own SDC and those."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -14,6 +15,7 @@ level=svr_slice
 modes=()
 corners=()
 out=""
+shift_sdc=""
 declare -A netlist spef
 insertion=""
 skew=""
@@ -34,6 +36,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2 ;;
     --netlist) netlist[${2%%=*}]=${2#*=} ;;
     --spef) spef[${2%%=*}]=${2#*=} ;;
+    --shift-sdc) shift_sdc+="$2 " ;;
     --max-insertion) insertion=$2 ;;
     --max-skew) skew=$2 ;;
     --max-slew) slew=$2 ;;
@@ -47,10 +50,12 @@ done
 [ ${#corners[@]} -gt 0 ] || corners=(SS TT FF)
 
 # REVISION
-# Stepping B keeps the base's tree limits, and its overlay leaves the 80 ps on clock paths.
+# Stepping B and the derivative keep the base's tree limits, and stepping B's
+# overlay leaves the 80 ps on clock paths.
 case $revision in
   a) suffix="" overlay="" label="" ;;
   b) suffix=_b overlay=constraints/stepping_b.sdc label=" (stepping B)" ;;
+  m3) suffix=_m3 overlay=constraints/stepping_b.sdc label=" (derivative at M = 3)" ;;
   *) echo "$usage" >&2; exit 2 ;;
 esac
 [ -n "$out" ] || out=build/sta$suffix/clock_tree/$level
@@ -64,6 +69,7 @@ case $level in
     levels="svr_slice svr_transform svr_bin_engine"
     : "${insertion:=595}" "${skew:=100}" ;;
   svr_transform|svr_bin_engine)
+    [ -z "$shift_sdc" ] || { echo "clock_tree: --shift-sdc holds the slice's constraints, not those of $level" >&2; exit 2; }
     levels=$level
     : "${insertion:=320}" "${skew:=40}" ;;
   *) echo "$usage" >&2; exit 2 ;;
@@ -74,7 +80,7 @@ for name in $levels; do
   [ -n "${spef[$name]:-}" ] || spef[$name]=build/signoff/$name$suffix/parasitics/%c.spef
   inputs+="$name ${netlist[$name]} ${spef[$name]} "
 done
-export STA_ROOT=$root STA_LEVEL=$level STA_INPUTS=$inputs STA_SDC_OVERLAY=$overlay
+export STA_ROOT=$root STA_LEVEL=$level STA_INPUTS=$inputs
 export STA_MAX_INSERTION=$insertion STA_MAX_SKEW=$skew STA_MAX_SLEW=$slew
 
 # One corner and mode per session
@@ -86,7 +92,9 @@ for mode in "${modes[@]}"; do
     rm -rf "$run"
     mkdir -p "$run"
     echo "clock_tree: $level $mode $corner$label, log in $run/sta.log"
-    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run \
+    overlays=$overlay
+    [ $mode != shift ] || overlays="$shift_sdc$overlay"
+    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run STA_SDC_OVERLAY=$overlays \
       timeout "$timeout" sta -no_splash -threads 2 -exit scripts/clock_tree.tcl >"$run/sta.log" 2>&1
     code=$?
     grep -v "^Warning 1212" "$run/sta.log" | grep -E "^(read|linked|partition|parasitics|not reached|FAIL)" | sed 's/^/  /'

@@ -1,11 +1,12 @@
 #!/bin/bash
 set -u
-usage="usage: scripts/flat_timing.sh [--revision a|b] [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR]
-  [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]... [--setup-margin PS] [--hold-margin PS]
+usage="usage: scripts/flat_timing.sh [--revision a|b|m3] [--mode func|shift]... [--corner SS|TT|FF]... [--out DIR]
+  [--netlist LEVEL=FILE]... [--spef LEVEL=FILE]... [--shift-sdc FILE]... [--setup-margin PS] [--hold-margin PS]
   [--unannotated N] [--timeout SECONDS]
 A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
-of the revision (build/signoff/LEVEL or build/signoff/LEVEL_b), and revision b reads
-constraints/stepping_b.sdc after the slice's own SDC."
+of the revision (build/signoff/LEVEL, LEVEL_b or LEVEL_m3). Shift reads each --shift-sdc
+file after the slice's own SDC, and revisions b and m3 read constraints/stepping_b.sdc
+after those."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -13,6 +14,7 @@ revision=a
 modes=()
 corners=()
 out=""
+shift_sdc=""
 declare -A netlist spef
 export STA_SETUP_MARGIN=0 STA_HOLD_MARGIN=0 STA_UNANNOTATED=0
 timeout=3600
@@ -29,6 +31,7 @@ while [ $# -gt 0 ]; do
     --out) out=$2 ;;
     --netlist) netlist[${2%%=*}]=${2#*=} ;;
     --spef) spef[${2%%=*}]=${2#*=} ;;
+    --shift-sdc) shift_sdc+="$2 " ;;
     --setup-margin) STA_SETUP_MARGIN=$2 ;;
     --hold-margin) STA_HOLD_MARGIN=$2 ;;
     --unannotated) STA_UNANNOTATED=$2 ;;
@@ -44,6 +47,7 @@ done
 case $revision in
   a) suffix="" overlay="" label="" ;;
   b) suffix=_b overlay=constraints/stepping_b.sdc label=" (stepping B)" ;;
+  m3) suffix=_m3 overlay=constraints/stepping_b.sdc label=" (derivative at M = 3)" ;;
   *) echo "$usage" >&2; exit 2 ;;
 esac
 [ -n "$out" ] || out=build/sta$suffix/flat_timing
@@ -54,7 +58,7 @@ for level in svr_slice svr_transform svr_bin_engine; do
   [ -n "${spef[$level]:-}" ] || spef[$level]=build/signoff/$level$suffix/parasitics/%c.spef
   inputs+="$level ${netlist[$level]} ${spef[$level]} "
 done
-export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs STA_SDC_OVERLAY=$overlay
+export STA_ROOT=$root STA_LEVEL=svr_slice STA_INPUTS=$inputs
 
 # One corner and mode per session, as at sign-off
 status=0
@@ -65,7 +69,9 @@ for mode in "${modes[@]}"; do
     rm -rf "$run"
     mkdir -p "$run"
     echo "flat_timing: $mode $corner$label, log in $run/sta.log"
-    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run \
+    overlays=$overlay
+    [ $mode != shift ] || overlays="$shift_sdc$overlay"
+    STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run STA_SDC_OVERLAY=$overlays \
       timeout "$timeout" sta -no_splash -threads 2 -exit scripts/flat_timing.tcl >"$run/sta.log" 2>&1
     code=$?
     grep -v "^Warning 1212" "$run/sta.log" | grep -E "^(read|linked|partition|parasitics|FAIL)" | sed 's/^/  /'
@@ -88,7 +94,8 @@ for mode in "${modes[@]}"; do
 done
 
 {
-  [ -z "$label" ] || echo "stepping B: ${netlist[svr_slice]} and its partitions, $overlay over the slice's SDC"
+  [ -z "$label" ] || echo "${label:2:-1}: ${netlist[svr_slice]} and its partitions, $overlay over the slice's SDC"
+  [ -z "$shift_sdc" ] || echo "shift: ${shift_sdc% } after the slice's SDC"
   printf "%-6s %-3s %-12s %-14s %-12s %s\n" mode cor "setup WNS" "setup TNS" "hold worst" result
   printf "%s\n" "${table[@]}"
 } | tee "$out/summary.txt"
