@@ -273,6 +273,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/own_b.mk
 include flow/m3.mk
+include flow/own_m3.mk
 
 # CI
 # The steps run in three lanes side by side, which share NUM_CORES: the engine's
