@@ -274,6 +274,7 @@ include flow/handoff.mk
 include flow/own_b.mk
 include flow/m3.mk
 include flow/own_m3.mk
+include flow/signoff_m3.mk
 
 # CI
 # The steps run in three lanes side by side, which share NUM_CORES: the engine's

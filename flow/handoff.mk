@@ -38,7 +38,8 @@ SIGNOFF_BUILD ?= build/signoff
 SIGNOFF_CORNERS := SS TT FF
 SIGNOFF_MODES := func shift
 
-# Arguments: stepping, level, results, written views, their target, sign-off name, GDS.
+# Arguments: stepping, level, results, written views, their target, sign-off name, GDS,
+# and the folder under VIEW_DIR, stepping_<stepping> when it is left empty.
 define handoff_rules
 .PHONY: views-$(1)-$(2)
 
@@ -57,22 +58,22 @@ views-$(1)-$(2):
 	if [ ! -s $$$$report ]; then echo "views-$(1)-$(2): no sign-off run of $(6) ($$$$report is missing)"; exit 1; fi; \
 	hash=$$$$(sha256sum $(3)/6_final.odb | cut -d ' ' -f 1); \
 	if ! grep -q $$$$hash $$$$report; then echo "views-$(1)-$(2): $$$$report was made on another database than $(3)/6_final.odb"; exit 1; fi
-	rm -rf $(VIEW_DIR)/stepping_$(1)/$(2)
-	mkdir -p $(VIEW_DIR)/stepping_$(1)/$(2)
-	cp $(7) $(VIEW_DIR)/stepping_$(1)/$(2)/$(2).gds
-	cp $(4)/$(2).lef $(VIEW_DIR)/stepping_$(1)/$(2)/$(2).lef
-	cp $(4)/$(2)_slow.lib $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_SS.lib
-	cp $(4)/$(2)_typical.lib $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_TT.lib
-	cp $(4)/$(2)_fast.lib $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_FF.lib
-	cp $(3)/6_final.v $(VIEW_DIR)/stepping_$(1)/$(2)/$(2).v
+	rm -rf $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)
+	mkdir -p $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)
+	cp $(7) $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2).gds
+	cp $(4)/$(2).lef $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2).lef
+	cp $(4)/$(2)_slow.lib $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_SS.lib
+	cp $(4)/$(2)_typical.lib $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_TT.lib
+	cp $(4)/$(2)_fast.lib $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_FF.lib
+	cp $(3)/6_final.v $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2).v
 	for corner in $(SIGNOFF_CORNERS); do \
-	  cp $(SIGNOFF_BUILD)/$(6)/parasitics/$$$$corner.spef $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_$$$$corner.spef || exit 1; \
+	  cp $(SIGNOFF_BUILD)/$(6)/parasitics/$$$$corner.spef $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_$$$$corner.spef || exit 1; \
 	done
 	for mode in $(SIGNOFF_MODES); do \
-	  cp $(SIGNOFF_BUILD)/$(6)/timing/$$$$mode/SS/effective.sdc $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_$$$$mode.sdc || exit 1; \
+	  cp $(SIGNOFF_BUILD)/$(6)/timing/$$$$mode/SS/effective.sdc $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_$$$$mode.sdc || exit 1; \
 	done
-	cp $(SIGNOFF_BUILD)/$(6)/report.json $(VIEW_DIR)/stepping_$(1)/$(2)/$(2)_signoff.json
-	@ls -l $(VIEW_DIR)/stepping_$(1)/$(2)
+	cp $(SIGNOFF_BUILD)/$(6)/report.json $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)/$(2)_signoff.json
+	@ls -l $(VIEW_DIR)/$(or $(8),stepping_$(1))/$(2)
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call handoff_rules,a,$(partition),$(call partition_results,$(partition)),$(call partition_work,$(partition))/views,$(partition)-views,$(partition),$(call partition_work,$(partition))/views/$(partition).gds)))
