@@ -116,6 +116,11 @@ Open:
 | `make route-images` | the routed pictures for `runs/` from the flow's final reports |
 | `python3 model/make_cases.py` | regenerates the testbench's cases from the reference model |
 | `make m3-cases`, `make m3-model-tests`, `make m3-bench`, `make m3-coverage` | the derivative at `M = 3`: its cases in `tests/cases_m3` (`model/make_cases.py --package build/m3/rtl/svr_pkg.sv --out tests/cases_m3`, from the package that `make m3-package` writes), the model's tests on that package, and its bench with mutants and the coverage of every level |
+| `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` | the derivative at `M = 3` as `make signoff` builds release 1.0: every level from RTL to GDS and views in `build/m3`, a `signoff run --record` of each `_m3` configuration, its own checks and hand-off views, with step logs in `build/signoff-steps-m3` (hours; outside CI) |
+| `make m3-release` | the derivative's three configurations with the release bars, partitions first, into `build/signoff-release` |
+| `make m3-own` | the own checks on the derivative's databases and sign-off outputs (`m3-flat-timing`, `m3-clock-tree`, `m3-scan-shift`, `m3-reset-x`, `m3-own-physical`, `m3-model-tests`), results under `build/sta_m3`, `build/phys_m3`, `build/scan_m3` and `build/resetx_m3` |
+| `make m3-views` | the derivative's hand-off views under `build/views/release_2_0` |
+| `make m3-pin-orders` | the derivative's pin orders for the distributor and the merge, from its slice's final database (`doc/pins/m3/`) |
 
 Tools that the project needs, all installed on the `chip` machine kind:
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, Verilator,
