@@ -19,9 +19,8 @@ m3-own:
 # CONSTRAINTS
 # Files that the slice's shift mode reads after constraints/svr_slice.sdc and
 # before stepping B's, in the order of the shift mode of
-# signoff/svr_slice_m3.toml. constraints/svr_slice_shift.sdc goes here once
-# that configuration lists it.
-M3_SHIFT_SDC :=
+# signoff/svr_slice_m3.toml.
+M3_SHIFT_SDC := constraints/svr_slice_shift.sdc
 
 # The timing checks stop when a sign-off configuration reads other files in a
 # mode than they would, because they would then judge other constraints.

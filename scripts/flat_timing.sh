@@ -5,8 +5,8 @@ usage="usage: scripts/flat_timing.sh [--revision a|b|m3] [--mode func|shift]... 
   [--unannotated N] [--timeout SECONDS]
 A SPEF name may hold %c for the corner. Inputs default to each level's sign-off outputs
 of the revision (build/signoff/LEVEL, LEVEL_b or LEVEL_m3). Shift reads each --shift-sdc
-file after the slice's own SDC, and revisions b and m3 read constraints/stepping_b.sdc
-after those."
+file after the slice's own SDC (constraints/svr_slice_shift.sdc if none is given), and
+revisions b and m3 read constraints/stepping_b.sdc after those."
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
@@ -42,6 +42,7 @@ while [ $# -gt 0 ]; do
 done
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(SS TT FF)
+[ -n "$shift_sdc" ] || shift_sdc="constraints/svr_slice_shift.sdc "
 
 # REVISION
 case $revision in
@@ -69,6 +70,7 @@ for mode in "${modes[@]}"; do
     rm -rf "$run"
     mkdir -p "$run"
     echo "flat_timing: $mode $corner$label, log in $run/sta.log"
+    # Shift times the scan enable from its pin, as the slice's shift mode does at sign-off.
     overlays=$overlay
     [ $mode != shift ] || overlays="$shift_sdc$overlay"
     STA_MODE=$mode STA_CORNER=$corner STA_OUT=$run STA_SDC_OVERLAY=$overlays \

@@ -22,6 +22,8 @@ cd "$(dirname "$0")/.." || exit 2
 # STEPPING B
 # The ECO's final databases stand in for the base's. Utilization is still judged
 # on the base floorplan, which the ECO keeps, and its routed figure is the ECO's.
+# The sign-off [frozen] table leaves placement out, so the arrays and partitions
+# are held to the base's placement here.
 case "$revision" in
   a)
     out=build/phys/$level ;;
@@ -34,6 +36,7 @@ case "$revision" in
     export ROUTED_DATABASE="${ROUTED_DATABASE:-$(eco_database "$level")}"
     export ENGINE_DATABASE="${ENGINE_DATABASE:-$(eco_database svr_bin_engine)}"
     export TRANSFORM_DATABASE="${TRANSFORM_DATABASE:-$(eco_database svr_transform)}"
+    checks="$checks frozen_macros"
     echo "stepping B: $DATABASE" ;;
 
   # DERIVATIVE AT M = 3
@@ -59,7 +62,12 @@ mkdir -p "$out" || exit 2
 failed=""
 for check in $checks; do
   if [ "$check" = ir_split ]; then
-    "${PYTHON_EXE:-python3}" scripts/ir_split.py --revision "$revision" "$level" > "$out/$check.log" 2>&1
+    # The sign-off reports must have judged the databases that the other checks read.
+    set --
+    [ -z "${ENGINE_DATABASE:-}" ] || set -- "$@" --database "svr_bin_engine=$ENGINE_DATABASE"
+    [ -z "${TRANSFORM_DATABASE:-}" ] || set -- "$@" --database "svr_transform=$TRANSFORM_DATABASE"
+    [ -z "${DATABASE:-}" ] || set -- "$@" --database "$level=$DATABASE"
+    "${PYTHON_EXE:-python3}" scripts/ir_split.py --revision "$revision" "$@" "$level" > "$out/$check.log" 2>&1
   else
     LEVEL=$level openroad -exit -no_init -no_splash "scripts/$check.tcl" > "$out/$check.log" 2>&1
   fi
