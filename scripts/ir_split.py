@@ -21,6 +21,8 @@ class CannotJudge(Exception):
 
 
 def final_database(level, revision):
+    if revision == "m3":
+        return pathlib.Path("build", "m3", level, "results", "asap7", level, "base", "6_final.odb")
     variant = "eco" if revision == "b" else "base"
     return pathlib.Path("build", level, "results", "asap7", level, variant, "6_final.odb")
 
@@ -98,8 +100,8 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of each level against its share of the budget.")
     parser.add_argument("level", choices=["svr_bin_engine", "svr_transform", "svr_slice"])
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
-    parser.add_argument("--revision", choices=["a", "b"], default="a",
-                        help="stepping whose runs are read, b from the folders named LEVEL_b")
+    parser.add_argument("--revision", choices=["a", "b", "m3"], default="a",
+                        help="revision whose runs are read, b and m3 from the folders named LEVEL_b and LEVEL_m3")
     parser.add_argument("--database", action="append", default=[], metavar="LEVEL=ODB",
                         help="database that LEVEL's report must have judged, by default its final one")
     parser.add_argument("--partition-limit", type=float, default=1.0, help="share inside a partition, %%")
@@ -107,9 +109,11 @@ def main():
     parser.add_argument("--total-limit", type=float, default=3.0, help="specification's limit, %%")
     arguments = parser.parse_args()
     root = pathlib.Path(arguments.signoff)
-    suffix = "_b" if arguments.revision == "b" else ""
-    if suffix:
+    suffix = {"a": "", "b": "_b", "m3": "_m3"}[arguments.revision]
+    if arguments.revision == "b":
         print(f"stepping B: the sign-off runs in {root}/LEVEL_b")
+    elif arguments.revision == "m3":
+        print(f"derivative at M = 3: the sign-off runs in {root}/LEVEL_m3")
     databases = {level: final_database(level, arguments.revision) for level in set(PARTITIONS.values()) | {"svr_slice"}}
     for entry in arguments.database:
         level, _, database = entry.partition("=")
