@@ -292,9 +292,11 @@ include flow/signoff_m3.mk
 # earlier one fails, its output is printed whole when it ends, and the summary
 # lists every failed and every skipped step.
 CI_OUT := build/signoff-ci
-CI_FLOW_STEPS := ci-flow ci-floorplan
-CI_BENCH_STEPS := ci-bench ci-mutants ci-coverage
-CI_SYNTH_STEPS := ci-synth ci-early-svr_transform ci-early-svr_slice ci-early-svr_bin_engine
+# The derivative's steps (flow/m3.mk) follow release 1.0's in each lane.
+CI_FLOW_STEPS := ci-flow ci-floorplan ci-m3-flow ci-m3-floorplan
+CI_BENCH_STEPS := ci-bench ci-mutants ci-coverage ci-m3-bench ci-m3-coverage
+CI_SYNTH_STEPS := ci-synth ci-early-svr_transform ci-early-svr_slice ci-m3-synth ci-m3-early-svr_transform \
+  ci-m3-early-svr_slice ci-early-svr_bin_engine ci-m3-early-svr_bin_engine
 CI_STEPS := $(CI_FLOW_STEPS) $(CI_BENCH_STEPS) $(CI_SYNTH_STEPS)
 # Of NUM_CORES, the flow gets three eighths, synthesis one and the bench the rest.
 CI_FLOW_CORES = $(shell cores=$$(( $(NUM_CORES) * 3 / 8 )); echo $$(( cores > 0 ? cores : 1 )))
@@ -311,6 +313,9 @@ ci:
 	  for step in "$$@"; do \
 	    if [ $$step = ci-early-svr_bin_engine ] && [ -n "$(filter ci-flow,$(CI_FLOW_STEPS))" ]; then \
 	      until [ -e $$steps/ci-flow.done ]; do sleep 10; done; \
+	    fi; \
+	    if [ $$step = ci-m3-early-svr_bin_engine ] && [ -n "$(filter ci-m3-flow,$(CI_FLOW_STEPS))" ]; then \
+	      until [ -e $$steps/ci-m3-flow.done ]; do sleep 10; done; \
 	    fi; \
 	    if [ -e $$steps/$$step.skip ]; then \
 	      touch $$steps/$$step.done; \

@@ -235,3 +235,30 @@ m3-coverage: m3-package
 	signoff run signoff/svr_bin_engine_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_bin_engine
 	signoff run signoff/svr_transform_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_transform
 	signoff run signoff/svr_slice_m3.toml -j $(NUM_CORES) --only coverage --out $(M3_CHECKS_OUT)/coverage/svr_slice
+
+# CI
+# The derivative's lanes run at every landing: its bench with mutants and
+# coverage, its engine through detailed placement with the flow gate and the
+# floorplan check, and the early runs of every level, the engine on its global
+# placement and the others on their synthesized netlists.
+M3_CI_OUT := build/signoff-ci/m3
+M3_EARLY_INPUT_svr_bin_engine = $(call m3_results,svr_bin_engine)/3_3_place_gp.odb
+M3_EARLY_INPUT_svr_transform = $(call m3_results,svr_transform)/1_2_yosys.v
+M3_EARLY_INPUT_svr_slice = $(call m3_results,svr_slice)/1_2_yosys.v
+
+.PHONY: ci-m3-bench ci-m3-coverage ci-m3-flow ci-m3-floorplan ci-m3-synth $(addprefix ci-m3-early-,$(M3_LEVELS))
+
+ci-m3-bench: m3-bench
+ci-m3-coverage: m3-coverage
+
+ci-m3-flow: m3-svr_bin_engine-gplace
+	GATE_ODB=3_3_place_gp.odb $(call m3_partition_orfs,svr_bin_engine) run \
+	  RUN_SCRIPT=$(abspath scripts/flow_gate.tcl) RUN_LOG_NAME_STEM=flow_gate
+
+ci-m3-floorplan: m3-svr_bin_engine-place
+	CHECK_PLACED=$(call m3_results,svr_bin_engine)/3_place.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci-m3-synth: m3-svr_transform-synth m3-svr_slice-synth
+
+$(addprefix ci-m3-early-,$(M3_LEVELS)): ci-m3-early-%: m3-package
+	signoff run signoff/$*_m3.toml -j $(NUM_CORES) --early $(M3_EARLY_INPUT_$*) --out $(M3_CI_OUT)/early_$*
