@@ -153,7 +153,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes: the slice's lock, design and bench checks run every time, and release 1.0's other steps form three gates (the bin engine's flow with its flow gate, floorplan check and early sign-off; the slice's mutants with coverage of every level; the transform's and the top's synthesis with their early sign-off). A gate is skipped, with a line that names its recorded pass, while every input that it reads has the content recorded in `.ci/recorded_inputs` |
+| `make ci` | the test command, in three lanes: the slice's lock, design and bench checks run every time, and release 1.0's other steps form three gates (the bin engine's flow with its flow gate, floorplan check and early sign-off; the slice's mutants with coverage of every level; the transform's and the top's synthesis with their early sign-off). A gate is skipped, with a line that names its recorded pass, while every input that it reads has the content recorded in `.ci/recorded_inputs`; the derivative's bench with mutants and coverage, its engine through placement with the flow gate and floorplan check, and its early runs follow in the same lanes at every landing |
 | `make ci-gates` | each gate's decision alone, with the hashed inputs listed in `build/signoff-ci/steps/<gate>.digest` |
 | `make ci-record` | every CI step on a committed checkout, then the gates' digests written to `.ci/recorded_inputs` if all passed; commit the file to let CI skip those gates |
 | `make svr_bin_engine-place`, `make svr_transform-place`, `make svr_slice-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
