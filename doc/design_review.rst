@@ -17,6 +17,11 @@ simulation of the synthesized and final netlists, and a figure in
 parentheses is stepping B's. Where a finding is covered only in part, the
 column says what is missing.
 
+D1 to D4 come from the review of the derivative at ``M = 3`` (the plan,
+Derivative at M = 3), which read the requirements, the plan with that
+section and release 1.0's specification and records. The derivative has
+no routed build yet, so their figures name their own runs and commits.
+
 Findings
 --------
 
@@ -290,3 +295,102 @@ Findings
        SS (+7.2 ps in stepping B) at 49.91% utilization at floorplan. An
        earlier layout of the same RTL signed off with +8.0 ps (run record
        *Second closure pass*).
+   * - D1
+     - Release 1.0 reads 1.77% of drop in the top and 2.38% summed through a
+       partition at 291.4 mW. At 25% to 33% more power and a 3.6% larger
+       outline the top reads 2.14% to 2.28% against its 2.0% share and the
+       sum 2.87% to 3.06%. Release 1.0's grid already uses M8 at its
+       densest, a wider M9 gained 0.03%, and most of the drop is on the M8
+       run to bump sites 15 um away. Release 1.0's reports count each array
+       at its model's 5.85 mW, nearly all of it on the clock pin, plus the
+       specification's 2 or 4 mW (183 mW of the 291 mW). If only the
+       datapath scales, the slice reads about 330 mW and the top about 1.9%,
+       so the fault stands at the upper estimate of about 390 mW.
+     - high
+     - The derivative's power is measured on its first trial with the
+       workload's activity, and the drop is estimated at that power before
+       the outline is fixed. The levers, in order, are the top and partition
+       grids, the flow's power recovery (clock tree, sizing, threshold mix)
+       and last a denser bump pattern. Such a pattern is derived from the
+       measured power density, shown with the drop at both patterns and
+       stated in the integration notes as a requirement on the chip.
+     - Sign-off's IR item in the derivative's configurations of all three
+       levels, the slice's with bump sites on its own outline
+       (``scripts/bump_sources.py --die 464.40 232.20``), and the project's
+       IR split on those runs (``make m3-own-physical``). Not covered yet:
+       the measurement is made on the derivative's first routed trial,
+       which has not been recorded, so neither its power nor its drop has a
+       figure.
+   * - D2
+     - ``svr_pkg::M`` is a package localparam, so no define or parameter
+       override reaches it. A second package file in ``rtl/`` is a
+       redefinition in release 1.0's top synthesis and changes every
+       synthesis stamp of release 1.0, which hashes the whole folder.
+     - medium
+     - ``make m3-package`` writes the ``M = 3`` package at build time from
+       ``rtl/svr_pkg.sv`` with only the ``M`` line changed, into
+       ``build/m3/rtl`` (``scripts/derive_package.py``, which stops unless
+       it finds exactly one such line). The derivative's design files, flow
+       configurations and stage stamps name that copy.
+     - Release 1.0's 27 stage digests (nine stages of each level), printed
+       by ``scripts/stage_stamp.py --digest`` with each level's stage
+       inputs as make expands them, are identical at 720b649, before the
+       derivative, and at b921d5d, both checkouts reading the release build.
+       The script of b921d5d was used for both, since 720b649 predates
+       ``--digest``. The generated package differs from ``rtl/svr_pkg.sv``
+       in its header line and the ``M`` line alone, and the derivative's
+       bench reads it and passes (run record *Bench, coverage and mutants
+       at M = 3*). Of the 27 digests, 23 equal the release build's stamps at
+       both commits. The partitions' repair and final stamps differ, because
+       their repair rounds ran before the round's scripts changed in 06387c6
+       and f1dcf51 (run record *Sign-off from an empty build*), so a rebuild
+       of release 1.0 on that build repeats those stages at either commit.
+   * - D3
+     - ``make ci`` takes 12 minutes at eight threads in three lanes. The
+       derivative adds its bench with mutants, coverage of three levels, a
+       larger engine through global placement and three early runs, about 24
+       minutes at eight threads and 34 at four.
+     - medium
+     - Release 1.0's flow, coverage and synthesis steps fall in three gates.
+       A gate is skipped while every input that it reads has the content of
+       its recorded pass in ``.ci/recorded_inputs``, which ``make
+       ci-record`` writes only after every step has passed and ``make
+       ci-gates`` reads. Release 1.0's lock, design and bench and the
+       derivative's lanes run at every landing.
+     - ``make ci`` runs the derivative's bench with mutants and coverage,
+       its engine through detailed placement with the flow gate and the
+       floorplan check, and its three early runs after release 1.0's steps
+       in the same lanes. The record holds the pass of all three gates at
+       60d2e0c. At b921d5d ``make ci-gates`` skips the flow gate and runs
+       the coverage and synthesis gates, whose inputs have changed since
+       that pass (the slice's configuration and shift constraints of
+       release 1.0.1, and the saturation bounds script, which now also
+       reads the derivative's coverage files). Those two gates run at every
+       landing until ``make ci-record`` passes again and its record is
+       committed. Not covered yet: CI's time with the derivative's lanes
+       has not been measured from a clean clone.
+   * - D4
+     - The eleven slice runs last passed at ``M = 3`` on 8bae599, six RTL
+       commits before the freeze, and latencies, the store delay and a port
+       register's reset have changed since. Coverage and mutants never ran
+       at ``M = 3``, the slice's mutant score is exactly at its bar, and
+       logic used only at ``M = 2`` is not elaborated at ``M = 3``.
+     - medium
+     - The derivative's first step runs the whole bench, coverage and
+       mutants at ``M = 3`` on the frozen RTL and records them. Survivors
+       get better tests before the derivative's freeze, and neither the
+       design nor the draw changes for one.
+     - Run record *Bench, coverage and mutants at M = 3*, at f209979 on the
+       RTL of 394fb9a. The eleven runs pass bit-exact, the workload at 64
+       cycles a block on three multipliers (192 multiplier-cycles against
+       192). Coverage reads 100% of lines and branches at both partitions
+       and 99.4% and 98.6% at the slice, with three arms that ``M = 3``
+       cannot reach excluded, each with its schedule figures. Mutants read
+       29 of 30 and 18 of 20 (engine), 28 of 30 and 16 of 20 (transform)
+       and 26 of 30 and 16 of 20 (slice) against 26 and 14. Each of the 17
+       survivors was simulated beside the unmutated netlist on the eleven
+       cases and four ``rst_n`` sweeps, and none changes a valid output or
+       an APB response (a scratch comparison, not kept), so no case was
+       added. The slice's score for all drawn mutants is still at its bar.
+       Not run at ``M = 3`` yet: gate-level simulation and equivalence,
+       which the derivative's whole sign-off runs make.
