@@ -1588,6 +1588,92 @@ stay as they are.
   ``m3-<level>-views``, and ``make m3-build`` builds all three levels to GDS
   and views.
 
+Schedule
+~~~~~~~~
+
+At ``M = 3`` the frame matches the block. ``FRAME_CYCLES`` is 64 and
+``SLOT_CYCLES`` is 2, so a slice takes one block every 64 cycles (60.2 ns),
+the broadcast carries a word in every cycle, and the ``M = 3`` columns of the
+schedule tables above are the derivative's cycles. The figures that
+verification needs at ``M = 3``, beside release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 16 34
+
+   * - Figure
+     - ``M = 3``
+     - Release 1.0
+     - Found from
+   * - block period
+     - 64 cycles
+     - 96 cycles
+     - ``bench_block_cycles`` of the workload run
+   * - ``FRAME_CYCLES``, ``SLOT_CYCLES``
+     - 64, 2
+     - 96, 3
+     - the generated package
+   * - weight loop, first apply read to last update write
+     - 319 cycles (F2:7 to F6:70) against 320
+     - 480 against 480
+     - ``LOOP`` in ``svr_engine_weights``, which asserts at most five
+       frames in every RTL run
+   * - soft store slack
+     - 1 cycle
+     - 32 cycles
+     - the schedule localparams of ``svr_engine_xform``, whose rules
+       ``SCHEDULE_OK`` checks at elaboration
+   * - error spectrum read after its write
+     - 6 cycles
+     - 71 cycles
+     - as the soft store
+   * - first input sample to first soft output, block without gaps
+     - 347 to 410 cycles (326.5 to 385.8 ns)
+     - 475 to 570 cycles
+     - the model
+   * - ``rst_n`` minimum
+     - 48 ``clk`` cycles
+     - 48 ``clk`` cycles
+     - Minimum lengths
+   * - ``presetn`` minimum
+     - 2 ``pclk`` periods
+     - 2 ``pclk`` periods
+     - Minimum lengths
+
+A block whose last sample is on the pins in frame cycle ``c`` enters F0 in
+the next frame when ``c`` is at most ``BLOCK_READY_CYCLE`` (59), and in the
+frame after otherwise. Its first soft sample leaves in cycle
+``OUT_LATENCY = 23`` of its F4 frame. For a block sent without gaps the
+latency from its first sample is therefore ``406 - c`` cycles for
+``c <= 59`` and ``470 - c`` for ``c >= 60``. At one block every 64 cycles
+the phase stays the same from block to block, so a slice keeps one latency,
+set by where its reset put the frame against the distributor's stream. Gaps
+move the last sample and the latency with it (353 to 466 cycles in the
+``gaps`` run). Release 1.0's range follows from the same rule with 96-cycle
+frames.
+
+Neither reset's minimum length changes with ``M``. The 48 cycles of
+``rst_n`` come from the APB crossing and the synchronizers, and the two
+periods of ``presetn`` from the crossing and the eight ``clk`` cycles of a
+weight access. The top's crossing and register logic does not read ``M``,
+and the engine acknowledges a weight access exactly ``WACC_LATENCY = 5``
+cycles after its request at either value. The pipelines clear in one cycle,
+and the frame counter leaves reset eight cycles before frame 0. The
+reset runs at ``M = 3`` use exactly these lengths and pass (see
+Verification below).
+
+The block period is the bench's measurement at f209979 (run record *Bench,
+coverage and mutants at M = 3*). The loop and the two margins were evaluated
+from the localparams of ``svr_engine_weights`` and ``svr_engine_xform`` with
+the generated package, in a scratch script that is not kept. The same script
+gives the figures of Update rule and weight loop and the first five rows of
+the engine's margin table, at both values of ``M``. The latency comes from
+the model at b921d5d, with one block sent at each of the 64 phases of the
+frame, and the figures of the ``gaps`` run from the model's own run of that
+case. The testbench checks every soft output in the cycle that the model
+gives, and in the ``workload`` run at ``M = 3``, which passes, every block
+takes 404 cycles.
+
 First synthesis
 ~~~~~~~~~~~~~~~
 
