@@ -1674,6 +1674,178 @@ case. The testbench checks every soft output in the cycle that the model
 gives, and in the ``workload`` run at ``M = 3``, which passes, every block
 takes 404 cycles.
 
+Verification
+~~~~~~~~~~~~
+
+The bench, coverage and mutants ran at ``M = 3`` on the frozen RTL for the
+first time at f209979, each at five threads (run record *Bench, coverage and
+mutants at M = 3*): ``make m3-bench`` (lock, design, bench and mutants of
+the slice), ``make m3-coverage`` (the saturation bounds, then coverage of
+each level) and the mutants of each partition. The bench reads the
+derivative's cases from ``tests/cases_m3``, which ``make m3-cases`` builds
+with the model on the generated package. Without ``--package`` the generator
+writes release 1.0's cases byte for byte, and the model's 25 tests pass on
+both packages.
+
+All eleven runs pass bit-exact against the model. The workload takes 64
+cycles a block on three multipliers, 192 multiplier-cycles against the bar of
+192. The soft outputs checked per run:
+
+=====================  =========  ===========
+Run                    ``M = 3``  Release 1.0
+=====================  =========  ===========
+``workload``           1,280      1,280
+``gaps``               704        704
+``framing``            608        544
+``saturation``         256        256
+``stop_restart``       608        608
+``weight_access``      256        256
+``reset_clk``          385        385
+``reset_apb``          928        768
+``reset_both``         353        353
+``reset_in_transfer``  96         96
+``monitor``            3,104      3,008
+=====================  =========  ===========
+
+Coverage, with the bar of 90% for lines and for branches:
+
+==========  ======================  ====================  =====================
+Level       Lines                   Branches              Before the exclusions
+==========  ======================  ====================  =====================
+engine      100% (740 of 740)       100% (267 of 267)     99.2% and 99.3%
+transform   100% (544 of 544)       100% (237 of 237)     99.5% and 99.6%
+slice       99.4% (1,477 of 1,486)  98.6% (567 of 575)    98.8% and 98.1%
+==========  ======================  ====================  =====================
+
+The derivative's coverage files keep release 1.0's exclusions and add three
+arms that ``M = 3`` cannot reach, each with the schedule figures that rule it
+out:
+
+- the engine's held products (``svr_engine_mac``), because
+  ``product_phase(i)`` is zero for every input, so every apply product is
+  summed straight from its multiplier;
+- the engine's even point read straight from the array
+  (``svr_engine_xform``), because the error-spectrum reads take every odd
+  frame cycle and the 16 pair reads fall on odd cycles 7 to 37, so each pair
+  read moves a cycle early;
+- the transform's full-buffer drop (``svr_xform_frame``), because a slot is
+  busy for at most 132 cycles and blocks complete at least 64 cycles apart,
+  so at most three of the four slots are busy when a block starts.
+
+``tests/coverage/saturation_bounds.py`` proves every saturation and twiddle
+table exclusion of the derivative's files first. Those bounds depend on the
+word lengths and the twiddle table alone, so they are release 1.0's. The
+slice misses the same points as release 1.0's slice.
+
+Mutants, with the bars of 26 of 30 and 14 of 20:
+
+==========  ================  =================  ====================
+Level       All drawn         Control logic      Release 1.0
+==========  ================  =================  ====================
+engine      29 of 30 (2 eq)   18 of 20 (4 eq)    29 of 30, 18 of 20
+transform   28 of 30 (3 eq)   16 of 20 (2 eq)    28 of 30, 18 of 20
+slice       26 of 30 (1 eq)   16 of 20           26 of 30, 16 of 20
+==========  ================  =================  ====================
+
+"eq" counts the mutants that sign-off proved equivalent and replaced. The
+draw differs from release 1.0's where the logic differs with ``M``, and the
+slice is again exactly at its bar for all drawn mutants. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 52
+
+   * - Level
+     - Mutant
+     - Place
+     - Why no output changes
+   * - slice
+     - 10
+     - ``svr_top_regs.sv:266``
+     - ``wacc_input`` resets to 1, but every weight access loads it
+   * - slice
+     - 16
+     - ``svr_xform_split.sv:44``
+     - a split cut by ``rst_n`` runs on into a slot that is written again
+       before it is read
+   * - slice
+     - 23
+     - ``svr_ifft_pre.sv:37``
+     - one spurious valid in engine 1 after each reset, seen only in idle
+       ``out_data``
+   * - slice
+     - 24
+     - ``svr_xform_feed.sv:85``
+     - extra valid points in pipeline A, which the working store never takes
+   * - slice
+     - 97
+     - ``svr_engine_mac.sv:67``
+     - an extra operand load in phase 0, which no update product reads at
+       ``M = 3``
+   * - slice
+     - 101
+     - ``svr_xform_split.sv:78``
+     - ``read_second`` misses its reset and drains inside the reset
+   * - slice
+     - 102
+     - ``svr_engine_xform.sv:509``
+     - a stale soft pair may be stored after a reset, and every entry is
+       written again before it is read
+   * - slice
+     - 109
+     - ``svr_xform_bcast.sv:122``
+     - array 0 is also read with array 1's delayed reads, and that read is
+       never selected
+   * - engine
+     - 27
+     - ``svr_fft_stage.sv:126``
+     - the stage 3 flush follows the held direction, which changes only
+       after both flush cycles
+   * - engine
+     - 99
+     - ``svr_fft_stage.sv:58``
+     - stage 2 flushes in idle cycles, seen only in idle ``out_data`` after
+       some resets
+   * - engine
+     - 111
+     - ``svr_bin_engine.sv:116``
+     - bit 4 of the grid slot is wrong in one phase of each slot, never
+       where a bin 0 flag is decoded
+   * - transform
+     - 5, 101
+     - ``svr_xform_split.sv:255``
+     - ``second_bin`` loads early or in every cycle and holds the pair's
+       bin when it is used
+   * - transform
+     - 6
+     - ``svr_xform_frame.sv:70``
+     - a slot is freed early, which matters only when the buffer is full
+   * - transform
+     - 98
+     - ``svr_fft_stage.sv:58``
+     - as engine 99, in pipeline B
+   * - transform
+     - 104, 108
+     - ``svr_xform_bcast.sv:70``, ``:64``
+     - the delayed stream's active flag falls a cycle early (104) or stays
+       high (108), and at ``M = 3`` the stream fills every frame
+
+Each mutant of the sign-off run's mutated netlist was simulated on the slice
+bench beside the unmutated one, comparing every slice output and APB
+response in every ``clk`` and ``pclk`` cycle of the eleven cases and of four
+scratch cases that sweep the ``rst_n`` fall over all 64 frame cycles in
+mid-traffic. That comparison is scratch work and is not kept. Fifteen
+survivors changed no pin in any cycle, and two (slice 23 and engine 99)
+changed only ``out_data`` while ``out_valid`` was low, where the interface
+specification gives it no meaning. No case can make any of them change a
+valid output or a read, so no case was added and the bench is unchanged.
+Slice 97, engine 111 and transform 104 and 108 are new at ``M = 3``, in
+logic whose effect ``M = 3`` takes away, and sign-off's equivalence proof
+did not decide them within its time limit.
+
+Not run at ``M = 3`` yet: gate-level simulation, equivalence and the layout
+checks, which the derivative's whole sign-off runs make.
+
 First synthesis
 ~~~~~~~~~~~~~~~
 
