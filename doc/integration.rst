@@ -489,3 +489,75 @@ after the route as resized cells. The instance counts are those of the ECO
 rounds' reports. Each partition
 counts once, although the engine is placed four times. The configuration does
 not hold ``placement``, because the legalizer may shift a resized cell.
+
+Release 2.0 at M = 3
+--------------------
+
+Release 2.0 is the same slice with three complex multipliers per engine
+(``M = 3``). A slice then takes one block every 64-cycle frame (60.2 ns), so
+the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
+``n + 32``, ``n + 64`` and so on. What is seen at the ports and registers is
+given by the interface specification at ``M = 3``, and the notes above hold
+for release 2.0 except where this section says otherwise. Release 2.0 has no
+routed build yet, so every figure here that needs one is marked as not
+measured yet.
+
+Rotation at 64-cycle blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A block takes 64 cycles to send at one sample a cycle, and a slice's blocks
+  come 64 cycles apart, so each slice's input carries a sample in every
+  cycle. The slice still accepts gaps, but a gap delays that block and every
+  later one to the slice, so at full rate the distributor sends each block
+  without gaps, straight after the one before.
+- Complete blocks arrive at least 64 cycles apart at any rate that the
+  input allows, so the block buffer never fills and ``DROP_FULL`` stays 0.
+- A slice returns each block's 32 soft samples on 32 consecutive cycles,
+  with ``out_start`` on the first, once every 64 cycles at full rate
+  (every 96 in release 1.0).
+- From a block's first sample at the west pins to its first soft sample at
+  the east pins, a block sent without gaps takes 347 to 410 cycles (326.5 to
+  385.8 ns), against 475 to 570 cycles in release 1.0. The figure within
+  that range depends on the phase of the slice's frame against the stream,
+  which the slice's reset sets, and it then stays the same for every block.
+  The merge must therefore take the outputs whenever they come, as in
+  release 1.0. The latency is derived in the slice plan (Derivative at
+  M = 3, Schedule).
+
+Outline, pins and rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline is derived as 464.40 x 232.20 um, twice as wide as tall and
+  2.85% larger than release 1.0's, and is fixed at the derivative's freeze.
+  The layers are release 1.0's.
+- The pins, their edges, layers, order and placement rules are release
+  1.0's (see Pins), placed by the same script on the larger outline, so
+  their positions along each edge differ from release 1.0's. ``make
+  m3-pin-orders`` writes the distributor's and the merge's pin orders from
+  the derivative's final slice database into ``doc/pins/m3``, in the form of
+  release 1.0's files, once that database is built.
+- The pin budgets, the driver and the load are release 1.0's (see Timing at
+  the pins).
+- Release 2.0 is built once, on stepping B's rules: 10 ps of hold
+  uncertainty, 90 ps of data transition with 80 ps on the clock paths, and
+  hold buffers under 10% of cell area. It has no stepping A and no ECO.
+- ``make m3-views`` writes release 2.0's views, the same files as release
+  1.0's (see Views), into ``build/views/release_2_0``. Its partitions are
+  other databases than release 1.0's, so the views of the two releases must
+  never be mixed in one chip database.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+- ``clk`` enters at the south pin under the middle channel, as in release
+  1.0, and the insertion and skew limits are release 1.0's (595 ps and
+  100 ps). The pin budgets again count from
+  the mean arrival at the slice's registers, so the chip's tree must give
+  the distributor's and the merge's registers that arrival. Release 2.0's
+  sign-off runs measure it (``clock_arrival_clk``, ``clock_arrival_pclk``
+  and ``port_skew_ns``), and it is not measured yet. Release 1.0's figures
+  do not carry over, because the partitions and the top's tree are built
+  again.
+- The reset lengths, the first access after a reset and the start-up
+  sequence are release 1.0's (see Resets and start-up). Neither minimum
+  length depends on ``M``.
