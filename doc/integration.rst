@@ -561,3 +561,90 @@ Clocks and resets
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum
   length depends on ``M``.
+
+Power
+~~~~~
+
+At one block every 64 cycles the datapath toggles 1.5 times as often as in
+release 1.0. Release 2.0's power per level and per slice, its static IR drop
+and the bump pattern that it needs are measured on its routed build, as
+release 1.0's are (TT, mode ``func``, activity of the ``workload`` run, each
+array at its model's power plus the specification's 2 or 4 mW), and will be
+given here. Until then the only figures are the estimates in the slice plan
+(Derivative at M = 3), which are scaled from release 1.0 and are not
+measurements.
+
+The sign-off configuration of release 2.0 takes release 1.0's bump pattern,
+one site of each rail every 50 um with the rails 25 um apart, on its own
+outline. If the measured drop needs a denser pattern, the pattern will be
+derived from the measured power density (the slice's total over its
+outline, not measured yet), shown here with the drop at both patterns and
+stated as a requirement on the chip.
+
+Power in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Run
+     - Arrays at model power
+     - Arrays, specification's power
+     - Clock network
+     - Other logic
+     - Total
+   * - ``svr_bin_engine_m3`` (4 arrays)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``svr_transform_m3`` (5 arrays)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``svr_slice_m3``, top cells
+     -
+     -
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - Slice (21 arrays)
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+     - not measured yet
+
+Static IR drop, worst rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Figure
+     - Limit or share
+     - Release 1.0's bump pattern
+     - Denser pattern, if needed
+   * - site pitch of each rail
+     -
+     - 50 um
+     - not measured yet
+   * - top, bump sites to the partitions' pins
+     - 2.0%
+     - not measured yet
+     - not measured yet
+   * - inside an engine
+     - 1.0%
+     - not measured yet
+     - not measured yet
+   * - inside the transform
+     - 1.0%
+     - not measured yet
+     - not measured yet
+   * - worst sum through a partition
+     - 3%
+     - not measured yet
+     - not measured yet
