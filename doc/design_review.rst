@@ -343,8 +343,10 @@ Findings
        at M = 3*). Of the 27 digests, 23 equal the release build's stamps at
        both commits. The partitions' repair and final stamps differ, because
        their repair rounds ran before the round's scripts changed in 06387c6
-       and f1dcf51 (run record *Sign-off from an empty build*), so a rebuild
-       of release 1.0 on that build repeats those stages at either commit.
+       and f1dcf51 (run record *Sign-off from an empty build*). A rebuild
+       of release 1.0 on that build therefore repeats those stages at
+       either commit, and the slice's from its floorplan if the partitions'
+       views change.
    * - D3
      - ``make ci`` takes 12 minutes at eight threads in three lanes. The
        derivative adds its bench with mutants, coverage of three levels, a
