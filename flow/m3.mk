@@ -45,7 +45,9 @@ m3_orfs = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(call m3_work,$(1)) \
   M3_BUILD=$(abspath $(M3_BUILD)) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
-m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES)
+# The partitions' tree hook adds clock repeaters to release 1.0's (flow/m3/cts_post.tcl).
+M3_CTS_HOOK := flow/m3/cts_post.tcl
+m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(abspath $(M3_CTS_HOOK))
 m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(TOP_CORES)
 
 # Stepping B's hold uncertainty and transition limit, which the repair round
@@ -66,7 +68,7 @@ m3_partition_stages = \
   --stage global_place $(PLACE_HOOKS) \
   --stage resize $(RESIZE_HOOKS) \
   --stage detail_place $(DETAIL_PLACE_HOOKS) \
-  --stage cts $(CTS_HOOKS) \
+  --stage cts $(CTS_HOOKS) $(M3_CTS_HOOK) \
   --stage route $(ROUTE_HOOKS) \
   --stage repair $(M3_REPAIR_INPUTS) \
   --stage final
