@@ -46,6 +46,30 @@ of release 1.0 and corrects its checks and documents:
   integration notes; the review record and the plan's verification section
   name the release build's runs.
 
+## Release 2.0, the derivative at M = 3 (not signed off)
+
+Release 2.0 builds the same frozen RTL with `svr_pkg::M = 3`, one block every
+64 cycles, so that the chip needs 32 slices in rotation instead of 48. It is
+built beside release 1.0 (`make m3-signoff`, folders `build/m3`), from a
+package that `make m3-package` generates, and release 1.0's stage digests are
+the same as at 720b649. It is not signed off: its first routed trial of the
+partitions misses hold and transition (run record *Derivative at M = 3: first
+routed trial of the partitions*), and its slice has not had a whole sign-off
+run yet. Its outline, 464.40 x 232.20 um, is derived (plan, *Derivative at
+M = 3*) but not yet fixed.
+
+| Figure | Release 1.0 (A / B) | Release 2.0 | Source of the 2.0 figure |
+|---|---|---|---|
+| Block period, multipliers | 96 cycles x 2 = 192 | 64 cycles x 3 = 192 | bench at M = 3, f209979 |
+| Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
+| Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
+| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | floorplan databases, 55b46c6 |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine, +8.2 ps transform | first routed trial |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers), -13.6 ps transform (`frame_start_raw`) | first routed trial |
+| Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps), transform 6 clock pins (145 ps) | first routed trial |
+| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW | sign-off power on the first routed trial |
+| Static IR drop | engine 0.66%, transform 0.63% | engine 0.65%, transform 0.64% | sign-off ir on the first routed trial |
+
 ## Targets and results
 
 The RTL is frozen at commit 394fb9a (`M = 2`). The freeze moved from 96b7e4a
