@@ -51,9 +51,12 @@ arrays' buffers landed 80 um from that net's other loads. The net reaches
 mean, which is the hold miss at ``frame_start_raw``. The repair round sizes
 clock buffers only up to ``BUFx24``, which this driver already is.
 
-In the engine, the remaining transition misses are worst at FF, on nets of
-stage 1's unity twiddle held by constant drivers, the kind of net that the
-round sizes first. The hold misses are on the spectrum port registers, as in
+In the engine, the remaining transition misses are worst at FF, on the
+constant nets of stage 1's unity twiddle: tie cells (``TIELOx1``) that each
+hold 19 to 55 inputs, and ``INVx6`` inverters of such nets with 16 to 35
+loads, all within about 13 x 4 um. A tie cell comes in one size only, so the
+round's sizing of constant drivers cannot reach the first kind. Release 1.0's
+stepping B ended at 79.9 ps on the same logic. The hold misses are on the spectrum port registers, as in
 release 1.0's stepping B before its ECO.
 
 Fix under trial
