@@ -171,7 +171,12 @@ Open:
 - The transform has the least room: 1.9 ps of setup at SS (2.0 ps in stepping
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
-  rotation instead of 32.
+  rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
+  signed off: its partitions' first routed trial misses hold and transition
+  (the transform on one stretched tree net, the engine on tie nets of up to
+  55 loads and 13 port registers), each listed in `signoff/pending`; the
+  transform's tree fix is on trial, the engine's is not written, its slice
+  has had no whole sign-off run, and its outline is not fixed.
 
 ## Using the repository
 
