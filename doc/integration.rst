@@ -565,21 +565,18 @@ Clocks and resets
 Power
 ~~~~~
 
-At one block every 64 cycles the datapath toggles 1.5 times as often as in
-release 1.0. Release 2.0's power per level and per slice, its static IR drop
-and the bump pattern that it needs are measured on its routed build, as
-release 1.0's are (TT, mode ``func``, activity of the ``workload`` run, each
-array at its model's power plus the specification's 2 or 4 mW), and will be
-given here. Until then the only figures are the estimates in the slice plan
-(Derivative at M = 3), which are scaled from release 1.0 and are not
-measurements.
-
-The sign-off configuration of release 2.0 takes release 1.0's bump pattern,
-one site of each rail every 50 um with the rails 25 um apart, on its own
-outline. If the measured drop needs a denser pattern, the pattern will be
-derived from the measured power density (the slice's total over its
-outline, not measured yet), shown here with the drop at both patterns and
-stated as a requirement on the chip.
+The partitions' power and drop are measured on the first routed trial of
+release 2.0's partitions (run record *Derivative at M = 3: first routed trial
+of the partitions*) by their sign-off runs, at TT in mode ``func`` with the
+activity of the ``workload`` run at ``M = 3`` and each array at its model's
+power plus the specification's 2 or 4 mW, as release 1.0's are. Both grow by
+less than 3%, not by the 13% to 33% that scaling release 1.0's datapath or
+arrays by 1.5 suggested: the arrays' power follows their clocks, not their
+accesses, and the partitions' logic is clocked in every cycle at both values
+of ``M``. The slice has not been routed yet (its first trial stopped at
+global route), so its figures are estimates: release 1.0's slice database
+judged by the sign-off ``power`` and ``ir`` checks with each partition at
+its release 2.0 power.
 
 Power in mW:
 
@@ -594,31 +591,32 @@ Power in mW:
      - Other logic
      - Total
    * - ``svr_bin_engine_m3`` (4 arrays)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 23.40
+     - 10.00
+     - 8.24
+     - 14.35
+     - 55.99
    * - ``svr_transform_m3`` (5 arrays)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - ``svr_slice_m3``, top cells
+     - 29.25
+     - 20.00
+     - 8.31
+     - 13.66
+     - 71.22
+   * - top cells, release 1.0's database (estimate)
      -
      -
-     - not measured yet
-     - not measured yet
-     - not measured yet
-   * - Slice (21 arrays)
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 2.05
+     - 1.20
+     - 3.25
+   * - Slice, 21 arrays (estimate)
+     - 122.9
+     - 60.0
+     - 43.3
+     - 72.3
+     - 298.4
 
-Static IR drop, worst rail:
+Static IR drop, worst rail, with the slice estimated on release 1.0's
+database and outline at 298.4 mW:
 
 .. list-table::
    :header-rows: 1
@@ -627,24 +625,29 @@ Static IR drop, worst rail:
    * - Figure
      - Limit or share
      - Release 1.0's bump pattern
-     - Denser pattern, if needed
-   * - site pitch of each rail
+     - Sites every 25 um
+   * - site pitch of each rail along an M9 group
      -
      - 50 um
-     - not measured yet
-   * - top, bump sites to the partitions' pins
+     - 25 um
+   * - top, bump sites to the partitions' pins (estimate)
      - 2.0%
-     - not measured yet
-     - not measured yet
+     - 1.83%
+     - 1.70%
    * - inside an engine
      - 1.0%
-     - not measured yet
-     - not measured yet
+     - 0.65%
+     - 0.65%
    * - inside the transform
      - 1.0%
-     - not measured yet
-     - not measured yet
-   * - worst sum through a partition
+     - 0.64%
+     - 0.64%
+   * - worst sum through a partition, at most
      - 3%
-     - not measured yet
-     - not measured yet
+     - 2.48%
+     - 2.35%
+
+At this power release 1.0's bump pattern holds the top within its 2.0%
+share, so release 2.0 asks the chip for no denser pattern. The sites every
+25 um gain 0.12% in the top, because most of its drop is in the M8 run to
+the sites. The sums add each level's worst drop, which is an upper bound.

@@ -71,3 +71,18 @@ folder. The engine was started too and stopped in its detailed route, to
 keep memory for the transform's route and the slice's trial; its own misses
 need another fix (the constant nets' drivers and the port registers' hold),
 which is not written yet.
+
+Slice trial
+-----------
+
+The derivative's slice was started on these partition views (``make
+m3-svr_slice-final``, six threads) to measure its power and drop. Its tree
+stage inserted 853 hold buffers, and global routing first routed without
+overflow, but the route stage's hold repair then stopped at -26.2 ps on the
+merge's input registers (``u_merge.pin_data[1][0]``, data from the engines)
+after 326 more buffers, and the incremental route ended with GRT-0232
+(congestion too high). The hold on that interface depends on the engines'
+views, whose trial still misses hold at its own port registers, so it was
+not pursued before the partitions are fixed. The slice's power and drop were
+estimated instead (run record *Derivative at M = 3: power and IR drop before
+the outline is fixed*).

@@ -67,8 +67,8 @@ M = 3*) but not yet fixed.
 | Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine, +8.2 ps transform | first routed trial |
 | Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers), -13.6 ps transform (`frame_start_raw`) | first routed trial |
 | Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps), transform 6 clock pins (145 ps) | first routed trial |
-| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW | sign-off power on the first routed trial |
-| Static IR drop | engine 0.66%, transform 0.63% | engine 0.65%, transform 0.64% | sign-off ir on the first routed trial |
+| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice about 298.4 mW (estimate) | sign-off power on the first routed trial; run record *Derivative at M = 3: power and IR drop before the outline is fixed* |
+| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%; top about 1.83% and sum at most 2.48% at release 1.0's bump pattern (estimate) | sign-off ir on the first routed trial; the same run record |
 
 ## Targets and results
 
