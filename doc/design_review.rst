@@ -317,10 +317,14 @@ Findings
      - Sign-off's IR item in the derivative's configurations of all three
        levels, the slice's with bump sites on its own outline
        (``scripts/bump_sources.py --die 464.40 232.20``), and the project's
-       IR split on those runs (``make m3-own-physical``). Not covered yet:
-       the measurement is made on the derivative's first routed trial,
-       which has not been recorded, so neither its power nor its drop has a
-       figure.
+       IR split on those runs (``make m3-own-physical``). Measured on the
+       partitions' first routed trial (engine 56.0 mW and 0.65%, transform
+       71.2 mW and 0.64%), and the slice estimated on release 1.0's
+       database at that power (298.4 mW, top 1.83% at release 1.0's bump
+       pattern, 1.70% at sites every 25 um); no denser pattern is needed
+       (run record *Derivative at M = 3: power and IR drop before the
+       outline is fixed*). The derivative's own routed slice has not been
+       measured.
    * - D2
      - ``svr_pkg::M`` is a package localparam, so no define or parameter
        override reaches it. A second package file in ``rtl/`` is a
