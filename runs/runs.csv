@@ -51,3 +51,6 @@ svr_bin_engine,FF Liberty replay (clean build),,,6.1,,,,,"release 1.0's 6_final.
 svr_transform,FF Liberty replay (clean build),,,5.6,,,,,"same run: both Liberty sets +5.63 ps (frame_start) and equal at all 13,593 endpoints; two-corner session +5.60 ps, up to 5.8 ps more slack on 665 register endpoints that have 38.3 ps or more; final report +2.48 ps from its single SPEF read, +5.60 ps with the SPEF read for each corner"
 svr_slice,sign-off with scan_en timed in shift (1.0.1),11.4,0.0,8.8,0,0,1402,17312,"release 1.0 database; constraints/svr_slice_shift.sdc in shift; SIGNOFF OPEN on constrained crossings/shift (tool row), every other check passes; scan_en hold in shift +26.2 ps at FF flat"
 svr_slice,stepping B sign-off with scan_en timed in shift (1.0.1),6.8,0.0,4.3,0,0,1413,17399,"release 1.0 stepping B database; worst hold now scan_en to u_regs.hold_rdata[13] at FF in shift; SIGNOFF OPEN on constrained crossings/shift (tool row); scan_en hold +14.7 ps at FF flat"
+svr_bin_engine_m3,final (first trial),7.3,0.0,-4.0,0,0,,72379,"derivative M = 3 at its derived shape, stepping B rules; repair round twice (setup -27.3 ps after the first route of changed nets, -9.0 after threshold swaps, +7.3 after the second round); 28 pins over 90 ps at FF on tie nets of stage 1's unity twiddle; hold -4.0 ps on 13 spectrum port registers; 56.0 mW, drop 0.65%"
+svr_transform_m3,final (first trial),8.2,0.0,-13.6,0,0,9344,71850,"derivative M = 3 at its derived shape; SIGNOFF FAIL on slack and electrical: one tree net stretched 80 um to two array buffers (139 ps at SS, 145 at FF) and a leaf behind it makes frame_start_raw miss hold at FF; 71.2 mW, drop 0.64%; DRC, LVS, bench, coverage, mutants pass"
+svr_slice_m3,global_route (first trial),,,-26.2,GRT-0232,,,,"on the first trial's partition views; 853 hold buffers at the tree stage, then the route stage's hold repair stopped at -26.2 ps on the merge's input registers after 326 more and the incremental route ended in congestion"
