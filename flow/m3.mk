@@ -264,3 +264,14 @@ ci-m3-synth: m3-svr_transform-synth m3-svr_slice-synth
 
 $(addprefix ci-m3-early-,$(M3_LEVELS)): ci-m3-early-%: m3-package
 	signoff run signoff/$*_m3.toml -j $(NUM_CORES) --early $(M3_EARLY_INPUT_$*) --out $(M3_CI_OUT)/early_$*
+
+# ROUTED PICTURES
+# Reduced copies of the final reports' routing pictures for runs/, as release 1.0's.
+.PHONY: m3-route-images
+
+m3-route-images:
+	@missing=0; for level in $(M3_LEVELS); do \
+	  image=$(call m3_work,$$level)/reports/asap7/$$level/base/final_routing.webp.png; \
+	  if [ ! -s $$image ]; then echo "m3-route-images: $$image is missing"; missing=1; continue; fi; \
+	  convert $$image -resize 1200x -quality 80 runs/$${level}_m3_route.jpg || exit 1; \
+	done; exit $$missing
