@@ -157,9 +157,13 @@ Closed:
 - The pclk scan chain's ports sit beside the APB pins.
 - Stepping B has its own sign-off configuration per level, its constraint
   overlay, the ECO targets, its own checks and hand-off views.
-- CI (`make ci`) passed 8 of 8 steps in a clean clone of d84e74c with an
-  empty HOME in 12 minutes at eight threads (and of f1dcf51 in 17 minutes at
-  four, beside the sign-off runs). The later commits change only the README.
+- CI (`make ci`, called by `.ci/run`) passed in a clean clone of b921d5d
+  with an empty HOME at four threads beside other runs: 14 steps passed and
+  release 1.0's flow gate was skipped, in 34 minutes, with the coverage and
+  synthesis gates running because release 1.0.1 had changed their inputs.
+  `make ci-record` then ran every step of every gate at 4301269 (17 of 17
+  passed) and its record is committed, so those gates are skipped again and
+  CI runs release 1.0's lock, design and bench and the derivative's lanes.
 
 Open:
 
