@@ -59,18 +59,42 @@ round's sizing of constant drivers cannot reach the first kind. Release 1.0's
 stepping B ended at 79.9 ps on the same logic. The hold misses are on the spectrum port registers, as in
 release 1.0's stepping B before its ECO.
 
-Fix under trial
----------------
+Second attempt on the transform
+-------------------------------
 
 The partitions' tree hook for the derivative (``flow/m3/cts_post.tcl``, a
 stage input of the derivative only) runs release 1.0's hook and then puts
 repeaters on every clock net longer than 60 um, with timing repaired again.
-On the transform it found two long nets and inserted three buffers. The
-transform was started again from the tree with it in a separate build
-folder. The engine was started too and stopped in its detailed route, to
-keep memory for the transform's route and the slice's trial; its own misses
-need another fix (the constant nets' drivers and the port registers' hold),
-which is not written yet.
+The transform was built again from the tree with it (commit e1ba087, four
+threads, in a build folder of its own, then moved into the derivative's) and
+judged by a whole run with ``--record``. The hook found two long clock nets
+and inserted three buffers, and the repair round ran once, with no
+transition miss left.
+
+=================================  =========================  ==========================
+Figure                             first trial                second attempt
+=================================  =========================  ==========================
+verdict                            SIGNOFF FAIL (25 pass)     SIGNOFF FAIL (26 pass)
+setup at SS                        +8.2 ps                    -1.7 ps, ``frame_run`` to
+                                                              ``u_frame/frame_block``, 1 endpoint
+hold at FF                         -13.6 ps                   +1.0 ps
+clock pins over 90 ps              6 (145 ps)                 none
+skew inside the transform (SS)     46.4 ps                    65.6 ps
+placed cells                       71,850                     72,070
+power, drop                        71.2 mW, 0.636%            71.2 mW, 0.636%
+=================================  =========================  ==========================
+
+The repeaters mend the transition and the hold miss, but they are added
+after the tree was balanced, so the registers behind them are clocked up to
+about 25 ps later and the transform's own skew reads 65.6 ps against its
+40 ps share of the slice's 100 ps, and one input-port path misses setup by
+1.7 ps. The next fix must keep the tree balanced: hang each array's buffers
+on a tree net near the array that has the same latency, or put the repeaters
+in before the tree builder balances the net. The engine was started on the
+same hook and stopped in its detailed route, to keep memory for the
+transform's route and the slice's trial; its own misses need another fix
+(the constant nets' drivers and the port registers' hold), which is not
+written yet.
 
 Slice trial
 -----------

@@ -54,3 +54,4 @@ svr_slice,stepping B sign-off with scan_en timed in shift (1.0.1),6.8,0.0,4.3,0,
 svr_bin_engine_m3,final (first trial),7.3,0.0,-4.0,0,0,,72379,"derivative M = 3 at its derived shape, stepping B rules; repair round twice (setup -27.3 ps after the first route of changed nets, -9.0 after threshold swaps, +7.3 after the second round); 28 pins over 90 ps at FF on tie nets of stage 1's unity twiddle; hold -4.0 ps on 13 spectrum port registers; 56.0 mW, drop 0.65%"
 svr_transform_m3,final (first trial),8.2,0.0,-13.6,0,0,9344,71850,"derivative M = 3 at its derived shape; SIGNOFF FAIL on slack and electrical: one tree net stretched 80 um to two array buffers (139 ps at SS, 145 at FF) and a leaf behind it makes frame_start_raw miss hold at FF; 71.2 mW, drop 0.64%; DRC, LVS, bench, coverage, mutants pass"
 svr_slice_m3,global_route (first trial),,,-26.2,GRT-0232,,,,"on the first trial's partition views; 853 hold buffers at the tree stage, then the route stage's hold repair stopped at -26.2 ps on the merge's input registers after 326 more and the incremental route ended in congestion"
+svr_transform_m3,final (second attempt),-1.7,-1.7,1.0,0,0,9361,72070,"e1ba087: clock repeaters on nets over 60 um after release 1.0's tree hook (3 buffers on 2 nets); one repair round, no transition miss; SIGNOFF FAIL on setup only (frame_run to u_frame/frame_block); own skew 65.6 ps against the 40 ps share"

@@ -64,9 +64,9 @@ M = 3*) but not yet fixed.
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
 | Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | floorplan databases, 55b46c6 |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine, +8.2 ps transform | first routed trial |
-| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers), -13.6 ps transform (`frame_start_raw`) | first routed trial |
-| Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps), transform 6 clock pins (145 ps) | first routed trial |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine; transform +8.2 ps, then -1.7 ps (one port path) in its second attempt | first routed trial; the transform's second attempt (e1ba087) |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers); transform -13.6 ps (`frame_start_raw`), then +1.0 ps | first routed trial; the transform's second attempt |
+| Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps); transform 6 clock pins (145 ps), then none, with its own skew at 65.6 ps against its 40 ps share | first routed trial; the transform's second attempt |
 | Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice about 298.4 mW (estimate) | sign-off power on the first routed trial; run record *Derivative at M = 3: power and IR drop before the outline is fixed* |
 | Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%; top about 1.83% and sum at most 2.48% at release 1.0's bump pattern (estimate) | sign-off ir on the first routed trial; the same run record |
 
@@ -177,10 +177,11 @@ Open:
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
   signed off: its partitions' first routed trial misses hold and transition
-  (the transform on one stretched tree net, the engine on tie nets of up to
-  55 loads and 13 port registers), each listed in `signoff/pending`; the
-  transform's tree fix is on trial, the engine's is not written, its slice
-  has had no whole sign-off run, and its outline is not fixed.
+  (the engine on tie nets of up to 55 loads and 13 port registers); the
+  transform's second attempt, with clock repeaters after the tree, misses
+  setup by 1.7 ps on one port path and reads 65.6 ps of skew inside it.
+  Each miss is listed in `signoff/pending`. The engine's fix is not written,
+  the slice has had no whole sign-off run, and the outline is not fixed.
 
 ## Using the repository
 
