@@ -163,7 +163,11 @@ Closed:
   synthesis gates running because release 1.0.1 had changed their inputs.
   `make ci-record` then ran every step of every gate at 4301269 (17 of 17
   passed) and its record is committed, so those gates are skipped again and
-  CI runs release 1.0's lock, design and bench and the derivative's lanes.
+  CI runs release 1.0's lock, design and bench and the derivative's lanes:
+  a clean clone of 694965d with an empty HOME passed 9 steps with 8 skipped
+  in 12 minutes at eight threads. The later commits change records,
+  documents and the derivative's pending rows and flow script, none of which
+  a gate or a CI step reads.
 
 Open:
 
