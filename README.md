@@ -64,7 +64,7 @@ M = 3*) but not yet fixed.
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
 | Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | floorplan databases, 55b46c6 |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine; transform +8.2 ps, then -1.7 ps (one port path) in its second attempt | first routed trial; the transform's second attempt (e1ba087) |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine; transform +8.2 ps, then -1.7 ps (one port path) in its second attempt | first routed trial (3da41be); the transform's second attempt (e1ba087) |
 | Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers); transform -13.6 ps (`frame_start_raw`), then +1.0 ps | first routed trial; the transform's second attempt |
 | Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps); transform 6 clock pins (145 ps), then none, with its own skew at 65.6 ps against its 40 ps share | first routed trial; the transform's second attempt |
 | Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice about 298.4 mW (estimate) | sign-off power on the first routed trial; run record *Derivative at M = 3: power and IR drop before the outline is fixed* |
