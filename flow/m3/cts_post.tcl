@@ -123,10 +123,26 @@ source [file join [file dirname [info script]] .. common cts_post.tcl]
 # after the tree had been balanced, clocked their registers about 25 ps late.
 # Each array buffer is now moved to the net of the same tree level (a net that
 # drives leaf buffers, from a driver of the same level) that lies nearest to
-# it, so that the tree stays balanced and no clock net is stretched.
-proc m3_box_distance {box x y} {
-  set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
-  set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y > [$box yMax] ? $y - [$box yMax] : 0)}]
+# it, so that the tree stays balanced and no clock net is stretched. A buffer
+# within m3_array_net_reach of its own net stays where release 1.0 put it.
+set m3_array_net_reach 10000
+# Distance from a point to the box of a net's pins, array buffers left out
+proc m3_net_distance {net x y} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    if {![string match array_clkbuf_* [[$iterm getInst] getName]]} {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  if {![llength $boxes]} {
+    return 1e12
+  }
+  set x_min [lindex [lsort -integer [lmap box $boxes {$box xMin}]] 0]
+  set y_min [lindex [lsort -integer [lmap box $boxes {$box yMin}]] 0]
+  set x_max [lindex [lsort -integer [lmap box $boxes {$box xMax}]] end]
+  set y_max [lindex [lsort -integer [lmap box $boxes {$box yMax}]] end]
+  set dx [expr {$x < $x_min ? $x_min - $x : ($x > $x_max ? $x - $x_max : 0)}]
+  set dy [expr {$y < $y_min ? $y_min - $y : ($y > $y_max ? $y - $y_max : 0)}]
   return [expr {$dx + $dy}]
 }
 proc m3_level_prefix {inst} {
@@ -154,20 +170,24 @@ foreach inst [$m3_block getInsts] {
   set prefix [m3_level_prefix [m3_driver $old_net]]
   lassign [$inst getLocation] x y
   set best $old_net
-  set best_distance [m3_box_distance [$old_net getTermBBox] $x $y]
-  foreach net $m3_leaf_parents {
+  set best_distance [m3_net_distance $old_net $x $y]
+  set old_distance $best_distance
+  foreach net [expr {$best_distance > $m3_array_net_reach ? $m3_leaf_parents : {}}] {
     if {$net eq $old_net || [m3_level_prefix [m3_driver $net]] ne $prefix} {
       continue
     }
-    set distance [m3_box_distance [$net getTermBBox] $x $y]
+    set distance [m3_net_distance $net $x $y]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  if {$best ne $old_net} {
-    puts [format "m3 cts_post: %s moved from %s to %s, %.1f um from its net" \
-      [$inst getName] [$old_net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  if {$best eq $old_net} {
+    puts [format "m3 cts_post: %s stays on %s, %.1f um from its net" \
+      [$inst getName] [$old_net getName] [expr {$best_distance / 1000.0}]]
+  } else {
+    puts [format "m3 cts_post: %s moved from %s (%.1f um away) to %s (%.1f um)" \
+      [$inst getName] [$old_net getName] [expr {$old_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
     $input disconnect
     $input connect $best
     incr m3_moved
