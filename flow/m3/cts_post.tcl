@@ -195,11 +195,21 @@ foreach inst [$m3_block getInsts] {
 }
 puts "m3 cts_post: $m3_moved array clock buffers moved"
 
-# CLOCK REPEATERS
-# A guard: with the array buffers on near nets, no clock net should be longer
-# than 60 um. Any repeater put in here is after the tree's balancing, so the
-# log line names the count.
-repair_clock_nets -max_wire_length 60
+# LONG CLOCK NETS
+# Repeaters put in after the tree's balancing unbalance it (the second attempt
+# put one on the root net, ahead of one of its two branches), so long clock
+# nets are only listed here. The root net is long by design: clock_root.tcl
+# keeps the root buffer beside the clock port.
+foreach net [$m3_block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] eq "clk"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  set length [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / 1000.0}]
+  if {$length > 60} {
+    puts [format "m3 cts_post: clock net %s spans %.1f um (half perimeter)" [$net getName] $length]
+  }
+}
 
 # TIMING REPAIR AGAIN
 set ::clock_tree_built 1
