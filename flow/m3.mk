@@ -81,7 +81,7 @@ M3_VIEW_FILES := $(foreach level,$(PARTITIONS),\
 M3_TOP_STAGES = \
   --stage synth $(call m3_synth_inputs,svr_slice) flow/svr_slice/synth_blackbox.tcl \
   --stage floorplan $(TOP_FLOORPLAN_HOOKS) $(M3_VIEW_FILES) \
-  --stage global_place flow/svr_slice/scan_stitch.tcl \
+  --stage global_place flow/svr_slice/scan_stitch.tcl flow/m3/slice_scan_stitch.tcl \
   --stage resize flow/svr_slice/resize_post.tcl \
   --stage detail_place \
   --stage cts $(TOP_CTS_HOOKS) \

@@ -20,3 +20,8 @@ export SDC_FILE = $(M3_BUILD)/constraints/svr_slice.sdc
 # the strips get 5.022 um.
 export DIE_AREA = 0 0 464.40 232.20
 export CORE_AREA = 1.08 1.08 463.32 231.12
+
+# SCAN STITCH
+# Release 1.0's stitch with each chain's order shortened by 2-opt, so that no
+# step crosses the die (flow/m3/slice_scan_stitch.tcl).
+export POST_GLOBAL_PLACE_TCL = $(M3_ROOT)/flow/m3/slice_scan_stitch.tcl
