@@ -134,9 +134,9 @@ APB outputs                            pclk                   375 ps
 - The scan output budgets apply in shift mode only. In functional operation
   nobody reads the scan outputs, so only their hold check is kept.
 - The pins are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
-- Every block input and soft output is registered in a strip about 9.5 um
-  wide at its edge of the slice, so the paths between pins and registers are
-  short.
+- Every block input and soft output is registered in a strip 5.076 um wide
+  at its edge of the slice (plan, *Outline*), so the paths between pins and
+  registers are short.
 - ``rst_n`` and ``presetn`` are asynchronous. Inside the slice they reach
   only their reset synchronizers, within one ``clk`` period.
 
