@@ -89,15 +89,15 @@ svr_transform_b,timed_endpoints,33630
 svr_transform_b,wire_length_um,225590
 svr_transform_m3,bench_block_cycles,64
 svr_transform_m3,bench_multipliers,3
-svr_transform_m3,cell_area_um2,9360.71
+svr_transform_m3,cell_area_um2,9347.28
 svr_transform_m3,core_area_um2,19593.1
 svr_transform_m3,die_area_um2,20274.9
 svr_transform_m3,excepted_endpoints,4
 svr_transform_m3,exceptions,2
-svr_transform_m3,hold_slack_ns,0.001027
+svr_transform_m3,hold_slack_ns,0.003021
 svr_transform_m3,period_ns,0.941
-svr_transform_m3,power_mw,71.2336
-svr_transform_m3,setup_slack_ns,-0.001727
+svr_transform_m3,power_mw,71.1906
+svr_transform_m3,setup_slack_ns,0.007328
 svr_transform_m3,synth_cells,67138
 svr_transform_m3,timed_endpoints,33615
-svr_transform_m3,wire_length_um,228042
+svr_transform_m3,wire_length_um,228031
