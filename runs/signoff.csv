@@ -27,6 +27,20 @@ svr_bin_engine_b,setup_slack_ns,0.007232
 svr_bin_engine_b,synth_cells,63260
 svr_bin_engine_b,timed_endpoints,29919
 svr_bin_engine_b,wire_length_um,230277
+svr_bin_engine_m3,bench_block_cycles,64
+svr_bin_engine_m3,bench_multipliers,3
+svr_bin_engine_m3,cell_area_um2,9105.63
+svr_bin_engine_m3,core_area_um2,18325.7
+svr_bin_engine_m3,die_area_um2,18931.5
+svr_bin_engine_m3,excepted_endpoints,4
+svr_bin_engine_m3,exceptions,2
+svr_bin_engine_m3,hold_slack_ns,0.00026
+svr_bin_engine_m3,period_ns,0.941
+svr_bin_engine_m3,power_mw,55.9916
+svr_bin_engine_m3,setup_slack_ns,0.008093
+svr_bin_engine_m3,synth_cells,66277
+svr_bin_engine_m3,timed_endpoints,30609
+svr_bin_engine_m3,wire_length_um,242001
 svr_slice,bench_block_cycles,96
 svr_slice,bench_multipliers,2
 svr_slice,cell_area_um2,1402.44
