@@ -13,6 +13,7 @@ DIE_HEIGHT = 228.96
 PITCH = 50.0
 STRAP_SHIFTS = (-6.0, -2.0, 2.0, 6.0)
 PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
+STRAP_HALF_WIDTH = 0.8
 RAILS = {"VDD": (38.08, 14.48), "VSS": (13.08, 39.48)}
 
 
@@ -38,6 +39,10 @@ def main():
         points = []
         for x in sites(first_x, width):
             for shift in STRAP_SHIFTS:
+                # A group near the east edge keeps only the straps that lie
+                # inside the die (the derivative's last VSS group has two).
+                if x + shift + STRAP_HALF_WIDTH > width:
+                    continue
                 for y in sites(first_y, height - 8.0, args.site_pitch):
                     for step in PAD_POINTS:
                         points.append(f'["M9", {x + shift:.2f}, {y + step:.2f}]')

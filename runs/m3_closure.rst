@@ -1,0 +1,96 @@
+Derivative at M = 3: closure of the partitions and the slice
+============================================================
+
+This record follows *Derivative at M = 3: first routed trial of the
+partitions*. It covers the third build of both partitions and the second
+build of the slice, with the causes that the first trial and the second
+attempt left and the fix for each. All changes are derivative-only stage
+inputs: release 1.0 reads none of them, and its stage stamps do not hash them.
+
+Causes and fixes
+----------------
+
+The partitions' tree hook for the derivative, ``flow/m3/cts_post.tcl``
+(commit c893fce), now does four things around release 1.0's hook:
+
+==============================================  ===============================================
+Cause (first trial or second attempt)           Fix in the derivative's tree hook
+==============================================  ===============================================
+Engine: 28 pins over 90 ps at FF on constant    Before release 1.0's hook, every buffer or
+nets of stage 1's unity twiddle, each a         inverter of a constant is taken out, and the
+``TIELOx1`` with up to 55 loads or an           constant's loads get ties of their own value
+``INVx6`` of one with up to 35, all within      in groups of at most six, at the group's
+about 13 x 4 um. A tie has one size only.       centre. Engine: 342 ties placed, 73 ties,
+                                                buffers and inverters removed; transform 662
+                                                and 142.
+Transform: two array buffers hung 80 um from    After release 1.0's hook, an array clock
+the rest of their tree net (139 ps at SS),      buffer more than 10 um from the other pins of
+because the hook puts them on the net of the    its net moves to the nearest net of the same
+read-address register's leaf.                   tree level (a net that drives leaf buffers,
+                                                from a driver of the same level). Transform:
+                                                4 of 10 moved (80.8 and 28.9 um away before,
+                                                0.0 and 0.3 um after); engine: none.
+Second attempt: repeaters on every clock net    No repeater goes in. Clock nets over 60 um
+over 60 um, put in after the tree's             are only listed: the root nets (136.5 um in
+balancing, clocked their registers about        the engine, 105.2 um in the transform, which
+25 ps late (own skew 65.6 ps) and cost 1.7 ps   release 1.0's ``clock_root.tcl`` keeps beside
+of setup on a port path. The same guard had     the clock port) and one level-1 net of the
+put a repeater on the transform's root net      transform (65.3 um). Timing is repaired again
+ahead of one of its two branches only.          after the moves.
+Engine: 13 spectrum port registers 4 ps short   Registers fed from input ports get a buffer
+of hold at FF, which the repair round could     before their D pin until they have 10 ps over
+not move (RSZ-0064).                            the flow's hold margin (release 1.0's
+                                                ``port_hold.tcl``). Engine: 136 buffers in
+                                                three passes; transform: 32.
+==============================================  ===============================================
+
+The slice's trial stopped at global route. Its flow session at the tree timed
+a scan step of 467 um, from ``u_input.feed_data[2]`` to
+``u_merge.out_data[14]``, at -611 ps (the flow leaves the scan enable free, so
+shift paths are timed at the functional clock). The repair left it at
+-275 ps, and the setup repair at global route then took 26 buffers out,
+among them hold buffers, before the hold repair stopped at -26.2 ps. Release
+1.0's stitch steps from the scan_in pin to the nearest flop not yet taken,
+which leaves a few long steps: the same kind of step (448 um) is in release
+1.0's slice, where the repair met it. The derivative's slice now runs
+``flow/m3/slice_scan_stitch.tcl`` (commit acc1b96): release 1.0's stitch, then
+2-opt moves on each chain with the scan_in pin and the last flop kept, and
+``scan_chains.csv`` written again in the new order.
+
+=========================  ===================  ===================
+Chain                      before 2-opt         after 2-opt
+=========================  ===================  ===================
+20 (clk, 1,015 flops)      3,085 um             2,377 um, longest step 247.2 um
+21 (pclk, 126 flops)       536 um               464 um, longest step 69.2 um
+=========================  ===================  ===================
+
+Partitions
+----------
+
+``make m3-svr_bin_engine-final`` and ``make m3-svr_transform-final`` at seven
+threads side by side, from the tree stage (the stages before it were up to
+date by content), flow of commit c893fce; views by ``make
+m3-<partition>-views``; each level judged by a whole ``signoff run --record``.
+The transform's first whole run failed only on its stale pending row, which
+was removed, and ran again; the engine's likewise.
+
+=================================  ========================  ========================
+Figure                             ``svr_transform_m3``      ``svr_bin_engine_m3``
+=================================  ========================  ========================
+verdict                            SIGNOFF PASS (27 pass)    ENGINE_VERDICT
+placed cells, utilization          72,140, 54.8%             ENGINE_PLACED
+setup at SS                        +7.3 ps                   +8.1 ps
+hold at FF                         +3.0 ps                   +0.3 ps
+transition                         pass                      pass
+repair round                       once, no transition miss  once, no transition miss
+power (workload, TT), drop         71.2 mW, 0.64%            56.0 mW, ENGINE_IR
+own skew at SS (40 ps share)       40.2 ps (fails by 0.2)    ENGINE_SKEW
+=================================  ========================  ========================
+
+The transform's own clock-tree check (``scripts/clock_tree.sh --revision m3
+--level svr_transform``) reads 40.2 ps of skew at SS, 38.6 at TT and 38.7 at
+FF, against the 40 ps share of the slice's 100 ps that the plan gives a
+partition; release 1.0's transform read 39.0 ps at SS. Sign-off's own skew
+figure for the level is 37.2 ps. The share is the plan's budget, not a limit
+of the specification; the slice's skew is judged against the specification's
+100 ps below.
