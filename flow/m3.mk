@@ -59,6 +59,13 @@ M3_RULES = $(filter ECO_HOLD_UNCERTAINTY=% ECO_MAX_TRANSITION=%,$(ECO_SETTINGS))
 # Release 1.0's hooks and stage order, with synthesis on the derivative's
 # configurations, combined constraints and generated package, and the round on
 # stepping B's rules.
+# The slice's round repairs hold to 20 ps in its own view. Its first build's
+# round reached 10 ps there, and sign-off read -0.5 ps at FF in shift on the
+# path from scan_en to u_regs.ack, whose budget counts from the routed tree's
+# mean arrival (run record Derivative at M = 3: closure of the partitions and
+# the slice). The partitions' rounds keep the flow's margin.
+M3_ROUND_svr_slice = HOLD_SLACK_MARGIN=20
+
 m3_synth_inputs = flow/$(1)_m3/config.mk flow/$(1)/config.mk $(call m3_sdc,$(1)) $(M3_PACKAGE) $(SYNTH_INPUTS)
 M3_REPAIR_INPUTS = $(REPAIR_INPUTS) 'M3_RULES=$(M3_RULES)'
 
@@ -86,7 +93,7 @@ M3_TOP_STAGES = \
   --stage detail_place \
   --stage cts $(TOP_CTS_HOOKS) \
   --stage route \
-  --stage repair $(M3_REPAIR_INPUTS) \
+  --stage repair $(M3_REPAIR_INPUTS) 'M3_ROUND=$(M3_ROUND_svr_slice)' \
   --stage final flow/svr_slice/final_pre.tcl
 
 m3_stages = $(if $(filter svr_slice,$(1)),$(M3_TOP_STAGES),$(call m3_partition_stages,$(1)))
@@ -132,7 +139,7 @@ m3-$(1)-repair: m3-$(1)-route
 	else echo "$(1)_m3: repair round is up to date"; fi
 
 m3-$(1)-repair-round:
-	$(call repair_round,$(1)_m3,$(call m3_results,$(1)),$(2),$(call m3_sdc,$(1)),5_route,$(M3_RULES))
+	$(call repair_round,$(1)_m3,$(call m3_results,$(1)),$(2),$(call m3_sdc,$(1)),5_route,$(M3_RULES) $(M3_ROUND_$(1)))
 
 m3-$(1)-final: m3-$(1)-repair
 	$(call m3_stamp,$(1),final)
