@@ -77,14 +77,14 @@ was removed, and ran again; the engine's likewise.
 =================================  ========================  ========================
 Figure                             ``svr_transform_m3``      ``svr_bin_engine_m3``
 =================================  ========================  ========================
-verdict                            SIGNOFF PASS (27 pass)    ENGINE_VERDICT
-placed cells, utilization          72,140, 54.8%             ENGINE_PLACED
+verdict                            SIGNOFF PASS (27 pass)    SIGNOFF PASS (27 pass)
+placed cells, utilization          72,140, 54.8%             70,787, 53.0%
 setup at SS                        +7.3 ps                   +8.1 ps
 hold at FF                         +3.0 ps                   +0.3 ps
 transition                         pass                      pass
 repair round                       once, no transition miss  once, no transition miss
-power (workload, TT), drop         71.2 mW, 0.64%            56.0 mW, ENGINE_IR
-own skew at SS (40 ps share)       40.2 ps (fails by 0.2)    ENGINE_SKEW
+power (workload, TT), drop         71.2 mW, 0.64%            56.0 mW, 0.65%
+own skew at SS (40 ps share)       40.2 ps (fails by 0.2)    47.6 ps (fails)
 =================================  ========================  ========================
 
 The transform's own clock-tree check (``scripts/clock_tree.sh --revision m3
@@ -94,3 +94,15 @@ partition; release 1.0's transform read 39.0 ps at SS. Sign-off's own skew
 figure for the level is 37.2 ps. The share is the plan's budget, not a limit
 of the specification; the slice's skew is judged against the specification's
 100 ps below.
+
+The engine's own check reads 47.6 ps at SS, 44.9 at TT and 44.2 at FF, and
+sign-off's skew figure 44.4 ps; release 1.0's engine read 33.6 ps at SS
+(sign-off 28.9 ps). Its latest sinks, at 239.8 ps (SS), are the weight
+arrays' write-data registers ``u_weights/g_array[1].wr_data``, whose leaves
+hang on ``clknet_5_2_0_clk``: that level-5 net carries 18 loads and 50.5 fF
+at SS (the other level-5 nets about 30 fF), since release 1.0's hook puts two
+of the arrays' clock buffers, copies of a ``BUFx24`` leaf, on it, and four on
+``clknet_5_8_0_clk``. Its earliest sinks are in the forward transform's
+stage 1, at 192.1 ps. No fix was built in this pass: buffers of a smaller
+size for the arrays, or their own level-5 branch, would need the engine built
+again from the tree, and then the slice.
