@@ -59,12 +59,13 @@ M3_RULES = $(filter ECO_HOLD_UNCERTAINTY=% ECO_MAX_TRANSITION=%,$(ECO_SETTINGS))
 # Release 1.0's hooks and stage order, with synthesis on the derivative's
 # configurations, combined constraints and generated package, and the round on
 # stepping B's rules.
-# The slice's round repairs hold to 20 ps in its own view. Its first build's
+# The slice's round repairs hold to 15 ps in its own view. Its first build's
 # round reached 10 ps there, and sign-off read -0.5 ps at FF in shift on the
 # path from scan_en to u_regs.ack, whose budget counts from the routed tree's
 # mean arrival (run record Derivative at M = 3: closure of the partitions and
-# the slice). The partitions' rounds keep the flow's margin.
-M3_ROUND_svr_slice = HOLD_SLACK_MARGIN=20
+# the slice). A round at 20 ps needed 1,164 changes, over the 6% (1,125) that
+# a round may make. The partitions' rounds keep the flow's margin.
+M3_ROUND_svr_slice = HOLD_SLACK_MARGIN=15
 
 m3_synth_inputs = flow/$(1)_m3/config.mk flow/$(1)/config.mk $(call m3_sdc,$(1)) $(M3_PACKAGE) $(SYNTH_INPUTS)
 M3_REPAIR_INPUTS = $(REPAIR_INPUTS) 'M3_RULES=$(M3_RULES)'

@@ -99,6 +99,15 @@ scheme = "qualified"
 from = ["u_regs.hold_rdata", "u_regs.hold_error"]
 reason = "held before the acknowledge rises and read by the pclk side only after the synchronized acknowledge"
 
+# OUTLINE
+# The derivative's outline, 464.40 x 232.20 um, derived in the plan
+# (Derivative at M = 3, Partition shapes and outline) and fixed once the slice
+# had routed on it (run record Derivative at M = 3: closure of the partitions
+# and the slice).
+[[goal]]
+figure = "die_area_um2"
+max = 107833.68
+
 # POWER
 # The chip's bumps land on the M9 strap groups, one site of each rail every 50 um
 # along a group, with the two rails' sites staggered by 25 um (plan, Power). Each
