@@ -55,10 +55,6 @@ m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) N
 # the derivative is built whole rather than changed.
 M3_RULES = $(filter ECO_HOLD_UNCERTAINTY=% ECO_MAX_TRANSITION=%,$(ECO_SETTINGS))
 
-# STAGE STAMPS
-# Release 1.0's hooks and stage order, with synthesis on the derivative's
-# configurations, combined constraints and generated package, and the round on
-# stepping B's rules.
 # The slice's round repairs hold to 15 ps in its own view. Its first build's
 # round reached 10 ps there, and sign-off read -0.5 ps at FF in shift on the
 # path from scan_en to u_regs.ack, whose budget counts from the routed tree's
@@ -67,6 +63,10 @@ M3_RULES = $(filter ECO_HOLD_UNCERTAINTY=% ECO_MAX_TRANSITION=%,$(ECO_SETTINGS))
 # a round may make. The partitions' rounds keep the flow's margin.
 M3_ROUND_svr_slice = HOLD_SLACK_MARGIN=15
 
+# STAGE STAMPS
+# Release 1.0's hooks and stage order, with synthesis on the derivative's
+# configurations, combined constraints and generated package, and the round on
+# stepping B's rules.
 m3_synth_inputs = flow/$(1)_m3/config.mk flow/$(1)/config.mk $(call m3_sdc,$(1)) $(M3_PACKAGE) $(SYNTH_INPUTS)
 M3_REPAIR_INPUTS = $(REPAIR_INPUTS) 'M3_RULES=$(M3_RULES)'
 
