@@ -1972,3 +1972,43 @@ in release 1.0) rather than the 80 ps of ``-clock_path``, whichever order
 the two commands come in. As in release 1.0, the 80 ps on the clock paths is
 therefore held by the tree hooks and the repair round's clock limit, and
 judged by the clock-tree check.
+
+Closure and the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed trial left misses in both partitions, and the slice's trial
+stopped at global route (run record *Derivative at M = 3: first routed trial
+of the partitions*). Each cause got a derivative-only stage input, which
+release 1.0 does not read (run record *Derivative at M = 3: closure of the
+partitions and the slice*):
+
+- Constant nets. The partitions' tree hook (``flow/m3/cts_post.tcl``) takes
+  out every buffer and inverter of a constant and gives the constant's loads
+  ties of their own value, at most six to a tie. A tie has one size, and the
+  engine's unity twiddle had ties of up to 55 loads.
+- Array clock buffers. Release 1.0's hook hangs them on the net of the
+  read-address register's leaf; the hook moves a buffer more than 10 um from
+  that net to the nearest net of the same tree level, so that no clock net
+  is stretched and no repeater unbalances the tree.
+- Port-fed registers. They get a buffer before their D pin until they have
+  10 ps over the flow's hold margin, as the slice's own hook does at its
+  margin.
+- Scan order. The slice's stitch is release 1.0's, with each chain's order
+  then shortened by 2-opt (``flow/m3/slice_scan_stitch.tcl``). The greedy
+  order's 467 um step was the flow's worst setup path by far, and its repair
+  at global route took hold buffers out again.
+- The slice's repair round repairs hold to 15 ps in its own view rather than
+  10 ps, since sign-off read a path from ``scan_en`` 10.5 ps below the
+  round's figure. At 20 ps the round needed more changes than its 6%.
+
+Both partitions then passed sign-off whole and with ``--release`` (engine
+setup +8.1 ps and hold +0.3 ps, transform +7.3 and +3.0 ps). Their own
+clock-tree checks read 47.6 ps (engine) and 40.2 ps (transform) of skew at
+SS against the 40 ps share of the slice's 100 ps that this plan gives a
+partition (release 1.0: 33.6 and 39.0 ps). Those misses stay listed; the
+specification's 100 ps is judged on the whole slice.
+
+The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
+derived above, on which the slice routed. It stands as a goal on
+``die_area_um2`` in ``signoff/svr_slice_m3.toml`` and joins the locked
+limits later.

@@ -55,3 +55,6 @@ svr_bin_engine_m3,final (first trial),7.3,0.0,-4.0,0,0,,72379,"derivative M = 3 
 svr_transform_m3,final (first trial),8.2,0.0,-13.6,0,0,9344,71850,"derivative M = 3 at its derived shape; SIGNOFF FAIL on slack and electrical: one tree net stretched 80 um to two array buffers (139 ps at SS, 145 at FF) and a leaf behind it makes frame_start_raw miss hold at FF; 71.2 mW, drop 0.64%; DRC, LVS, bench, coverage, mutants pass"
 svr_slice_m3,global_route (first trial),,,-26.2,GRT-0232,,,,"on the first trial's partition views; 853 hold buffers at the tree stage, then the route stage's hold repair stopped at -26.2 ps on the merge's input registers after 326 more and the incremental route ended in congestion"
 svr_transform_m3,final (second attempt),-1.7,-1.7,1.0,0,0,9361,72070,"e1ba087: clock repeaters on nets over 60 um after release 1.0's tree hook (3 buffers on 2 nets); one repair round, no transition miss; SIGNOFF FAIL on setup only (frame_run to u_frame/frame_block); own skew 65.6 ps against the 40 ps share"
+svr_bin_engine_m3,final (third build),8.1,0.0,0.3,0,0,9106,70787,"c893fce: derivative tree hook (constant nets split into 342 ties, port-fed registers buffered to 10 ps over the hold margin, 136 buffers); one repair round, no transition miss; SIGNOFF PASS and --release PASS; own skew 47.6 ps at SS against the 40 ps share; 56.0 mW, drop 0.65%"
+svr_transform_m3,final (third attempt),7.3,0.0,3.0,0,0,9347,72140,"c893fce: 4 array clock buffers moved to the nearest net of their tree level, no clock repeaters, constant nets split into 662 ties; one repair round, no transition miss; SIGNOFF PASS and --release PASS; own skew 40.2 ps at SS against the 40 ps share; 71.2 mW, drop 0.64%"
+svr_slice_m3,final (second build),18.2,0.0,-0.5,0,,,,"acc1b96: scan chains shortened by 2-opt (3,085 to 2,377 um on chain 20); 614 hold buffers at the tree stage, 48 at global route; round at the flow's 10 ps of hold margin twice; sign-off slack (partial run) misses hold in shift at FF by 0.5 ps from scan_en to u_regs.ack"
