@@ -200,6 +200,7 @@ m3-svr_slice-views: m3-svr_slice-inputs
 	@for corner in $(VIEW_CORNERS); do \
 	  lef=0; if [ $$corner = $(firstword $(VIEW_CORNERS)) ]; then lef=1; fi; \
 	  $(m3_top_orfs) CORNERS=$$corner VIEW_LEF=$$lef VIEW_DIR=$(call m3_work,svr_slice)/views \
+	    PARTITION_SDC=$(abspath $(call m3_sdc,svr_slice)) \
 	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $(call slice_typical_libs,$(M3_PARTITION_VIEWS))' \
 	    RUN_SCRIPT=$(abspath $(VIEW_SCRIPT)) RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
