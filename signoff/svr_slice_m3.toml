@@ -27,19 +27,22 @@ name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 # PARTITIONS
-# The derivative's partitions, each judged by its own run. Each timing view is
+# The derivative's partitions, each judged by its own run, whose GDS the
+# levels check compares: the partition's 6_final.gds, as in release 1.0's
+# configuration (the views' copy with partition-named via cells is what the
+# flow merges). Each timing view is
 # written in a session with one corner, from an SDC without a driving cell.
 [[macro]]
 name = "svr_bin_engine"
 lef = "$engine_views/svr_bin_engine.lef"
-gds = "$engine_views/svr_bin_engine.gds"
+gds = "build/m3/svr_bin_engine/results/asap7/svr_bin_engine/base/6_final.gds"
 lib = { slow = "$engine_views/svr_bin_engine_slow.lib", typical = "$engine_views/svr_bin_engine_typical.lib", fast = "$engine_views/svr_bin_engine_fast.lib" }
 report = "build/signoff/svr_bin_engine_m3/report.json"
 
 [[macro]]
 name = "svr_transform"
 lef = "$transform_views/svr_transform.lef"
-gds = "$transform_views/svr_transform.gds"
+gds = "build/m3/svr_transform/results/asap7/svr_transform/base/6_final.gds"
 lib = { slow = "$transform_views/svr_transform_slow.lib", typical = "$transform_views/svr_transform_typical.lib", fast = "$transform_views/svr_transform_fast.lib" }
 report = "build/signoff/svr_transform_m3/report.json"
 
