@@ -106,3 +106,49 @@ of the arrays' clock buffers, copies of a ``BUFx24`` leaf, on it, and four on
 stage 1, at 192.1 ps. No fix was built in this pass: buffers of a smaller
 size for the arrays, or their own level-5 branch, would need the engine built
 again from the tree, and then the slice.
+
+Slice
+-----
+
+The slice was built again on the third build's partition views with ``make
+m3-svr_slice-final TOP_CORES=6``: from synthesis at acc1b96 (its
+configuration names the new stitch), then from the repair round at 58d1d93
+and 99bf9cb.
+
+==============================  ==================  ==================  ==================
+Figure                          first trial         second build        third build
+==============================  ==================  ==================  ==================
+scan chain 20, longest step     467 um              247.2 um            247.2 um
+flow setup at the tree          -275.3 ps           +0.3 ps             +0.3 ps
+hold buffers, tree stage        853                 614                 614
+hold buffers, global route      326, then GRT-0232  48                  48
+repair round (hold margin)                          10 ps, twice        15 ps, twice
+sign-off setup at SS                                +18.2 ps            +16.6 ps
+sign-off hold at FF                                 -0.5 ps (shift)     +12.5 ps
+==============================  ==================  ==================  ==================
+
+The second build's only sign-off miss (a partial run of slack, electrical,
+constrained, ir and power) was hold in shift at FF from ``scan_en`` to the
+scan enable of ``u_regs.ack``: its budget counts from the mean arrival of the
+routed tree at the slice's registers, and ``u_regs.ack`` is clocked 99 ps
+after that mean, so the path had 10.5 ps less than the round's own view. A
+round at 20 ps of hold margin needed 1,164 changes, over the 1,125 (6%) that
+a round may make, and stopped; at 15 ps it made 618 in its first pass and
+ran a second pass for six transition misses.
+
+Own checks of the third build, on its sign-off outputs (``make
+m3-flat-timing``, ``scripts/clock_tree.sh --revision m3``, ``scripts/scan_shift.py
+--revision m3 svr_slice``, ``make m3-reset-x``):
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+flat timing, func          setup +16.6 / +162.4 / +224.0 ps, hold +21.8 / +17.1 / +6.7 ps
+                           at SS / TT / FF: pass
+flat timing, shift         setup +20.3 / +270.5 / +405.9 ps, hold as in func; scan_en
+                           hold +50.1 / +31.1 / +22.5 ps: pass
+clock tree, whole slice    insertion 568.8 / 453.3 / 385.4 ps (595), skew 92.8 / 92.1 /
+                           88.6 ps (100), worst slew 75.1 ps (80): pass
+scan shift                 22 chains, 31,518 flops: pass
+four-state reset           pass
+=========================  ==========================================================
