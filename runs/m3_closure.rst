@@ -112,8 +112,8 @@ Slice
 
 The slice was built again on the third build's partition views with ``make
 m3-svr_slice-final TOP_CORES=6``: from synthesis at acc1b96 (its
-configuration names the new stitch), then from the repair round at 58d1d93
-and 99bf9cb.
+configuration names the new stitch) for the second build, then from the
+repair round at e490473 (20 ps, stopped) and d4a7ffa (15 ps) for the third.
 
 ==============================  ==================  ==================  ==================
 Figure                          first trial         second build        third build
