@@ -51,24 +51,47 @@ of release 1.0 and corrects its checks and documents:
 Release 2.0 builds the same frozen RTL with `svr_pkg::M = 3`, one block every
 64 cycles, so that the chip needs 32 slices in rotation instead of 48. It is
 built beside release 1.0 (`make m3-signoff`, folders `build/m3`), from a
-package that `make m3-package` generates, and release 1.0's stage digests are
-the same as at 720b649. It is not signed off: its first routed trial of the
-partitions misses hold and transition (run record *Derivative at M = 3: first
-routed trial of the partitions*), and its slice has not had a whole sign-off
-run yet. Its outline, 464.40 x 232.20 um, is derived (plan, *Derivative at
-M = 3*) but not yet fixed.
+package that `make m3-package` generates; release 1.0's 27 stage digests are
+the same at 720b649 and at 99bf9cb. Its outline is fixed at 464.40 x 232.20 um
+(plan, *Derivative at M = 3*, Closure and the fixed outline), a goal on
+`die_area_um2` in `signoff/svr_slice_m3.toml`.
+
+Release 2.0 is not signed off:
+
+- Both partitions are SIGNOFF PASS, whole and with `--release`.
+- The slice's whole run (d4a7ffa's database) passes 27 checks and is SIGNOFF
+  FAIL on `levels` alone, besides the `tool:` row on `constrained`
+  crossings/shift that release 1.0's slice has too: ORFS's finish step wrote
+  the partitions' GDS again (same databases, new timestamps) after their own
+  runs, so no run of their own had judged those files. Their runs were
+  started again on them at the end of this pass; the slice's whole run has
+  not been repeated. `make m3-release` would fail on the slice, as `make
+  release` does on release 1.0's slice, because of the open row.
+- The partitions' own clock-tree checks miss the plan's 40 ps skew share:
+  engine 47.6 ps and transform 40.2 ps at SS (`signoff/pending`). Every other
+  own check passes.
+- `make m3-signoff` has not run from an empty build; the figures come from
+  builds resumed stage by stage (run records *Derivative at M = 3: first
+  routed trial of the partitions* and *Derivative at M = 3: closure of the
+  partitions and the slice*).
+
+The figures of release 2.0 below come from the partitions' third build
+(flow of c893fce) and the slice's third build (d4a7ffa); the documents at
+the commit that lands them.
 
 | Figure | Release 1.0 (A / B) | Release 2.0 | Source of the 2.0 figure |
 |---|---|---|---|
 | Block period, multipliers | 96 cycles x 2 = 192 | 64 cycles x 3 = 192 | bench at M = 3, f209979 |
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
-| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | floorplan databases, 55b46c6 |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform | +7.3 ps engine; transform +8.2 ps, then -1.7 ps (one port path) in its second attempt | first routed trial (3da41be); the transform's second attempt (e1ba087) |
-| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform | -4.0 ps engine (13 port registers); transform -13.6 ps (`frame_start_raw`), then +1.0 ps | first routed trial; the transform's second attempt |
-| Transition (90 ps in B and 2.0) | pass | engine 28 pins at FF (106.6 ps); transform 6 clock pins (145 ps), then none, with its own skew at 65.6 ps against its 40 ps share | first routed trial; the transform's second attempt |
-| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice about 298.4 mW (estimate) | sign-off power on the first routed trial; run record *Derivative at M = 3: power and IR drop before the outline is fixed* |
-| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%; top about 1.83% and sum at most 2.48% at release 1.0's bump pattern (estimate) | sign-off ir on the first routed trial; the same run record |
+| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,787, transform 72,140, slice top 12,428 | sign-off of the third build |
+| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks of the third build |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.1 ps, transform +7.3 ps, slice +16.6 ps; flat +16.6 ps (func) and +20.3 ps (shift) | sign-off, `make m3-flat-timing` |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +0.3 ps, transform +3.0 ps, slice +12.5 ps; flat +6.7 ps | sign-off, `make m3-flat-timing` |
+| Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 75.1 ps (80 ps) | sign-off, own clock-tree check |
+| Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 568.8 ps and 92.8 ps at SS (flat); partitions' own skew 47.6 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
+| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice 298.7 mW (top cells 3.54 mW, four engines and the transform) | sign-off power |
+| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top 0.88% in its own run (see the integration notes) | sign-off ir, own IR split |
 
 ## Targets and results
 
@@ -180,12 +203,12 @@ Open:
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
-  signed off: its partitions' first routed trial misses hold and transition
-  (the engine on tie nets of up to 55 loads and 13 port registers); the
-  transform's second attempt, with clock repeaters after the tree, misses
-  setup by 1.7 ps on one port path and reads 65.6 ps of skew inside it.
-  Each miss is listed in `signoff/pending`. The engine's fix is not written,
-  the slice has had no whole sign-off run, and the outline is not fixed.
+  signed off (see Release 2.0 above): both partitions pass sign-off whole and
+  with `--release`, the slice's whole run failed on `levels` only, because
+  the partitions' GDS files were written again after their own runs, and the
+  partitions' own skew misses the plan's 40 ps share. `make m3-signoff` has
+  not run from an empty build, and no CI run has been made on this pass's
+  last commit before it lands.
 
 ## Using the repository
 
