@@ -498,9 +498,10 @@ Release 2.0 is the same slice with three complex multipliers per engine
 the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
 ``n + 32``, ``n + 64`` and so on. What is seen at the ports and registers is
 given by the interface specification at ``M = 3``, and the notes above hold
-for release 2.0 except where this section says otherwise. Release 2.0 has no
-routed build yet, so every figure here that needs one is marked as not
-measured yet.
+for release 2.0 except where this section says otherwise. Release 2.0's
+measured figures come from the third build of its partitions and its slice
+(run record *Derivative at M = 3: closure of the partitions and the slice*);
+release 2.0 is not signed off.
 
 Rotation at 64-cycle blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,15 +528,15 @@ Rotation at 64-cycle blocks
 Outline, pins and rules
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The outline is derived as 464.40 x 232.20 um, twice as wide as tall and
-  2.85% larger than release 1.0's, and is fixed at the derivative's freeze.
+- The outline is fixed at 464.40 x 232.20 um, twice as wide as tall and
+  2.85% larger than release 1.0's.
   The layers are release 1.0's.
 - The pins, their edges, layers, order and placement rules are release
   1.0's (see Pins), placed by the same script on the larger outline, so
   their positions along each edge differ from release 1.0's. ``make
   m3-pin-orders`` writes the distributor's and the merge's pin orders from
   the derivative's final slice database into ``doc/pins/m3``, in the form of
-  release 1.0's files, once that database is built.
+  release 1.0's files; the committed files come from the third build.
 - The pin budgets, the driver and the load are release 1.0's (see Timing at
   the pins).
 - Release 2.0 is built once, on stepping B's rules: 10 ps of hold
@@ -554,10 +555,11 @@ Clocks and resets
   100 ps). The pin budgets again count from
   the mean arrival at the slice's registers, so the chip's tree must give
   the distributor's and the merge's registers that arrival. Release 2.0's
-  sign-off runs measure it (``clock_arrival_clk``, ``clock_arrival_pclk``
-  and ``port_skew_ns``), and it is not measured yet. Release 1.0's figures
-  do not carry over, because the partitions and the top's tree are built
-  again.
+  sign-off run measures it: the mean ``clk`` arrival at the slice's
+  registers is 495.0 ps at SS, 384.9 ps at TT and 322.0 ps at FF, the mean
+  ``pclk`` arrival 164.6 ps at SS, and the port registers lie within 65.4 ps
+  of the mean (``port_skew_ns``). Release 1.0's figures do not carry over,
+  because the partitions and the top's tree are built again.
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum
   length depends on ``M``.
@@ -573,10 +575,14 @@ power plus the specification's 2 or 4 mW, as release 1.0's are. Both grow by
 less than 3%, not by the 13% to 33% that scaling release 1.0's datapath or
 arrays by 1.5 suggested: the arrays' power follows their clocks, not their
 accesses, and the partitions' logic is clocked in every cycle at both values
-of ``M``. The slice has not been routed yet (its first trial stopped at
-global route), so its figures are estimates: release 1.0's slice database
-judged by the sign-off ``power`` and ``ir`` checks with each partition at
-its release 2.0 power.
+of ``M``. The third build's partitions repeat these totals (engine
+55.99 mW, transform 71.19 mW); the breakdown below is the first trial's. The
+top's cells are measured by the slice's own run on the third build; the
+slice's total adds four engines and the transform to them. The drop figures
+below are still the estimate made on release 1.0's slice database with each
+partition at its release 2.0 power: the own IR split has not run on the
+third build's slice, whose own ``ir`` check reads 0.88% for the top's cells
+alone.
 
 Power in mW:
 
@@ -602,18 +608,18 @@ Power in mW:
      - 8.31
      - 13.66
      - 71.22
-   * - top cells, release 1.0's database (estimate)
+   * - top cells, third build of ``svr_slice_m3``
      -
      -
-     - 2.05
-     - 1.20
-     - 3.25
-   * - Slice, 21 arrays (estimate)
+     - 2.33
+     - 1.21
+     - 3.54
+   * - Slice, 21 arrays
      - 122.9
      - 60.0
-     - 43.3
+     - 43.6
      - 72.3
-     - 298.4
+     - 298.7
 
 Static IR drop, worst rail, with the slice estimated on release 1.0's
 database and outline at 298.4 mW:
