@@ -152,3 +152,28 @@ clock tree, whole slice    insertion 568.8 / 453.3 / 385.4 ps (595), skew 92.8 /
 scan shift                 22 chains, 31,518 flops: pass
 four-state reset           pass
 =========================  ==========================================================
+
+Sign-off of the third build
+---------------------------
+
+``signoff run signoff/svr_slice_m3.toml --record`` on the third build passed
+27 checks (slack +16.6 ps at SS and +12.5 ps at FF, electrical, clocks, DRC,
+LVS, IR, power, bench, coverage, mutants, gate-level simulation, equivalence
+and the outline goal, ``die_area_um2`` = 107,833.68) and ended SIGNOFF FAIL
+on ``levels`` alone, besides the ``tool:`` row on ``constrained``
+crossings/shift that release 1.0's slice has too. Its first run had failed
+``levels`` on the views' copies of the partitions' GDS, which no partition
+run judges, and the configuration now names the partitions' own
+``6_final.gds``, as release 1.0's does. The second run failed ``levels``
+because those files had been written again after the partitions' own runs:
+a ``make m3-<partition>-final`` that found every stage stamp up to date
+still let ORFS's finish step write ``6_final.*`` again at 22:31. The
+databases are the same (``6_final.odb`` keeps its checksum, which the own IR
+split compares), but the GDS carries new timestamps. The partitions'
+``--release`` runs (both SIGNOFF PASS) came after that and judged the new
+files; their whole ``--record`` runs were started again on them at the end
+of this pass, and the slice's whole run has not been repeated after them.
+
+The top's figures from that run: 12,428 placed cells, setup +16.6 ps, hold
++12.5 ps, 3.54 mW for the top's cells at TT, mean ``clk`` arrival 495.0 ps
+at SS, port skew 65.4 ps, and 0.88% of static drop for the top's own cells.
