@@ -177,3 +177,13 @@ of this pass, and the slice's whole run has not been repeated after them.
 The top's figures from that run: 12,428 placed cells, setup +16.6 ps, hold
 +12.5 ps, 3.54 mW for the top's cells at TT, mean ``clk`` arrival 495.0 ps
 at SS, port skew 65.4 ps, and 0.88% of static drop for the top's own cells.
+
+The partitions' whole runs, started again on the current files, are both
+SIGNOFF PASS (27 checks), and ``signoff run signoff/svr_slice_m3.toml --only
+levels`` then passes both items. The slice's whole run counted no partition
+power, since its ``levels`` check had failed (``macro_power_mw`` 0; release
+1.0's slice run counted 288.2 mW), so its 0.88% of drop and the own IR
+split's top figures (0.000% at every partition) are not a measurement of the
+slice. The drop stays the estimate of *Derivative at M = 3: power and IR
+drop before the outline is fixed* until the slice's whole run is repeated.
+The own IR split passing on those figures is listed as a weakness.

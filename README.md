@@ -91,7 +91,7 @@ the commit that lands them.
 | Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 75.1 ps (80 ps) | sign-off, own clock-tree check |
 | Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 568.8 ps and 92.8 ps at SS (flat); partitions' own skew 47.6 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
 | Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice 298.7 mW (top cells 3.54 mW, four engines and the transform) | sign-off power |
-| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top 0.88% in its own run (see the integration notes) | sign-off ir, own IR split |
+| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top not measured yet: the slice run counted no partition power; estimate 1.83%, sum at most 2.48% | sign-off ir, own IR split |
 
 ## Targets and results
 
