@@ -63,9 +63,10 @@ Release 2.0 is not signed off:
   FAIL on `levels` alone, besides the `tool:` row on `constrained`
   crossings/shift that release 1.0's slice has too: ORFS's finish step wrote
   the partitions' GDS again (same databases, new timestamps) after their own
-  runs, so no run of their own had judged those files. Their runs were
-  started again on them at the end of this pass; the slice's whole run has
-  not been repeated. `make m3-release` would fail on the slice, as `make
+  runs, so no run of their own had judged those files. Their runs, repeated
+  on them, pass, and the slice's `--only levels` run then passes; the
+  slice's whole run has not been repeated, and its power and drop counted no
+  partition power. `make m3-release` would fail on the slice, as `make
   release` does on release 1.0's slice, because of the open row.
 - The partitions' own clock-tree checks miss the plan's 40 ps skew share:
   engine 47.6 ps and transform 40.2 ps at SS (`signoff/pending`). Every other
