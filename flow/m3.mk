@@ -45,10 +45,16 @@ m3_orfs = $(MAKE) -C $(FLOW_HOME) \
   WORK_HOME=$(call m3_work,$(1)) \
   M3_BUILD=$(abspath $(M3_BUILD)) \
   DONT_USE_CELLS='$(PARTITION_DONT_USE)'
-# The partitions' tree hook adds clock repeaters to release 1.0's (flow/m3/cts_post.tcl).
+# The partitions' tree hook runs after release 1.0's: it splits constant nets,
+# moves stray array clock buffers and buffers port-fed registers
+# (flow/m3/cts_post.tcl).
 M3_CTS_HOOK := flow/m3/cts_post.tcl
 m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(abspath $(M3_CTS_HOOK))
-m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(TOP_CORES)
+# The derivative's top was placed, routed and repaired with six threads; the
+# flow's runs repeat exactly only at a fixed thread count, so it is pinned here
+# (the partitions take NUM_CORES, 7 in the README's make m3-signoff).
+M3_TOP_CORES ?= 6
+m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(M3_TOP_CORES)
 
 # Stepping B's hold uncertainty and transition limit, which the repair round
 # reads as the ECO does. The round keeps the base round's pin swaps, because
