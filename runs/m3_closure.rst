@@ -107,6 +107,40 @@ stage 1, at 192.1 ps. No fix was built in this pass: buffers of a smaller
 size for the arrays, or their own level-5 branch, would need the engine built
 again from the tree, and then the slice.
 
+Engine skew: two trials
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes were tried afterwards on the engine's routed database, in memory
+only, by ``runs/m3_skew_trials.tcl`` (output ``runs/m3_skew_trials.txt``):
+OpenROAD at SS with parasitics estimated from placement, which read 45.9 ps of
+skew on the database as routed against the own check's 47.6 ps from the SPEF.
+Neither reaches the 40 ps share, and neither was built.
+
+- The arrays' eight clock buffers in smaller sizes: 44.3 ps with ``BUFx16f``
+  or ``BUFx12f``, 54.1 ps with ``BUFx8`` and 48.6 ps with ``BUFx6f``. A
+  smaller buffer takes only the arrays' own clock pins off the late end; the
+  write-data registers ``u_weights/g_array[1].wr_data`` stay at 258.1 ps. So
+  the arrays' buffers are not what makes those registers late, as the
+  paragraph above had supposed. Their leaf ``clkbuf_leaf_24_clk`` sits at
+  the end of ``clknet_5_2_0_clk``, a net of 16 leaves over 14.6 x 23.3 um,
+  and that stage takes 56.3 ps, against 36.4 ps for the earliest sinks' leaf.
+  On the same path the first level's branch ``clkbuf_1_0_0_clk`` takes
+  78.2 ps against 66.9 ps for ``clkbuf_1_1_0_clk``, because release 1.0's
+  ``clock_root.tcl`` keeps the root buffer beside the clock port at x =
+  137.86 um: about 135 um of wire to the far branch and 66 um to the near one.
+- The root buffer moved along the port's edge towards the middle of the two
+  branches (x = 110, 95, 90.4 and 85 um): 43.7 ps at each. The earliest sinks
+  move to the other branch (``u_xform/u_pre/u_mult``), the insertion grows by
+  5 to 15 ps, and the root buffer's input transition rises from 19.3 ps to
+  38 to 57 ps, the long wire that ``clock_root.tcl`` moved the root to drive.
+
+The spread is therefore in the tree's own balance at its last levels, not in
+one net that a local change would mend. The next attempt is a tree built again
+for the engine with leaf clusters that the balancing can match (the stock
+``clock_tree_synthesis`` settings serve both partitions today), then the
+engine's route and the slice on its views; that needs the engine built from
+the tree and the slice built again, and was not started.
+
 Slice
 -----
 
