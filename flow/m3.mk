@@ -49,7 +49,16 @@ m3_orfs = $(MAKE) -C $(FLOW_HOME) \
 # moves stray array clock buffers and buffers port-fed registers
 # (flow/m3/cts_post.tcl).
 M3_CTS_HOOK := flow/m3/cts_post.tcl
-m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(abspath $(M3_CTS_HOOK))
+# The engine's tree: leaf clusters of at most 20 sinks within 20 um, where the
+# tree builder chose 30 sinks and 50 um, and the arrays' clock buffers as
+# BUFx12f. Its third build read 47.6 ps of skew at SS against the 40 ps share;
+# the two together read 34.5 ps against 45.9 ps on the tree stage's database
+# with parasitics from placement (run record "Derivative at M = 3: closure of
+# the partitions and the slice", Engine skew). The transform keeps the stock
+# tree: the same clusters read 36.4 ps against its 36.0 ps there.
+M3_CTS_SETTINGS_svr_bin_engine := CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 M3_ARRAY_CLOCK_BUFFER=BUFx12f
+M3_CTS_SETTINGS_svr_transform :=
+m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(abspath $(M3_CTS_HOOK)) $(M3_CTS_SETTINGS_$(1))
 # The derivative's top was placed, routed and repaired with six threads; the
 # flow's runs repeat exactly only at a fixed thread count, so it is pinned here
 # (the partitions take NUM_CORES, 7 in the README's make m3-signoff).
@@ -82,7 +91,7 @@ m3_partition_stages = \
   --stage global_place $(PLACE_HOOKS) \
   --stage resize $(RESIZE_HOOKS) \
   --stage detail_place $(DETAIL_PLACE_HOOKS) \
-  --stage cts $(CTS_HOOKS) $(M3_CTS_HOOK) \
+  --stage cts $(CTS_HOOKS) $(M3_CTS_HOOK) $(if $(M3_CTS_SETTINGS_$(1)),'M3_CTS_SETTINGS=$(M3_CTS_SETTINGS_$(1))') \
   --stage route $(ROUTE_HOOKS) \
   --stage repair $(M3_REPAIR_INPUTS) \
   --stage final

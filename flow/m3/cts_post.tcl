@@ -195,6 +195,32 @@ foreach inst [$m3_block getInsts] {
 }
 puts "m3 cts_post: $m3_moved array clock buffers moved"
 
+# ARRAY CLOCK BUFFER SIZE
+# M3_ARRAY_CLOCK_BUFFER, where a level's settings in flow/m3.mk give it (the
+# engine), names the size for the arrays' clock buffers in place of the leaf's
+# BUFx24. On the engine's third build the arrays' clock pins were among its
+# latest sinks; a BUFx12f in each takes them about 6 ps earlier into the pins'
+# 25 fF, with the same input load on its tree net (run record "Derivative at
+# M = 3: closure of the partitions and the slice", Engine skew: two trials).
+if {[info exists ::env(M3_ARRAY_CLOCK_BUFFER)] && $::env(M3_ARRAY_CLOCK_BUFFER) ne ""} {
+  set m3_resized 0
+  foreach inst [$m3_block getInsts] {
+    if {![string match array_clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set m3_master_name [regsub {^BUFx\d+f?_} [[$inst getMaster] getName] "$::env(M3_ARRAY_CLOCK_BUFFER)_"]
+    if {[[ord::get_db] findMaster $m3_master_name] eq "NULL"} {
+      error "m3 cts_post: no cell $m3_master_name for [$inst getName]"
+    }
+    replace_cell [get_cells [$inst getName]] $m3_master_name
+    incr m3_resized
+  }
+  if {$m3_resized == 0} {
+    error "m3 cts_post: M3_ARRAY_CLOCK_BUFFER is set but no array clock buffer was found"
+  }
+  puts "m3 cts_post: $m3_resized array clock buffers sized to $::env(M3_ARRAY_CLOCK_BUFFER)"
+}
+
 # LONG CLOCK NETS
 # Repeaters put in after the tree's balancing unbalance it (the second attempt
 # put one on the root net, ahead of one of its two branches), so long clock
