@@ -135,11 +135,37 @@ Neither reaches the 40 ps share, and neither was built.
   38 to 57 ps, the long wire that ``clock_root.tcl`` moved the root to drive.
 
 The spread is therefore in the tree's own balance at its last levels, not in
-one net that a local change would mend. The next attempt is a tree built again
-for the engine with leaf clusters that the balancing can match (the stock
-``clock_tree_synthesis`` settings serve both partitions today), then the
-engine's route and the slice on its views; that needs the engine built from
-the tree and the slice built again, and was not started.
+one net that a local change would mend.
+
+Engine skew: the leaf clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder chose leaf clusters of 30 sinks within 50 um for the engine
+(CTS-0206, the stock settings), so a leaf net such as ``clknet_leaf_24_clk``
+may span most of a level-5 region. The tree stage was run again on a copy of
+the third build's ``3_place.odb`` (ORFS's ``do-cts`` with the derivative's
+hook at 9576595 and ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` set),
+and ``runs/m3_skew_trials.tcl`` read each ``4_cts.odb``; the third build's own
+``4_cts.odb`` reads 45.9 ps there, as its routed database does.
+
+==========================  ============  ==========================  ================================
+Leaf clusters               leaf buffers  skew, arrays' BUFx24 copies  skew, arrays' buffers as BUFx12f
+==========================  ============  ==========================  ================================
+30 sinks, 50 um (stock)     315           45.9 ps                     44.3 ps
+20 sinks, 20 um             306           40.3 ps                     34.5 ps
+15 sinks, 15 um             410           43.1 ps                     36.5 ps
+20 sinks, 15 um             403           43.6 ps                     not read
+==========================  ============  ==========================  ================================
+
+With clusters of 20 sinks within 20 um the write-data registers are no longer
+the latest sinks, and the arrays' own clock pins are (254.3 ps); the smaller
+array buffer then takes those about 6 ps earlier. The engine takes both from
+81c3fcf (``M3_CTS_SETTINGS_svr_bin_engine`` in ``flow/m3.mk``, and
+``M3_ARRAY_CLOCK_BUFFER`` in the derivative's hook), the third of the
+engine's attempts at the share after the two trials above. The same clusters
+on the transform read 36.4 ps against its 36.0 ps at the tree stage (its own
+check reads 40.2 ps routed), and its arrays' buffers bear on none of its
+latest sinks, so the transform keeps the stock tree.
 
 Slice
 -----
