@@ -499,9 +499,9 @@ the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
 ``n + 32``, ``n + 64`` and so on. What is seen at the ports and registers is
 given by the interface specification at ``M = 3``, and the notes above hold
 for release 2.0 except where this section says otherwise. Release 2.0's
-measured figures come from the third build of its partitions and its slice
-(run record *Derivative at M = 3: closure of the partitions and the slice*);
-release 2.0 is not signed off.
+measured figures come from its fourth build, ``make m3-signoff`` from an
+empty build at 81c3fcf (run record *Derivative at M = 3: closure of the
+partitions and the slice*); release 2.0 is not signed off.
 
 Rotation at 64-cycle blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +536,8 @@ Outline, pins and rules
   their positions along each edge differ from release 1.0's. ``make
   m3-pin-orders`` writes the distributor's and the merge's pin orders from
   the derivative's final slice database into ``doc/pins/m3``, in the form of
-  release 1.0's files; the committed files come from the third build.
+  release 1.0's files; the committed files come from the fourth build, and
+  the pins' positions are the third build's.
 - The pin budgets, the driver and the load are release 1.0's (see Timing at
   the pins).
 - Release 2.0 is built once, on stepping B's rules: 10 ps of hold
@@ -556,9 +557,9 @@ Clocks and resets
   the mean arrival at the slice's registers, so the chip's tree must give
   the distributor's and the merge's registers that arrival. Release 2.0's
   sign-off run measures it: the mean ``clk`` arrival at the slice's
-  registers is 495.0 ps at SS, 384.9 ps at TT and 322.0 ps at FF, the mean
-  ``pclk`` arrival 164.6 ps at SS, and the port registers lie within 65.4 ps
-  of the mean (``port_skew_ns``). Release 1.0's figures do not carry over,
+  registers is 470.8 ps at SS, 366.7 ps at TT and 307.1 ps at FF, the mean
+  ``pclk`` arrival 168.1 ps at SS, and the port registers lie within 76.9 ps
+  of the mean (``port_skew_ns``, in shift; 26.2 ps in ``func``). Release 1.0's figures do not carry over,
   because the partitions and the top's tree are built again.
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum
@@ -567,22 +568,16 @@ Clocks and resets
 Power
 ~~~~~
 
-The partitions' power and drop are measured on the first routed trial of
-release 2.0's partitions (run record *Derivative at M = 3: first routed trial
-of the partitions*) by their sign-off runs, at TT in mode ``func`` with the
-activity of the ``workload`` run at ``M = 3`` and each array at its model's
-power plus the specification's 2 or 4 mW, as release 1.0's are. Both grow by
-less than 3%, not by the 13% to 33% that scaling release 1.0's datapath or
+The partitions' power and drop are measured by their sign-off runs of the
+fourth build, at TT in mode ``func`` with the activity of the ``workload``
+run at ``M = 3`` and each array at its model's power plus the
+specification's 2 or 4 mW, as release 1.0's are. Both stay within 2% of
+release 1.0's, not the 13% to 33% that scaling release 1.0's datapath or
 arrays by 1.5 suggested: the arrays' power follows their clocks, not their
 accesses, and the partitions' logic is clocked in every cycle at both values
-of ``M``. The third build's partitions repeat these totals (engine
-55.99 mW, transform 71.19 mW); the breakdown below is the first trial's. The
-top's cells are measured by the slice's own run on the third build; the
-slice's total adds four engines and the transform to them. The drop figures
-below are still the estimate made on release 1.0's slice database with each
-partition at its release 2.0 power: the own IR split has not run on the
-third build's slice, whose own ``ir`` check reads 0.88% for the top's cells
-alone.
+of ``M``. The slice's own run counts the top's cells and each partition at
+the power of its own run, and measures the top's static drop at that power
+from the bump sites to the partitions' pins.
 
 Power in mW:
 
@@ -599,27 +594,27 @@ Power in mW:
    * - ``svr_bin_engine_m3`` (4 arrays)
      - 23.40
      - 10.00
-     - 8.24
-     - 14.35
-     - 55.99
+     - 7.41
+     - 14.36
+     - 55.17
    * - ``svr_transform_m3`` (5 arrays)
      - 29.25
      - 20.00
-     - 8.31
+     - 8.28
      - 13.66
-     - 71.22
-   * - top cells, third build of ``svr_slice_m3``
+     - 71.19
+   * - top cells, ``svr_slice_m3``
      -
      -
-     - 2.33
-     - 1.21
-     - 3.54
+     - 2.07
+     - 1.22
+     - 3.29
    * - Slice, 21 arrays
      - 122.9
      - 60.0
-     - 43.6
+     - 40.0
      - 72.3
-     - 298.7
+     - 295.2
 
 Static IR drop, worst rail, with the slice estimated on release 1.0's
 database and outline at 298.4 mW:

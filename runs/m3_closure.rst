@@ -148,14 +148,14 @@ hook at 9576595 and ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` set),
 and ``runs/m3_skew_trials.tcl`` read each ``4_cts.odb``; the third build's own
 ``4_cts.odb`` reads 45.9 ps there, as its routed database does.
 
-==========================  ============  ==========================  ================================
+==========================  ============  ===========================  ================================
 Leaf clusters               leaf buffers  skew, arrays' BUFx24 copies  skew, arrays' buffers as BUFx12f
-==========================  ============  ==========================  ================================
-30 sinks, 50 um (stock)     315           45.9 ps                     44.3 ps
-20 sinks, 20 um             306           40.3 ps                     34.5 ps
-15 sinks, 15 um             410           43.1 ps                     36.5 ps
-20 sinks, 15 um             403           43.6 ps                     not read
-==========================  ============  ==========================  ================================
+==========================  ============  ===========================  ================================
+30 sinks, 50 um (stock)     315           45.9 ps                      44.3 ps
+20 sinks, 20 um             306           40.3 ps                      34.5 ps
+15 sinks, 15 um             410           43.1 ps                      36.5 ps
+20 sinks, 15 um             403           43.6 ps                      not read
+==========================  ============  ===========================  ================================
 
 With clusters of 20 sinks within 20 um the write-data registers are no longer
 the latest sinks, and the arrays' own clock pins are (254.3 ps); the smaller
@@ -247,3 +247,93 @@ split's top figures (0.000% at every partition) are not a measurement of the
 slice. The drop stays the estimate of *Derivative at M = 3: power and IR
 drop before the outline is fixed* until the slice's whole run is repeated.
 The own IR split passing on those figures is listed as a weakness.
+
+Fourth build: ``make m3-signoff`` from an empty build
+-----------------------------------------------------
+
+An empty-build run of ``make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3`` at
+5b5c112 (the third build's flow, with the top pinned at six threads by
+``M3_TOP_CORES``) was stopped after the partitions' route: every database of
+both partitions up to ``5_route.odb`` had the same SHA-1 as the third
+build's, except the engine's ``5_1_grt.odb`` (4 bytes longer; the engine's
+``5_2_route.odb`` that follows it was the same again). The flow repeats from
+an empty build at a fixed thread count.
+
+The derivative's build folder was then emptied, and ``make m3-signoff
+NUM_CORES=7 SIGNOFF_JOBS=3`` ran from it at 81c3fcf, the flow with the
+engine's leaf clusters and array clock buffers above; the step logs are in
+``build/signoff-steps-m3``. The transform's flow is unchanged, and its
+sign-off run gives the third build's 14 recorded figures exactly.
+
+=================================  ========================  ========================
+Figure                             ``svr_transform_m3``      ``svr_bin_engine_m3``
+=================================  ========================  ========================
+verdict                            SIGNOFF PASS (27 pass)    SIGNOFF PASS (27 pass)
+placed cells                       72,140                    70,684 (70,787)
+setup at SS                        +7.3 ps                   +8.3 ps (+8.1)
+hold at FF                         +3.0 ps                   +2.6 ps (+0.3)
+transition                         pass                      pass
+power (workload, TT), drop         71.2 mW, 0.64%            55.2 mW (56.0), 0.65%
+clock network power                8.28 mW                   7.41 mW
+sign-off skew figure               37.2 ps                   34.6 ps (44.4)
+own skew at SS (40 ps share)       40.2 ps, fails by 0.2     37.2 ps (47.6), pass
+own insertion at SS (320 ps)       223.4 ps                  231.1 ps
+``--release`` run                  SIGNOFF PASS (28 pass)    SIGNOFF PASS (28 pass)
+=================================  ========================  ========================
+
+The engine's figures in brackets are the third build's. Its own clock-tree
+check reads 37.2 ps of skew at SS, 34.4 ps at TT and 33.5 ps at FF, with the
+worst tree slew 75.4 ps (80 ps). The latest sink at SS is an array's clock
+pin (``u_weights/g_array[1].u_array/u_macro/wclk``, 231.1 ps).
+
+The slice was built on the fourth build's partition views, at six threads,
+with the third build's flow. Its tree stage put in 829 hold buffers and its
+global route 54; the repair round made 626 changes of the 1,134 allowed, and
+a second pass 38 for one transition miss.
+
+=========================  ==========================================================
+Figure                     ``svr_slice_m3``, fourth build (third build in brackets)
+=========================  ==========================================================
+verdict                    SIGNOFF OPEN, 28 pass; open: ``constrained`` crossings/shift, the ``tool:`` row
+placed cells (top)         12,606 (12,428)
+setup at SS                +6.8 ps (+16.6), ``u_monitor.square_tick`` to ``u_monitor.sum``; shift +10.6 ps
+hold at FF                 +12.9 ps (+12.5), in shift from ``scan_en``; ``func`` +15.0 ps
+power (workload, TT)       295.2 mW: top cells 3.29 mW, each engine 55.17 mW, transform 71.19 mW
+static drop, top           1.74% on VSS at ``u_engine_2`` (12.2 mV), 1.67% on VDD
+mean ``clk`` arrival       470.8 ps at SS (495.0), 366.7 ps at TT, 307.1 ps at FF
+port skew                  76.9 ps in shift, 26.2 ps in ``func``
+outline goal               ``die_area_um2`` = 107,833.68, pass
+=========================  ==========================================================
+
+The slice's ``levels`` check passed on the partitions' runs of this build,
+so its power and drop count every partition, and 1.74% is the first
+measurement of the derivative's top drop (the estimate was 1.83%).
+
+Own checks of the fourth build (``make m3-own``, the step ``own-m3`` of the
+run):
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+scan shift                 22 chains: pass
+four-state reset           pass
+SLVT share                 engine 22.48%, transform 23.12%, top 14.77%, whole slice 22.34% (28%): pass
+utilization at floorplan   engine 49.89%, transform 51.87%: pass
+hold-buffer area           engine 1.87%, transform 2.50%, top 8.14% (under 10%): pass
+channels                   9.450 to 11.610 um (12 um): pass
+IR split                   engine 0.652%, transform 0.635%, top 1.744% (VSS at ``u_engine_2``),
+                           worst sum 2.396% through ``u_engine_2``: pass
+clock tree, partitions     engine 37.2 / 34.4 / 33.5 ps of skew at SS / TT / FF: pass;
+                           transform 40.2 / 38.6 / 38.7 ps: fails the 40 ps share at SS
+clock tree, whole slice    insertion 556.7 ps at SS (595): pass; skew 107.6 ps at SS (100): fails
+=========================  ==========================================================
+
+The whole slice's skew at SS is 107.6 ps against the specification's 100 ps,
+where the third build read 92.8 ps. Both ends are the top's own registers:
+the earliest is ``u_bcast.stage[0][79]`` at 449.1 ps and the latest
+``u_regs.wacc_req[3]`` at 556.7 ps, so the engine's smaller spread is not
+the cause. The top's tree was built on the new engine views and put in 829
+hold buffers at its tree stage against the third build's 614; why its own
+registers spread further has not been read yet. This is a miss of the
+specification at the slice, listed in ``signoff/pending``, and the next work
+on the derivative.

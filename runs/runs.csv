@@ -59,3 +59,5 @@ svr_bin_engine_m3,final (third build),8.1,0.0,0.3,0,0,9106,70787,"c893fce: deriv
 svr_transform_m3,final (third attempt),7.3,0.0,3.0,0,0,9347,72140,"c893fce: 4 array clock buffers moved to the nearest net of their tree level, no clock repeaters, constant nets split into 662 ties; one repair round, no transition miss; SIGNOFF PASS and --release PASS; own skew 40.2 ps at SS against the 40 ps share; 71.2 mW, drop 0.64%"
 svr_slice_m3,final (second build),18.2,0.0,-0.5,0,,,,"acc1b96: scan chains shortened by 2-opt (3,085 to 2,377 um on chain 20); 614 hold buffers at the tree stage, 48 at global route; round at the flow's 10 ps of hold margin twice; sign-off slack (partial run) misses hold in shift at FF by 0.5 ps from scan_en to u_regs.ack"
 svr_slice_m3,final (third build),16.6,0.0,12.5,0,0,,12428,"d4a7ffa: round at 15 ps of hold margin (618 changes, then a second pass for 6 transition misses); whole sign-off run passes 27 checks and fails levels (the partitions' GDS written again after their runs), tool row open on constrained crossings/shift; flat timing, clock tree (568.8 ps, 92.8 ps at SS), scan shift and reset pass"
+svr_bin_engine_m3,final (fourth build),8.3,0.0,2.6,0,0,9078,70684,"81c3fcf, make m3-signoff from an empty build: leaf clusters of 20 sinks within 20 um and the arrays' clock buffers as BUFx12f; SIGNOFF PASS; own skew 37.2 ps at SS (40 ps share, 47.6 ps on the third build); 55.2 mW, drop 0.65%"
+svr_transform_m3,final (fourth build),7.3,0.0,3.0,0,0,9347,72140,"81c3fcf, make m3-signoff from an empty build, flow unchanged for the transform: SIGNOFF PASS with the third build's 14 recorded figures unchanged; own skew 40.2 ps at SS as before"

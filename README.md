@@ -58,41 +58,40 @@ the same at 720b649 and at 99bf9cb. Its outline is fixed at 464.40 x 232.20 um
 
 Release 2.0 is not signed off:
 
-- Both partitions are SIGNOFF PASS, whole and with `--release`.
-- The slice's whole run (d4a7ffa's database) passes 27 checks and is SIGNOFF
-  FAIL on `levels` alone, besides the `tool:` row on `constrained`
-  crossings/shift that release 1.0's slice has too: ORFS's finish step wrote
-  the partitions' GDS again (same databases, new timestamps) after their own
-  runs, so no run of their own had judged those files. Their runs, repeated
-  on them, pass, and the slice's `--only levels` run then passes; the
-  slice's whole run has not been repeated, and its power and drop counted no
-  partition power. `make m3-release` would fail on the slice, as `make
-  release` does on release 1.0's slice, because of the open row.
-- The partitions' own clock-tree checks miss the plan's 40 ps skew share:
-  engine 47.6 ps and transform 40.2 ps at SS (`signoff/pending`). Every other
-  own check passes.
-- `make m3-signoff` has not run from an empty build; the figures come from
-  builds resumed stage by stage (run records *Derivative at M = 3: first
-  routed trial of the partitions* and *Derivative at M = 3: closure of the
-  partitions and the slice*).
+- `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` ran from an empty
+  derivative build at 81c3fcf and ended with every step passing except the own checks (`own-m3`). Both partitions are
+  SIGNOFF PASS, whole and with `--release`. The slice's whole run is
+  SIGNOFF OPEN on the `tool:` row on `constrained` crossings/shift that release
+  1.0's slice has too, with every other check passing, so `make m3-release`
+  fails on the slice, as `make release` does on release 1.0's slice.
+- The transform's own clock-tree check misses the plan's 40 ps skew share by
+  0.2 ps (40.2 ps at SS, `signoff/pending`); its tree is the stock one, since the
+  engine's smaller leaf clusters read 36.4 ps against its 36.0 ps at the tree
+  stage. The engine's
+  passes at 37.2 ps since its leaf clusters were made smaller (47.6 ps on
+  the third build).
+- The whole slice's own clock-tree check misses the specification's 100 ps
+  of skew: 107.6 ps at SS (92.8 ps on the third build), between two of the
+  top's own registers (`u_bcast` at 449.1 ps, `u_regs` at 556.7 ps); the
+  cause in the top's tree has not been read yet (`signoff/pending`). Every
+  other own check passes.
 
-The figures of release 2.0 below come from the partitions' third build
-(flow of c893fce) and the slice's third build (d4a7ffa); the documents at
-the commit that lands them.
+The figures of release 2.0 below come from that run (81c3fcf); the documents
+at the commit that lands them.
 
 | Figure | Release 1.0 (A / B) | Release 2.0 | Source of the 2.0 figure |
 |---|---|---|---|
 | Block period, multipliers | 96 cycles x 2 = 192 | 64 cycles x 3 = 192 | bench at M = 3, f209979 |
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
-| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,787, transform 72,140, slice top 12,428 | sign-off of the third build |
-| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks of the third build |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.1 ps, transform +7.3 ps, slice +16.6 ps; flat +16.6 ps (func) and +20.3 ps (shift) | sign-off, `make m3-flat-timing` |
-| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +0.3 ps, transform +3.0 ps, slice +12.5 ps; flat +6.7 ps | sign-off, `make m3-flat-timing` |
-| Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 75.1 ps (80 ps) | sign-off, own clock-tree check |
-| Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 568.8 ps and 92.8 ps at SS (flat); partitions' own skew 47.6 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
-| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 56.0 mW, transform 71.2 mW, slice 298.7 mW (top cells 3.54 mW, four engines and the transform) | sign-off power |
-| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top not measured yet: the slice run counted no partition power; estimate 1.83%, sum at most 2.48% | sign-off ir, own IR split |
+| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,140, slice top 12,606 | sign-off, 81c3fcf |
+| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks, 81c3fcf |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +7.3 ps, slice +6.8 ps; flat FLAT_SETUP | sign-off, `make m3-flat-timing` |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +3.0 ps, slice +12.9 ps; flat FLAT_HOLD | sign-off, `make m3-flat-timing` |
+| Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 75.4 ps (80 ps) | sign-off, own clock-tree check |
+| Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 556.7 ps and 107.6 ps at SS (flat), skew failing; partitions' own skew 37.2 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
+| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 55.2 mW, transform 71.2 mW, slice 295.2 mW (top cells 3.29 mW, four engines and the transform) | sign-off power |
+| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top 1.74%, sum at most 2.40% (VSS through `u_engine_2`) | sign-off ir, own IR split |
 
 ## Targets and results
 
@@ -131,7 +130,7 @@ enable timed in shift, end SIGNOFF OPEN on the one `tool:` row:
 | Transition | 120 ps (90 ps in stepping B), 80 ps on clock paths | every level passes | every level passes | sign-off electrical |
 | Insertion, skew | 595 ps, 100 ps (partition share 320 ps, 40 ps) | engine 200.3 ps and 28.9 ps, transform 196.4 ps and 36.0 ps (sign-off, SS); whole slice 504.8 ps and 75.2 ps at SS, 403.1 ps and 75.2 ps at TT, 347.4 ps and 76.9 ps at FF (flat) | engine and transform as in A within 0.2 ps (sign-off); whole slice 504.5 ps and 74.0 ps at SS, 403.3 ps and 74.7 ps at TT, 347.5 ps and 76.4 ps at FF (flat) | sign-off clocks, `make clock-tree`, `make clock-tree-b` |
 | Clock-tree transition | 80 ps at every tree pin and corner; 60 ps at clock pins at TT | every tree pin of the flat slice at most 74.4 ps (SS), 72.9 ps (TT), 74.1 ps (FF); every clock pin passes sign-off at TT | every tree pin of the flat slice at most 74.3 ps (SS), 72.8 ps (TT), 74.0 ps (FF) | sign-off clocks, clock-tree scripts |
-| Static IR drop | partition 1.0%, top 2.0%, 3% in all | engine 0.66%, transform 0.63%, slice 1.77% at the partitions' pins; at most 2.38% in all (VSS through `u_engine_2`) | engine 0.66%, transform 0.72%, slice 1.77%; at most 2.38% in all (VSS through `u_engine_2`) | sign-off ir, `scripts/ir_split.py` |
+| Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top 1.74%, sum at most 2.40% (VSS through `u_engine_2`) | sign-off ir, own IR split |
 | Size | 124,000 (engine) and 134,000 (transform) planned, 1.5 times that at most | engine 59,508 logic cells, transform 63,422 | unchanged | sign-off size |
 | Utilization (floorplan) | engine 50%, transform 52% | 49.91% and 51.19% (51.87% and 52.78% routed) | floorplan unchanged | own checks |
 | SLVT share | at most 28% | engine 25.27%, transform 24.85%; slice top 14.18%, whole slice 24.84% | engine 25.07%, transform 24.64%; slice top 14.17%, whole slice 24.65% | own checks |
@@ -204,12 +203,14 @@ Open:
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
-  signed off (see Release 2.0 above): both partitions pass sign-off whole and
-  with `--release`, the slice's whole run failed on `levels` only, because
-  the partitions' GDS files were written again after their own runs, and the
-  partitions' own skew misses the plan's 40 ps share. `make m3-signoff` has
-  not run from an empty build, and no CI run has been made on this pass's
-  last commit before it lands.
+  signed off (see Release 2.0 above): `make m3-signoff` ran from an empty
+  build at 81c3fcf, both partitions pass sign-off whole and with
+  `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
+  alone, and the own checks miss the whole slice's 100 ps of skew (107.6 ps)
+  and the transform's 40 ps share (40.2 ps). A clean clone of 81c3fcf with an
+  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at four
+  threads beside the build); the later commits change only records,
+  documents and `signoff/pending`.
 
 ## Using the repository
 
