@@ -616,6 +616,14 @@ Power in mW:
      - 72.3
      - 295.2
 
+The fourth build's runs measure the static drop on the worst rail (VSS):
+1.744% in the top at ``u_engine_2`` (2.0% share), 0.652% inside an engine and
+0.635% inside the transform (1.0% each), and at most 2.396% through
+``u_engine_2`` in all (3%), by the own IR split of the three runs, with
+release 1.0's bump pattern. The estimate below, made before the outline was
+fixed on release 1.0's slice database at 298.4 mW, compares the two bump
+patterns; the measurement agrees with its 1.83% for the top within 0.09%.
+
 Static IR drop, worst rail, with the slice estimated on release 1.0's
 database and outline at 298.4 mW:
 

@@ -2005,8 +2005,21 @@ Both partitions then passed sign-off whole and with ``--release`` (engine
 setup +8.1 ps and hold +0.3 ps, transform +7.3 and +3.0 ps). Their own
 clock-tree checks read 47.6 ps (engine) and 40.2 ps (transform) of skew at
 SS against the 40 ps share of the slice's 100 ps that this plan gives a
-partition (release 1.0: 33.6 and 39.0 ps). Those misses stay listed; the
-specification's 100 ps is judged on the whole slice.
+partition (release 1.0: 33.6 and 39.0 ps).
+
+- Engine tree. The engine's leaf clusters are 20 sinks within 20 um rather
+  than the tree builder's 30 sinks within 50 um, and the arrays' clock
+  buffers are ``BUFx12f`` rather than copies of the ``BUFx24`` leaf
+  (``M3_CTS_SETTINGS_svr_bin_engine`` in ``flow/m3.mk``). Its own skew is
+  then 37.2 ps at SS; the transform keeps the stock tree, which the same
+  clusters did not improve, and stays 0.2 ps over its share.
+
+Built so from an empty build (``make m3-signoff`` at 81c3fcf), the whole
+slice's own check reads 107.6 ps of skew at SS against the specification's
+100 ps, between two of the top's own registers, where the third build read
+92.8 ps. That miss is listed and is the next work on the derivative; the
+partitions' shares are this plan's budget, and the specification's 100 ps is
+judged on the whole slice.
 
 The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
 derived above, on which the slice routed. It stands as a goal on

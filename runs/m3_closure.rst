@@ -309,8 +309,9 @@ The slice's ``levels`` check passed on the partitions' runs of this build,
 so its power and drop count every partition, and 1.74% is the first
 measurement of the derivative's top drop (the estimate was 1.83%).
 
-Own checks of the fourth build (``make m3-own``, the step ``own-m3`` of the
-run):
+Own checks of the fourth build: the step ``own-m3`` of the run (``make
+m3-own``), with the flat timing and the clock-tree figures read from the same
+scripts run beside it on the same sign-off outputs:
 
 =========================  ==========================================================
 Check                      Result
@@ -323,6 +324,10 @@ hold-buffer area           engine 1.87%, transform 2.50%, top 8.14% (under 10%):
 channels                   9.450 to 11.610 um (12 um): pass
 IR split                   engine 0.652%, transform 0.635%, top 1.744% (VSS at ``u_engine_2``),
                            worst sum 2.396% through ``u_engine_2``: pass
+flat timing, func          setup +6.8 / +152.2 / +215.2 ps at SS / TT / FF, hold +27.3 /
+                           +17.1 / +8.7 ps: pass
+flat timing, shift         setup +10.6 / +263.1 / +399.3 ps, hold as in func; scan_en
+                           hold +40.6 / +26.3 / +20.0 ps: pass
 clock tree, partitions     engine 37.2 / 34.4 / 33.5 ps of skew at SS / TT / FF: pass;
                            transform 40.2 / 38.6 / 38.7 ps: fails the 40 ps share at SS
 clock tree, whole slice    insertion 556.7 ps at SS (595): pass; skew 107.6 ps at SS (100): fails

@@ -61,3 +61,4 @@ svr_slice_m3,final (second build),18.2,0.0,-0.5,0,,,,"acc1b96: scan chains short
 svr_slice_m3,final (third build),16.6,0.0,12.5,0,0,,12428,"d4a7ffa: round at 15 ps of hold margin (618 changes, then a second pass for 6 transition misses); whole sign-off run passes 27 checks and fails levels (the partitions' GDS written again after their runs), tool row open on constrained crossings/shift; flat timing, clock tree (568.8 ps, 92.8 ps at SS), scan shift and reset pass"
 svr_bin_engine_m3,final (fourth build),8.3,0.0,2.6,0,0,9078,70684,"81c3fcf, make m3-signoff from an empty build: leaf clusters of 20 sinks within 20 um and the arrays' clock buffers as BUFx12f; SIGNOFF PASS; own skew 37.2 ps at SS (40 ps share, 47.6 ps on the third build); 55.2 mW, drop 0.65%"
 svr_transform_m3,final (fourth build),7.3,0.0,3.0,0,0,9347,72140,"81c3fcf, make m3-signoff from an empty build, flow unchanged for the transform: SIGNOFF PASS with the third build's 14 recorded figures unchanged; own skew 40.2 ps at SS as before"
+svr_slice_m3,final (fourth build),6.8,0.0,12.9,0,0,1552,12606,"81c3fcf, make m3-signoff from an empty build on the fourth build's partition views: 829 hold buffers at the tree stage, 54 at global route, round of 626 changes then 38; SIGNOFF OPEN on the tool row alone (28 pass), drop 1.74% (sum 2.40%), 295.2 mW; own whole-slice skew 107.6 ps at SS misses 100 ps"

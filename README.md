@@ -52,7 +52,7 @@ Release 2.0 builds the same frozen RTL with `svr_pkg::M = 3`, one block every
 64 cycles, so that the chip needs 32 slices in rotation instead of 48. It is
 built beside release 1.0 (`make m3-signoff`, folders `build/m3`), from a
 package that `make m3-package` generates; release 1.0's 27 stage digests are
-the same at 720b649 and at 99bf9cb. Its outline is fixed at 464.40 x 232.20 um
+the same at 720b649, at 99bf9cb and at 6cc02e1. Its outline is fixed at 464.40 x 232.20 um
 (plan, *Derivative at M = 3*, Closure and the fixed outline), a goal on
 `die_area_um2` in `signoff/svr_slice_m3.toml`.
 
@@ -86,8 +86,8 @@ at the commit that lands them.
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
 | Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,140, slice top 12,606 | sign-off, 81c3fcf |
 | Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks, 81c3fcf |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +7.3 ps, slice +6.8 ps; flat FLAT_SETUP | sign-off, `make m3-flat-timing` |
-| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +3.0 ps, slice +12.9 ps; flat FLAT_HOLD | sign-off, `make m3-flat-timing` |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +7.3 ps, slice +6.8 ps; flat +6.8 ps (func) and +10.6 ps (shift) | sign-off, `make m3-flat-timing` |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +3.0 ps, slice +12.9 ps; flat +8.7 ps | sign-off, `make m3-flat-timing` |
 | Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 75.4 ps (80 ps) | sign-off, own clock-tree check |
 | Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 556.7 ps and 107.6 ps at SS (flat), skew failing; partitions' own skew 37.2 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
 | Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 55.2 mW, transform 71.2 mW, slice 295.2 mW (top cells 3.29 mW, four engines and the transform) | sign-off power |
