@@ -207,10 +207,11 @@ Open:
   build at 81c3fcf, both partitions pass sign-off whole and with
   `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
   alone, and the own checks miss the whole slice's 100 ps of skew (107.6 ps)
-  and the transform's 40 ps share (40.2 ps). A clean clone of 81c3fcf with an
-  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at four
-  threads beside the build); the later commits change only records,
-  documents and `signoff/pending`.
+  and the transform's 40 ps share (40.2 ps). A clean clone of 6cc02e1 with an
+  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at
+  eight threads beside the own checks; 81c3fcf passed likewise at four
+  threads beside the build); the later commits change only the README, the
+  run records and the documents.
 
 ## Using the repository
 
