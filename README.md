@@ -59,12 +59,12 @@ the same at 720b649, at 99bf9cb and at 6cc02e1. Its outline is fixed at 464.40 x
 Release 2.0 is not signed off:
 
 - `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` ran from an empty
-  derivative build at 81c3fcf. Every build step, both partitions' runs and
-  the hand-off views passed; the slice's run step counts as failed, since its
-  verdict is SIGNOFF OPEN, and the own checks' step (`own-m3`) was still
-  running at the last commit, with its scan shift, reset, physical and flat
-  timing checks passed and its clock-tree check reading the whole slice's
-  107.6 ps of skew, which fails as below. Both partitions are
+  derivative build at 81c3fcf in 305 minutes and ended with `run-svr_slice_m3`
+  and `own-m3` failed: every build step, both partitions' runs and the
+  hand-off views passed; the slice's run step counts as failed, since its
+  verdict is SIGNOFF OPEN; and of the own checks only the clock-tree check
+  failed, on the whole slice's 107.6 ps of skew (below), with scan shift,
+  reset, physical checks, flat timing and the model's tests passing. Both partitions are
   SIGNOFF PASS, whole and with `--release`. The slice's whole run is
   SIGNOFF OPEN on the `tool:` row on `constrained` crossings/shift that release
   1.0's slice has too, with every other check passing, so `make m3-release`
