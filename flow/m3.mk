@@ -63,7 +63,11 @@ m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(a
 # flow's runs repeat exactly only at a fixed thread count, so it is pinned here
 # (the partitions take NUM_CORES, 7 in the README's make m3-signoff).
 M3_TOP_CORES ?= 6
-m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(M3_TOP_CORES)
+# The top's tree hook is release 1.0's with the register trees' branches
+# balanced before its latency balance (flow/m3/slice_cts_post.tcl).
+M3_TOP_CTS_HOOK := flow/m3/slice_cts_post.tcl
+m3_top_orfs = $(call m3_orfs,svr_slice) PARTITION_VIEWS=$(abspath $(M3_BUILD)) NUM_CORES=$(M3_TOP_CORES) \
+  POST_CTS_TCL=$(abspath $(M3_TOP_CTS_HOOK))
 
 # Stepping B's hold uncertainty and transition limit, which the repair round
 # reads as the ECO does. The round keeps the base round's pin swaps, because
@@ -107,7 +111,7 @@ M3_TOP_STAGES = \
   --stage global_place flow/svr_slice/scan_stitch.tcl flow/m3/slice_scan_stitch.tcl \
   --stage resize flow/svr_slice/resize_post.tcl \
   --stage detail_place \
-  --stage cts $(TOP_CTS_HOOKS) \
+  --stage cts $(TOP_CTS_HOOKS) $(M3_TOP_CTS_HOOK) \
   --stage route \
   --stage repair $(M3_REPAIR_INPUTS) 'M3_ROUND=$(M3_ROUND_svr_slice)' \
   --stage final flow/svr_slice/final_pre.tcl
