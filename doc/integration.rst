@@ -500,8 +500,10 @@ the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
 given by the interface specification at ``M = 3``, and the notes above hold
 for release 2.0 except where this section says otherwise. Release 2.0's
 measured figures come from its fourth build, ``make m3-signoff`` from an
-empty build at 81c3fcf (run record *Derivative at M = 3: closure of the
-partitions and the slice*); release 2.0 is not signed off.
+empty build at 81c3fcf, for the partitions, and from the slice's fifth
+build at 197cdbd, on the same partitions, for the slice (run record
+*Derivative at M = 3: closure of the partitions and the slice*); release 2.0
+is not signed off.
 
 Rotation at 64-cycle blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +538,7 @@ Outline, pins and rules
   their positions along each edge differ from release 1.0's. ``make
   m3-pin-orders`` writes the distributor's and the merge's pin orders from
   the derivative's final slice database into ``doc/pins/m3``, in the form of
-  release 1.0's files; the committed files come from the fourth build, and
+  release 1.0's files; the committed files come from the fifth build, and
   the pins' positions are the third build's.
 - The pin budgets, the driver and the load are release 1.0's (see Timing at
   the pins).
@@ -557,9 +559,9 @@ Clocks and resets
   the mean arrival at the slice's registers, so the chip's tree must give
   the distributor's and the merge's registers that arrival. Release 2.0's
   sign-off run measures it: the mean ``clk`` arrival at the slice's
-  registers is 470.8 ps at SS, 366.7 ps at TT and 307.1 ps at FF, the mean
-  ``pclk`` arrival 168.1 ps at SS, and the port registers lie within 76.9 ps
-  of the mean (``port_skew_ns``, in shift; 26.2 ps in ``func``). Release 1.0's figures do not carry over,
+  registers is 540.6 ps at SS, 420.7 ps at TT and 352.3 ps at FF, the mean
+  ``pclk`` arrival 169.8 ps at SS, and the port registers lie within 45.0 ps
+  of the mean (``port_skew_ns``, in shift; 25.5 ps in ``func``). Release 1.0's figures do not carry over,
   because the partitions and the top's tree are built again.
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum
@@ -606,17 +608,18 @@ Power in mW:
    * - top cells, ``svr_slice_m3``
      -
      -
-     - 2.07
+     - 2.66
      - 1.22
-     - 3.29
+     - 3.87
    * - Slice, 21 arrays
      - 122.9
      - 60.0
-     - 40.0
+     - 40.6
      - 72.3
-     - 295.2
+     - 295.8
 
-The fourth build's runs measure the static drop on the worst rail (VSS):
+The fourth build's partition runs and the fifth build's slice run measure
+the static drop on the worst rail (VSS):
 1.744% in the top at ``u_engine_2`` (2.0% share), 0.652% inside an engine and
 0.635% inside the transform (1.0% each), and at most 2.396% through
 ``u_engine_2`` in all (3%), by the own IR split of the three runs, with

@@ -2015,11 +2015,19 @@ partition (release 1.0: 33.6 and 39.0 ps).
   clusters did not improve, and stays 0.2 ps over its share.
 
 Built so from an empty build (``make m3-signoff`` at 81c3fcf), the whole
-slice's own check reads 107.6 ps of skew at SS against the specification's
+slice's own check read 107.6 ps of skew at SS against the specification's
 100 ps, between two of the top's own registers, where the third build read
-92.8 ps. That miss is listed and is the next work on the derivative; the
-partitions' shares are this plan's budget, and the specification's 100 ps is
-judged on the whole slice.
+92.8 ps. The partitions' shares are this plan's budget, and the
+specification's 100 ps is judged on the whole slice.
+
+- Top tree. Release 1.0's tree hook builds the top's register trees with
+  every leaf at the same depth, but a branch with long legs ends later: the
+  top's registers alone spread 107.6 ps. The derivative's slice runs that
+  hook with each register tree balanced branch by branch in front of its
+  latency balance (``flow/m3/slice_cts_post.tcl``, 197cdbd). Built so on the
+  same partitions (the fifth build of the slice), the whole slice reads
+  73.7 ps of skew and 583.1 ps of insertion at SS, against 100 ps and
+  595 ps.
 
 The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
 derived above, on which the slice routed. It stands as a goal on

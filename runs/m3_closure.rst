@@ -338,7 +338,162 @@ where the third build read 92.8 ps. Both ends are the top's own registers:
 the earliest is ``u_bcast.stage[0][79]`` at 449.1 ps and the latest
 ``u_regs.wacc_req[3]`` at 556.7 ps, so the engine's smaller spread is not
 the cause. The top's tree was built on the new engine views and put in 829
-hold buffers at its tree stage against the third build's 614; why its own
-registers spread further has not been read yet. This is a miss of the
-specification at the slice, listed in ``signoff/pending``, and the next work
-on the derivative.
+hold buffers at its tree stage against the third build's 614. The cause is
+read in the next section, and the fifth build below mends it.
+
+Slice skew: the top's register trees
+------------------------------------
+
+Read on the fourth build's sign-off outputs at SS in ``func``: each top
+register's clock pin was walked back to the ``clk`` port in OpenSTA, with
+the arrival at every buffer (a scratch read, not a committed script; the
+figures below are its output). The top's 1,018 ``clk`` registers hang on
+two trees that release 1.0's hook builds below its chains: ``clk_regs``
+below the register-tree root (42 leaves, depth 5) and ``u_monitor.gclk``
+below the monitor's clock gate (27 leaves, depth 3).
+
+- Every leaf of ``clk_regs`` is 14 buffers from the port, but not at the
+  same time. The earliest leaves (``clkbuf_leaf_2`` to ``6_clk_regs``, with
+  ``u_bcast.stage``) reach their registers at 449.1 to 452.7 ps, after
+  stages of 24 to 30 ps from the tree's root. The latest (``clkbuf_leaf_18``
+  to ``23_clk_regs``, with ``u_regs.wacc_*``) reach them at 548.5 to
+  556.7 ps, through a branch whose stages take 36 to 45 ps: the legs of
+  that branch are the longest of their levels (134 um at level 1, 98 um at
+  level 2), and each level gets as many repeaters as its longest leg needs,
+  so the other branches of the level are faster.
+- ``u_monitor.gclk``'s registers arrive at 456.0 to 482.5 ps.
+- The partitions' registers arrive at 472.5 to 523.1 ps, inside the top's
+  own spread.
+
+The bisection of release 1.0's hook equalizes depth, not delay. The
+derivative's slice therefore runs release 1.0's hook with one step added in
+front of its latency balance (``flow/m3/slice_cts_post.tcl``, 197cdbd): each
+register tree is walked from its leaves up, and at every tree net a branch
+whose latest register comes more than 8 ps before the net's latest gets
+delay buffers of the tree's master beside its first buffer; once a walk adds
+nothing, each leaf buffer is held against its whole tree's latest register.
+A pad is never put where it would end its branch more than 8 ps late. The
+latency balance that follows aligns the partitions' chains with the
+balanced trees, as before.
+
+Trials of the tree stage on a copy of the fourth build's ``3_place.odb``
+(ORFS's ``do-4_1_cts`` with the hook), read in the hook's log with
+parasitics from placement:
+
+==========================================  ======================  ==================  ===========  ============
+Hook                                        top registers           partitions' mean    pads added   hold buffers
+==========================================  ======================  ==================  ===========  ============
+release 1.0's                               474.2 to 563.2 ps       497.6 to 508.6 ps   0            829
+each net, rounded pads                      544.7 to 574.6 ps       548.2 to 558.9 ps   14           not read
+each net, then each leaf, rounded pads      651.7 to 716.4 ps       675.8 to 685.2 ps   188          826
+each net, then each leaf, no pad > 8 ps     547.7 to 575.2 ps       548.2 to 558.9 ps   43           709
+==========================================  ======================  ==================  ===========  ============
+
+A partition's mean is its pin's arrival plus the mean of its slow view's
+shortest and longest tree path. With rounding alone, the walk over the
+leaves rose by up to half a step a pass, since a leaf made late raised every
+other leaf's target; the cap on the pads stopped that. The last row is the
+committed hook.
+
+Transform skew: trials at the tree stage
+----------------------------------------
+
+The transform's own check reads 40.2 ps of skew at SS on the fourth build,
+against the plan's 40 ps share. The same walk of clock pins on its sign-off
+outputs gives the cause: its 306 leaf buffers reach their registers at 183.2
+to 223.4 ps, and the latest leaves are those in the lower part of the
+partition (below about y = 80 um, the stages of ``u_fft_a``). Their leaf
+parents drive 12 and 14 leaf buffers (``clknet_5_0_0_clk``,
+``clknet_5_8_0_clk``), with 60 to 74 ps of slew at the leaf inputs, where the
+parents of the earliest leaves drive 6 to 9 with 25 to 35 ps.
+
+Trials of the tree stage on a copy of the fourth build's ``3_place.odb``,
+with the derivative's hook and the trial balance of
+``runs/m3_transform_tree_trials.tcl`` (the file says how it was hooked in),
+read with parasitics from placement:
+
+====================================================  ===================  =========  ==================
+Trial                                                 sinks                spread     cells added
+====================================================  ===================  =========  ==================
+none (the fourth build's tree)                        209.8 to 247.6 ps    37.8 ps    0
+leaf parents split to at most 8 leaf buffers          208.8 to 245.8 ps    36.9 ps    22 parent copies
+leaf parents split to at most 6                       213.0 to 254.3 ps    41.3 ps    35 parent copies
+each leaf padded, BUFx24 pads                         229.9 to 256.2 ps    26.3 ps    170 pads
+each leaf padded, BUFx4f pads                         236.9 to 259.5 ps    22.5 ps    433 pads
+split to 8, then each leaf padded, BUFx24 pads        231.9 to 258.9 ps    27.1 ps    22 copies, 206 pads
+====================================================  ===================  =========  ==================
+
+The walk at each net added no pad: every branch of the tree holds both early
+and late leaves, so the branches' latest sinks agree. After the split, the
+leaves of the lower part still reach their leaf inputs about 25 ps after
+those of the upper part (about 204 ps against 178 ps), so the lateness is in
+the levels above the leaf parents as well. Padding the leaves meets the
+share at the tree stage, at the cost of 170 BUFx24 cells on the clock and
+about 8 ps more insertion; it was not built, since a transform built again
+needs the slice built again on its views (about four hours with both
+sign-off runs). The transform's miss stays listed.
+
+Fifth build: the slice on the balanced top tree
+-----------------------------------------------
+
+The slice alone was built again at 197cdbd, on the fourth build's partition
+views, with ``make m3-svr_slice-final``: its stamps were up to date through
+detailed placement, so the run restarted at the tree stage (at six threads,
+as ``M3_TOP_CORES`` pins it). Its tree stage gave the trial's figures
+exactly (top registers 547.7 to 575.2 ps with parasitics from placement,
+43 delay buffers), put in 709 hold buffers against 829, and its global route
+23. The repair round made 789 changes of the 1,139 allowed (758 of them hold
+buffers), and a second pass 40 for 10 transition misses. The partitions'
+databases and sign-off runs are the fourth build's.
+
+``signoff run signoff/svr_slice_m3.toml --record -j 8`` then judged it:
+
+=========================  ==========================================================
+Figure                     ``svr_slice_m3``, fifth build (fourth build in brackets)
+=========================  ==========================================================
+verdict                    SIGNOFF OPEN, 28 pass; open: ``constrained`` crossings/shift, the ``tool:`` row
+placed cells (top)         12,851 (12,606)
+setup at SS                +10.2 ps (+6.8), ``u_merge.mon_data[22]`` to ``u_monitor.square[1][18]``;
+                           shift +42.0 ps
+hold at FF                 +14.9 ps (+12.9), ``pwdata[2]`` to ``u_apb.port_wdata[2]``, both modes
+power (workload, TT)       295.8 mW (295.2): top cells 3.87 mW (3.29), of which the clock network
+                           2.66 mW (2.07); partitions as in the fourth build
+static drop, top           1.74% on VSS at ``u_engine_2`` (12.2 mV), 1.67% on VDD, as before
+mean ``clk`` arrival       540.6 ps at SS (470.8), 420.7 ps at TT, 352.3 ps at FF
+port skew                  45.0 ps in shift (76.9), 25.5 ps in ``func`` (26.2)
+sign-off skew figure       73.1 ps (104.7)
+outline goal               ``die_area_um2`` = 107,833.68, pass
+=========================  ==========================================================
+
+Own checks of the fifth build (``make m3-own``, on the fifth build's slice
+and the fourth build's partitions):
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+scan shift                 22 chains: pass
+four-state reset           pass
+SLVT share                 engine 22.48%, transform 23.12%, top 14.79%, whole slice 22.34% (28%): pass
+utilization at floorplan   engine 49.89%, transform 51.87%: pass
+hold-buffer area           engine 1.87%, transform 2.50%, top 8.71% (under 10%): pass
+channels                   9.450 to 11.610 um (12 um): pass
+IR split                   top 1.744% (VSS at ``u_engine_2``), worst sum 2.396% through
+                           ``u_engine_2``: pass
+flat timing, func          setup +10.2 / +179.7 / +237.0 ps at SS / TT / FF, hold +23.7 /
+                           +15.0 / +6.4 ps: pass
+flat timing, shift         setup +42.0 / +285.1 / +416.4 ps, hold as in func; scan_en
+                           hold +41.4 / +23.1 / +18.0 ps: pass
+clock tree, whole slice    insertion 583.1 / 470.4 / 404.0 ps and skew 73.7 / 70.4 / 75.5 ps
+                           at SS / TT / FF (595 ps, 100 ps), worst tree slew 77.9 ps (80 ps):
+                           pass in both modes
+clock tree, partitions     engine 37.2 / 34.4 / 33.5 ps of skew at SS / TT / FF: pass; transform 40.2 / 38.6 / 38.7 ps: fails the 40 ps share at SS, as on the fourth build
+=========================  ==========================================================
+
+At SS the slice's own registers now arrive at 525.1 to 583.1 ps and the
+partitions' at 509.4 to 560.7 ps; the earliest sink is a transform register
+(``u_transform/u_fft_b/g_stage[3].u_stage``), the latest ``u_regs.wacc_input[0]``.
+With parasitics from placement the tree stage had put the top's registers
+within 27.5 ps; after routing they spread 58.0 ps, so the routed tree adds
+about 30 ps of spread that the balance does not see. The insertion rose by
+26.4 ps, since every branch now ends with the latest: 11.9 ps under the
+595 ps at SS.

@@ -75,20 +75,20 @@ svr_slice_b,timed_endpoints,6831
 svr_slice_b,wire_length_um,109455
 svr_slice_m3,bench_block_cycles,64
 svr_slice_m3,bench_multipliers,3
-svr_slice_m3,cell_area_um2,1551.69
+svr_slice_m3,cell_area_um2,1591.07
 svr_slice_m3,core_area_um2,106334
 svr_slice_m3,die_area_um2,107834
 svr_slice_m3,excepted_endpoints,3993
 svr_slice_m3,exceptions,14
-svr_slice_m3,hold_slack_ns,0.012923
+svr_slice_m3,hold_slack_ns,0.014946
 svr_slice_m3,max_delays_ns,0.941
 svr_slice_m3,multiplier_cycles_per_block,192
 svr_slice_m3,period_ns,0.941
-svr_slice_m3,power_mw,295.168
-svr_slice_m3,setup_slack_ns,0.006763
+svr_slice_m3,power_mw,295.751
+svr_slice_m3,setup_slack_ns,0.010232
 svr_slice_m3,synth_cells,7630
 svr_slice_m3,timed_endpoints,6831
-svr_slice_m3,wire_length_um,107829
+svr_slice_m3,wire_length_um,108082
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2
 svr_transform,cell_area_um2,9119.53
