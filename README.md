@@ -217,11 +217,10 @@ Open:
   partitions pass sign-off whole and with `--release`, the slice's whole
   run is SIGNOFF OPEN on the `tool:` row alone, the whole slice's skew
   passes at 73.7 ps, and the own checks miss the transform's 40 ps share
-  (40.2 ps). A clean clone of 6cc02e1 with an
-  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at
-  eight threads beside the own checks; 81c3fcf passed likewise at four
-  threads beside the build); the later commits change only the README, the
-  run records and the documents.
+  (40.2 ps). A clean clone of 0910a6e with an
+  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at six
+  threads beside a partition build); the later commits change only the
+  README.
 
 ## Using the repository
 
