@@ -58,7 +58,12 @@ M3_CTS_HOOK := flow/m3/cts_post.tcl
 # tree: the same clusters read 36.4 ps against its 36.0 ps there.
 M3_CTS_SETTINGS_svr_bin_engine := CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 M3_ARRAY_CLOCK_BUFFER=BUFx12f
 M3_CTS_SETTINGS_svr_transform :=
-m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(abspath $(M3_CTS_HOOK)) $(M3_CTS_SETTINGS_$(1))
+# The transform's tree is balanced at its leaves after the derivative's hook
+# has built it (flow/m3/cts_post_balanced.tcl, which runs flow/m3/cts_post.tcl
+# with flow/m3/tree_balance.tcl in front of its second timing repair).
+M3_CTS_BALANCE_svr_transform := flow/m3/cts_post_balanced.tcl flow/m3/tree_balance.tcl
+m3_partition_hook = $(abspath $(or $(firstword $(M3_CTS_BALANCE_$(1))),$(M3_CTS_HOOK)))
+m3_partition_orfs = $(call m3_orfs,$(1)) NUM_CORES=$(NUM_CORES) POST_CTS_TCL=$(call m3_partition_hook,$(1)) $(M3_CTS_SETTINGS_$(1))
 # The derivative's top was placed, routed and repaired with six threads; the
 # flow's runs repeat exactly only at a fixed thread count, so it is pinned here
 # (the partitions take NUM_CORES, 7 in the README's make m3-signoff).
@@ -95,7 +100,7 @@ m3_partition_stages = \
   --stage global_place $(PLACE_HOOKS) \
   --stage resize $(RESIZE_HOOKS) \
   --stage detail_place $(DETAIL_PLACE_HOOKS) \
-  --stage cts $(CTS_HOOKS) $(M3_CTS_HOOK) $(if $(M3_CTS_SETTINGS_$(1)),'M3_CTS_SETTINGS=$(M3_CTS_SETTINGS_$(1))') \
+  --stage cts $(CTS_HOOKS) $(M3_CTS_HOOK) $(M3_CTS_BALANCE_$(1)) $(if $(M3_CTS_SETTINGS_$(1)),'M3_CTS_SETTINGS=$(M3_CTS_SETTINGS_$(1))') \
   --stage route $(ROUTE_HOOKS) \
   --stage repair $(M3_REPAIR_INPUTS) \
   --stage final
