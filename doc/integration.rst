@@ -500,10 +500,10 @@ the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
 given by the interface specification at ``M = 3``, and the notes above hold
 for release 2.0 except where this section says otherwise. Release 2.0's
 measured figures come from its fourth build, ``make m3-signoff`` from an
-empty build at 81c3fcf, for the partitions, and from the slice's fifth
-build at 197cdbd, on the same partitions, for the slice (run record
-*Derivative at M = 3: closure of the partitions and the slice*); release 2.0
-is not signed off.
+empty build at 81c3fcf, for the engine, and from its sixth build at 422a33e,
+on that engine, for the transform and the slice (run record *Derivative at
+M = 3: closure of the partitions and the slice*); release 2.0 is not signed
+off.
 
 Rotation at 64-cycle blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,7 +538,7 @@ Outline, pins and rules
   their positions along each edge differ from release 1.0's. ``make
   m3-pin-orders`` writes the distributor's and the merge's pin orders from
   the derivative's final slice database into ``doc/pins/m3``, in the form of
-  release 1.0's files; the committed files come from the fifth build, and
+  release 1.0's files; the committed files come from the sixth build, and
   the pins' positions are the third build's.
 - The pin budgets, the driver and the load are release 1.0's (see Timing at
   the pins).
@@ -559,9 +559,9 @@ Clocks and resets
   the mean arrival at the slice's registers, so the chip's tree must give
   the distributor's and the merge's registers that arrival. Release 2.0's
   sign-off run measures it: the mean ``clk`` arrival at the slice's
-  registers is 540.6 ps at SS, 420.7 ps at TT and 352.3 ps at FF, the mean
-  ``pclk`` arrival 169.8 ps at SS, and the port registers lie within 45.0 ps
-  of the mean (``port_skew_ns``, in shift; 25.5 ps in ``func``). Release 1.0's figures do not carry over,
+  registers is 534.8 ps at SS, 414.8 ps at TT and 346.4 ps at FF, the mean
+  ``pclk`` arrival 176.3 ps at SS, and the port registers lie within 48.1 ps
+  of the mean (``port_skew_ns``, in shift; 34.5 ps in ``func``). Release 1.0's figures do not carry over,
   because the partitions and the top's tree are built again.
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum
@@ -570,12 +570,13 @@ Clocks and resets
 Power
 ~~~~~
 
-The partitions' power and drop are measured by their sign-off runs of the
-fourth build, at TT in mode ``func`` with the activity of the ``workload``
-run at ``M = 3`` and each array at its model's power plus the
-specification's 2 or 4 mW, as release 1.0's are. Both stay within 2% of
-release 1.0's, not the 13% to 33% that scaling release 1.0's datapath or
-arrays by 1.5 suggested: the arrays' power follows their clocks, not their
+The partitions' power and drop are measured by their sign-off runs (the
+engine's of the fourth build, the transform's of the sixth), at TT in mode
+``func`` with the activity of the ``workload`` run at ``M = 3`` and each
+array at its model's power plus the specification's 2 or 4 mW, as release
+1.0's are. The engine stays within 2% of release 1.0's and the transform
+within 4% (2.3 mW of it the delay buffers of its balanced tree), not the 13%
+to 33% that scaling release 1.0's datapath or arrays by 1.5 suggested: the arrays' power follows their clocks, not their
 accesses, and the partitions' logic is clocked in every cycle at both values
 of ``M``. The slice's own run counts the top's cells and each partition at
 the power of its own run, and measures the top's static drop at that power
@@ -602,26 +603,26 @@ Power in mW:
    * - ``svr_transform_m3`` (5 arrays)
      - 29.25
      - 20.00
-     - 8.28
-     - 13.66
-     - 71.19
+     - 10.59
+     - 13.68
+     - 73.52
    * - top cells, ``svr_slice_m3``
      -
      -
-     - 2.66
-     - 1.22
-     - 3.87
+     - 2.73
+     - 1.23
+     - 3.96
    * - Slice, 21 arrays
      - 122.9
      - 60.0
-     - 40.6
+     - 43.0
      - 72.3
-     - 295.8
+     - 298.2
 
-The fourth build's partition runs and the fifth build's slice run measure
-the static drop on the worst rail (VSS):
-1.744% in the top at ``u_engine_2`` (2.0% share), 0.652% inside an engine and
-0.635% inside the transform (1.0% each), and at most 2.396% through
+The engine's run of the fourth build and the transform's and the slice's
+runs of the sixth measure the static drop on the worst rail (VSS):
+1.745% in the top at ``u_engine_2`` (2.0% share), 0.652% inside an engine and
+0.636% inside the transform (1.0% each), and at most 2.397% through
 ``u_engine_2`` in all (3%), by the own IR split of the three runs, with
 release 1.0's bump pattern. The estimate below, made before the outline was
 fixed on release 1.0's slice database at 298.4 mW, compares the two bump

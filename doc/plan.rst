@@ -2011,8 +2011,15 @@ partition (release 1.0: 33.6 and 39.0 ps).
   than the tree builder's 30 sinks within 50 um, and the arrays' clock
   buffers are ``BUFx12f`` rather than copies of the ``BUFx24`` leaf
   (``M3_CTS_SETTINGS_svr_bin_engine`` in ``flow/m3.mk``). Its own skew is
-  then 37.2 ps at SS; the transform keeps the stock tree, which the same
-  clusters did not improve, and stays 0.2 ps over its share.
+  then 37.2 ps at SS. The same clusters did not improve the transform.
+- Transform tree. The transform's latest leaves lie in its lower part,
+  whose leaf inputs arrive about 25 ps after the upper part's, and every
+  branch of its tree holds both early and late leaves. Its tree is balanced
+  at the leaves after the derivative's hook has built it: a leaf buffer
+  early against the tree's latest sink gets delay buffers in front of it
+  (``flow/m3/cts_post_balanced.tcl`` and ``flow/m3/tree_balance.tcl``,
+  422a33e). Its own skew is then 34.0 ps at SS, for 170 more clock buffers
+  and 2.3 mW.
 
 Built so from an empty build (``make m3-signoff`` at 81c3fcf), the whole
 slice's own check read 107.6 ps of skew at SS against the specification's
@@ -2027,7 +2034,7 @@ specification's 100 ps is judged on the whole slice.
   latency balance (``flow/m3/slice_cts_post.tcl``, 197cdbd). Built so on the
   same partitions (the fifth build of the slice), the whole slice reads
   73.7 ps of skew and 583.1 ps of insertion at SS, against 100 ps and
-  595 ps.
+  595 ps; on the balanced transform (the sixth build), 71.5 ps and 578.6 ps.
 
 The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
 derived above, on which the slice routed. It stands as a goal on

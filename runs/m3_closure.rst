@@ -497,3 +497,86 @@ within 27.5 ps; after routing they spread 58.0 ps, so the routed tree adds
 about 30 ps of spread that the balance does not see. The insertion rose by
 26.4 ps, since every branch now ends with the latest: 11.9 ps under the
 595 ps at SS.
+
+Sixth build: the transform's tree balanced at its leaves
+--------------------------------------------------------
+
+The transform was built again at 422a33e with the leaf balance of the
+trials above (``flow/m3/cts_post_balanced.tcl``, which runs the derivative's
+hook with ``flow/m3/tree_balance.tcl`` in front of its second timing
+repair), by ``make m3-svr_transform-final m3-svr_transform-views
+NUM_CORES=7``: its stamps were up to date through detailed placement, so
+the run restarted at the tree stage, and the tree stage gave the trial's
+figures exactly (26.3 ps with parasitics from placement, 170 delay
+buffers). The engine is the fourth build's. The slice was then built again
+on the new transform views with ``make m3-svr_slice-final``, from its
+floorplan, and both were judged by ``signoff run --record``.
+
+=================================  ===========================================
+Figure                             ``svr_transform_m3``, sixth build (fourth)
+=================================  ===========================================
+verdict                            SIGNOFF PASS (27 pass)
+placed cells                       72,660 (72,140)
+setup at SS                        +8.9 ps (+7.3)
+hold at FF                         +4.0 ps (+3.0)
+power (workload, TT), drop         73.5 mW (71.2), 0.64% (0.64%)
+clock network power                10.59 mW (8.28)
+sign-off skew figure               33.1 ps (37.2)
+own skew at SS / TT / FF (40 ps)   34.0 / 28.6 / 26.4 ps (40.2 / 38.6 / 38.7), pass
+own insertion at SS (320 ps)       236.4 ps (223.4)
+``--release`` run                  SIGNOFF PASS (28 pass)
+=================================  ===========================================
+
+The 170 pads cost 2.3 mW of clock power in each transform (0.8% of the
+slice) and 13 ps of insertion.
+
+The slice's tree stage on the new transform views put in 38 delay buffers
+(top registers 546.6 to 572.4 ps with parasitics from placement) and 791
+hold buffers, its global route 303 more, and the repair round made 712
+changes of the 1,136 allowed, with no transition miss after it.
+
+=========================  ==========================================================
+Figure                     ``svr_slice_m3``, sixth build (fifth build in brackets)
+=========================  ==========================================================
+verdict                    SIGNOFF OPEN, 28 pass; open: ``constrained`` crossings/shift, the ``tool:`` row
+placed cells (top)         12,687 (12,851)
+setup at SS                +1.6 ps (+10.2), the bounded APB crossing ``u_apb.hold_addr[1]``
+                           to ``u_regs.hold_rdata[31]``, in both modes
+hold at FF                 +11.5 ps (+14.9), ``paddr[3]`` to ``u_apb.port_addr[3]``, both modes
+power (workload, TT)       298.2 mW (295.8): top cells 3.96 mW, of which the clock network
+                           2.73 mW; each engine 55.17 mW, the transform 73.52 mW
+static drop, top           1.74% on VSS at ``u_engine_2`` (12.2 mV), 1.67% on VDD, as before
+mean ``clk`` arrival       534.8 ps at SS (540.6), 414.8 ps at TT, 346.4 ps at FF
+port skew                  48.1 ps in shift (45.0), 34.5 ps in ``func`` (25.5; limit 47.05 ps)
+sign-off skew figure       70.2 ps (73.1)
+outline goal               ``die_area_um2`` = 107,833.68, pass
+=========================  ==========================================================
+
+Own checks of the sixth build (``make m3-own`` on the sixth build's slice
+and transform and the fourth build's engine). That run's physical step
+failed on the IR split alone, because it started before the slice's
+sign-off run had written its report; ``make m3-own-physical`` was run
+again once the report was there, and every physical check passed:
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+scan shift                 22 chains: pass
+four-state reset           pass
+SLVT share                 engine 22.48%, transform 23.03%, top 14.26%, whole slice 22.31% (28%): pass
+utilization at floorplan   engine 49.89%, transform 51.87%: pass
+hold-buffer area           engine 1.87%, transform 2.73%, top 8.24% (under 10%): pass
+channels                   9.450 to 11.610 um (12 um): pass
+IR split                   transform 0.636%, top 1.745% (VSS at ``u_engine_2``), worst sum
+                           2.397% through ``u_engine_2``: pass
+flat timing, func          setup +1.6 / +236.1 / +288.1 ps at SS / TT / FF, hold +27.8 /
+                           +17.2 / +7.2 ps: pass
+flat timing, shift         setup +1.6 / +280.0 / +432.6 ps, hold as in func; scan_en
+                           hold +44.0 / +28.5 / +19.3 ps: pass
+clock tree, whole slice    insertion 578.6 / 460.6 / 393.1 ps and skew 71.5 / 65.3 / 63.5 ps
+                           at SS / TT / FF (595 ps, 100 ps), worst tree slew 76.9 ps (80 ps):
+                           pass in both modes
+clock tree, partitions     engine 37.2 / 34.4 / 33.5 ps, transform 34.0 / 28.6 / 26.4 ps of
+                           skew at SS / TT / FF (40 ps share): pass
+model tests                25 passed
+=========================  ==========================================================

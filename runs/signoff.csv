@@ -75,20 +75,20 @@ svr_slice_b,timed_endpoints,6831
 svr_slice_b,wire_length_um,109455
 svr_slice_m3,bench_block_cycles,64
 svr_slice_m3,bench_multipliers,3
-svr_slice_m3,cell_area_um2,1591.07
+svr_slice_m3,cell_area_um2,1577.94
 svr_slice_m3,core_area_um2,106334
 svr_slice_m3,die_area_um2,107834
 svr_slice_m3,excepted_endpoints,3993
 svr_slice_m3,exceptions,14
-svr_slice_m3,hold_slack_ns,0.014946
+svr_slice_m3,hold_slack_ns,0.011499
 svr_slice_m3,max_delays_ns,0.941
 svr_slice_m3,multiplier_cycles_per_block,192
 svr_slice_m3,period_ns,0.941
-svr_slice_m3,power_mw,295.751
-svr_slice_m3,setup_slack_ns,0.010232
+svr_slice_m3,power_mw,298.167
+svr_slice_m3,setup_slack_ns,0.001632
 svr_slice_m3,synth_cells,7630
 svr_slice_m3,timed_endpoints,6831
-svr_slice_m3,wire_length_um,108082
+svr_slice_m3,wire_length_um,109623
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2
 svr_transform,cell_area_um2,9119.53
@@ -119,15 +119,15 @@ svr_transform_b,timed_endpoints,33630
 svr_transform_b,wire_length_um,225590
 svr_transform_m3,bench_block_cycles,64
 svr_transform_m3,bench_multipliers,3
-svr_transform_m3,cell_area_um2,9347.28
+svr_transform_m3,cell_area_um2,9447.46
 svr_transform_m3,core_area_um2,19593.1
 svr_transform_m3,die_area_um2,20274.9
 svr_transform_m3,excepted_endpoints,4
 svr_transform_m3,exceptions,2
-svr_transform_m3,hold_slack_ns,0.003021
+svr_transform_m3,hold_slack_ns,0.00401
 svr_transform_m3,period_ns,0.941
-svr_transform_m3,power_mw,71.1906
-svr_transform_m3,setup_slack_ns,0.007328
+svr_transform_m3,power_mw,73.5195
+svr_transform_m3,setup_slack_ns,0.008859
 svr_transform_m3,synth_cells,67138
 svr_transform_m3,timed_endpoints,33615
-svr_transform_m3,wire_length_um,228031
+svr_transform_m3,wire_length_um,228936

@@ -59,47 +59,45 @@ the same at 720b649, at 99bf9cb and at 6cc02e1. Its outline is fixed at 464.40 x
 Release 2.0 is not signed off:
 
 - `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` ran from an empty
-  derivative build at 81c3fcf in 305 minutes (the fourth build) and ended
-  with `run-svr_slice_m3` and `own-m3` failed: every build step, both
-  partitions' runs and the hand-off views passed; the slice's run step
-  counts as failed, since its verdict is SIGNOFF OPEN; and of the own checks
-  only the clock-tree check failed, on the whole slice's 107.6 ps of skew
-  (the top's own registers alone spread that far) and the transform's
-  40.2 ps. Both partitions are SIGNOFF PASS, whole and with `--release`.
-- The slice alone was then built again at 197cdbd on the same partitions
-  (the fifth build), with the top's register trees balanced branch by branch
-  before its latency balance (`flow/m3/slice_cts_post.tcl`): its whole
-  slice's own clock-tree check reads 73.7 ps of skew and 583.1 ps of
-  insertion at SS (100 ps and 595 ps). Its whole run is SIGNOFF OPEN on the
-  `tool:` row on `constrained` crossings/shift that release 1.0's slice has
-  too, with every other check (28) passing, so `make m3-release` fails on
-  the slice, as `make release` does on release 1.0's slice. The flow at
-  197cdbd differs from 81c3fcf only in the slice's tree hook; one `make
-  m3-signoff` from an empty build at 197cdbd has not been run.
-- The transform's own clock-tree check misses the plan's 40 ps skew share by
-  0.2 ps (40.2 ps at SS, `signoff/pending`). Balancing its tree at the leaves
-  reads 26.3 ps at the tree stage (run record, Transform skew); a transform
-  built so has not been signed off yet, since the slice must then be built
-  again on its views. The engine's own check passes at 37.2 ps since its
-  leaf clusters were made smaller (47.6 ps on the third build).
-- Every other own check passes on the fifth build.
+  derivative build at 81c3fcf in 305 minutes (the fourth build). Every
+  build step, both partitions' runs and the hand-off views passed; the
+  slice's run step counts as failed, since its verdict is SIGNOFF OPEN, and
+  the own clock-tree check failed on the whole slice's 107.6 ps of skew and
+  the transform's 40.2 ps against its 40 ps share.
+- Two later builds mend both, each restarted from its tree stage on the
+  levels that changed (run record, Fifth and Sixth build): the top's
+  register trees are balanced branch by branch before the latency balance
+  (`flow/m3/slice_cts_post.tcl`, 197cdbd), and the transform's tree at its
+  leaves (`flow/m3/cts_post_balanced.tcl`, 422a33e). On the sixth build (the
+  fourth build's engine, the transform and the slice built again) every own
+  check passes (`make m3-own`, whose physical step was run again once the
+  slice's sign-off report had been written): the whole slice reads 71.5 ps of skew and 578.6 ps of
+  insertion at SS (100 ps and 595 ps), the transform 34.0 ps and the engine
+  37.2 ps (40 ps share).
+- Both partitions are SIGNOFF PASS, whole and with `--release`. The slice's
+  whole run is SIGNOFF OPEN on the `tool:` row on `constrained`
+  crossings/shift that release 1.0's slice has too, with every other check
+  (28) passing, so `make m3-release` fails on the slice, as `make release`
+  does on release 1.0's slice.
+- One `make m3-signoff` from an empty build at the current flow has not
+  been run; the flow differs from 81c3fcf's only in the two tree hooks.
 
-The partitions' figures of release 2.0 below come from the fourth build
-(81c3fcf) and the slice's from the fifth (197cdbd); the documents at the
-commit that lands them.
+The engine's figures of release 2.0 below come from the fourth build
+(81c3fcf), the transform's and the slice's from the sixth (422a33e); the
+documents at the commit that lands them.
 
 | Figure | Release 1.0 (A / B) | Release 2.0 | Source of the 2.0 figure |
 |---|---|---|---|
 | Block period, multipliers | 96 cycles x 2 = 192 | 64 cycles x 3 = 192 | bench at M = 3, f209979 |
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
-| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,140, slice top 12,851 | sign-off, 81c3fcf and 197cdbd |
+| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,660, slice top 12,687 | sign-off, 81c3fcf and 422a33e |
 | Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks, 81c3fcf |
-| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +7.3 ps, slice +10.2 ps; flat +10.2 ps (func) and +42.0 ps (shift) | sign-off, `make m3-flat-timing` |
-| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +3.0 ps, slice +14.9 ps; flat +6.4 ps | sign-off, `make m3-flat-timing` |
-| Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 77.9 ps (80 ps) | sign-off, own clock-tree check |
-| Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 583.1 ps and 73.7 ps at SS (flat; 556.7 ps and 107.6 ps on the fourth build); partitions' own skew 37.2 ps (engine) and 40.2 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
-| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 55.2 mW, transform 71.2 mW, slice 295.8 mW (top cells 3.87 mW, four engines and the transform) | sign-off power |
+| Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +8.9 ps, slice +1.6 ps (the bounded APB crossing); flat +1.6 ps in both modes | sign-off, `make m3-flat-timing` |
+| Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +4.0 ps, slice +11.5 ps; flat +7.2 ps | sign-off, `make m3-flat-timing` |
+| Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 76.9 ps (80 ps) | sign-off, own clock-tree check |
+| Insertion, skew (595 ps, 100 ps) | slice 504.8 / 504.5 ps and 75.2 / 74.0 ps at SS (flat) | slice 578.6 ps and 71.5 ps at SS (flat; 556.7 ps and 107.6 ps on the fourth build); partitions' own skew 37.2 ps (engine) and 34.0 ps (transform) against a 40 ps share | `scripts/clock_tree.sh --revision m3` |
+| Power, workload at TT | engine 54.3 mW, transform 70.9 mW, slice 291.4 mW | engine 55.2 mW, transform 73.5 mW, slice 298.2 mW (top cells 3.96 mW, four engines and the transform) | sign-off power |
 | Static IR drop | engine 0.66%, transform 0.63%, top 1.77%, sum 2.38% | engine 0.65%, transform 0.64%, top 1.74%, sum at most 2.40% (VSS through `u_engine_2`) | sign-off ir, own IR split |
 
 ## Targets and results
@@ -213,11 +211,10 @@ Open:
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
   signed off (see Release 2.0 above): `make m3-signoff` ran from an empty
-  build at 81c3fcf and the slice was built again at 197cdbd; both
-  partitions pass sign-off whole and with `--release`, the slice's whole
-  run is SIGNOFF OPEN on the `tool:` row alone, the whole slice's skew
-  passes at 73.7 ps, and the own checks miss the transform's 40 ps share
-  (40.2 ps). A clean clone of 0910a6e with an
+  build at 81c3fcf, and the transform and the slice were built again at
+  422a33e with balanced clock trees; both partitions pass sign-off whole and
+  with `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
+  alone, and every own check passes on that build. A clean clone of 0910a6e with an
   empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at six
   threads beside a partition build); the later commits change only the
   README.
