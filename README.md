@@ -214,10 +214,9 @@ Open:
   build at 81c3fcf, and the transform and the slice were built again at
   422a33e with balanced clock trees; both partitions pass sign-off whole and
   with `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
-  alone, and every own check passes on that build. A clean clone of 0910a6e with an
-  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 18 minutes at six
-  threads beside a partition build); the later commits change only the
-  README.
+  alone, and every own check passes on that build. A clean clone of 0669157 with an
+  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 12 minutes at
+  eight threads); the later commits change only the README.
 
 ## Using the repository
 
