@@ -52,7 +52,7 @@ Release 2.0 builds the same frozen RTL with `svr_pkg::M = 3`, one block every
 64 cycles, so that the chip needs 32 slices in rotation instead of 48. It is
 built beside release 1.0 (`make m3-signoff`, folders `build/m3`), from a
 package that `make m3-package` generates; release 1.0's 27 stage digests are
-the same at 720b649, at 99bf9cb and at 6cc02e1. Its outline is fixed at 464.40 x 232.20 um
+the same at 720b649, at 99bf9cb, at 6cc02e1 and at 0669157. Its outline is fixed at 464.40 x 232.20 um
 (plan, *Derivative at M = 3*, Closure and the fixed outline), a goal on
 `die_area_um2` in `signoff/svr_slice_m3.toml`.
 
