@@ -499,11 +499,9 @@ the chip needs 32 slices in rotation, and slice ``n`` takes blocks ``n``,
 ``n + 32``, ``n + 64`` and so on. What is seen at the ports and registers is
 given by the interface specification at ``M = 3``, and the notes above hold
 for release 2.0 except where this section says otherwise. Release 2.0's
-measured figures come from its fourth build, ``make m3-signoff`` from an
-empty build at 81c3fcf, for the engine, and from its sixth build at 422a33e,
-on that engine, for the transform and the slice (run record *Derivative at
-M = 3: closure of the partitions and the slice*); release 2.0 is not signed
-off.
+measured figures come from its seventh build, ``make m3-signoff`` from an
+empty build at 054358c (run record *Derivative at M = 3: closure of the
+partitions and the slice*, Seventh build); release 2.0 is not signed off.
 
 Rotation at 64-cycle blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -538,8 +536,9 @@ Outline, pins and rules
   their positions along each edge differ from release 1.0's. ``make
   m3-pin-orders`` writes the distributor's and the merge's pin orders from
   the derivative's final slice database into ``doc/pins/m3``, in the form of
-  release 1.0's files; the committed files come from the sixth build, and
-  the pins' positions are the third build's.
+  release 1.0's files; ``make m3-pin-orders`` on the seventh build's
+  database wrote the committed files again without a change, and the pins'
+  positions are the third build's.
 - The pin budgets, the driver and the load are release 1.0's (see Timing at
   the pins).
 - Release 2.0 is built once, on stepping B's rules: 10 ps of hold
@@ -571,7 +570,7 @@ Power
 ~~~~~
 
 The partitions' power and drop are measured by their sign-off runs (the
-engine's of the fourth build, the transform's of the sixth), at TT in mode
+seventh build's), at TT in mode
 ``func`` with the activity of the ``workload`` run at ``M = 3`` and each
 array at its model's power plus the specification's 2 or 4 mW, as release
 1.0's are. The engine stays within 2% of release 1.0's and the transform
@@ -619,8 +618,7 @@ Power in mW:
      - 72.3
      - 298.2
 
-The engine's run of the fourth build and the transform's and the slice's
-runs of the sixth measure the static drop on the worst rail (VSS):
+The seventh build's runs measure the static drop on the worst rail (VSS):
 1.745% in the top at ``u_engine_2`` (2.0% share), 0.652% inside an engine and
 0.636% inside the transform (1.0% each), and at most 2.397% through
 ``u_engine_2`` in all (3%), by the own IR split of the three runs, with

@@ -2036,6 +2036,10 @@ specification's 100 ps is judged on the whole slice.
   73.7 ps of skew and 583.1 ps of insertion at SS, against 100 ps and
   595 ps; on the balanced transform (the sixth build), 71.5 ps and 578.6 ps.
 
+With both hooks, ``make m3-signoff`` from an empty build at 054358c (the
+seventh build) repeats the sixth build exactly, and every own check passes
+on it.
+
 The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
 derived above, on which the slice routed. It stands as a goal on
 ``die_area_um2`` in ``signoff/svr_slice_m3.toml`` and joins the locked

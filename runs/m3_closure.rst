@@ -580,3 +580,65 @@ clock tree, partitions     engine 37.2 / 34.4 / 33.5 ps, transform 34.0 / 28.6 /
                            skew at SS / TT / FF (40 ps share): pass
 model tests                25 passed
 =========================  ==========================================================
+
+Seventh build: ``make m3-signoff`` from an empty build at the current flow
+-------------------------------------------------------------------------
+
+``make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3`` ran on a clean clone of
+054358c (the flow of 0669157: the sixth build's two tree hooks) with its
+``build`` folder empty, in 209 minutes. The step logs are in
+``build/signoff-steps-m3``:
+
+=============================  ==========================  ==========================================
+Step                           Minutes from the start      Result
+=============================  ==========================  ==========================================
+``build-m3-svr_transform``     77                          passed
+``build-m3-svr_bin_engine``    82                          passed
+``run-svr_transform_m3``       88                          SIGNOFF PASS, 27 pass
+``run-svr_bin_engine_m3``      97                          SIGNOFF PASS, 27 pass
+``build-m3-svr_slice``         125                         passed
+``run-svr_slice_m3``           164                         SIGNOFF OPEN, 28 pass; open: ``constrained``
+                                                           crossings/shift, the ``tool:`` row, so the
+                                                           step counts as failed
+``handoff-m3``                 166                         passed
+``own-m3``                     209                         passed: every own check
+=============================  ==========================  ==========================================
+
+The build repeats the sixth build (and the fourth build's engine) exactly:
+every ORFS stage report (``logs/*.json``) of the three levels, read up to
+the final report, has the same figures except elapsed time and memory, and
+the three final netlists (``6_final.v``) have the same MD5 as the sixth
+build's (the engine's as the fourth build's). All three sign-off reports have
+the figures of the runs recorded above, except the bench's simulation time
+(``rtl_simulation_s``), and the hand-off views differ from the sixth build's
+only in the date lines of SPEF and GDS and in the sign-off summary's times.
+
+The own checks of the step ``own-m3`` passed in one run, since the slice's
+sign-off report was written before they started, with the sixth build's
+figures: scan shift through 22 chains, the four-state reset, SLVT share
+(whole slice 22.31%), utilization at floorplan (49.89%, 51.87%), hold-buffer
+area (top 8.24%), channels (9.450 to 11.610 um), IR split (worst sum 2.397%
+through ``u_engine_2``), flat timing (setup +1.6 ps at SS in both modes, hold
++7.2 ps at FF, ``scan_en`` hold +44.0 / +28.5 / +19.3 ps), the whole slice's
+clock tree (578.6 ps and 71.5 ps at SS, worst tree slew 76.9 ps), the
+partitions' trees (engine 37.2 ps, transform 34.0 ps at SS) and 25 model
+tests.
+
+The release bars were run on the same databases, each configuration with
+``make release-<configuration> NUM_CORES=4``:
+
+=========================  ==================================================================
+Configuration              ``signoff run --release``
+=========================  ==================================================================
+``svr_bin_engine_m3``      SIGNOFF PASS, 28 pass
+``svr_transform_m3``       SIGNOFF PASS, 28 pass
+``svr_slice_m3``           SIGNOFF FAIL, 29 pass; failed: ``constrained`` (18 of 19 items),
+                           the crossings/shift item of the ``tool:`` row, which the release
+                           bars do not let stand as pending
+=========================  ==================================================================
+
+So the seventh build meets every target of the derivative but the slice's
+``constrained`` crossings/shift item, which stays a ``tool:`` row as on
+release 1.0.1's slice (run record *Release 1.0.1: the scan enable timed in
+shift*), with flat timing's ``scan_en`` figures standing in. Release 2.0 is
+not signed off on that item alone.

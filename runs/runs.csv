@@ -65,3 +65,6 @@ svr_slice_m3,final (fourth build),6.8,0.0,12.9,0,0,1552,12606,"81c3fcf, make m3-
 svr_slice_m3,final (fifth build),10.2,0.0,14.9,0,0,1591,12851,"197cdbd, the slice alone from its tree stage on the fourth build's partition views, with the top's register trees balanced (43 delay buffers): 709 hold buffers at the tree stage, 23 at global route, round of 789 changes then 40; SIGNOFF OPEN on the tool row alone (28 pass), 295.8 mW, drop 1.74%; own whole-slice skew 73.7 ps and insertion 583.1 ps at SS pass"
 svr_transform_m3,final (sixth build),8.9,0.0,4.0,0,0,9447,72660,"422a33e, from its tree stage on the fourth build's placement, with its tree balanced at the leaves (170 delay buffers); SIGNOFF PASS whole (27) and with --release (28); 73.5 mW (clock 10.59 mW), drop 0.64%; own skew 34.0 ps at SS (40 ps share) and insertion 236.4 ps pass"
 svr_slice_m3,final (sixth build),1.6,0.0,11.5,0,0,1578,12687,"422a33e, from its floorplan on the sixth build's transform views and the fourth build's engine views: 38 delay buffers and 791 hold buffers at the tree stage, 303 at global route, round of 712 changes; SIGNOFF OPEN on the tool row alone (28 pass), 298.2 mW, drop 1.74%; worst setup the bounded APB crossing; every own check passes"
+svr_bin_engine_m3,final (seventh build),8.3,0.0,2.6,0,0,9078,70684,"054358c, make m3-signoff from an empty build in 209 minutes: the fourth build's stage reports, netlist and sign-off figures exactly; SIGNOFF PASS whole (27) and with --release (28)"
+svr_transform_m3,final (seventh build),8.9,0.0,4.0,0,0,9447,72660,"054358c, same run: the sixth build's stage reports, netlist and sign-off figures exactly; SIGNOFF PASS whole (27) and with --release (28)"
+svr_slice_m3,final (seventh build),1.6,0.0,11.5,0,0,1578,12687,"054358c, same run: the sixth build's stage reports, netlist and sign-off figures exactly; SIGNOFF OPEN on the tool row alone (28 pass); --release SIGNOFF FAIL on constrained alone (29 pass); every own check passes in the run's own-m3 step"

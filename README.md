@@ -52,47 +52,44 @@ Release 2.0 builds the same frozen RTL with `svr_pkg::M = 3`, one block every
 64 cycles, so that the chip needs 32 slices in rotation instead of 48. It is
 built beside release 1.0 (`make m3-signoff`, folders `build/m3`), from a
 package that `make m3-package` generates; release 1.0's 27 stage digests are
-the same at 720b649, at 99bf9cb, at 6cc02e1 and at 0669157. Its outline is fixed at 464.40 x 232.20 um
+the same at 720b649, at 99bf9cb, at 6cc02e1, at 0669157 and at 054358c. Its outline is fixed at 464.40 x 232.20 um
 (plan, *Derivative at M = 3*, Closure and the fixed outline), a goal on
 `die_area_um2` in `signoff/svr_slice_m3.toml`.
 
-Release 2.0 is not signed off:
+Release 2.0 is not signed off, on the one `tool:` row that release 1.0.1's
+slice has too:
 
-- `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` ran from an empty
-  derivative build at 81c3fcf in 305 minutes (the fourth build). Every
-  build step, both partitions' runs and the hand-off views passed; the
-  slice's run step counts as failed, since its verdict is SIGNOFF OPEN, and
-  the own clock-tree check failed on the whole slice's 107.6 ps of skew and
-  the transform's 40.2 ps against its 40 ps share.
-- Two later builds mend both, each restarted from its tree stage on the
-  levels that changed (run record, Fifth and Sixth build): the top's
-  register trees are balanced branch by branch before the latency balance
-  (`flow/m3/slice_cts_post.tcl`, 197cdbd), and the transform's tree at its
-  leaves (`flow/m3/cts_post_balanced.tcl`, 422a33e). On the sixth build (the
-  fourth build's engine, the transform and the slice built again) every own
-  check passes (`make m3-own`, whose physical step was run again once the
-  slice's sign-off report had been written): the whole slice reads 71.5 ps of skew and 578.6 ps of
-  insertion at SS (100 ps and 595 ps), the transform 34.0 ps and the engine
-  37.2 ps (40 ps share).
+- `make m3-signoff NUM_CORES=7 SIGNOFF_JOBS=3` ran from an empty build on a
+  clean clone of 054358c in 209 minutes (run record *Derivative at M = 3:
+  closure of the partitions and the slice*, Seventh build). Every build
+  step, both partitions' runs, the own checks and the hand-off views passed;
+  the slice's run step counts as failed, since its verdict is SIGNOFF OPEN.
 - Both partitions are SIGNOFF PASS, whole and with `--release`. The slice's
   whole run is SIGNOFF OPEN on the `tool:` row on `constrained`
-  crossings/shift that release 1.0's slice has too, with every other check
-  (28) passing, so `make m3-release` fails on the slice, as `make release`
-  does on release 1.0's slice.
-- One `make m3-signoff` from an empty build at the current flow has not
-  been run; the flow differs from 81c3fcf's only in the two tree hooks.
+  crossings/shift, with every other check (28) passing, so `make m3-release`
+  fails on the slice, as `make release` does on release 1.0.1's slice.
+- Every own check passes on that build (`make m3-own`, the step `own-m3`):
+  the whole slice reads 71.5 ps of skew and 578.6 ps of insertion at SS
+  (100 ps and 595 ps), the transform 34.0 ps and the engine 37.2 ps (40 ps
+  share). The top's register trees are balanced branch by branch before the
+  latency balance (`flow/m3/slice_cts_post.tcl`) and the transform's tree at
+  its leaves (`flow/m3/cts_post_balanced.tcl`); an earlier empty-build run
+  without them (81c3fcf, the fourth build) read 107.6 ps on the whole slice.
+- The build repeats the sixth build, made from restarts at the tree stage
+  and the floorplan, exactly: the same stage reports, final netlists and
+  sign-off figures.
 
-The engine's figures of release 2.0 below come from the fourth build
-(81c3fcf), the transform's and the slice's from the sixth (422a33e); the
-documents at the commit that lands them.
+The measured figures of release 2.0 below come from that run (the seventh
+build, 054358c) and the release runs on its databases; the bench, coverage
+and synthesis rows name their own runs.
 
 | Figure | Release 1.0 (A / B) | Release 2.0 | Source of the 2.0 figure |
 |---|---|---|---|
 | Block period, multipliers | 96 cycles x 2 = 192 | 64 cycles x 3 = 192 | bench at M = 3, f209979 |
 | Bench, coverage, mutants | pass; engine and transform 100%, slice 99.4% and 98.6%; slice 26 of 30 and 16 of 20 | pass; engine and transform 100%, slice 99.4% and 98.6%; engine 29/30 and 18/20, transform 28/30 and 16/20, slice 26/30 and 16/20 | run record *Bench, coverage and mutants at M = 3* |
 | Logic cells (synthesis) | engine 59,508, transform 63,422, top 7,023 | engine 62,386, transform 63,155, top 6,899 | `make m3-<level>-synth`, 775fa60 |
-| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,660, slice top 12,687 | sign-off, 81c3fcf and 422a33e |
-| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks, 81c3fcf |
+| Placed cells | stepping B: engine 67,354, transform 72,006, slice 17,399 | engine 70,684, transform 72,660, slice top 12,687 | sign-off, 054358c |
+| Utilization at floorplan | 49.91%, 51.19% | 49.89%, 51.87% | own checks, 054358c |
 | Setup at SS | +7.9 / +7.2 ps engine, +1.9 / +2.0 ps transform, +11.4 / +6.8 ps slice | engine +8.3 ps, transform +8.9 ps, slice +1.6 ps (the bounded APB crossing); flat +1.6 ps in both modes | sign-off, `make m3-flat-timing` |
 | Hold at FF (10 ps in B and 2.0) | +6.1 / +2.1 ps engine, +5.6 / +1.4 ps transform, +8.8 / +8.4 ps slice | engine +2.6 ps, transform +4.0 ps, slice +11.5 ps; flat +7.2 ps | sign-off, `make m3-flat-timing` |
 | Transition (90 ps in B and 2.0) | pass | pass at every level; clock-tree slew at most 76.9 ps (80 ps) | sign-off, own clock-tree check |
@@ -211,12 +208,9 @@ Open:
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
   rotation instead of 32. Release 2.0 (`M = 3`) is built beside it and is not
   signed off (see Release 2.0 above): `make m3-signoff` ran from an empty
-  build at 81c3fcf, and the transform and the slice were built again at
-  422a33e with balanced clock trees; both partitions pass sign-off whole and
-  with `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
-  alone, and every own check passes on that build. A clean clone of 0669157 with an
-  empty HOME passed `.ci/run` (9 steps passed, 8 skipped, 12 minutes at
-  eight threads); the later commits change only the README.
+  build at 054358c; both partitions pass sign-off whole and with
+  `--release`, the slice's whole run is SIGNOFF OPEN on the `tool:` row
+  alone, and every own check passes on that build.
 
 ## Using the repository
 
