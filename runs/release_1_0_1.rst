@@ -99,3 +99,9 @@ Not checked
   GDS, netlist and SPEF are those of release 1.0.
 - Capture with ``scan_en`` switching is not a mode of this slice's sign-off;
   only shift times the enable.
+
+The item was tried again with signoff 1.6d at f3c7c79: ``signoff run
+signoff/svr_slice.toml --only constrained`` and the same for
+``svr_slice_b.toml``, on the released databases, each left
+``constrained`` open with 18 of 19 items passing and the same 126 pclk and
+1,021 clk enable pins without a bound.

@@ -195,6 +195,9 @@ Closed:
   in 12 minutes at eight threads. The later commits change records,
   documents and the derivative's pending rows and flow script, none of which
   a gate or a CI step reads.
+  The newest pass is a clean clone of f3c7c79 with an empty HOME: 9 steps
+  passed and 8 skipped in 11 minutes at eight threads; the commit after it
+  changes only the README and a run record.
 
 Open:
 
@@ -203,6 +206,8 @@ Open:
   enable's pairs across the two clocks, which carry no transfer, and no bound
   of one clk period can be met from the enable's input delay. Flat timing
   stands in, and `make release` fails on the two slice configurations.
+  `signoff run --only constrained` with signoff 1.6d at f3c7c79 leaves the
+  item open on both, as the derivative's whole runs do.
 - The transform has the least room: 1.9 ps of setup at SS (2.0 ps in stepping
   B) and 39.0 ps of skew inside it against its 40 ps share (39.3 ps in B).
 - `M = 2` makes the block period 96 cycles, so the chip needs 48 slices in
