@@ -49,9 +49,12 @@ report = "build/signoff/svr_transform/report.json"
 name = "func"
 sdc = ["constraints/svr_slice.sdc"]
 
+# Shift holds scan_en (and test_mode) at 1 by case analysis, from the slice's own
+# SDC. The enable's own timing from its pin, on each shift clock, is flat
+# timing's (constraints/svr_slice_shift.sdc, scripts/flat_timing.sh).
 [[mode]]
 name = "shift"
-sdc = ["constraints/svr_slice.sdc", "constraints/svr_slice_shift.sdc"]
+sdc = ["constraints/svr_slice.sdc"]
 
 # SCAN
 [[inserted]]

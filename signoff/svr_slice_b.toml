@@ -58,9 +58,12 @@ report = "build/signoff/svr_transform_b/report.json"
 name = "func"
 sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
 
+# Shift holds scan_en (and test_mode) at 1 by case analysis, from the slice's own
+# SDC. The enable's own timing from its pin, on each shift clock, is flat
+# timing's (constraints/svr_slice_shift.sdc, scripts/flat_timing.sh).
 [[mode]]
 name = "shift"
-sdc = ["constraints/svr_slice.sdc", "constraints/svr_slice_shift.sdc", "constraints/stepping_b.sdc"]
+sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
 
 # SCAN
 [[inserted]]

@@ -52,9 +52,12 @@ report = "build/signoff/svr_transform_m3/report.json"
 name = "func"
 sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
 
+# Shift holds scan_en (and test_mode) at 1 by case analysis, from the slice's own
+# SDC. The enable's own timing from its pin, on each shift clock, is flat
+# timing's (constraints/svr_slice_shift.sdc, scripts/flat_timing.sh).
 [[mode]]
 name = "shift"
-sdc = ["constraints/svr_slice.sdc", "constraints/svr_slice_shift.sdc", "constraints/stepping_b.sdc"]
+sdc = ["constraints/svr_slice.sdc", "constraints/stepping_b.sdc"]
 
 # SCAN
 [[inserted]]
@@ -103,13 +106,9 @@ from = ["u_regs.hold_rdata", "u_regs.hold_error"]
 reason = "held before the acknowledge rises and read by the pclk side only after the synchronized acknowledge"
 
 # OUTLINE
-# The derivative's outline, 464.40 x 232.20 um, derived in the plan
-# (Derivative at M = 3, Partition shapes and outline) and fixed once the slice
-# had routed on it (run record Derivative at M = 3: closure of the partitions
-# and the slice).
-[[goal]]
-figure = "die_area_um2"
-max = 107833.68
+# The derivative's outline, 464.40 x 232.20 um (plan, Derivative at M = 3,
+# Partition shapes and outline), is held by the specification's limits as a goal
+# on die_area_um2 of 107,833 to 107,834 um2.
 
 # POWER
 # The chip's bumps land on the M9 strap groups, one site of each rail every 50 um
