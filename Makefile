@@ -207,18 +207,31 @@ handoff-b: run-svr_slice_b
 # After make signoff, each configuration is run again with the release bars,
 # under which nothing may stay open, and its figures are compared with the
 # record that make signoff wrote to runs/signoff.csv.
-# The top's runs come last, since their levels check reads the partitions'.
+# The top's levels check reads the partitions' whole runs under build/signoff,
+# which no release run writes, so RELEASE_JOBS configurations may run side by
+# side, each at NUM_CORES threads (one at a time by default, in the order below).
 RELEASE_CONFIGS := svr_bin_engine svr_transform svr_bin_engine_b svr_transform_b svr_slice svr_slice_b
+RELEASE_JOBS ?= 1
 
 .PHONY: release $(addprefix release-,$(RELEASE_CONFIGS))
 
-release: check-tools
-	@failed=""; \
-	for config in $(RELEASE_CONFIGS); do \
-	  $(MAKE) --no-print-directory release-$$config || failed="$$failed $$config"; \
+# Arguments: name, configurations.
+define release_all
+	@for config in $(2); do rm -f $(PARTITION_BUILD)/signoff-release-$$config.log; done
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j$(RELEASE_JOBS) $(addprefix release-,$(2)); \
+	failed=""; \
+	for config in $(2); do \
+	  if grep -q "^SIGNOFF PASS" $(PARTITION_BUILD)/signoff-release-$$config.log 2>/dev/null; then result=passed; \
+	  else result=FAILED; failed="$$failed $$config"; fi; \
+	  printf "$(1): %-20s %s\n" $$config $$result; \
 	done; \
-	if [ -n "$$failed" ]; then echo "release: not released:$$failed"; exit 1; fi; \
-	echo "release: every configuration passed the release bars"
+	echo "$(1): $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "$(1): not released:$$failed"; exit 1; fi; \
+	echo "$(1): every configuration passed the release bars"
+endef
+
+release: check-tools
+	$(call release_all,release,$(RELEASE_CONFIGS))
 
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 	signoff run signoff/$*.toml --release -j $(NUM_CORES) --out $(PARTITION_BUILD)/signoff-release/$* \

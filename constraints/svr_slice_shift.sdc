@@ -1,10 +1,14 @@
-# Times in ps. Read after svr_slice.sdc in scan shift only, at sign-off and in flat timing.
+# Times in ps. Read after svr_slice.sdc in scan shift by flat timing alone
+# (scripts/flat_timing.sh). Sign-off's shift mode reads svr_slice.sdc without
+# this file, so there scan_en stays held at 1 by case analysis; this file is
+# where the enable itself is timed, and flat timing fails when its setup or
+# hold in shift falls below flat timing's margins.
 
 # SCAN ENABLE
 # The tester drives scan_en like a scan input, so shift times it as a port on
 # both shift clocks with the slice's budgets, from the pin to the partitions'
 # scan_en pins and the top's scan flops. The slice's own SDC holds it at 1 in
-# shift, for the flow's sake, so that value is taken off here first.
+# shift, as sign-off reads it, so that value is taken off here first.
 unset_case_analysis [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl

@@ -1255,17 +1255,22 @@ In ``shift`` mode ``test_mode`` and ``scan_en`` are high, both clocks run at
 ``scan_en`` is high. In ``func`` mode ``scan_en`` and ``test_mode`` are low.
 
 The flow leaves ``scan_en`` free so that shift paths get hold repair, and the
-slice's own SDC holds it at 1 in shift. Sign-off's shift mode and flat timing
-then read ``constraints/svr_slice_shift.sdc``, which takes that constant off
-and times ``scan_en`` from its pin as a port on both clocks with the slice's
-425 ps budget, up to the enables of every chain, the partitions' ``scan_en``
-pins and the top's clock gate. Each clock's enables are timed against that
-clock. The two pairs across the clocks are false paths to the enable pins
-only, because the tester holds ``scan_en`` for many cycles of both clocks
-around a switch. The sign-off command counts such pairs as crossings without
-a bound, so the slice's two configurations list that item in
-``signoff/pending``, and flat timing reports the enable's own worst setup and
-hold in shift.
+slice's own SDC holds it at 1 in shift. Sign-off's shift mode reads that SDC
+alone, so at sign-off ``scan_en`` and ``test_mode`` are held at 1 by case
+analysis in shift, in every slice configuration and in the early runs.
+
+The enable itself is timed by flat timing alone (``scripts/flat_timing.sh``
+in shift), which reads ``constraints/svr_slice_shift.sdc`` after the slice's
+SDC. That file takes the constant off and times ``scan_en`` from its pin as a
+port on both clocks with the slice's 425 ps budget, up to the enables of
+every chain, the partitions' ``scan_en`` pins and the top's clock gate. Each
+clock's enables are timed against that clock. The two pairs across the
+clocks are false paths to the enable pins only, because the tester holds
+``scan_en`` for many cycles of both clocks around a switch. Flat timing
+reports the enable's worst setup and hold in shift and fails below its
+margins. Sign-off does not judge these paths: a crossing there needs a
+bound, and the one that would fit shift (a 10 ns period) is above the
+specification's 0.941 ns ceiling on every ``set_max_delay``.
 
 Verification
 ~~~~~~~~~~~~

@@ -54,19 +54,14 @@ handoff-m3: run-svr_slice_m3
 	$(call run_step,handoff-m3,$(step_make) m3-views)
 
 # RELEASE
-# The derivative's configurations with the release bars, partitions first,
+# The derivative's configurations with the release bars, RELEASE_JOBS at a time,
 # each into its own folder under build/signoff-release.
 M3_RELEASE_CONFIGS := svr_bin_engine_m3 svr_transform_m3 svr_slice_m3
 
 .PHONY: m3-release $(addprefix release-,$(M3_RELEASE_CONFIGS))
 
 m3-release: $(M3_PREFLIGHT)
-	@failed=""; \
-	for config in $(M3_RELEASE_CONFIGS); do \
-	  $(MAKE) --no-print-directory release-$$config || failed="$$failed $$config"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "m3-release: not released:$$failed"; exit 1; fi; \
-	echo "m3-release: every configuration of the derivative passed the release bars"
+	$(call release_all,m3-release,$(M3_RELEASE_CONFIGS))
 
 $(addprefix release-,$(M3_RELEASE_CONFIGS)): release-%:
 	signoff run signoff/$*.toml --release -j $(NUM_CORES) --out $(PARTITION_BUILD)/signoff-release/$* \

@@ -46,8 +46,9 @@ set verdict PASS
 set reasons {}
 
 # SCAN ENABLE
-# The slice's shift mode times scan_en from its pin against both clocks, which
-# its sign-off run cannot judge whole (signoff/pending), so it is reported here.
+# Flat timing in shift times scan_en from its pin against both clocks
+# (constraints/svr_slice_shift.sdc). Sign-off's shift mode holds the enable at 1
+# by case analysis, so these figures are the only timing of the enable itself.
 set enable_lines {}
 if {$level eq "svr_slice" && $mode eq "shift"} {
   report_checks -from [get_ports scan_en] -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $out/scan_en_setup.rpt
