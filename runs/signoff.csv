@@ -46,8 +46,8 @@ svr_slice,bench_multipliers,2
 svr_slice,cell_area_um2,1402.44
 svr_slice,core_area_um2,103366
 svr_slice,die_area_um2,104845
-svr_slice,excepted_endpoints,3993
-svr_slice,exceptions,14
+svr_slice,excepted_endpoints,552
+svr_slice,exceptions,12
 svr_slice,hold_slack_ns,0.008761
 svr_slice,max_delays_ns,0.941
 svr_slice,multiplier_cycles_per_block,192
@@ -55,31 +55,31 @@ svr_slice,period_ns,0.941
 svr_slice,power_mw,291.406
 svr_slice,setup_slack_ns,0.011355
 svr_slice,synth_cells,7735
-svr_slice,timed_endpoints,6831
+svr_slice,timed_endpoints,5684
 svr_slice,wire_length_um,109385
 svr_slice_b,bench_block_cycles,96
 svr_slice_b,bench_multipliers,2
 svr_slice_b,cell_area_um2,1413.15
 svr_slice_b,core_area_um2,103366
 svr_slice_b,die_area_um2,104845
-svr_slice_b,excepted_endpoints,3993
-svr_slice_b,exceptions,14
-svr_slice_b,hold_slack_ns,0.004297
+svr_slice_b,excepted_endpoints,552
+svr_slice_b,exceptions,12
+svr_slice_b,hold_slack_ns,0.008363
 svr_slice_b,max_delays_ns,0.941
 svr_slice_b,multiplier_cycles_per_block,192
 svr_slice_b,period_ns,0.941
 svr_slice_b,power_mw,291.504
 svr_slice_b,setup_slack_ns,0.006829
 svr_slice_b,synth_cells,7735
-svr_slice_b,timed_endpoints,6831
+svr_slice_b,timed_endpoints,5684
 svr_slice_b,wire_length_um,109455
 svr_slice_m3,bench_block_cycles,64
 svr_slice_m3,bench_multipliers,3
 svr_slice_m3,cell_area_um2,1577.94
 svr_slice_m3,core_area_um2,106334
 svr_slice_m3,die_area_um2,107834
-svr_slice_m3,excepted_endpoints,3993
-svr_slice_m3,exceptions,14
+svr_slice_m3,excepted_endpoints,552
+svr_slice_m3,exceptions,12
 svr_slice_m3,hold_slack_ns,0.011499
 svr_slice_m3,max_delays_ns,0.941
 svr_slice_m3,multiplier_cycles_per_block,192
@@ -87,7 +87,7 @@ svr_slice_m3,period_ns,0.941
 svr_slice_m3,power_mw,298.167
 svr_slice_m3,setup_slack_ns,0.001632
 svr_slice_m3,synth_cells,7630
-svr_slice_m3,timed_endpoints,6831
+svr_slice_m3,timed_endpoints,5684
 svr_slice_m3,wire_length_um,109623
 svr_transform,bench_block_cycles,96
 svr_transform,bench_multipliers,2
