@@ -133,6 +133,14 @@ APB outputs                            pclk                   375 ps
 - The minimum input and output delays are 0 ps on every pin.
 - The scan output budgets apply in shift mode only. In functional operation
   nobody reads the scan outputs, so only their hold check is kept.
+- ``scan_en`` and ``test_mode`` are held at 1 by case analysis in the
+  shift-mode SDC that the views carry (``LEVEL_shift.sdc``), as sign-off
+  reads them, because the tester holds ``scan_en`` steady for many cycles
+  of both shift clocks around each switch. The enable's own paths in shift
+  (from its pin to every chain's enables, the partitions' ``scan_en`` pins
+  and the top's clock gate) are timed by flat timing with
+  ``constraints/svr_slice_shift.sdc``, with a 425 ps input budget on each
+  shift clock. The figures are in the README.
 - The pins are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 - Every block input and soft output is registered in a strip 5.076 um wide
   at its edge of the slice (plan, *Outline*), so the paths between pins and
@@ -559,8 +567,9 @@ Clocks and resets
   the distributor's and the merge's registers that arrival. Release 2.0's
   sign-off run measures it: the mean ``clk`` arrival at the slice's
   registers is 534.8 ps at SS, 414.8 ps at TT and 346.4 ps at FF, the mean
-  ``pclk`` arrival 176.3 ps at SS, and the port registers lie within 48.1 ps
-  of the mean (``port_skew_ns``, in shift; 34.5 ps in ``func``). Release 1.0's figures do not carry over,
+  ``pclk`` arrival 176.3 ps at SS, and the port registers lie within 47.9 ps
+  of the mean on ``pclk`` and 34.5 ps on ``clk`` (``port_skew_ns`` at SS),
+  in release 2.0.1's sign-off run at 408f255. Release 1.0's figures do not carry over,
   because the partitions and the top's tree are built again.
 - The reset lengths, the first access after a reset and the start-up
   sequence are release 1.0's (see Resets and start-up). Neither minimum

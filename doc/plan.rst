@@ -2046,6 +2046,6 @@ seventh build) repeats the sixth build exactly, and every own check passes
 on it.
 
 The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
-derived above, on which the slice routed. It stands as a goal on
-``die_area_um2`` in ``signoff/svr_slice_m3.toml`` and joins the locked
-limits later.
+derived above, on which the slice routed. The specification's limits for
+the derivative hold it as a goal on ``die_area_um2`` (107,833 to
+107,834 um2).

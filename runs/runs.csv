@@ -68,3 +68,6 @@ svr_slice_m3,final (sixth build),1.6,0.0,11.5,0,0,1578,12687,"422a33e, from its 
 svr_bin_engine_m3,final (seventh build),8.3,0.0,2.6,0,0,9078,70684,"054358c, make m3-signoff from an empty build in 209 minutes: the fourth build's stage reports, netlist and sign-off figures exactly; SIGNOFF PASS whole (27) and with --release (28)"
 svr_transform_m3,final (seventh build),8.9,0.0,4.0,0,0,9447,72660,"054358c, same run: the sixth build's stage reports, netlist and sign-off figures exactly; SIGNOFF PASS whole (27) and with --release (28)"
 svr_slice_m3,final (seventh build),1.6,0.0,11.5,0,0,1578,12687,"054358c, same run: the sixth build's stage reports, netlist and sign-off figures exactly; SIGNOFF OPEN on the tool row alone (28 pass); --release SIGNOFF FAIL on constrained alone (29 pass); every own check passes in the run's own-m3 step"
+svr_slice,sign-off with scan_en held in shift (1.0.2),11.4,0.0,8.8,0,0,1402,17312,"408f255, release 1.0 database; shift reads svr_slice.sdc alone (scan_en and test_mode at 1); SIGNOFF PASS whole (29); timed endpoints 5,684, exceptions 12; scan_en hold in shift +26.2 ps at FF flat"
+svr_slice,stepping B sign-off with scan_en held in shift (1.0.2),6.8,0.0,8.4,0,0,1413,17399,"408f255, release 1.0 stepping B database; SIGNOFF PASS whole (30); worst hold scan_in[17] to u_engine_3/scan_in[1] at FF, +4.3 ps before; scan_en hold +14.7 ps at FF flat"
+svr_slice_m3,sign-off with scan_en held in shift (2.0.1),1.6,0.0,11.5,0,0,1578,12687,"408f255, seventh build (054358c); outline goal now in the specification's limits; SIGNOFF PASS whole (29); scan_en hold +19.3 ps at FF flat"
