@@ -2049,3 +2049,283 @@ The outline is fixed at 464.40 x 232.20 um (107,833.68 um2), the shape
 derived above, on which the slice routed. The specification's limits for
 the derivative hold it as a goal on ``die_area_um2`` (107,833 to
 107,834 um2).
+
+Release 3.0: the lean transform (M = 3)
+---------------------------------------
+
+Release 3.0 is release 2.0 with smaller transforms. The general twiddle
+products are the largest units of both partitions, so we take one of them
+out of every 32-point pipeline and build the others from three real
+products instead of four. The ports, their timing and protocol, the frame
+schedule, the registers and the throughput are release 2.0's, and so are
+the word lengths, the butterflies, the scaling and the bit-reversed output
+order of every transform. The revised units are in ``rtl_v3/`` under
+release 1.0's module names and ports, and the reference model of the new
+arithmetic is ``model_v3/svr_numerics_v3.py`` with its slice model
+``model_v3/svr_model_v3.py``, which runs on the generated ``M = 3``
+package.
+
+The transform rounds at other points than release 2.0's, so ``out_data``
+follows release 3.0's arithmetic and is not bit-exact to release 2.0's
+model (design review record, V4). Port timing and protocol are release
+2.0's. Release 3.0 is bit-exact to its own model.
+
+Radix-2^2 order
+~~~~~~~~~~~~~~~
+
+Every 32-point transform (inverse, error and forward, in the engines and
+in the transform partition) keeps release 2.0's five delay-feedback stages
+with span ``h = 16 >> s``, and changes only the rotations behind stages 0
+and 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Stage
+     - Span
+     - Rotation after the butterfly
+   * - 0
+     - 16
+     - differences 8 to 15 times ``-j`` (``+j`` for the inverse), the
+       others and all sums unchanged
+   * - 1
+     - 8
+     - every output times ``W32^e`` with ``e = m (g + 2b)``
+   * - 2
+     - 4
+     - release 2.0's eighth-turn product of the differences
+   * - 3
+     - 2
+     - release 2.0's quarter turn of the odd differences
+   * - 4
+     - 1
+     - none
+
+Here ``W32 = e^(-j 2 pi / 32)`` forward and its conjugate for the inverse.
+In stage 1, ``g`` is 0 for the 16 points that came from stage 0's sums and
+1 for those from its differences, ``b`` is 0 for stage 1's sums and 1 for
+its differences, and ``m`` (0 to 7) is the point's place in its group of
+8. At array index ``i`` of the model this is ``m = i mod 8``,
+``b = (i >> 3) mod 2`` and ``g = i >> 4``. The exponent runs from 0 to 21,
+and the table is read at index ``2e`` in 64ths of a turn.
+
+The order follows from release 2.0's. Stage 0's difference ``j = m + 8g'``
+takes ``W32^j = W32^m (-j)^g'``, and ``W32^m`` is common to the two inputs
+of stage 1's butterfly (``j`` and ``j + 8``), so it can move behind that
+butterfly and join stage 1's own ``W16^m``. Without rounding both orders
+give the same value at every point from stage 2 on.
+
+Stage 0 has no multiplier and no table. Its quarter turn is exact, and its
+negation saturates (``-2^15`` becomes ``2^15 - 1``) as stage 3's does.
+``e = 0`` is the exact product by 1024.
+
+Three-multiplication products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a point ``p = (a, b)`` and an entry ``(c, s)`` of release 2.0's table,
+``twiddle()`` forms ``re = a c + b s`` and ``im = b c - a s``. Release 3.0
+forms the same two sums from three products::
+
+    k  = c (a + b)
+    re = k - b (c - s)
+    im = k - a (c + s)
+
+For the inverse ``s`` changes sign, so ``c - s`` and ``c + s`` change
+places. The sums are exact before the rounding, so every product is
+bit-exact to the four-product form. The table (``svr_twiddle_rom``,
+generated from the model) holds three values per index, all in
+``TWIDDLE_W = 12`` bits:
+
+=================  ==================================  ==================
+Value              Range                               Notes
+=================  ==================================  ==================
+``c``              -1024 to 1024                       release 2.0's cosine
+``c - s``          -1448 to 1448                       replaces the sine
+``c + s``          -1448 to 1448                       replaces the sine
+=================  ==================================  ==================
+
+The pre-add of the data is one bit wider than the product's operands. It
+has 17 bits in the 32-point transforms (``FFT_W + 1``) and 18 bits in the
+split, whose operands have 17 bits. The pre-processing rotates ``j B``,
+whose real part ``-B_im`` reaches ``+2^16``, so its product operands have
+18 bits and its pre-add 19, formed from the four inputs in its operand
+stage.
+
+=====================  =====================  ============================  ==================
+Unit                   Where                  Form                          Latency, 2.0 to 3.0
+=====================  =====================  ============================  ==================
+``svr_fft32``          engine and transform   stage 0 without product,      45 to 43
+                                              stage 1 pre-add cycle and
+                                              three product stages
+``svr_fft_split``      engine and transform   pre-add cycle ahead of the    6 to 7
+                                              product stages
+``svr_ifft_pre``       engine                 pre-add in the operand stage  6 to 6
+``svr_engine_cmul``    engine                 four products, or three with  3 to 3
+                                              the pre-adds in the operand
+                                              stage
+=====================  =====================  ============================  ==================
+
+The weight product was to keep the four-product form unless the
+three-product variant synthesized to fewer cells. Both of its operands are
+data, so the variant needs three pre-adds and operands a bit wider. For a
+weight ``a`` and a spectrum ``b``, with ``k = b_re (a_re + a_im)``:
+
+- the apply forms ``a b = (k - a_im (b_re + b_im), k + a_re (b_im - b_re))``;
+- the update forms ``a conj(b) = (k - a_im (b_re - b_im), k - a_re (b_re +
+  b_im))``, subtracting its second product because ``-(b_re + b_im)``
+  would need one more bit at ``b = -2^9 (1 + j)``;
+- bin 0 clears ``k`` and routes the two real products through the other
+  two multipliers.
+
+All three are exact. The three-product form synthesized to 11,742 cells in
+the engine's three weight products against 12,990 for the four-product
+form (run record *Release 3.0: synthesis counts at the area gate*), so
+release 3.0 takes it.
+
+Rounding and saturation points of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The points of Rounding and saturation points hold in release 3.0 with one
+change, the 32-point transform of steps 1, 6 and 9. In stage ``s`` each
+pair still gives ``a[j] = sat(rnd(u + v, d), FFT_W)`` and the difference
+``sat(rnd(u - v, d), FFT_W)``, with ``d`` bit ``s`` of the stage mask. Then:
+
+- Stage 0 has no product and rounds only in its butterfly. Differences 8
+  to 15 take the quarter turn with the saturating negation.
+- Stage 1 gives ``twiddle(., m (g + 2b))`` on both outputs of every
+  butterfly, ``sat(rnd(., 10), FFT_W)`` as in release 2.0, now also on the
+  sums of the differences' half (``g = 1``).
+- Stages 2 to 4 are release 2.0's.
+
+The split (step 2) and the inverse pre-processing (step 5) compute the
+same ``T`` from three products and round it as before. The apply, the
+soft output, the slicer, the update and the monitor are unchanged. The
+model gives the new transform as ``fft32_bitrev`` in
+``model_v3/svr_numerics_v3.py``.
+
+Schedule at M = 3
+~~~~~~~~~~~~~~~~~
+
+The engine's schedule functions in ``svr_engine_xform`` take the new
+latencies (``FFT_LATENCY = 43``, ``PRE_LATENCY = 6``,
+``SPLIT_LATENCY = 7``). The error transform still starts 96 cycles after
+the inverse transform, so the soft store keeps its slack and
+``STORE_DELAY`` takes up the two cycles that the transform saves. The split
+is scheduled backward from the update, so the error spectrum read moves a
+cycle earlier and gains the transform's two cycles less the split's one.
+Nothing before the inverse transform changes.
+
+.. list-table:: Engine schedule figures at M = 3
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+     - Rule
+   * - ``STORE_DELAY``
+     - 6
+     - 8
+     - sets the error transform's read before the next store write (0)
+   * - soft output reads a pair after its store write
+     - 1
+     - 1
+     - slack at least 0
+   * - error spectrum word read after its write
+     - 6
+     - 7
+     - slack at least 0
+   * - error spectrum word kept until its last read
+     - 46
+     - 45
+     - slack at least 0
+   * - weight loop, first apply read to last update write
+     - 319 of 320
+     - 319 of 320
+     - five frames
+   * - ``SCHEDULE_OK``
+     - true
+     - true
+     - checked at elaboration
+
+The other margins of the engine's table (25, 36, 0 and 45 cycles) are
+unchanged. The weight loop does not depend on the transform latencies, and
+the weight product keeps its three cycles, so the update writes stay in
+their cycles. These steps of the engine's schedule move:
+
+======================================  =================  =================
+Step                                    Release 2.0        Release 3.0
+======================================  =================  =================
+inverse output, position ``p``          F3:55+p            F3:53+p
+error transform output, position ``p``  F5:23+p            F5:21+p
+error spectrum read                     F5:55+2s           F5:54+2s
+error split call                        F5:60+2s           F5:59+2s
+``Z`` read, word ``i``                  F3:6+2i            F3:7+2i
+``Z`` write put off a cycle             even, 24 to 54     even, 22 to 52
+======================================  =================  =================
+
+The error spectrum reads now fall on every even cycle, so the ``Z`` pair
+reads of the inverse transform, on odd cycles, keep their nominal cycle
+and are never moved a cycle early. The ``E`` hold register, the delayed
+spectrum and the update operands keep their cycles (F6:2+2s, F6:1+2s and
+F6:3+2s).
+
+In the transform partition ``svr_transform`` derives its sequencer times
+from ``FFT_LATENCY`` and ``SPLIT_LATENCY`` (now 43 and 7), and
+``svr_xform_split`` delays its results by ``SPLIT_LATENCY``. Nothing else
+in the partition reads either latency. The stores and the split move two
+cycles earlier and the spectrum writes one:
+
+============================================  ======================  ======================
+Step                                          Release 2.0             Release 3.0
+============================================  ======================  ======================
+store A writes S1 and S2 results              F0:50 to F1:17          F0:48 to F1:15
+store B writes S3 results                     F1:18 to F1:49          F1:16 to F1:47
+store reads                                   F1:43 to F2:28          F1:41 to F2:26
+split operations                              F1:47 to F2:33          F1:45 to F2:31
+spectrum writes, slots 0 and 1                F1:55, F1:58            F1:54, F1:57
+spectrum writes, slots ``2j``, ``2j+1``       F1:58+3j, F1:59+3j      F1:57+3j, F1:58+3j
+============================================  ======================  ======================
+
+Every slot is then written at least 9 cycles before its current read
+(slot 2 is the closest). The split sequence takes 63 cycles of the 64-cycle
+frame, so the split can take no further cycle of latency. The frames of the
+three sequencer times (``STORE_A_TIME`` 48, ``STORE_B_TIME`` 80 and
+``SPLIT_TIME`` 105) and their frame cycles (48, 16 and 41, all 2 or more)
+keep the block and parity decodes of release 2.0.
+
+The figures above come from ``model_v3/schedule_v3.py``, which transcribes
+the schedule functions of ``svr_pkg``, ``svr_engine_xform``,
+``svr_engine_weights`` and ``svr_transform`` and evaluates them with the
+latencies of ``rtl/`` and ``rtl_v3/`` on the generated package. On release
+2.0's latencies it gives every figure of Update rule and weight loop, the
+engine's margin table and The transform partition at both values of ``M``.
+The run record *Release 3.0: model, word lengths and bounds of the lean
+transform* gives the command and the commit.
+
+Verification of the arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's tests (``tests/model_v3``) check the three-product form bit for
+bit against ``twiddle()`` at every table index in both directions, the new
+transform against the DFT within its rounding bound at all 32 scale masks,
+and the slice model against its committed cases in ``tests/cases_v3``
+(``model_v3/make_cases_v3.py``), which keep release 2.0's stimulus. The
+word-length study, run again on the new order at release 2.0's widths,
+gives an error rate and an output MER no worse than release 2.0's within
+the spread over channel seeds. The saturation-bounds proof
+(``tests/coverage_v3/saturation_bounds.py``) runs on the new order at every
+scale mask. It gives the inverse transform's products release 2.0's bounds
+and the forward and error transforms slightly smaller ones, and stage 1 of
+every transform now reads table entry 42. That run record gives the
+figures.
+
+The unit benches (``tests/unit_v3/run_units.sh``) compare the 32-point
+transform at all 32 scale masks in both directions, the two splits, the
+pre-processing, the twiddle product at every table index and the weight
+product with the model bit for bit, each at the latency above, and the
+weight product also with the four-product form on every product. The
+locked slice bench runs its eleven cases from ``tests/cases_v3`` at every
+level, with coverage and mutants (run record *Release 3.0: bench, coverage
+and mutants at every level*).
