@@ -294,6 +294,7 @@ include flow/eco.mk
 include flow/handoff.mk
 include flow/own_b.mk
 include flow/m3.mk
+include flow/v3.mk
 include flow/own_m3.mk
 include flow/signoff_m3.mk
 

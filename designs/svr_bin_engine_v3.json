@@ -1,0 +1,93 @@
+{
+  "top": "svr_bin_engine",
+  "files": [
+    "build/v3/rtl/svr_pkg.sv",
+    "rtl/svr_rf_64x64.sv",
+    "rtl/svr_icg.sv",
+    "rtl_v3/svr_fft32.sv",
+    "rtl_v3/svr_fft_stage.sv",
+    "rtl/svr_twiddle_eighth.sv",
+    "rtl_v3/svr_twiddle_mult.sv",
+    "rtl_v3/svr_twiddle_rom.sv",
+    "rtl_v3/svr_fft_split.sv",
+    "rtl/svr_rf_32x46.sv",
+    "rtl_v3/svr_ifft_pre.sv",
+    "rtl_v3/svr_engine_cmul.sv",
+    "rtl/svr_engine_event.sv",
+    "rtl/svr_engine_mac.sv",
+    "rtl/svr_engine_slicer.sv",
+    "rtl/svr_engine_weights.sv",
+    "rtl_v3/svr_engine_xform.sv",
+    "rtl/svr_bin_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "svr_slice_tb",
+    "files": [
+      "rtl/svr_rf_128x64.sv",
+      "rtl/svr_xform_*.sv",
+      "rtl_v3/svr_transform.sv",
+      "rtl/svr_sync.sv",
+      "rtl/svr_reset_sync.sv",
+      "rtl/svr_top_*.sv",
+      "rtl/svr_slice.sv",
+      "rtl/macros/fakeregfile_128x64.sv",
+      "tb/svr_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases_v3"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case_dir=tests/cases_v3",
+      "+test=gaps +case_dir=tests/cases_v3",
+      "+test=framing +case_dir=tests/cases_v3",
+      "+test=saturation +case_dir=tests/cases_v3",
+      "+test=stop_restart +case_dir=tests/cases_v3",
+      "+test=weight_access +case_dir=tests/cases_v3",
+      "+test=reset_clk +case_dir=tests/cases_v3",
+      "+test=reset_apb +case_dir=tests/cases_v3",
+      "+test=reset_both +case_dir=tests/cases_v3",
+      "+test=reset_in_transfer +case_dir=tests/cases_v3",
+      "+test=monitor +case_dir=tests/cases_v3"
+    ],
+    "instance": "dut.u_engine_0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model_v3/svr_model_v3.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/svr_bin_engine_v3/config.mk",
+    "sdc": [
+      "constraints/svr_bin_engine.sdc",
+      "constraints/stepping_b.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Implantation en technologie ITGE (VLSI) d'un filtre adaptatif basé sur la logique floue pour l'égalisation de canaux non linéaires, sections 4.2 and 3.5.4"
+    ]
+  }
+}
