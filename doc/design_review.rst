@@ -22,6 +22,14 @@ Derivative at M = 3), which read the requirements, the plan with that
 section and release 1.0's specification and records. The derivative has
 no routed build yet, so their figures name their own runs and commits.
 
+V1 to V5 come from the review of the area recovery (the plan, Release 3.0:
+the lean transform), which read the requirements, the plan with its
+area-recovery section, the released specification, the engine's schedule
+functions, the saturation-bounds proof and the numerics model, and ran
+copies of the schedule, the proof and a radix-2^2 transform beside the
+model. Release 3.0 has no layout yet, so their figures come from the model,
+bench and synthesis runs on top of 40e91da that the run records name.
+
 Findings
 --------
 
@@ -400,3 +408,87 @@ Findings
        added. The slice's score for all drawn mutants is still at its bar.
        Not run at ``M = 3`` yet: gate-level simulation and equivalence,
        which the derivative's whole sign-off runs make.
+   * - V1
+     - At ``M = 3`` the soft store's slack depends only on the latency ahead
+       of the inverse transform, because the error transform starts 96
+       cycles after it and the store delay takes up what the transform
+       saves. One pre-add cycle in the inverse pre-processing takes the
+       soft store to 0, one more in the weight product to -1, and the
+       schedule check fails. The weight product's cycle also moves the
+       update write, taking the loop to 320 or 321 of 320.
+     - high
+     - The pre-processing stays at 6 cycles and the weight product at 3,
+       each with its pre-adds in the operand stage. A pre-add cycle is
+       taken only inside the 32-point transform (43 cycles, from 45) and
+       in the split (7, from 6). The plan states store delay 8, soft store
+       slack 1, error-spectrum read margin 7 and the loop at 319 of 320
+       before the RTL.
+     - The engine's schedule check at elaboration passes on ``rtl_v3/``
+       with those figures, which ``model_v3/schedule_v3.py`` computes and
+       checks (run record *Release 3.0: model, word lengths and bounds of
+       the lean transform*; it fails with the pre-processing at 8 cycles).
+       The slice bench at release 3.0 passes its eleven runs with the loop
+       assertion (run record *Release 3.0: bench, coverage and mutants at
+       every level*). Not covered yet: the partitions' timing with the
+       pre-adds in the operand stages, which waits for layout.
+   * - V2
+     - The bench lane already holds release 2.0's bench with mutants
+       (527 s) and coverage (71 s). Release 3.0's bench, mutants and
+       coverage (about 600 s) and its partition mutants (186 s and 159 s)
+       land in the same lane, so CI grows to about 26 minutes.
+     - medium
+     - Release 2.0's mutants and coverage are gated on their inputs too,
+       and release 3.0's partition mutants run in its sign-off target
+       (``make v3-mutants``), not in CI.
+     - Not covered yet: release 3.0's lanes are not in CI, release 2.0's
+       lanes are not gated, and CI's time with them has not been measured.
+   * - V3
+     - The stage stamps expand a folder input to every file under it, and
+       the synthesis inputs of release 1.0's and 2.0's six levels name the
+       whole ``rtl`` folder, so ``rtl/v3/...`` would rerun all six from
+       synthesis and reopen release 1.0's CI gates. Cases or a proof under
+       ``tests/cases`` or ``tests/coverage`` would reopen the gates too.
+     - medium
+     - Release 3.0's units are in ``rtl_v3/``, its model in ``model_v3/``,
+       its cases in ``tests/cases_v3/``, its proof in ``tests/coverage_v3/``
+       and its unit benches in ``tests/unit_v3/``. Its own synthesis stamp
+       hashes ``rtl/`` and ``rtl_v3/``.
+     - Release 1.0's and 2.0's 54 stage digests
+       (``scripts/stage_stamp.py --digest``) are the same with release
+       3.0's files in the tree as at 4d92878, and release 1.0's three CI
+       gate digests the same with them as without them (run record
+       *Release 3.0: synthesis counts at the area gate*). Not covered yet: CI skipping those gates after release 3.0
+       lands.
+   * - V4
+     - The radix-2^2 order moves the rounding points. Against the model's
+       radix-2 arithmetic, 200 random blocks at unit weight differ in 454
+       of 6,400 forward bins and 1,587 of 6,400 soft samples, so a
+       chip-level bit-true check built on release 2.0's model fails on the
+       first block.
+     - low
+     - Port timing and protocol stay release 2.0's, and ``out_data``
+       follows release 3.0's arithmetic, which the plan states with its
+       rounding points. The release 3.0 model is handed off with the
+       integration notes.
+     - The slice bench passes its eleven runs bit-exact against release
+       3.0's own model (run record *Release 3.0: bench, coverage and
+       mutants at every level*). On the model, with both transforms in the
+       new order, 437 of 6,400 forward bins and 3,487 of 6,400 soft
+       samples differ from release 2.0's, and 1,608 with the engines alone
+       changed, which matches the review's figure (run record *Release
+       3.0: model, word lengths and bounds of the lean transform*). Not
+       covered yet: the integration notes of release 3.0.
+   * - V5
+     - Both operands of a weight product are data, so three
+       multiplications need three pre-adds and wider operands: 13 x 10 +
+       2 x (12 x 11) = 394 partial-product bits against 480, at most 18%
+       fewer before the adders and selects. The plan had counted a quarter.
+     - low
+     - The weight products count at most 18% of their multiplier cells,
+       and the three-product form is taken only if its synthesized count
+       beats the four-product form.
+     - The gate's synthesis counts the engine's three weight products at
+       11,742 cells in three products against 12,990 in four (-9.6%), so
+       release 3.0 takes the three-product form (run record *Release 3.0:
+       synthesis counts at the area gate*). The unit bench compares it with
+       the four-product form on every product (``tests/unit_v3``).
