@@ -17,18 +17,19 @@ m3-own:
 	if [ -n "$$failed" ]; then echo "derivative own checks failed:$$failed"; exit 1; fi
 
 # CONSTRAINTS
-# Files that the slice's shift mode reads after constraints/svr_slice.sdc and
-# before stepping B's, in the order of the shift mode of
-# signoff/svr_slice_m3.toml.
+# Flat timing and the clock-tree check read this file in the slice's shift
+# mode after constraints/svr_slice.sdc and before stepping B's. It times
+# scan_en from its pin, which sign-off's shift mode holds at 1 by case
+# analysis, so sign-off reads every mode without it.
 M3_SHIFT_SDC := constraints/svr_slice_shift.sdc
 
 # The timing checks stop when a sign-off configuration reads other files in a
-# mode than they would, because they would then judge other constraints.
+# mode than its level's constraints and stepping B's, because they would then
+# judge other constraints.
 m3-constraints:
 	@status=0; \
 	for level in $(M3_LEVELS); do for mode in func shift; do \
-	  extra=""; [ $$level.$$mode != svr_slice.shift ] || extra="$(strip $(M3_SHIFT_SDC)) "; \
-	  expected=$$(echo constraints/$$level.sdc $$extra constraints/stepping_b.sdc); \
+	  expected=$$(echo constraints/$$level.sdc constraints/stepping_b.sdc); \
 	  listed=$$($(PYTHON) scripts/mode_sdc.py signoff/$${level}_m3.toml $$mode) || { status=1; continue; }; \
 	  if [ "$$listed" != "$$expected" ]; then \
 	    echo "m3-constraints: signoff/$${level}_m3.toml reads '$$listed' in $$mode, the own checks '$$expected'"; \
