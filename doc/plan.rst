@@ -2304,6 +2304,52 @@ engine's margin table and The transform partition at both values of ``M``.
 The run record *Release 3.0: model, word lengths and bounds of the lean
 transform* gives the command and the commit.
 
+Partition shapes and candidate outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 sizes its partitions as release 2.0 does (see Derivative at
+M = 3, Partition shapes and outline). Each core is the partition's area in
+its floorplan database, after the scan swap and the taps, over its target,
+50% for the engine and 52% for the transform, with the taps counted at
+their density. The topology, pin sides, array placement and channels are
+release 2.0's. The transform is one row shorter than both engine rows and
+the spine, the outline is two rows taller than the transform and its
+margins and twice as wide as tall, the column channels are 9.45 um and the
+spine 11.61 um, and the west and east strips keep at least 5 um.
+
+On release 2.0's outlines the release 3.0 netlists have 7,401.3 um2 of
+cells, 540.5 um2 of arrays and 58.3 um2 of taps in the engine, and
+6,856.1 um2, 1,310.8 um2 and 84.8 um2 in the transform, so the cores need
+15,985 um2 and 15,837 um2. The width first fits at an engine height of
+101.25 um, 29 rows lower than release 2.0's, with 0.152 um to spare. That
+spare gives each engine one more site and leaves the strips at 5.022 um.
+
+=========  ===================  ===================  ======================
+Partition  Die                  Core                 Utilization, floorplan
+=========  ===================  ===================  ======================
+engine     163.566 x 101.25 um  161.406 x 99.09 um   49.98% (50%)
+transform  77.004 x 213.84 um   74.844 x 211.68 um   51.98% (52%)
+=========  ===================  ===================  ======================
+
+==========================  =========================================================
+Figure                      Value
+==========================  =========================================================
+height needed, transform    213.84 + 2 x 1.08 + 2 x 0.27 = 216.54 um
+height needed, engines      2 x 101.25 + 11.61 + 2 x 1.08 = 216.27 um
+width needed, 5 um strips   2 x 5 + 77.004 + 2 x 9.45 + 2 x 163.566 = 433.036 um
+candidate outline           433.08 x 216.54 um (8,020 sites, 802 rows), 93,779.1 um2
+strips                      5.022 um, west and east
+==========================  =========================================================
+
+The candidate outline is 13.0% smaller than release 2.0's 464.40 x
+232.20 um. One engine row less would need 434.008 um of width in a
+432.00 um outline. The outline is fixed only after the partitions' power
+and drop have been measured on their routed trial and the slice's drop
+estimated from them. On the first routed trial the estimate puts the
+top's drop at 1.96% on VSS against its 2.0% share, so the slice's own drop
+must be measured on its routed trial before the outline is fixed (run
+record *Release 3.0: floorplan and first routed trial of the partitions*).
+
 Verification of the arithmetic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

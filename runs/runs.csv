@@ -71,3 +71,15 @@ svr_slice_m3,final (seventh build),1.6,0.0,11.5,0,0,1578,12687,"054358c, same ru
 svr_slice,sign-off with scan_en held in shift (1.0.2),11.4,0.0,8.8,0,0,1402,17312,"408f255, release 1.0 database; shift reads svr_slice.sdc alone (scan_en and test_mode at 1); SIGNOFF PASS whole (29); timed endpoints 5,684, exceptions 12; scan_en hold in shift +26.2 ps at FF flat"
 svr_slice,stepping B sign-off with scan_en held in shift (1.0.2),6.8,0.0,8.4,0,0,1413,17399,"408f255, release 1.0 stepping B database; SIGNOFF PASS whole (30); worst hold scan_in[17] to u_engine_3/scan_in[1] at FF, +4.3 ps before; scan_en hold +14.7 ps at FF flat"
 svr_slice_m3,sign-off with scan_en held in shift (2.0.1),1.6,0.0,11.5,0,0,1578,12687,"408f255, seventh build (054358c); outline goal now in the specification's limits; SIGNOFF PASS whole (29); scan_en hold +19.3 ps at FF flat"
+svr_bin_engine_v3,global_place,-63.1,-140.7,-20.9,0.0996,,7566,58081,"14984ab, release 3.0 netlist at its derived shape (163.566 x 101.25 um, 49.98% at floorplan), six threads; SS setup and FF hold with ideal clocks; overflow is the placer's density overflow; worst path the output port err_data[8] before the placement repair"
+svr_transform_v3,global_place,-1.8,-2.7,-21.6,0.0997,,6985,52228,"14984ab, release 3.0 netlist at its derived shape (77.004 x 213.84 um, 51.98% at floorplan), six threads; the placer's routability estimate 77.0 on 7.99% of tiles (release 2.0: 58.0 on 6.21%)"
+svr_bin_engine_v3,detail_place,12.2,0.0,-21.0,,,7572,58167,"same run, after the placement repair (+14.9 ps before it); 137 pins over 90 ps, all in twiddle tables (release 2.0: 356)"
+svr_transform_v3,detail_place,0.2,0.0,-21.5,,,6990,52288,"same run, after the placement repair (-0.9 ps before it); 284 pins over 90 ps, all in twiddle tables (release 2.0: 608)"
+svr_bin_engine_v3,cts,15.2,0.0,-1.0,,,7881,60637,"release 2.0's tree hook and settings: 77 ties on constant nets, 86 port-fed registers buffered, 185 hold buffers"
+svr_transform_v3,cts,10.1,0.0,-7.9,,,7508,56358,"release 2.0's balanced tree hook: 4 array clock buffers moved, 234 delay buffers (25.7 ps of spread with placement parasitics), 126 ties, 46 port-fed registers buffered, 2,284 hold buffers"
+svr_bin_engine_v3,global_route,5.0,0.0,-2.4,0,,7889,60716,"151 hold buffers at global route; 285,450 um of wire"
+svr_transform_v3,global_route,8.8,0.0,-0.6,0,,7523,56520,"159 hold buffers at global route; 258,762 um of wire"
+svr_bin_engine_v3,route,17.9,0.0,1.1,0,0,7889,60716,"routed database before the repair round, extracted; 198,820 um of wire"
+svr_transform_v3,route,13.4,0.0,-0.3,0,0,7523,56520,"routed database before the repair round, extracted; 175,447 um of wire"
+svr_bin_engine_v3,final (first trial),7.5,0.0,4.4,0,0,7898,60832,"repair round once (116 added, 7 resized), its reroute routed at the second attempt after DRT-1231; sign-off slack, electrical and clocks pass (skew 30.4 ps); 54.0 mW, drop 0.63%; DRC from the router, sign-off drc not run"
+svr_transform_v3,final (first trial),3.2,0.0,2.7,0,0,7530,56609,"repair round once (89 added, 5 resized), its reroute stopped twice on DRT-1231 and routed every signal net at the third attempt (-6.0 ps, +4.4 ps after one threshold swap); sign-off slack, electrical and clocks pass (skew 30.5 ps); 72.0 mW, drop 0.58%; DRC from the router, sign-off drc not run"
