@@ -115,10 +115,10 @@ Open:
 | `make pin-orders`, `make m3-pin-orders` | the distributor's and the merge's pin orders from the slice's layout (`doc/pins/`) |
 | `make <level>-place`, `make m3-<level>-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
 
-`.ci/run` passed on a clean clone of a443b35 with an empty HOME: 9 steps
-passed and 8 were skipped by their gates, in 13 minutes at eight threads
-beside other runs. The commits after it change documents and records that
-no CI step reads.
+`.ci/run` passed on a clean clone of 6a7863d with an empty HOME: 9 steps
+passed and 8 were skipped by their gates, in 11 minutes at eight threads
+beside two sign-off runs. The commit after it changes only this README and
+the release notes.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys,
 Verilator, Icarus Verilog 13 (first on the path), KLayout with its Python
