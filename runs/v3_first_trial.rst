@@ -332,12 +332,38 @@ top's drop must be measured on the routed release 3.0 slice, and the
 outline stays a candidate until then. If it misses there, the first lever is the top's grid, and a
 site every 25 um would give about 0.1% (1.87%).
 
+Whole sign-off runs of the trial
+--------------------------------
+
+After this record's figures were taken, ``signoff run
+signoff/svr_bin_engine_v3.toml -j 3`` and the same for
+``svr_transform_v3`` ran whole on the trial's databases at 6a7863d's
+configurations, side by side and without ``--record``. Every check passed
+except ``record``, which errs because ``runs/signoff.csv`` has no row for a
+release 3.0 configuration yet, so both verdicts are SIGNOFF FAIL on that
+item alone (28 passed each):
+
+============================  =======================  ======================
+Figure                        ``svr_bin_engine_v3``    ``svr_transform_v3``
+============================  =======================  ======================
+setup at SS                   +7.5 ps                  +3.2 ps
+hold at FF                    +4.4 ps                  +2.7 ps
+``synth_cells``               56,922                   51,590
+die area                      16,561 um2               16,467 um2
+power                         54.0 mW                  72.0 mW
+coverage, lines, branches     100%, 100%               100%, 100%
+mutants, all, control         26 of 30, 17 of 20       28 of 30, 15 of 20
+============================  =======================  ======================
+
+DRC, LVS, equivalence, gate-level simulation and the goals passed at both.
+The runs were not repeated with ``--record``, so nothing was written to
+``runs/signoff.csv``.
+
 Not run
 -------
 
-- No whole sign-off run of either partition: bench, coverage, mutants,
-  gate-level simulation, equivalence, DRC, LVS and the rest were not run on
-  these databases, so the DRC figures above are the router's own. The
+- The whole sign-off runs above came after this record's figures, which
+  are the flow's and the partial runs' own. The
   partitions' views were not written (``make v3-<partition>-views``), and
   no release 3.0 slice was built, so the slice's figures are estimates on
   release 2.0's slice and outline.
