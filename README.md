@@ -117,8 +117,8 @@ Open:
 
 `.ci/run` passed on a clean clone of 6a7863d with an empty HOME: 9 steps
 passed and 8 were skipped by their gates, in 11 minutes at eight threads
-beside two sign-off runs. The commit after it changes only this README and
-the release notes.
+beside two sign-off runs. The commits after it change only this README, the
+release notes and a run record.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys,
 Verilator, Icarus Verilog 13 (first on the path), KLayout with its Python
