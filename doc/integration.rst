@@ -228,8 +228,9 @@ Offset          Register                                    Access
 - ``ID`` reads 0x53565231 in every slice. Nothing in the slice tells the
   copies apart, so the chip's address decoding must.
 - Every transfer has wait states, because the registers are in the ``clk``
-  domain: 2 for a refused access, 5 or 6 for a register and 5 to 7 for a
-  weight. Software must not rely on the count.
+  domain: 2 to 7 for an access refused around a reset, 5 or 6 for a register
+  access or another refusal, and 5 to 7 for a weight. Software must not rely
+  on the count.
 - An unlisted or unaligned address, a write to a read-only register, a
   partial write, and a weight access while the slice runs complete with
   ``pslverr`` and no effect.

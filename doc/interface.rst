@@ -94,8 +94,9 @@ counter:
      - The new block is dropped and counted in ``DROP_STOPPED``. Its samples
        are ignored.
 
-The cases combine. An early ``in_start`` while the buffer is full or the
-slice is stopped counts in both counters, in the same cycle. The buffer
+An early ``in_start`` while the slice is stopped counts in both counters, in
+the same cycle. A stopped ``in_start`` counts in ``DROP_STOPPED`` alone, even
+when the buffer is full. The buffer
 fills only when blocks arrive faster than one a frame. At ``M = 2`` a block
 can arrive every 64 cycles against 96-cycle frames, so a distributor that
 sends back to back fills it. At ``M = 3`` it never fills.
@@ -118,13 +119,16 @@ is not used, but the master must still follow the APB4 protocol. ``pprot``
 is ignored. Every register is in the ``clk`` domain and is reached through a
 request and acknowledge crossing, so every transfer has wait states:
 
-======================================================  ==================
-Transfer                                                Wait states
-======================================================  ==================
-refused because the ``clk`` domain is in reset          2
-served register access                                  5 or 6
-served weight access                                    5 to 7
-======================================================  ==================
+=====================================================================================  ============
+Transfer                                                                               Wait states
+=====================================================================================  ============
+refused because the ``clk`` domain is in reset                                         2
+refused at one of the first three ``pclk`` edges after ``presetn`` rises               2 or 3
+ended with ``pslverr`` because the ``clk`` domain enters reset while the access waits  2 to 7
+refused for another reason                                                             5 or 6
+served register access                                                                 5 or 6
+served weight access                                                                   5 to 7
+=====================================================================================  ============
 
 The count of a served transfer depends on the phase of ``pclk`` against
 ``clk`` and on the synchronizers, and software must not rely on it. A
@@ -132,8 +136,10 @@ transfer may follow the previous one with no idle cycle. ``pslverr`` is
 valid only in the cycle with ``pready`` high. A read that ends with
 ``pslverr`` returns 0. ``prdata`` is not specified for writes.
 
-A write acts in the ``clk`` domain about 33 ns after its setup cycle. A read
-samples the register at about the same time.
+A write acts in the ``clk`` domain, and a read samples its register, at the
+third ``clk`` edge (the fourth after a metastable synchronizer sample) after
+the third ``pclk`` edge that follows the start of the setup cycle, so 31.9 to
+33.8 ns after the setup cycle begins.
 
 Registers
 ---------
@@ -194,8 +200,11 @@ with their outputs and updates.
 
 In the first frame that runs after one that did not, the block buffer is
 emptied without counting: waiting blocks and a block being filled are
-discarded. An ``in_start`` from frame cycle ``FRAME_CYCLES - 2`` of the frame
-before it is accepted. A block that fills in this frame enters F0 at the
+discarded. A block being filled is not counted in ``DROP_EARLY``, also when an
+``in_start`` that this frame accepts cuts it. An ``in_start`` in the last two
+cycles of a frame takes the run state of the next frame, so one from frame
+cycle ``FRAME_CYCLES - 2`` of the frame before a restart is accepted, and one
+from that cycle of the last frame that runs is dropped as stopped. A block that fills in this frame enters F0 at the
 earliest in the frame after, since F0 needs two frames that run.
 
 ``STATUS`` changes at the same sampling point:
@@ -256,7 +265,8 @@ free.
 - the APB side returns to idle with ``pready`` and ``pslverr`` low, and a
   transfer in progress never completes on the bus;
 - the ``clk`` domain, the frames and the traffic go on. A register or weight
-  write that was in progress takes effect or not, and the order is free.
+  write that was in progress takes effect or not, and if it does, before any
+  later access.
 
 APB accesses around a reset:
 
@@ -264,7 +274,7 @@ APB accesses around a reset:
    :header-rows: 1
    :widths: 50 50
 
-   * - Setup cycle of the access
+   * - The access's setup cycle begins
      - Outcome
    * - while ``rst_n`` is low, or within 13 clk cycles after it rises
      - ``pslverr``, no effect
