@@ -122,6 +122,7 @@ module svr_engine_weights
     localparam int UPDATE_WRITE = UPDATE_READ + READ_LATENCY + 1;
     localparam int WRITE_AFTER_APPLY = UPDATE_WRITE - 4 * F - APPLY_READ;
     localparam int LOOP = UPDATE_WRITE + T * (BINS - 1) - (APPLY_CYCLE - READ_LATENCY);  // from the block's first read
+    localparam int LAST_WORK = UPDATE_WRITE + T * (BINS - 1) - F * (JOB_STAGES - 1);  // last write, frame after F6
 
     logic                apply_early_fire;
     logic [4:0]          apply_early_slot;
@@ -151,7 +152,6 @@ module svr_engine_weights
     logic [4:0]          update_bin [READ_LATENCY];
     logic                apply_seen [WRITE_AFTER_APPLY];
     logic [4:0]          apply_bin_seen [WRITE_AFTER_APPLY];
-    logic                block_busy;
 
     svr_engine_event #(
       .BASE(APPLY_READ - 1),
@@ -253,15 +253,9 @@ module svr_engine_weights
     // SCHEDULE CHECKS
     // The update write of a bin must follow the apply read of that bin in the same frame, and
     // the two reads of a slot must never share a cycle.
-    // A weight access must not meet a block that still has work at this array. The last job
-    // stage, one frame past F6, holds its block only for the update writes that spill past F6;
-    // the last of them is in cycle LAST_WORK of that frame. The stage keeps its block until
-    // cycle 1 of the next frame, but an access from then on meets no array work.
-    localparam int LAST_WORK = UPDATE_WRITE + T * (BINS - 1) - F * (JOB_STAGES - 1);
-
-    assign block_busy = (|job_valid[JOB_STAGES-2:0])
-                        || (job_valid[JOB_STAGES-1] && int'(cycle) >= 2 && int'(cycle) <= LAST_WORK);
-
+    // A weight access must meet no block that still has work at this array. The last job stage
+    // holds its block from cycle 2 of F7 to cycle 1 of F8, but its only work there is the update
+    // writes that spill past F6, which end in cycle LAST_WORK of F7.
     always_ff @(posedge clk) begin
       apply_seen[0] <= apply_fire;
       apply_bin_seen[0] <= apply_bin;
@@ -275,7 +269,8 @@ module svr_engine_weights
       if (rst_n && check_key == CHECK_KEY) begin
         assert (!(apply_fire && update_fire));
         assert (!(rd_en && wr_en && rd_addr == wr_addr));
-        assert (!(access_here && block_busy));
+        assert (!(access_here && ((|job_valid[JOB_STAGES-2:0])
+                                  || (job_valid[JOB_STAGES-1] && int'(cycle) >= 2 && int'(cycle) <= LAST_WORK))));
         assert (LAST_WORK >= 2 && LAST_WORK < F);
         assert (WRITE_AFTER_APPLY >= 1 && WRITE_AFTER_APPLY < F);
         assert (LOOP <= 5 * F);
