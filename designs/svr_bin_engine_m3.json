@@ -51,6 +51,7 @@
       "+test=saturation +case_dir=tests/cases_m3",
       "+test=stop_restart +case_dir=tests/cases_m3",
       "+test=weight_access +case_dir=tests/cases_m3",
+      "+test=stop_access +case_dir=tests/cases_m3",
       "+test=reset_clk +case_dir=tests/cases_m3",
       "+test=reset_apb +case_dir=tests/cases_m3",
       "+test=reset_both +case_dir=tests/cases_m3",

@@ -51,6 +51,7 @@
       "+test=saturation",
       "+test=stop_restart",
       "+test=weight_access",
+      "+test=stop_access",
       "+test=reset_clk",
       "+test=reset_apb",
       "+test=reset_both",

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import dataclasses
 import math
 import pathlib
 import random
@@ -25,6 +26,14 @@ REG_WINDOW = 16
 FIRST_ACCESS = 64           # rst_n rose RESET_TO_FRAME + 1 cycles before cycle 0
 LEVEL = 20
 MU = 4                      # about 0.06 of the weight error removed per block at LEVEL
+
+# The bench's clocks in tenths of a picosecond. clk rises half a period after time 0 and pclk
+# at 3 ns, and case cycle 0 begins at clk edge RELEASE_EDGE + 1 + RESET_TO_FRAME.
+CLK_TENTHS = round(CLK_NS * 10000)
+PCLK_TENTHS = round(PCLK_NS * 10000)
+PCLK_FIRST_TENTHS = 30000
+RELEASE_EDGE = 96
+SWEEP_WAIT = 64             # frames a round may wait for its cycle
 
 
 # CHANNEL
@@ -65,6 +74,61 @@ def identity_weights(rng, cross=0.04, tilt=0.05):
                 im_part = int(round(unit * (cross * rng.uniform(-1, 1) if k else gain + cross_term)))
                 weights[t][i][k] = [re_part, im_part]
     return weights
+
+
+# EXACT ACCESS TIMING
+# The model bounds the cycle in which an access lands, and a STATUS change within the bounds
+# leaves the outcome open. An access that starts with the bus idle is taken in an exact cycle of
+# the bench's clocks, which these give, so that accesses next to a change can be checked too.
+
+@dataclasses.dataclass
+class TimedOp(Op):
+    taken: int = 0
+
+
+def taken_cycle(start, package):
+    """Cycle in which the register bank takes an access that the bench starts in cycle start
+    with the bus idle: the one that ends at the third clk edge after the third pclk edge that
+    follows the start of the setup cycle."""
+    first_edge = RELEASE_EDGE + 1 + package['RESET_TO_FRAME']
+    edge_time = CLK_TENTHS // 2 + (start + first_edge - 1) * CLK_TENTHS
+    setup = PCLK_FIRST_TENTHS + PCLK_TENTHS * ((edge_time - PCLK_FIRST_TENTHS) // PCLK_TENTHS + 1)
+    request = setup + 3 * PCLK_TENTHS
+    next_edge = (request - CLK_TENTHS // 2) // CLK_TENTHS + 2
+    return next_edge + 1 - first_edge
+
+
+class TimedModel(sm.SliceModel):
+    """The slice model, which reads STATUS in the exact cycle that takes a timed access."""
+
+    def do_op(self, op, later=()):
+        self.taken = None
+        if isinstance(op, TimedOp):
+            assert op.cycle >= self.op_end_late, f'timed access at {op.cycle} meets the one before'
+            self.taken = op.taken
+            self.advance(op.taken)
+        super().do_op(op, later)
+
+    def stopped_over(self, first, last):
+        if self.taken is None:
+            return super().stopped_over(first, last)
+        return self.status_at(self.taken) & 1
+
+    def status_changes(self):
+        """STATUS changes at a frame's sampling point, so each reads new from frame cycle FC - 1."""
+        changes = []
+        for early, late, value in self.history[sm.STATUS].changes[1:]:
+            cycles = [c for c in range(early, late + 1) if (c - self.base) % self.fc == self.fc - 1]
+            assert len(cycles) == 1, f'STATUS change in {early}..{late} is not at a sampling point'
+            changes.append((cycles[0], value))
+        return changes
+
+    def status_at(self, cycle):
+        value = self.history[sm.STATUS].changes[0][2]
+        for change, new in self.status_changes():
+            if change <= cycle:
+                value = new
+        return value
 
 
 # CASE BUILDER
@@ -206,8 +270,22 @@ class Case:
 
     # output
 
+    def predict(self):
+        """The model run on a copy of the case so far."""
+        model = TimedModel(self.package)
+        ops = [dataclasses.replace(op) for op in self.ops]
+        model.run(list(self.samples), ops + [Op(self.cursor, sm.END)])
+        return model, ops
+
+    def stopped_from(self):
+        """First cycle of STATUS.STOPPED after the last stop."""
+        model, _ = self.predict()
+        change, value = model.status_changes()[-1]
+        assert value & 1, f'{self.name}: STATUS.STOPPED does not rise after cycle {self.cursor}'
+        return change
+
     def finish(self, out_dir=CASES):
-        model = sm.SliceModel(self.package)
+        model = TimedModel(self.package)
         last_input = max([s.cycle for s in self.samples], default=0)
         self.ops.append(Op(max(self.cursor, last_input + 8 * self.fc), sm.END))
         outputs = model.run(self.samples, self.ops)
@@ -473,6 +551,92 @@ def case_weight_access():
     return case
 
 
+def stop_round(case, count):
+    """Run, count blocks at full rate, then stop."""
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, count)
+    case.write_framed(sm.CTRL, 0, cycle + case.fc)
+    return run_frame
+
+
+def case_stop_access():
+    case = Case('stop_access', seed=22)
+    case.load_weights(identity_weights(case.rng))
+    case.setup()
+
+    # rise of STATUS.STOPPED after a round's run frame, for each block count
+    rise_after = {}
+    for count in (2, 3, 4):
+        trial = Case('stop_access', seed=count)
+        run_frame = stop_round(trial, count)
+        rise_after[count] = trial.stopped_from() - trial.frame_start(run_frame)
+
+    # Every cycle of one pclk period around the rise takes a write and a read in some round.
+    # An access can be taken only in a cycle that a pclk edge allows, so each round waits whole
+    # frames, which move the rise against pclk, until a pair still wanted is allowed.
+    pclk_cycles = math.ceil(PCLK_NS / CLK_NS)
+    half = pclk_cycles // 2
+    wanted = [(offset, kind) for offset in range(-half, half + 1) for kind in (sm.WRITE, sm.READ)]
+    timed = []
+    step = 0
+    while wanted:
+        count = 2 + step % 3
+        first_frame = case.frame_at(case.framed()) + 1
+        for wait in range(SWEEP_WAIT):
+            rise = case.frame_start(first_frame + wait) + rise_after[count]
+            starts = range(rise - half - 5 * pclk_cycles, rise + half)
+            allowed = {taken_cycle(start, case.package) - rise: start for start in starts}
+            choice = next((pair for pair in wanted if pair[0] in allowed), None)
+            if choice is not None:
+                break
+        assert choice is not None, f'round {step}: no wanted cycle within {SWEEP_WAIT} frames'
+        wanted.remove(choice)
+        offset, kind = choice
+        start = allowed[offset]
+        if wait:
+            case.cursor = max(case.cursor, case.frame_start(first_frame + wait - 1))
+        stop_round(case, count)
+
+        # refused while the last blocks finish
+        early = (step % 4, (step + 1) % 3, (5 * step + 9) % 32, (step + 1) % 2)
+        case.write(sm.weight_address(*early), 0x0F0F0)
+        case.read(sm.weight_address(*early))
+
+        # one access near the rise, at a cycle that the bench's clocks give exactly
+        assert case.stopped_from() == rise, f'round {step}: STATUS.STOPPED rises off the expected cycle'
+        assert start >= case.apb_end, f'round {step}: access at {start} meets the one before'
+        word = ((step + 2) % 4, step % 3, (7 * step + 3) % 32, step % 2)
+        address = sm.weight_address(*word)
+        timed.append((offset, len(case.ops)))
+        if kind == sm.WRITE:
+            t, i, k, part = word
+            value = case.weights[t][i][k][part] + (-1) ** step * 1024 * (step + 1)
+            case.add(TimedOp(start, sm.WRITE, address, value & 0xFFFFFFFF, taken=rise + offset))
+        else:
+            case.add(TimedOp(start, sm.READ, address, taken=rise + offset))
+
+        # served once stopped, then every word read back
+        later = ((step + 1) % 4, (step + 2) % 3, (11 * step + 30) % 32, step % 2)
+        t, i, k, part = later
+        case.write(sm.weight_address(*later), (case.weights[t][i][k][part] - 512 * (step + 1)) & 0xFFFFFFFF)
+        case.read_weights([early, word, later])
+        step += 1
+
+    # A write and a read taken in the first cycle of STATUS.STOPPED must be served, and every
+    # access taken before it refused.
+    _, ops = case.predict()
+    outcomes = {(offset, ops[index].kind, ops[index].pslverr) for offset, index in timed}
+    assert all(error == (offset < 0) for offset, kind, error in outcomes), 'an access is judged off the rise'
+    assert {(0, sm.WRITE, 0), (0, sm.READ, 0)} <= outcomes, 'no access is served in the first stopped cycle'
+
+    run_frame = case.start_run()
+    cycle = case.full_rate(case.frame_start(run_frame + 1) + 30, 4)
+    case.cursor = max(case.cursor, cycle + 8 * case.fc)
+    case.read(sm.DROP_STOPPED)
+    case.read(sm.STATUS)
+    return case
+
+
 def traffic_around_reset(case, fall_frame, length, after=6):
     """Blocks that leave no F6 write near the fall, then blocks through it and after the restart."""
     cycle = case.frame_start(fall_frame - 16) + 30
@@ -641,6 +805,7 @@ BUILDERS = {
     'saturation': case_saturation,
     'stop_restart': case_stop_restart,
     'weight_access': case_weight_access,
+    'stop_access': case_stop_access,
     'reset_clk': case_reset_clk,
     'reset_apb': case_reset_apb,
     'reset_both': case_reset_both,
