@@ -112,7 +112,9 @@ Findings
        weight access, and a restart empties the block buffer.
      - Runs ``stop_restart`` (stop, load, read back and restart in
        mid-traffic) and ``weight_access`` pass in every sign-off bench and
-       at gate level (608 and 256 outputs checked).
+       at gate level (608 and 256 outputs checked). Run ``stop_access``
+       takes a weight write and a read in every cycle of one ``pclk`` period
+       around the rise of ``STOPPED`` (2,208 outputs checked).
    * - R6
      - At M = 2 a bin's three cycles carry delayed, current and delayed
        spectra, so the apply multiplies by the wrong spectrum. The sizing

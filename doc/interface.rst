@@ -420,7 +420,8 @@ Port                   Dir  Width  Function
   in the cycle after the acknowledge already sees it. ``wacc_rdata`` holds
   until the next read.
 - The top raises ``wacc_req`` only while no block is in the engine, and the
-  engine asserts it.
+  engine asserts it. A block leaves the engine with its last update write,
+  in F7:7 at ``M = 2`` and F7:6 at ``M = 3``.
 - ``rst_n`` is registered once inside, so the engine leaves reset one cycle
   after its ``rst_n`` port rises. Reset clears the frame counter, job valid
   bits, the access pipeline and the output valids. Arrays and data registers

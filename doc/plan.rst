@@ -1289,6 +1289,8 @@ Run                    Checks                                                   
 ``saturation``         saturating ``Y``, outputs and weights, bit-exact
 ``stop_restart``       stop in mid-traffic, weight load, read back, restart         R5
 ``weight_access``      weight access while running, other ``pslverr`` cases
+``stop_access``        weight accesses in every cycle around the rise of            R5
+                       ``STOPPED``, read back, blocks after
 ``reset_clk``          ``rst_n`` alone in mid-traffic, access right after           R7
 ``reset_apb``          ``presetn`` alone in mid-traffic, access right after         R7
 ``reset_both``         both resets                                                  R7
