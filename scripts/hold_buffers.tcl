@@ -30,16 +30,75 @@ if {[$block getName] ne $level} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
+# SYNTHESIZED NETLIST
+# A buffer that the synthesized netlist lacks was inserted by the flow. Stepping
+# B's ECO variant has no netlist of its own, so its base's is read.
+set default_synth [file join [file dirname $file] 1_synth.odb]
+if {[file tail [file dirname $file]] eq "eco"} {
+  set default_synth [file join [file dirname [file dirname $file]] base 1_synth.odb]
+}
+set synth_file [setting SYNTH_DATABASE $default_synth]
+if {![file readable $synth_file]} {
+  give_up "cannot read the synthesized netlist $synth_file"
+}
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $synth_file
+set synth_block [[$synth_db getChip] getBlock]
+if {[$synth_block getName] ne $level} {
+  give_up "$synth_file holds [$synth_block getName], not $level"
+}
+set synthesized [dict create]
+foreach inst [$synth_block getInsts] {
+  dict set synthesized [$inst getName] 1
+}
+if {[dict size $synthesized] == 0} {
+  give_up "$synth_file has no instances"
+}
+
+# INSERTED BUFFERS
+# Every pass of the flow that inserts buffers names them, also inside the
+# hierarchy. The hold repairs are the resizer's (hold<N>) and the port hold pass
+# (port_hold_<N>). A buffer that no pass below names fails the check, so that a
+# new pass is classified before its buffers can be missed.
+set insertion_classes {
+  hold        {^hold[0-9]+$}              "resizer hold repair"
+  hold        {^port_hold_[0-9]+$}        "port hold pass"
+  other       {^clkbuf_}                  "clock tree"
+  other       {^clkload[0-9]+$}           "clock tree load"
+  other       {^array_clkbuf_[0-9]+$}     "array clock buffer"
+  other       {^m3pad_[0-9]+$}            "clock tree balance"
+  other       {^rebuffer[0-9]+$}          "resizer setup rebuffering"
+  other       {^split[0-9]+$}             "resizer load split"
+  other       {^wire[0-9]+$}              "resizer long wire"
+  other       {^max_length[0-9]+$}        "resizer long wire"
+  other       {^load_slew[0-9]+$}         "resizer slew repair"
+  other       {^place[0-9]+$}             "placement repair"
+  other       {^fanout[0-9]+$}            "resizer fanout repair"
+  other       {^input[0-9]+$}             "input port buffer"
+  other       {^output[0-9]+$}            "output port buffer"
+  other       {^port_buffer_[0-9]+$}      "repair round port buffer"
+  other       {^scan_out_buffer_[0-9]+$}  "scan chain end"
+}
+proc insertion_class {name} {
+  set leaf [lindex [split $name /] end]
+  foreach {class pattern origin} $::insertion_classes {
+    if {[regexp $pattern $leaf]} {
+      return [list $class $origin]
+    }
+  }
+  return {}
+}
+
 # CELLS AND HOLD BUFFERS
-# Hold repair names each buffer it inserts hold<N>, also inside the hierarchy,
-# and the tree builder names its buffers clkbuf_*. Cell area leaves out taps,
-# fill, decaps, arrays and partitions.
+# Cell area leaves out taps, fill, decaps, arrays and partitions.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set tree_buffers 0
 set at_arrays 0
 set masters [dict create]
+set origins [dict create]
+set unknown {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -53,7 +112,19 @@ foreach inst [$block getInsts] {
   if {[regexp {(^|/)clkbuf_} $name]} {
     incr tree_buffers
   }
-  if {![regexp {(^|/)hold[0-9]+$} $name]} {
+  if {[dict exists $synthesized $name]} {
+    continue
+  }
+  set found [insertion_class $name]
+  if {$found eq ""} {
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
+      lappend unknown $name
+    }
+    continue
+  }
+  lassign $found class origin
+  dict incr origins "$class: $origin"
+  if {$class ne "hold"} {
     continue
   }
   incr hold_count
@@ -72,6 +143,14 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+set listing [lmap origin [lsort [dict keys $origins]] { format "%s %d" $origin [dict get $origins $origin] }]
+puts "inserted buffers by pass: [expr {[llength $listing] ? [join $listing {, }] : {none}}]"
+if {[llength $unknown]} {
+  puts "unknown prefixes: [lsort -unique [lmap n $unknown {regsub {[0-9_]+$} [lindex [split $n /] end] {}}]]"
+  give_up "[llength $unknown] buffers inserted after synthesis are named by no known pass, so their kind is\
+    unknown: [join [lrange $unknown 0 9] {, }][expr {[llength $unknown] > 10 ? ", ..." : ""}]"
 }
 
 # A database without a clock tree has not been through hold repair, so it
