@@ -1511,8 +1511,11 @@ each been seen failing on a bad input:
 - insertion, skew and clock-tree transition over every flop and array clock
   pin of the flat slice (``scripts/clock_tree.sh``);
 - SLVT share, utilization, channel widths, hold-buffer area and the IR split
-  (``scripts/own_checks.sh``), and in stepping B the location and orientation
-  of every array and partition against the base (``scripts/frozen_macros.tcl``).
+  (``scripts/own_checks.sh``). The hold-buffer area counts the buffers of the
+  resizer's hold repair and of the port hold pass, and fails on an inserted
+  buffer that no pass of the flow names. In stepping B they also hold the
+  location and orientation of every array and partition to the base
+  (``scripts/frozen_macros.tcl``).
 
 Each level ends with a repair round on its routed database
 (``flow/common/route_repair.tcl`` and ``route_reroute.tcl``), which ORFS's
