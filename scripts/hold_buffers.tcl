@@ -72,6 +72,7 @@ set insertion_classes {
   other       {^wire[0-9]+$}              "resizer long wire"
   other       {^max_length[0-9]+$}        "resizer long wire"
   other       {^load_slew[0-9]+$}         "resizer slew repair"
+  other       {^max_cap[0-9]+$}           "resizer capacitance repair"
   other       {^place[0-9]+$}             "placement repair"
   other       {^fanout[0-9]+$}            "resizer fanout repair"
   other       {^input[0-9]+$}             "input port buffer"
@@ -148,7 +149,7 @@ foreach inst [$block getInsts] {
 set listing [lmap origin [lsort [dict keys $origins]] { format "%s %d" $origin [dict get $origins $origin] }]
 puts "inserted buffers by pass: [expr {[llength $listing] ? [join $listing {, }] : {none}}]"
 if {[llength $unknown]} {
-  puts "unknown prefixes: [lsort -unique [lmap n $unknown {regsub {[0-9_]+$} [lindex [split $n /] end] {}}]]"
+  puts "names without a known pass: [lsort -unique [lmap n $unknown {regsub {[0-9_]+$} [lindex [split $n /] end] {}}]]"
   give_up "[llength $unknown] buffers inserted after synthesis are named by no known pass, so their kind is\
     unknown: [join [lrange $unknown 0 9] {, }][expr {[llength $unknown] > 10 ? ", ..." : ""}]"
 }
