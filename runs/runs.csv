@@ -83,3 +83,7 @@ svr_bin_engine_v3,route,17.9,0.0,1.1,0,0,7889,60716,"routed database before the 
 svr_transform_v3,route,13.4,0.0,-0.3,0,0,7523,56520,"routed database before the repair round, extracted; 175,447 um of wire"
 svr_bin_engine_v3,final (first trial),7.5,0.0,4.4,0,0,7898,60832,"repair round once (116 added, 7 resized), its reroute routed at the second attempt after DRT-1231; sign-off slack, electrical and clocks pass (skew 30.4 ps); 54.0 mW, drop 0.63%; DRC from the router, sign-off drc not run"
 svr_transform_v3,final (first trial),3.2,0.0,2.7,0,0,7530,56609,"repair round once (89 added, 5 resized), its reroute stopped twice on DRT-1231 and routed every signal net at the third attempt (-6.0 ps, +4.4 ps after one threshold swap); sign-off slack, electrical and clocks pass (skew 30.5 ps); 72.0 mW, drop 0.58%; DRC from the router, sign-off drc not run"
+svr_bin_engine,final (rebuild),7.9,0.0,6.1,0,0,8510,65382,"daa0730, make signoff from an empty build after the access-check mend; synthesized netlist byte-identical to release 1.0's; SIGNOFF PASS whole (27) with the stop_access run, every recorded figure unchanged"
+svr_transform,final (rebuild),1.9,0.0,5.6,0,0,9120,69134,"daa0730, same build; SIGNOFF PASS whole (27), every recorded figure unchanged"
+svr_bin_engine_m3,final (rebuild),8.3,0.0,2.6,0,0,9078,70684,"daa0730, make m3-signoff from an empty build; SIGNOFF PASS whole (27), every recorded figure unchanged"
+svr_transform_m3,final (rebuild),8.9,0.0,4.0,0,0,9447,72660,"daa0730, same build; SIGNOFF PASS whole (27), every recorded figure unchanged"

@@ -80,14 +80,28 @@ Closed:
 - The specification (the slice plan), the interface specification, the
   integration notes with the pin orders of both neighbours (`doc/pins/`),
   the review record, the bit-true model and its cases, and the full RTL of
-  all three levels, frozen at 394fb9a.
+  all three levels, frozen at 394fb9a but for the engine's weight-access
+  check (daa0730), which synthesizes to the same netlists.
 - Releases 1.0.2 and 2.0.1 as above, with the hand-off views of stepping A,
   stepping B and release 2.0 from the databases that were signed off.
 
 Open:
 
+- The weight-access check now lets an access act in the first cycle that
+  `STATUS.STOPPED` reads 1, and the bench has a twelfth run, `stop_access`,
+  that failed before (run record *Weight access at the rise of STOPPED, and
+  the hold-buffer count*). The databases were built again from an empty
+  build at daa0730. The whole runs of the four partition configurations of
+  release 1.0 (A) and release 2.0 pass with 12 of 12 runs and every recorded
+  figure unchanged. The slices, stepping B and the own checks have not been
+  run on the mended RTL yet, so the table above stands on the runs named
+  there.
+- The hold-buffer check now counts the port hold pass's buffers too. On the
+  rebuilt partitions: release 1.0 engine 1.33%, transform 1.58% (no port
+  hold buffers), release 2.0 engine 1.88% (7 port hold buffers), transform
+  2.73% (5). The slices and stepping B are not measured again yet.
 - Release 3.0, the area recovery at `M = 3` (plan, *Release 3.0: the lean
-  transform*), is in progress and not released. Its specification, model,
+  transform*), is not released. Its specification, model,
   RTL (`rtl_v3/`), unit benches and sign-off configurations are in, the
   slice bench, coverage and mutants pass at every level, and synthesis
   passed the area gate: engine 56,922 cells (-14.1%) and transform 51,590
@@ -114,6 +128,10 @@ Open:
 | `make views`, `make m3-views` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) under `build/views` |
 | `make pin-orders`, `make m3-pin-orders` | the distributor's and the merge's pin orders from the slice's layout (`doc/pins/`) |
 | `make <level>-place`, `make m3-<level>-place` | one level through placement, rerunning from the first stage whose inputs' content changed |
+
+A partition's detailed route and its repair round's reroute each take about
+20 GB at seven threads, so `make signoff` and `make m3-signoff` do not fit
+side by side in 48 GB.
 
 `.ci/run` passed on a clean clone of 6a7863d with an empty HOME: 9 steps
 passed and 8 were skipped by their gates, in 11 minutes at eight threads
