@@ -119,6 +119,21 @@ partitions), and the own checks pass on the same databases. Runs and
 figures: run record *Releases 1.0.2 and 2.0.1: the scan enable held by case
 analysis at sign-off*.
 
+After releases 1.0.2 and 2.0.1
+------------------------------
+
+Not released yet. The engine's weight-access check counts the last job
+stage only until the block's last update write, so an access that the top
+takes in the first cycle that ``STATUS.STOPPED`` reads 1 no longer fires it
+(daa0730). The check is simulation only, and the engine synthesizes to the
+signed-off netlists at both ``M``. The bench has a twelfth run,
+``stop_access``. The own hold-buffer check counts the port hold pass's
+buffers as well as the resizer's. Every database was built again from an
+empty build at daa0730, and the partitions of release 1.0 (A) and release
+2.0 are SIGNOFF PASS whole with every recorded figure unchanged. The slices
+and stepping B are still to run (run record *Weight access at the rise of
+STOPPED, and the hold-buffer count*).
+
 CI timings
 ----------
 
