@@ -99,7 +99,8 @@ Open:
 - The hold-buffer check now counts the port hold pass's buffers too. On the
   rebuilt partitions: release 1.0 engine 1.33%, transform 1.58% (no port
   hold buffers), release 2.0 engine 1.88% (7 port hold buffers), transform
-  2.73% (5). The slices and stepping B are not measured again yet.
+  2.73% (5); tops 3.82% and 8.24% (none in either). Stepping B is not
+  measured again yet.
 - Release 3.0, the area recovery at `M = 3` (plan, *Release 3.0: the lean
   transform*), is not released. Its specification, model,
   RTL (`rtl_v3/`), unit benches and sign-off configurations are in, the
