@@ -153,6 +153,8 @@ b921d5d  14 passed, flow gate skipped, at four threads beside    34
 f3c7c79  9 passed, 8 skipped, eight threads                      11
 a443b35  9 passed, 8 skipped, eight threads beside other runs    13
 6a7863d  9 passed, 8 skipped, eight threads beside other runs    11
+7b6c220  17 passed (every gate reopened), six threads beside     44
+         layout runs
 ======== ======================================================= =========
 
 ``make ci-record`` ran every step of every gate at 60d2e0c (9 of 9 steps,

@@ -134,10 +134,11 @@ A partition's detailed route and its repair round's reroute each take about
 20 GB at seven threads, so `make signoff` and `make m3-signoff` do not fit
 side by side in 48 GB.
 
-`.ci/run` passed on a clean clone of 6a7863d with an empty HOME: 9 steps
-passed and 8 were skipped by their gates, in 11 minutes at eight threads
-beside two sign-off runs. The commits after it change only this README, the
-release notes and a run record.
+`.ci/run` passed on a clean clone of 7b6c220 with an empty HOME: all 17
+steps ran, since the mended RTL, the new case and the design files reopen
+every gate, and passed in 44 minutes at six threads beside layout runs. The
+commits after it change only this README, the release notes and a run
+record. The gates skip again once `make ci-record` is run and committed.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys,
 Verilator, Icarus Verilog 13 (first on the path), KLayout with its Python
