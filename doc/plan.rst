@@ -1336,6 +1336,12 @@ Run                    Soft outputs     Control operations
 ``monitor``            3,008            808
 =====================  ===============  ==================
 
+The build from an empty build folder at daa0730 (run record *Weight access
+at the rise of STOPPED, and the hold-buffer count*) ran these eleven runs
+and ``stop_access`` (2,208 soft outputs and 971 control operations at
+``M = 2``) in the whole sign-off run of every level of both steppings and
+of release 2.0, and all twelve passed in each.
+
 The workload takes 96 cycles a block with two multipliers, 192
 multiplier-cycles against the slice's bar of 192. All of these runs are at
 ``M = 2``. The eleven runs last passed at ``M = 3`` on 8bae599, before the

@@ -87,3 +87,9 @@ svr_bin_engine,final (rebuild),7.9,0.0,6.1,0,0,8510,65382,"daa0730, make signoff
 svr_transform,final (rebuild),1.9,0.0,5.6,0,0,9120,69134,"daa0730, same build; SIGNOFF PASS whole (27), every recorded figure unchanged"
 svr_bin_engine_m3,final (rebuild),8.3,0.0,2.6,0,0,9078,70684,"daa0730, make m3-signoff from an empty build; SIGNOFF PASS whole (27), every recorded figure unchanged"
 svr_transform_m3,final (rebuild),8.9,0.0,4.0,0,0,9447,72660,"daa0730, same build; SIGNOFF PASS whole (27), every recorded figure unchanged"
+svr_transform,final (rebuild; run again),1.9,0.0,5.6,0,0,9120,69134,"ad11929, the rebuild's transform judged again on its GDS as rewritten by a second build-svr_transform step (same layout, new header date); SIGNOFF PASS whole (27), every recorded figure unchanged"
+svr_slice,final (rebuild),11.4,0.0,8.8,0,0,1402,17312,"ad11929, the rebuild's slice; SIGNOFF PASS whole (29) after the transform's run again (the first run failed levels alone); 12 of 12 bench runs; every recorded figure unchanged; own checks pass, hold buffers 3.82%"
+svr_bin_engine,stepping B ECO (rebuild),7.2,0.0,2.1,0,0,8554,67354,"ad11929, stepping B's round on the rebuild: 522 added, 192 resized as recorded; slack columns are sign-off's; SIGNOFF PASS whole (28), every recorded figure unchanged; hold buffers 1.75%"
+svr_transform,stepping B ECO (rebuild),2.0,0.0,1.4,0,0,9171,72006,"ad11929, same: 611 added, 245 resized; slack columns are sign-off's; SIGNOFF PASS whole (28), every recorded figure unchanged; hold buffers 2.03%"
+svr_slice,stepping B ECO (rebuild),6.8,0.0,8.4,0,0,1413,17399,"ad11929, same: 131 added, 57 resized and 12 threshold swaps; slack columns are sign-off's; SIGNOFF PASS whole (30), every recorded figure unchanged; hold buffers 4.41%"
+svr_slice_m3,final (rebuild),1.6,0.0,11.5,0,0,1578,12687,"daa0730 build, judged at ad11929; SIGNOFF PASS whole (29), 12 of 12 bench runs, every recorded figure unchanged; own checks pass, hold buffers 8.24%"
