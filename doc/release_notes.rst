@@ -128,11 +128,15 @@ takes in the first cycle that ``STATUS.STOPPED`` reads 1 no longer fires it
 (daa0730). The check is simulation only, and the engine synthesizes to the
 signed-off netlists at both ``M``. The bench has a twelfth run,
 ``stop_access``. The own hold-buffer check counts the port hold pass's
-buffers as well as the resizer's. Every database was built again from an
-empty build at daa0730, and the partitions of release 1.0 (A) and release
-2.0 are SIGNOFF PASS whole with every recorded figure unchanged. The slices
-and stepping B are still to run (run record *Weight access at the rise of
-STOPPED, and the hold-buffer count*).
+buffers as well as the resizer's: release 2.0's engine reads 1.88% (7 port
+hold buffers) where it read 1.87%, and every other level is unchanged.
+Every database was built again from an empty build at daa0730, and every
+configuration of releases 1.0 (A and B) and 2.0 is SIGNOFF PASS whole on
+it, with every recorded figure unchanged and every own check passing on
+it. Under ``--release`` on it, every partition and ``svr_slice`` pass; the
+release runs of ``svr_slice_b`` and ``svr_slice_m3`` on it did not end,
+and theirs stand on the earlier build (run record *Weight access at the
+rise of STOPPED, and the hold-buffer count*).
 
 CI timings
 ----------

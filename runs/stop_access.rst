@@ -126,28 +126,117 @@ so every figure that it records for them (synthesized cells, timed
 endpoints, slack, power, IR drop, wire length and the rest) came out as
 before.
 
+Slices and stepping B
+---------------------
+
+The rest of both sign-off graphs ran on the same build at ad11929 (the
+commits after daa0730 change documents and the hold-buffer check), step by
+step with ``make <step> -o <steps already passed>``, so that no two detailed
+routes ran at once: stepping B's ECO rounds one after the other
+(``eco-svr_bin_engine``, ``eco-svr_transform``, ``eco-svr_slice``), the
+slices' whole runs beside them, then stepping B's three runs, the own
+checks and the hand-off views. Signoff runs took four or seven threads and
+the routes seven, as before.
+
+The first whole run of ``svr_slice`` failed one check, ``levels``: "no run
+of its own has judged this GDS" for ``svr_transform``. The transform's
+whole run had judged its GDS at 19:04, and the step ``build-svr_transform``
+had then run again (its stages kept by their stamps) and written
+``6_final.gds`` anew at 19:42, with the same layout and a new date in the
+GDS header. The slice was built on the views of the rewritten files. The
+transform's whole run was repeated on the present GDS (PASS, 27, every
+recorded figure unchanged), and the slice's run after it passed. The failed
+run had also written the slice's power without the transform's share
+(220.5 against 291.4 mW); the passing run wrote 291.4 mW back.
+
+Each ECO round repeated the recorded one: the engine 522 cells added and
+192 resized of 67,354, the transform 611 and 245 of 72,006, the top 131
+added, 57 resized by the round and 12 threshold swaps after it (setup
+-11.2 ps after the reroute, +6.8 ps after the swaps), with no transition
+miss left at any level.
+
+======================  ============  ==============  ==============  ==========
+Configuration           Verdict       Setup at SS     Hold            Bench runs
+======================  ============  ==============  ==============  ==========
+``svr_transform``       PASS (27)     +1.9 ps         +5.6 ps         12 of 12
+``svr_slice``           PASS (29)     +11.4 ps        +8.8 ps         12 of 12
+``svr_bin_engine_b``    PASS (28)     +7.2 ps         +2.1 ps         12 of 12
+``svr_transform_b``     PASS (28)     +2.0 ps         +1.4 ps         12 of 12
+``svr_slice_b``         PASS (30)     +6.8 ps         +8.4 ps         12 of 12
+``svr_slice_m3``        PASS (29)     +1.6 ps         +11.5 ps        12 of 12
+======================  ============  ==============  ==============  ==========
+
+``runs/signoff.csv`` is unchanged by these runs too, so every level of
+every configuration reproduced its recorded figures on the mended RTL. The
+slices' coverage (99.4% of lines and 98.6% of branches at ``M = 2``) and
+mutants (26 of 30, 16 of 20 of control) are as before.
+
+The own checks (``own-a``, ``own-b``, ``own-m3``: ``make signoff-own``,
+``make signoff-own-b`` and ``make m3-own``) passed on these databases with
+the figures of the README's table, and the hand-off views were written
+(``handoff-a``, ``handoff-b``, ``handoff-m3``). ``make pin-orders`` and
+``make m3-pin-orders`` wrote ``doc/pins`` unchanged.
+
+Release bars
+------------
+
+Each configuration ran again with ``signoff run --release`` on the same
+databases at ad11929 (the steps of ``make release`` and ``make m3-release``,
+four or six threads each, into ``build/signoff-release``), where nothing may
+stay open and every figure is compared with ``runs/signoff.csv``:
+
+======================  ==========================  ================================
+Configuration           Verdict                     Record check
+======================  ==========================  ================================
+``svr_bin_engine``      PASS (28)                   16 of 16 figures as recorded
+``svr_transform``       PASS (28)                   16 of 16 figures as recorded
+``svr_bin_engine_b``    PASS (29)                   16 of 16 figures as recorded
+``svr_transform_b``     PASS (29)                   16 of 16 figures as recorded
+``svr_slice``           PASS (30)                   18 of 18 figures as recorded
+``svr_slice_b``         not finished                not reached
+``svr_bin_engine_m3``   PASS (28)                   16 of 16 figures as recorded
+``svr_transform_m3``    PASS (28)                   16 of 16 figures as recorded
+``svr_slice_m3``        not finished                not reached
+======================  ==========================  ================================
+
+The release runs of ``svr_slice_b`` and ``svr_slice_m3`` ran at four
+threads beside the other steps and had not ended when the runs were
+stopped, so their release bars stand on the runs of 40e91da, which judged
+the databases of the earlier build with the same figures. A killed
+``make release`` left its sub-make running, which started a second
+``svr_slice_b`` release run into the same folder; that one ended at once
+with SIGNOFF ERROR ("another run is using") and truncated
+``build/signoff-release-svr_slice_b.log``.
+
 Hold-buffer area
 ----------------
 
-The new check on the rebuilt final databases, beside the check before it
-(``hold<N>`` alone):
+The new check on the rebuilt final databases (``own-a``, ``own-b`` and
+``own-m3`` above), beside the check before it (``hold<N>`` alone):
 
 ====================  ==========================  ==========================  ==================
 Level                 Before (resizer only)       Now (with port hold)        Port hold buffers
 ====================  ==========================  ==========================  ==================
-1.0 engine (A)        1.33%                       1.33%                       0
-1.0 transform (A)     1.58%                       1.58%                       0
+1.0 engine (A)        1.33%                       1.33% (1,552 buffers)       0
+1.0 transform (A)     1.58%                       1.58% (1,978 buffers)       0
 1.0 top (A)           3.82%                       3.82% (734 buffers)         0
+1.0 engine (B)        1.75%                       1.75% (2,054 buffers)       0
+1.0 transform (B)     2.03%                       2.03% (2,559 buffers)       0
+1.0 top (B)           4.41%                       4.41% (854 buffers)         0
 2.0 engine            1.87%                       1.88% (2,327 buffers)       7
 2.0 transform         2.73%                       2.73% (3,522 buffers)       5
 2.0 top               8.24%                       8.24% (1,784 buffers)       0
 ====================  ==========================  ==========================  ==================
 
 The top's port hold pass found no register left short of hold after the
-resizer's repair in either top's tree database, so the port hold buffers
-sit in the partitions only, where the tree hooks of release 2.0 buffer the
-port-fed registers. Stepping B's levels were not measured, since their ECO
-rounds did not run again.
+resizer's repair in any top's tree database, so the port hold buffers sit
+in release 2.0's partitions only, where its tree hooks buffer the port-fed
+registers. Stepping B's ECO rounds insert only the resizer's buffers (502
+in the engine, 581 in the transform, 120 in the top). Every level stays
+under 10%, so no repair was needed. The figures that earlier run records
+give for this check (*Sign-off from an empty build*, *Derivative at M = 3:
+closure of the partitions and the slice*) are those of the resizer's
+buffers alone.
 
 The check was seen to fail twice on bad inputs:
 
@@ -161,14 +250,8 @@ The check was seen to fail twice on bad inputs:
 Not run or weak
 ---------------
 
-- The slices (``svr_slice``, ``svr_slice_m3``) were built again but not run
-  through sign-off on the mended RTL. ``svr_slice``'s whole run and stepping
-  B's transform ECO round were started and stopped unfinished at the end of
-  the session. Stepping B's ECO rounds, its three
-  runs, the own checks, the hand-off views and the pin orders were not run
-  on the rebuilt databases. The README's table stands on the earlier runs
-  that it names.
-- The ``--release`` runs were not repeated.
+- The ``--release`` runs of ``svr_slice_b`` and ``svr_slice_m3`` were not
+  run to their end on this build (*Release bars* above).
 - The model bounds the cycle in which an access lands at 4 to 32 cycles
   after its start (``APB_LAND`` and ``APB_REACH`` in
   ``model/svr_model.py``), while the bench's accesses are taken 33 to 44
@@ -178,3 +261,5 @@ Not run or weak
   the bounds. The model was not changed.
 - Release 3.0's design files do not run ``stop_access``, although its
   engine uses the same ``svr_engine_weights.sv``.
+- Two detailed routes at once is the most that the machine's 48 GB holds;
+  the graph of ``make signoff`` can start more, so it was run step by step.

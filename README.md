@@ -21,27 +21,31 @@ stepping B's rules. The release history is in the release notes
 
 ## Targets and results
 
-Releases 1.0.2 and 2.0.1 are signed off: every configuration (engine,
-transform and slice of stepping A, stepping B and release 2.0) is SIGNOFF
-PASS in its whole `signoff run` and under `--release` (`make release`,
-`make m3-release`), and every own check passes on the same databases. The
-letters name the run behind each figure:
+Releases 1.0.2 and 2.0.1 are signed off, and so is the RTL after them, whose
+engine's weight-access check (daa0730) synthesizes to the same netlists.
+Every configuration (engine, transform and slice of stepping A, stepping B
+and release 2.0) is SIGNOFF PASS in its whole `signoff run` on databases
+built again from an empty build at daa0730, with the twelve bench runs of
+the mended RTL, and every own check passes on the same databases. Every
+figure that `runs/signoff.csv` records came out as the earlier builds gave
+it. The letters name the run behind each figure (run record *Weight access
+at the rise of STOPPED, and the hold-buffer count*):
 
-- **S**: release 1.0's partitions, the whole runs of `make signoff` from an
-  empty build, continued to f1dcf51 (run record *Sign-off from an empty
-  build*).
-- **D**: release 2.0's partitions, the whole runs of `make m3-signoff` from
-  an empty build at 054358c (run record *Derivative at M = 3: closure of the
-  partitions and the slice*, Seventh build).
-- **T**: the slice's whole runs at 408f255 (`svr_slice` and `svr_slice_b` on
-  release 1.0's databases, `svr_slice_m3` on the seventh build's), with
-  `scan_en` held by case analysis in shift.
-- **O**: the own checks on the same databases, `make signoff-own` and
-  `make signoff-own-b` at 40e91da, `make m3-own` at a443b35.
-- **R**: `make release` and `make m3-release` at 40e91da.
+- **S**: release 1.0's partitions, whole runs with `--record` on that
+  build: stepping A's at daa0730 (the transform's again at ad11929), and
+  stepping B's ECO rounds and runs at ad11929.
+- **D**: release 2.0's partitions, whole runs of `make m3-signoff` on that
+  build at daa0730.
+- **T**: the slices' whole runs at ad11929 (`svr_slice`, `svr_slice_b`,
+  `svr_slice_m3`), with `scan_en` held by case analysis in shift.
+- **O**: the own checks on the same databases at ad11929 (`make
+  signoff-own`, `make signoff-own-b`, `make m3-own`).
+- **R**: `signoff run --release` of each configuration on that build at
+  ad11929 for every partition and for `svr_slice`, each with every recorded
+  figure; `svr_slice_b` and `svr_slice_m3` under `--release` on the
+  earlier build, at 40e91da, since their runs on this build did not end.
 
-Run record *Releases 1.0.2 and 2.0.1: the scan enable held by case analysis
-at sign-off* has the runs T, O and R.
+The commits after ad11929 change documents only.
 
 | Target | Specification | 1.0, stepping A | 1.0, stepping B | 2.0 (`M = 3`) |
 |---|---|---|---|---|
@@ -58,11 +62,11 @@ at sign-off* has the runs T, O and R.
 | Utilization at floorplan | engine 50%, transform 52% | 49.91%, 51.19% (O) | floorplan of A | 49.89%, 51.87% (O) |
 | Channels | at most 12 um | 9.456 to 11.61 um (O) | as A | 9.450 to 11.61 um (O) |
 | SLVT share | at most 28% | engine 25.27%, transform 24.85%, whole slice 24.84% (O) | 25.07%, 24.64%, 24.65% (O) | 22.48%, 23.03%, 22.31% (O) |
-| Hold-buffer area | under 10% of cell area after ECO | engine 1.33%, transform 1.58%, top 3.82% (O) | 1.75%, 2.03%, 4.41% (O) | 1.87%, 2.73%, 8.24% (O) |
+| Hold-buffer area | under 10% of cell area after ECO | engine 1.33%, transform 1.58%, top 3.82% (O) | 1.75%, 2.03%, 4.41% (O) | 1.88%, 2.73%, 8.24% (O) |
 | ECO changes | at most 6% of a level's instances | | engine 522 added and 192 resized (1.06%), transform 611 and 245 (1.19%) (S), top 131 and 67 (1.14%) (T) | no ECO |
 | Router DRC, DRC deck, LVS | no error beyond a stock block's | clean at every level (S, T) | clean (S, T) | clean (D, T) |
 | Throughput | at most 192 multiplier-cycles a block | 96 cycles x 2 = 192 (T) | 96 x 2 = 192 (T) | 64 x 3 = 192 (T) |
-| Testbench | every run passes, bit-exact to the model | 11 of 11 at every level (S, T) | 11 of 11 (S, T) | 11 of 11 (D, T) |
+| Testbench | every run passes, bit-exact to the model | 12 of 12 at every level (S, T) | 12 of 12 (S, T) | 12 of 12 (D, T) |
 | Coverage | 90% of lines and of branches | engine and transform 100% (S), slice 99.4% and 98.6% (T) | as A (S, T) | engine and transform 100% (D), slice 99.4% and 98.6% (T) |
 | Mutants | 85% of all, 70% of control | engine 29 of 30 and 18 of 20, transform 28 and 18 (S), slice 26 and 16 (T) | as A (S, T) | 29 and 18, 28 and 16 (D), 26 and 16 (T) |
 | Scan shift | every chain flushes | 22 chains at every level (O) | 22 chains (O) | 22 chains (O) |
@@ -81,26 +85,18 @@ Closed:
   integration notes with the pin orders of both neighbours (`doc/pins/`),
   the review record, the bit-true model and its cases, and the full RTL of
   all three levels, frozen at 394fb9a but for the engine's weight-access
-  check (daa0730), which synthesizes to the same netlists.
+  check (daa0730), which synthesizes to the same netlists. The check lets
+  an access act in the first cycle that `STATUS.STOPPED` reads 1, and the
+  bench's twelfth run, `stop_access`, sweeps accesses across that cycle.
+- The hold-buffer check counts the buffers of both hold repairs of the
+  flow, the resizer's and the port hold pass's, and fails on an inserted
+  buffer that no pass of the flow names. The port hold buffers are in
+  release 2.0's partitions only (7 in the engine, 5 in the transform).
 - Releases 1.0.2 and 2.0.1 as above, with the hand-off views of stepping A,
   stepping B and release 2.0 from the databases that were signed off.
 
 Open:
 
-- The weight-access check now lets an access act in the first cycle that
-  `STATUS.STOPPED` reads 1, and the bench has a twelfth run, `stop_access`,
-  that failed before (run record *Weight access at the rise of STOPPED, and
-  the hold-buffer count*). The databases were built again from an empty
-  build at daa0730. The whole runs of the four partition configurations of
-  release 1.0 (A) and release 2.0 pass with 12 of 12 runs and every recorded
-  figure unchanged. The slices, stepping B and the own checks have not been
-  run on the mended RTL yet, so the table above stands on the runs named
-  there.
-- The hold-buffer check now counts the port hold pass's buffers too. On the
-  rebuilt partitions: release 1.0 engine 1.33%, transform 1.58% (no port
-  hold buffers), release 2.0 engine 1.88% (7 port hold buffers), transform
-  2.73% (5); tops 3.82% and 8.24% (none in either). Stepping B is not
-  measured again yet.
 - Release 3.0, the area recovery at `M = 3` (plan, *Release 3.0: the lean
   transform*), is not released. Its specification, model,
   RTL (`rtl_v3/`), unit benches and sign-off configurations are in, the
@@ -132,13 +128,14 @@ Open:
 
 A partition's detailed route and its repair round's reroute each take about
 20 GB at seven threads, so `make signoff` and `make m3-signoff` do not fit
-side by side in 48 GB.
+side by side in 48 GB. Within `make signoff`, three steps side by side can
+route at once (the slice's build and both partitions' ECO rounds), which is
+more than 48 GB holds; `SIGNOFF_JOBS=2` keeps it to two.
 
-`.ci/run` passed on a clean clone of 7b6c220 with an empty HOME: all 17
-steps ran, since the mended RTL, the new case and the design files reopen
-every gate, and passed in 44 minutes at six threads beside layout runs. The
-commits after it change only this README, the release notes and a run
-record. The gates skip again once `make ci-record` is run and committed.
+`.ci/run` passed on a clean clone of ad11929 with an empty HOME, in 29
+minutes. The commits after it change documents and run records only. Since
+the mended RTL, the new case and the design files reopened every gate, CI
+runs all its steps until `make ci-record` is run and committed.
 
 Tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys,
 Verilator, Icarus Verilog 13 (first on the path), KLayout with its Python
