@@ -133,9 +133,9 @@ hold buffers) where it read 1.87%, and every other level is unchanged.
 Every database was built again from an empty build at daa0730, and every
 configuration of releases 1.0 (A and B) and 2.0 is SIGNOFF PASS whole on
 it, with every recorded figure unchanged and every own check passing on
-it. Under ``--release`` on it, every partition and ``svr_slice`` pass; the
-release runs of ``svr_slice_b`` and ``svr_slice_m3`` on it did not end,
-and theirs stand on the earlier build (run record *Weight access at the
+it. Under ``--release`` on it, every configuration but ``svr_slice_m3``
+passes; that one's release run on it did not end, and its release bars
+stand on the earlier build (run record *Weight access at the
 rise of STOPPED, and the hold-buffer count*).
 
 CI timings

@@ -193,16 +193,16 @@ Configuration           Verdict                     Record check
 ``svr_bin_engine_b``    PASS (29)                   16 of 16 figures as recorded
 ``svr_transform_b``     PASS (29)                   16 of 16 figures as recorded
 ``svr_slice``           PASS (30)                   18 of 18 figures as recorded
-``svr_slice_b``         not finished                not reached
+``svr_slice_b``         PASS (31)                   18 of 18 figures as recorded
 ``svr_bin_engine_m3``   PASS (28)                   16 of 16 figures as recorded
 ``svr_transform_m3``    PASS (28)                   16 of 16 figures as recorded
 ``svr_slice_m3``        not finished                not reached
 ======================  ==========================  ================================
 
-The release runs of ``svr_slice_b`` and ``svr_slice_m3`` ran at four
-threads beside the other steps and had not ended when the runs were
-stopped, so their release bars stand on the runs of 40e91da, which judged
-the databases of the earlier build with the same figures. A killed
+The release run of ``svr_slice_m3`` ran at four threads beside the other
+steps and had not ended when the runs were stopped, so its release bars
+stand on the run of 40e91da, which judged the database of the earlier
+build with the same figures. A killed
 ``make release`` left its sub-make running, which started a second
 ``svr_slice_b`` release run into the same folder; that one ended at once
 with SIGNOFF ERROR ("another run is using") and truncated
@@ -250,8 +250,8 @@ The check was seen to fail twice on bad inputs:
 Not run or weak
 ---------------
 
-- The ``--release`` runs of ``svr_slice_b`` and ``svr_slice_m3`` were not
-  run to their end on this build (*Release bars* above).
+- The ``--release`` run of ``svr_slice_m3`` was not run to its end on this
+  build (*Release bars* above).
 - The model bounds the cycle in which an access lands at 4 to 32 cycles
   after its start (``APB_LAND`` and ``APB_REACH`` in
   ``model/svr_model.py``), while the bench's accesses are taken 33 to 44

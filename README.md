@@ -40,10 +40,10 @@ at the rise of STOPPED, and the hold-buffer count*):
   `svr_slice_m3`), with `scan_en` held by case analysis in shift.
 - **O**: the own checks on the same databases at ad11929 (`make
   signoff-own`, `make signoff-own-b`, `make m3-own`).
-- **R**: `signoff run --release` of each configuration on that build at
-  ad11929 for every partition and for `svr_slice`, each with every recorded
-  figure; `svr_slice_b` and `svr_slice_m3` under `--release` on the
-  earlier build, at 40e91da, since their runs on this build did not end.
+- **R**: `signoff run --release` on that build at ad11929 for every
+  configuration but `svr_slice_m3`, each with every recorded figure;
+  `svr_slice_m3` under `--release` on the earlier build, at 40e91da, since
+  its run on this build did not end.
 
 The commits after ad11929 change documents only.
 
